@@ -1,0 +1,249 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``trk_top`` and of
+the partition ``trk_part``. Behaviour behind them is in the specification
+(doc/specification.rst).
+
+Top ports
+---------
+
+=====================  ===  =====  ===========  ================================================
+port                   dir  width  clock        function
+=====================  ===  =====  ===========  ================================================
+clk                    in   1                   core clock, 125 MHz
+rst_n                  in   1      async        core and AXI reset, low active
+aclk_phase             out  1      clk          high in each ``clk`` cycle that ends on an ``aclk`` edge
+smp_valid              in   1      clk          a sample of both bands, one cycle in four
+smp_l1_i, smp_l1_q     in   4      clk          E1 sample, two's complement code ``s`` of level ``2s+1``
+smp_l5_i, smp_l5_q     in   4      clk          L5 sample
+dump_valid             out  1      clk          stream beat valid
+dump_ready             in   1      clk          stream beat taken when both are high
+dump_data              out  64     clk          beat
+dump_last              out  1      clk          second beat of a record
+s_axi_awvalid/awready  i/o  1      aclk         AXI4-Lite write address
+s_axi_awaddr           in   16     aclk         byte address
+s_axi_awprot           in   3      aclk         ignored
+s_axi_wvalid/wready    i/o  1      aclk         write data
+s_axi_wdata            in   32     aclk
+s_axi_wstrb            in   4      aclk         must be all ones
+s_axi_bvalid/bready    o/i  1      aclk         write response
+s_axi_bresp            out  2      aclk
+s_axi_arvalid/arready  i/o  1      aclk         read address
+s_axi_araddr           in   16     aclk
+s_axi_arprot           in   3      aclk         ignored
+s_axi_rvalid/rready    o/i  1      aclk         read data
+s_axi_rdata            out  32     aclk
+s_axi_rresp            out  2      aclk
+irq                    out  1      aclk         ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+tap_tck                in   1                   test clock, 20 MHz
+tap_tms, tap_tdi       in   1      tck          sampled on the rising edge
+tap_tdo                out  1      tck          changes on the falling edge, 0 outside Shift-IR and Shift-DR
+tap_trst_n             in   1      async        TAP reset, low active
+scan_mode              in   1      static       1 in scan shift and capture
+scan_en                in   1      clk          1 in scan shift
+scan_in, scan_out      i/o  16     clk          chains 0 to 3 at the top, 4 to 15 in the partitions
+=====================  ===  =====  ===========  ================================================
+
+Samples have no flow control. A sample is taken in every cycle in which
+``smp_valid`` is high, and ``smp_valid`` must be high exactly one cycle in four.
+
+Dump records
+------------
+
+=====  =======  ============================================================
+beat   bits     content
+=====  =======  ============================================================
+0      63:62    kind: 1 tracking dump, 2 snapshot record, 3 replay result
+0      61:60    partition
+0      59:55    channel in the partition (tracking, snapshot) or tag (replay)
+0      54       tracking: overrun bit; snapshot: buffer; replay: band
+0      53:0     tracking and replay: ``EI`` (53:36), ``EQ`` (35:18), ``PI`` (17:0);
+                snapshot: carrier phase in 27:0, zero above
+1      63:54    zero
+1      53:0     tracking and replay: ``PQ`` (53:36), ``LI`` (35:18), ``LQ`` (17:0);
+                snapshot: code phase in 27:0, chip count in 41:28, zero above
+=====  =======  ============================================================
+
+A beat is held, unchanged, while ``dump_valid`` is high and ``dump_ready`` low.
+
+AXI4-Lite
+---------
+
+The slave runs on ``aclk`` and takes one transfer at a time. When a write
+(address and data) and a read are both waiting, the write is served first.
+Responses are ``OKAY`` (0) and ``SLVERR`` (2). ``SLVERR`` is returned, and the
+write ignored, for an address outside the map and for a write whose
+``s_axi_wstrb`` is not all ones. A write to a read-only register is ignored and
+answered ``OKAY``. Reserved bits read as zero.
+
+=================  ======================
+address            content
+=================  ======================
+0x0000 to 0x00FF   top registers
+0x1000 to 0x1FFF   partition 0
+0x2000 to 0x2FFF   partition 1
+0x3000 to 0x3FFF   partition 2
+0x4000 to 0x4FFF   partition 3
+=================  ======================
+
+Top registers
+-------------
+
+============  =====  ====  =======  ===========================================================
+register      addr   type  reset    fields
+============  =====  ====  =======  ===========================================================
+ID            0x000  RO    0x54524B01
+CAPS          0x004  RO             3:0 ``LANES``; 15:8 channels (16 x ``LANES``); 19:16 partitions (4)
+STATUS        0x008  RO             0 capture active; 1 buffer being captured; 2 buffer 0 held;
+                                    3 buffer 1 held; 4 records pending; 5 pass active; 6 pass
+                                    queued; 7 chip command busy; 8 any channel overrun; 9 any
+                                    replay result held
+IRQ_STATUS    0x00C  W1C   0        0 capture done; 1 pass started; 2 pass done (last sample
+                                    read); 3 chip command done; 4 command refused; 5 overrun
+IRQ_ENABLE    0x010  RW    0        as ``IRQ_STATUS``
+SMP_COUNT     0x014  RO    0        samples taken at the pins since reset, modulo 2^32
+SNAP_CMD      0x020  WO             0 capture; 8 release buffer 0; 9 release buffer 1
+SNAP_THRESH   0x024  RW    2        2:0 requantizer threshold
+SNAP_TIME0    0x028  RO    0        ``SMP_COUNT`` of buffer 0's first sample
+SNAP_TIME1    0x02C  RO    0        ``SMP_COUNT`` of buffer 1's first sample
+RPL_CMD       0x040  WO             0 start; 1 buffer; 2 band (0 E1, 1 L5); 3 chip half
+RPL_INTERVAL  0x044  RO    0        15:0 cycles between the first reads of the last two passes
+                                    (saturates at 0xFFFF)
+KEY0..KEY3    0x060  WO             key, byte 0 in KEY0 bits 31:24; reads as zero
+NONCE0..2     0x070  RW    0        nonce, byte 0 in NONCE0 bits 31:24
+CTR           0x07C  RW    0        block counter; advances by one with each block made
+CHIP_CMD      0x080  WO             0 start; 2:1 partition; 3 half; 10:4 start word;
+                                    17:12 block count (1 to 32, 0 is refused)
+CHIP_RADDR    0x084  RW    0        7:0 word; 9:8 partition; a write reads that word
+CHIP_RDATA    0x088  RO    0        the word read by the last ``CHIP_RADDR`` write
+============  =====  ====  =======  ===========================================================
+
+Partition registers
+-------------------
+
+Offsets are within the partition's 4 KB window. Channel ``c`` has eight
+registers at ``0x20 c``.
+
+==========  ======  ====  =====  =========================================================
+register    offset  type  reset  fields
+==========  ======  ====  =====  =========================================================
+CFG         +0x00   RW    0      0 enable; 1 band (0 E1, 1 L5); 28:16 ``XB_INIT``
+CARR_RATE   +0x04   RW    0      27:0 two's complement
+CODE_RATE   +0x08   RW    0      27:0
+CARR_PHASE  +0x0C   RW    0      27:0
+CODE_PHASE  +0x10   RW    0      27:0
+CHIP        +0x14   RW    0      E1: 11:0 index ``n``, 16 ``c[n-1]``, 17 ``c[n]``, 18 ``c[n+1]``,
+                                 19 ``c[n+2]``; L5: 13:0 count ``n``, 16 ``c[n-1]``
+LFSR        +0x18   RW    0      12:0 ``xa``; 28:16 ``xb``
+STATUS      +0x1C   RW    0      0 overrun (sticky, write 1 to clear); 1 dump holding full;
+                                 2 snapshot record pending
+CAPS        0x800   RO           3:0 ``LANES``; 12:8 channels
+DROPS       0x804   RW    0      15:0 records dropped (saturates); any write clears
+CODE_ADDR   0x810   RW    0      9:0 word; a write also reads that word into ``CODE_RLO`` and
+                                 ``CODE_RHI``
+CODE_WLO    0x814   RW    0      bits 31:0 of the next word written
+CODE_WHI    0x818   WO           a write stores ``{data, CODE_WLO}`` at ``CODE_ADDR``, then
+                                 increments ``CODE_ADDR``
+CODE_RLO    0x81C   RO    0      bits 31:0 of the word read
+CODE_RHI    0x820   RO    0      bits 63:32
+RPL_CARR    0x840   RW    0      27:0 start carrier phase
+RPL_CODE    0x844   RW    0      27:0 start code phase
+RPL_CRATE   0x848   RW    0      27:0 carrier rate
+RPL_KRATE   0x84C   RW    0      27:0 code rate
+RPL_CHIP    0x850   RW    0      11:0 first prompt chip ``p0``; 20:16 tag
+RPL_CTRL    0x854   RW    0      write bit 0 = 1: the start state is loaded. Reads: 0 loaded;
+                                 1 result held; 2 pass active
+==========  ======  ====  =====  =========================================================
+
+Word ``w`` of the code memory holds chips ``64 (w % 64)`` to ``64 (w % 64) + 63``
+of channel ``w / 64``. Other offsets in the window answer ``SLVERR``.
+
+Requests that meet
+------------------
+
+============================================  =======================================================
+case                                          outcome
+============================================  =======================================================
+write to ``CARR_RATE`` or ``CODE_RATE`` of a  takes effect from the channel's next sample
+running channel
+write to a phase, ``CHIP`` or ``LFSR`` of an  ignored (answered ``OKAY``); these are loaded while the
+enabled channel                               channel is disabled
+read of a running channel's state             the value before or after the sample in progress; the
+                                              order is free
+code memory access against lane reads         bus accesses use their own slots; both complete
+capture while a capture runs, both buffers    refused: ``REFUSED`` interrupt, nothing else changes
+held, or records pending
+pass command while a pass runs                queued; a second one is refused
+pass command for a buffer not held, or being  refused
+captured
+release of a buffer that a pass reads         refused
+chip command while one runs, or for the half  refused
+of an active or queued pass
+chip SRAM: replay read, chip write, bus read  replay read first, then the chip write, then the bus
+in one cycle                                  read; the others wait a cycle
+start register written around a pass's first  the write lands before or after the copy; the order is
+sample                                        free. Software writes after ``IRQ_STATUS.PASS_STARTED``
+holding register full at the channel's epoch  newer record dropped, overrun bit set, ``DROPS`` counts
+AXI write and read waiting together           write first
+============================================  =======================================================
+
+TAP
+---
+
+The instruction register has 4 bits and captures ``0001``. Unlisted
+instructions select ``BYPASS``.
+
+===========  ======  =====  =========================================================
+instruction  code    DR     content
+===========  ======  =====  =========================================================
+IDCODE       0001    32     0x17A4C001 (version 1, part 0x7A4C, manufacturer 0); loaded at reset
+MBIST_CTRL   1000    3      Update-DR with bit 0 set starts a test; 2:1 mode: 0 two groups in
+                            turn, 1 partition SRAMs only, 2 top SRAMs only, 3 all at once
+MBIST_STAT   1001    18     0 done; 1 passed (done and no fail); 17:2 fail, one bit per SRAM
+BYPASS       1111    1
+===========  ======  =====  =========================================================
+
+Fail bits 0 to 7 (DR bits 9:2) are partition ``k``'s code SRAMs ``2k`` and
+``2k+1``; 8 to 11 the snapshot SRAMs (buffer 0 E1, buffer 0 L5, buffer 1 E1,
+buffer 1 L5); 12 to 15 the chip SRAMs of partitions 0 to 3. The manufacturer
+field of ``IDCODE`` is set by the chip integrator.
+
+Partition ports
+---------------
+
+All partition signals are on ``clk`` and registered at the partition's
+boundary on both sides, except ``clk``, ``rst_n`` and the scan ports.
+
+=====================  ===  =====  ========================================================
+port                   dir  width  function
+=====================  ===  =====  ========================================================
+clk, rst_n             in   1      clock; synchronized reset from the top
+smp_valid, smp_first   in   1      broadcast sample and snapshot mark
+smp_l1_i ... smp_l5_q  in   4      broadcast samples
+rpl_valid              in   1      replay sample
+rpl_first, rpl_last    in   1      first and last sample of a pass
+rpl_band, rpl_half     in   1      band and chip half of the pass, held for the pass
+rpl_i, rpl_q           in   2      2-bit replay sample
+chip_req               out  1      read of a chip word
+chip_addr              out  8      ``{half, word}``
+chip_valid             in   1      read data valid, exactly 6 cycles after ``chip_req``
+chip_data              in   32     chip word
+cfg_req                in   1      one-cycle request
+cfg_we                 in   1      write
+cfg_addr               in   12     byte offset
+cfg_wdata              in   32
+cfg_ack                out  1      one-cycle completion, at least one cycle after ``cfg_req``
+cfg_err                out  1      with ``cfg_ack``: offset outside the map
+cfg_rdata              out  32     with ``cfg_ack``
+dump_valid/ready/last  i/o  1      record stream, as at the top; partition field zero
+dump_data              out  64
+sts_snap_pending       out  1      a snapshot record waits
+sts_rpl_ready          out  1      start register loaded and result holding register empty
+sts_overrun            out  1      any channel's overrun bit
+mbist_start            in   1      one-cycle start of the partition's memory test
+mbist_done             out  1      test ended; held until the next start or reset
+mbist_fail             out  2      failing SRAM, held with ``mbist_done``
+scan_en, scan_mode     in   1
+scan_in, scan_out      i/o  3
+=====================  ===  =====  ========================================================
