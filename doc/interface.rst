@@ -105,8 +105,8 @@ IRQ_ENABLE    0x010  RW    0        as ``IRQ_STATUS``
 SMP_COUNT     0x014  RO    0        samples taken at the pins since reset, modulo 2^32
 SNAP_CMD      0x020  WO             0 capture; 8 release buffer 0; 9 release buffer 1
 SNAP_THRESH   0x024  RW    2        2:0 requantizer threshold
-SNAP_TIME0    0x028  RO    0        ``SMP_COUNT`` of buffer 0's first sample
-SNAP_TIME1    0x02C  RO    0        ``SMP_COUNT`` of buffer 1's first sample
+SNAP_TIME0    0x028  RO    0        number of buffer 0's first sample (samples before it)
+SNAP_TIME1    0x02C  RO    0        number of buffer 1's first sample (samples before it)
 RPL_CMD       0x040  WO             0 start; 1 buffer; 2 band (0 E1, 1 L5); 3 chip half
 RPL_INTERVAL  0x044  RO    0        15:0 cycles between the first reads of the last two passes
                                     (saturates at 0xFFFF)

@@ -1,0 +1,54 @@
+{
+  "top": "trk_part",
+  "files": [
+    "rtl/trk_sync.sv",
+    "rtl/trk_clock_gate.sv",
+    "rtl/trk_sram_512x64.sv",
+    "rtl/trk_march.sv",
+    "rtl/trk_part_bist.sv",
+    "rtl/trk_code_mem.sv",
+    "rtl/trk_lane.sv",
+    "rtl/trk_replay.sv",
+    "rtl/trk_part_regs.sv",
+    "rtl/trk_part_dump.sv",
+    "rtl/trk_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8, "target_ns": 8}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "trk_tb",
+    "files": [
+      "rtl/trk_clock_mux.sv",
+      "rtl/trk_sram_256x32.sv",
+      "rtl/trk_clk_rst.sv",
+      "rtl/trk_tap.sv",
+      "rtl/trk_mbist.sv",
+      "rtl/trk_smp_in.sv",
+      "rtl/trk_snapshot.sv",
+      "rtl/trk_aes.sv",
+      "rtl/trk_chip_gen.sv",
+      "rtl/trk_dump.sv",
+      "rtl/trk_axi.sv",
+      "rtl/trk_regs.sv",
+      "rtl/trk_top.sv",
+      "model/trk_model_pkg.sv",
+      "tb/trk_tb.sv"
+    ],
+    "instance": "dut.u_part0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/trk_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/trk_part_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

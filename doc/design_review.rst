@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second set of cases was
+found later by reading the plan against the requirements. Each fault below has
+its failing case, its severity, the fix now in the specification, and the test
+or run that covers it. The state column says whether that test or run has been
+done and with what result; the runs are recorded under runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - One snapshot record per channel and two snapshot buffers. Snapshot B,
+       captured before A is replayed, overwrites A's records, so A's passes
+       start from B's phases and authentic signals fail.
+     - high
+     - Records leave on the dump stream, tagged by buffer, during the
+       capture. Software writes each pass's start state into a
+       double-buffered replay start register. A capture is refused while
+       both buffers are held or records are pending.
+     - Testbench run ``dr1``: two captures before any replay, then both
+       replayed and checked against the model.
+   * - DR-2
+     - Two 512x64 SRAMs side by side make a partition at least 1,569 um wide,
+       and a row of two is wider than the whole outline.
+     - high
+     - Code SRAMs rotated R90 and R270 on the partition's side edges, pins
+       inward. The east block is the full-height column east of the rows.
+     - The floorplan check script and the layout picture.
+   * - DR-3
+     - At ``LANES`` = 4 the plan's own estimate gives an L of about
+       8.1 mm2 against 7.0 mm2.
+     - high
+     - The outline is derived from the first synthesis at 62% utilization.
+       State widths, channel sharing and SRAM packing are tried first, and a
+       remaining miss is listed with its figure.
+     - First synthesis area, the floorplan check's L area, README targets.
+   * - DR-4
+     - The lanes cannot stall and the channels of one satellite reach their
+       epochs together, so coinciding records are lost, and a replay result is
+       overwritten after 8,192 cycles.
+     - high
+     - A dump holding register per channel (replacing the plan's 8-record
+       queue, see R2-2), with a sticky overrun bit and a drop counter; a
+       result holding register for the replay correlator and a start rule
+       that waits for it (see R2-3).
+     - Testbench runs ``dr4`` (16 coinciding epochs, then ``dump_ready`` low
+       for over 1 ms) and ``workload`` (back-to-back passes).
+   * - DR-5
+     - ``LANES`` chosen by cell count alone picks 5 if a lane synthesizes
+       small, and a partition then passes 9,000 flip-flops.
+     - medium
+     - ``LANES`` comes nearest 131,000 cells among the values that keep a
+       partition within 8,700 scan flip-flops.
+     - Synthesis flip-flop count per partition and the chain length check.
+   * - DR-6
+     - The SRAM forbids any access in the cycle before and after
+       ``A_BIST_EN`` changes; a memory test started during tracking or a
+       reset during a test breaks it, unseen by timing or the SRAM model.
+     - medium
+     - The SRAM wrappers change ``A_BIST_EN`` only through a handshake that
+       holds both enables low a cycle on each side, clear it synchronously,
+       and assert the rule.
+     - The wrapper assertion in every simulation; testbench run ``dr6``.
+   * - DR-7
+     - An ``aclk`` gate held open by ``scan_mode`` runs the AXI logic at 8 ns
+       in capture, and paths built for 16 ns are timed at 8.
+     - medium
+     - The gate's test enable is ``scan_en``, so ``aclk`` stays divided in
+       capture.
+     - Timing in the capture mode at both levels; the clock unit bench (R2-1).
+   * - DR-8
+     - The SRAM read budget left out the 5% derate (8.17 ns against 8 ns),
+       and SRAM input hold at the slow corner exceeds a flip-flop's
+       clock-to-output.
+     - medium
+     - Every SRAM output is registered in its wrapper at the SRAM's pins; the
+       tree may clock the SRAMs 0.3 to 0.4 ns early.
+     - Placed and routed timing of the SRAM read paths; the hold-buffer area
+       script.
+   * - DR-9
+     - A test of all 16 SRAMs at once draws about 130 mW, a load that neither
+       named IR load covers; one at a time takes 71,680 cycles.
+     - medium
+     - The memory test runs in two groups of eight by default; the IR script
+       reports the memory test load.
+     - Testbench run ``mbist`` (``mbist_cycles``); the IR script.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The plan gave the ``aclk`` gate two different test enables. Built with
+       ``scan_mode``, the gate is open throughout capture and ``aclk`` pulses
+       every 8 ns while timing assumes 16 ns, so production capture latches
+       wrong values on good dies.
+     - high
+     - The specification names ``scan_en`` as the only test enable of the
+       ``aclk`` gate.
+     - Clock unit bench: in capture (``scan_mode`` 1, ``scan_en`` 0) ``aclk``
+       rising edges are at least 16 ns apart, and in shift they follow
+       ``clk``.
+   * - R2-2
+     - Twelve records from three coinciding satellites arrive within four
+       cycles while at most two leave, so an 8-record queue drops records
+       every millisecond even with ``dump_ready`` always high.
+     - high
+     - One dump holding register per channel; a record is dropped only when
+       its channel's previous record has not left within a millisecond.
+     - Testbench run ``dr4``.
+   * - R2-3
+     - With no idle cycle, pass N+1 reads its first sample before pass N's
+       results exist, so a rule that waits for them makes back-to-back passes
+       impossible, and dropping the rule lets a stalled stream lose a result.
+     - high
+     - A result holding register per partition. A pass starts when every
+       holding register is empty; a finished result waits in the accumulators
+       until its holding register is free.
+     - Testbench runs ``workload`` (``replay_cycles`` at most 8,192) and a
+       pass with ``dump_ready`` toggling.
+   * - R2-4
+     - The top's flip-flops alone take about 0.7 mm2, so the L is about
+       8.9 mm2 at ``LANES`` = 4 and 7.7 mm2 at ``LANES`` = 3, over 7.0 mm2.
+     - high
+     - None in the sizing rule: ``LANES`` follows the planned cell count, as
+       the plan requires, and the area is measured at the first synthesis.
+       The miss, if it stands, is listed with its figure and what was tried.
+     - First synthesis area and the floorplan check's L area.

@@ -1,0 +1,399 @@
+module trk_replay (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rpl_valid,
+  input  logic         rpl_first,
+  input  logic         rpl_last,
+  input  logic         rpl_band,
+  input  logic         rpl_half,
+  input  logic [1:0]   rpl_i,
+  input  logic [1:0]   rpl_q,
+  output logic         chip_req,
+  output logic [7:0]   chip_addr,
+  input  logic         chip_valid,
+  input  logic [31:0]  chip_data,
+  input  logic         start_we,
+  input  logic [2:0]   start_index,
+  input  logic [27:0]  start_wdata,
+  output logic [31:0]  start_rdata,
+  output logic         start_locked,
+  output logic         ready,
+  output logic         result_valid,
+  output logic [4:0]   result_tag,
+  output logic         result_band,
+  output logic [107:0] result_data,
+  input  logic         result_take
+);
+
+  // The first chips of a pass can only be read once its first sample names
+  // the half, and they return eight cycles later. The samples wait that long
+  // in a delay line, so the correlator runs DELAY cycles behind the pins.
+  localparam int DELAY = 9;
+
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic       last;
+    logic [1:0] i;
+    logic [1:0] q;
+  } sample_t;
+
+  // input registers
+  sample_t     entry;
+  logic        band_q;
+  logic        half_q;
+  logic        chip_valid_q;
+  logic [31:0] chip_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry        <= '0;
+      band_q       <= 1'b0;
+      half_q       <= 1'b0;
+      chip_valid_q <= 1'b0;
+      chip_data_q  <= '0;
+    end else begin
+      entry        <= '{rpl_valid, rpl_first, rpl_last, rpl_i, rpl_q};
+      band_q       <= rpl_band;
+      half_q       <= rpl_half;
+      chip_valid_q <= chip_valid;
+      chip_data_q  <= chip_data;
+    end
+  end
+
+  // delay line
+  sample_t line [DELAY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < DELAY; k++) begin
+        line[k] <= '0;
+      end
+    end else begin
+      line[0] <= entry;
+      for (int k = 1; k < DELAY; k++) begin
+        line[k] <= line[k-1];
+      end
+    end
+  end
+
+  sample_t exec;
+  logic    entry_first;
+  logic    entry_last;
+  logic    ahead_first;
+  logic    exec_first;
+  logic    exec_last;
+
+  assign exec        = line[DELAY-1];
+  assign entry_first = entry.valid & entry.first;
+  assign entry_last  = entry.valid & entry.last;
+  assign ahead_first = line[DELAY-2].valid & line[DELAY-2].first;
+  assign exec_first  = exec.valid & exec.first;
+  assign exec_last   = exec.valid & exec.last;
+
+  // start register
+  logic [27:0] shadow_carr;
+  logic [27:0] shadow_code;
+  logic [27:0] shadow_carr_rate;
+  logic [27:0] shadow_code_rate;
+  logic [11:0] shadow_chip;
+  logic [4:0]  shadow_tag;
+  logic        loaded;
+  logic        copy_pending;
+  logic        in_pass;
+  logic        tail;
+  logic        waiting;
+
+  // Writes are held off from the first sample at the pins until the copy,
+  // so that the copy and the first chip reads see the same start state.
+  assign start_locked = entry_first | copy_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_carr      <= '0;
+      shadow_code      <= '0;
+      shadow_carr_rate <= '0;
+      shadow_code_rate <= '0;
+      shadow_chip      <= '0;
+      shadow_tag       <= '0;
+    end else if (start_we) begin
+      case (start_index)
+        3'd0: shadow_carr      <= start_wdata[27:0];
+        3'd1: shadow_code      <= start_wdata[27:0];
+        3'd2: shadow_carr_rate <= start_wdata[27:0];
+        3'd3: shadow_code_rate <= start_wdata[27:0];
+        3'd4: begin
+          shadow_chip <= start_wdata[11:0];
+          shadow_tag  <= start_wdata[20:16];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded       <= 1'b0;
+      copy_pending <= 1'b0;
+      in_pass      <= 1'b0;
+      tail         <= 1'b0;
+    end else begin
+      loaded       <= (loaded & ~entry_first) | (start_we & (start_index == 3'd5) & start_wdata[0]);
+      copy_pending <= entry_first | (copy_pending & ~ahead_first);
+      in_pass      <= (in_pass | entry_first) & ~entry_last;
+      tail         <= entry_last | (tail & ~exec_last);
+    end
+  end
+
+  always_comb begin
+    case (start_index)
+      3'd0:    start_rdata = {4'b0, shadow_carr};
+      3'd1:    start_rdata = {4'b0, shadow_code};
+      3'd2:    start_rdata = {4'b0, shadow_carr_rate};
+      3'd3:    start_rdata = {4'b0, shadow_code_rate};
+      3'd4:    start_rdata = {11'b0, shadow_tag, 4'b0, shadow_chip};
+      3'd5:    start_rdata = {29'b0, in_pass | tail, result_valid, loaded};
+      default: start_rdata = '0;
+    endcase
+  end
+
+  assign ready = loaded & ~result_valid & ~waiting;
+
+  // chip reads
+  logic [11:0] start_position;
+  logic        fetch_second;
+  logic [6:0]  next_word;
+  logic        refill;
+  logic        refill_req;
+
+  assign start_position = shadow_chip - 12'd1;
+  assign refill_req     = refill & ~tail;
+
+  // Refills stop at the last sample at the pins, because a read issued after
+  // it would return among the next pass's first two words.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_second <= 1'b0;
+      chip_req     <= 1'b0;
+      chip_addr    <= '0;
+      next_word    <= '0;
+    end else begin
+      fetch_second <= entry_first;
+      chip_req     <= entry_first | fetch_second | refill_req;
+      if (entry_first) begin
+        chip_addr <= {half_q, start_position[11:5]};
+        next_word <= start_position[11:5] + 7'd1;
+      end else if (fetch_second | refill_req) begin
+        chip_addr <= {half_q, next_word};
+        next_word <= next_word + 7'd1;
+      end
+    end
+  end
+
+  // chip window
+  logic [31:0] word_low;
+  logic [31:0] word_high;
+  logic [31:0] high_now;
+  logic [33:0] word_pair;
+  logic [4:0]  offset;
+  logic [2:0]  window;
+  logic        load_low;
+  logic        load_high;
+
+  // word_low holds chip p-1 at bit offset, word_high the word after it. The
+  // pass's second word lands in the cycle of its first sample and is used
+  // straight from the input register.
+  assign load_low  = chip_valid_q & ahead_first;
+  assign load_high = chip_valid_q & ~ahead_first;
+  assign high_now  = (chip_valid_q & exec_first) ? chip_data_q : word_high;
+  assign word_pair = {high_now[1:0], word_low};
+  assign window    = word_pair[{1'b0, offset} +: 3];
+
+  // numerically controlled oscillators
+  logic [27:0] carr_phase;
+  logic [27:0] code_phase;
+  logic [27:0] carr_rate;
+  logic [27:0] code_rate;
+  logic [28:0] code_sum;
+  logic        advance;
+  logic        band;
+  logic [4:0]  tag;
+
+  assign code_sum = {1'b0, code_phase} + {1'b0, code_rate};
+  assign advance  = code_sum[28];
+  assign refill   = exec.valid & advance & (offset == 5'd31);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carr_phase <= '0;
+      code_phase <= '0;
+      carr_rate  <= '0;
+      code_rate  <= '0;
+      offset     <= '0;
+      band       <= 1'b0;
+      tag        <= '0;
+    end else if (ahead_first) begin
+      carr_phase <= shadow_carr;
+      code_phase <= shadow_code;
+      carr_rate  <= shadow_carr_rate;
+      code_rate  <= shadow_code_rate;
+      offset     <= start_position[4:0];
+      band       <= band_q;
+      tag        <= shadow_tag;
+    end else if (exec.valid) begin
+      carr_phase <= carr_phase + carr_rate;
+      code_phase <= code_sum[27:0];
+      if (advance) begin
+        offset <= offset + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_low  <= '0;
+      word_high <= '0;
+    end else begin
+      if (load_low) begin
+        word_low <= chip_data_q;
+      end else if (refill) begin
+        word_low <= high_now;
+      end
+      if (load_high) begin
+        word_high <= chip_data_q;
+      end
+    end
+  end
+
+  // carrier wipe-off
+  logic signed [2:0] level_i;
+  logic signed [2:0] level_q;
+  logic signed [2:0] cosine;
+  logic signed [2:0] sine;
+  logic signed [4:0] wipe_i;
+  logic signed [4:0] wipe_q;
+
+  assign level_i = exec.i[1] ? (exec.i[0] ? -3'sd3 : -3'sd1) : (exec.i[0] ? 3'sd3 : 3'sd1);
+  assign level_q = exec.q[1] ? (exec.q[0] ? -3'sd3 : -3'sd1) : (exec.q[0] ? 3'sd3 : 3'sd1);
+
+  always_comb begin
+    case (carr_phase[27:25])
+      3'd0:    begin cosine =  3'sd2; sine =  3'sd1; end
+      3'd1:    begin cosine =  3'sd1; sine =  3'sd2; end
+      3'd2:    begin cosine = -3'sd1; sine =  3'sd2; end
+      3'd3:    begin cosine = -3'sd2; sine =  3'sd1; end
+      3'd4:    begin cosine = -3'sd2; sine = -3'sd1; end
+      3'd5:    begin cosine = -3'sd1; sine = -3'sd2; end
+      3'd6:    begin cosine =  3'sd1; sine = -3'sd2; end
+      default: begin cosine =  3'sd2; sine = -3'sd1; end
+    endcase
+  end
+
+  assign wipe_i = 5'(level_i) * 5'(cosine) + 5'(level_q) * 5'(sine);
+  assign wipe_q = 5'(level_q) * 5'(cosine) - 5'(level_i) * 5'(sine);
+
+  // replica
+  logic half_chip;
+  logic boc;
+  logic early;
+  logic prompt;
+  logic late;
+
+  assign half_chip = code_phase[27];
+  assign boc       = ~band;
+  assign early     = half_chip ? window[2] : window[1] ^ boc;
+  assign prompt    = window[1] ^ (half_chip & boc);
+  assign late      = half_chip ? window[1] : window[0] ^ boc;
+
+  // product register
+  logic              product_valid;
+  logic              product_first;
+  logic              product_last;
+  logic signed [4:0] product_i;
+  logic signed [4:0] product_q;
+  logic [2:0]        product_replica;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid   <= 1'b0;
+      product_first   <= 1'b0;
+      product_last    <= 1'b0;
+      product_i       <= '0;
+      product_q       <= '0;
+      product_replica <= '0;
+    end else begin
+      product_valid   <= exec.valid;
+      product_first   <= exec.first;
+      product_last    <= exec.last;
+      product_i       <= wipe_i;
+      product_q       <= wipe_q;
+      product_replica <= {early, prompt, late};
+    end
+  end
+
+  // accumulation, in the order EI, EQ, PI, PQ, LI, LQ
+  logic signed [17:0] sums [6];
+  logic signed [17:0] sums_next [6];
+  logic [107:0]       sums_flat;
+  logic [107:0]       sums_next_flat;
+  logic               finish;
+
+  logic signed [17:0] terms [6];
+
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      terms[j] = (j % 2 == 0) ? 18'(product_i) : 18'(product_q);
+      if (product_replica[2 - j / 2]) begin
+        terms[j] = -terms[j];
+      end
+      sums_next[j] = (product_first ? 18'sd0 : sums[j]) + terms[j];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 6; j++) begin
+        sums[j] <= '0;
+      end
+    end else if (product_valid) begin
+      for (int j = 0; j < 6; j++) begin
+        sums[j] <= sums_next[j];
+      end
+    end
+  end
+
+  assign sums_flat      = {sums[0], sums[1], sums[2], sums[3], sums[4], sums[5]};
+  assign sums_next_flat = {sums_next[0], sums_next[1], sums_next[2],
+                           sums_next[3], sums_next[4], sums_next[5]};
+  assign finish         = product_valid & product_last;
+
+  // result holding register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result_tag   <= '0;
+      result_band  <= 1'b0;
+      result_data  <= '0;
+      waiting      <= 1'b0;
+    end else begin
+      if (finish & ~result_valid) begin
+        result_valid <= 1'b1;
+        result_tag   <= tag;
+        result_band  <= band;
+        result_data  <= sums_next_flat;
+      end else if (waiting & ~result_valid) begin
+        result_valid <= 1'b1;
+        result_tag   <= tag;
+        result_band  <= band;
+        result_data  <= sums_flat;
+        waiting      <= 1'b0;
+      end else if (result_take) begin
+        result_valid <= 1'b0;
+      end
+      if (finish & result_valid) begin
+        waiting <= 1'b1;
+      end
+    end
+  end
+
+endmodule

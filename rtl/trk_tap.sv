@@ -1,0 +1,178 @@
+module trk_tap (
+  input  logic        tck,
+  input  logic        rst_tck_n,
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+  output logic        mbist_start_toggle,
+  output logic [1:0]  mbist_mode,
+  input  logic        mbist_done,
+  input  logic [15:0] mbist_fail
+);
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  localparam logic [3:0]  IDCODE       = 4'b0001;
+  localparam logic [3:0]  MBIST_CTRL   = 4'b1000;
+  localparam logic [3:0]  MBIST_STAT   = 4'b1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h17A4_C001;
+
+  tap_state_t  state;
+  tap_state_t  state_next;
+  logic [3:0]  instruction;
+  logic [3:0]  ir_shift;
+  logic [31:0] dr_shift;
+  logic [31:0] dr_shifted;
+  logic        done_synced;
+  logic [15:0] fail_qualified;
+  logic        start_update;
+  logic        start_pending;
+
+  // controller
+  always_comb begin
+    unique case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      default:          state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge rst_tck_n) begin
+    if (!rst_tck_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // instruction register
+  always_ff @(posedge tck or negedge rst_tck_n) begin
+    if (!rst_tck_n) begin
+      ir_shift    <= IDCODE;
+      instruction <= IDCODE;
+    end else begin
+      unique case (state)
+        TEST_LOGIC_RESET: instruction <= IDCODE;
+        CAPTURE_IR:       ir_shift <= 4'b0001;
+        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
+        UPDATE_IR:        instruction <= ir_shift;
+        default:          ;
+      endcase
+    end
+  end
+
+  // status from the core clock domain
+  trk_sync u_done_sync (
+    .clk   (tck),
+    .rst_n (rst_tck_n),
+    .d     (mbist_done),
+    .q     (done_synced)
+  );
+
+  // fail is held stable while done is high, so it is taken only behind the
+  // synchronized done
+  assign fail_qualified = done_synced ? mbist_fail : '0;
+
+  // data registers share one shift register, entered at the top bit of the
+  // selected length
+  always_comb begin
+    dr_shifted = {1'b0, dr_shift[31:1]};
+    unique case (instruction)
+      IDCODE:     dr_shifted[31] = tdi;
+      MBIST_CTRL: dr_shifted[2] = tdi;
+      MBIST_STAT: dr_shifted[17] = tdi;
+      default:    dr_shifted[0] = tdi;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge rst_tck_n) begin
+    if (!rst_tck_n) begin
+      dr_shift <= '0;
+    end else if (state == CAPTURE_DR) begin
+      unique case (instruction)
+        IDCODE:     dr_shift <= IDCODE_VALUE;
+        MBIST_STAT: dr_shift <= {14'd0, fail_qualified, done_synced && fail_qualified == '0, done_synced};
+        default:    dr_shift <= '0;
+      endcase
+    end else if (state == SHIFT_DR) begin
+      dr_shift <= dr_shifted;
+    end
+  end
+
+  // memory test start
+  assign start_update = state == UPDATE_DR && instruction == MBIST_CTRL && dr_shift[0];
+
+  always_ff @(posedge tck or negedge rst_tck_n) begin
+    if (!rst_tck_n) begin
+      start_pending <= 1'b0;
+    end else begin
+      start_pending <= start_update;
+    end
+  end
+
+  // mode and toggle have no reset, so that a TAP reset leaves a running test
+  // and its start alone. The toggle moves one tck after the mode, so the mode
+  // is settled before the core clock domain can see the toggle.
+  always_ff @(posedge tck) begin
+    if (start_update) begin
+      mbist_mode <= dr_shift[2:1];
+    end
+  end
+
+  // written as if/else so that an unknown power-up value resolves on the
+  // first start in a four-state simulation
+  always_ff @(posedge tck) begin
+    if (start_pending) begin
+      if (mbist_start_toggle) begin
+        mbist_start_toggle <= 1'b0;
+      end else begin
+        mbist_start_toggle <= 1'b1;
+      end
+    end
+  end
+
+  // test data out
+  always_ff @(negedge tck or negedge rst_tck_n) begin
+    if (!rst_tck_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= ir_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= dr_shift[0];
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
+
+endmodule
