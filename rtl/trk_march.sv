@@ -17,8 +17,8 @@ module trk_march #(
   input  logic [DATA_W-1:0] rdata
 );
 
-  // elements: 0 w0 up; 1 r0,w1 up; 2 r1,w0 up; 3 r0,w1 down; 4 r1,w0 down;
-  // 5 r0 down
+  // element 0 writes zeros upwards, 1 and 2 read and write upwards, 3 and 4
+  // downwards, and 5 reads zeros downwards
   logic              running;
   logic [2:0]        element;
   logic              second_op;

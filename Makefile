@@ -1,0 +1,34 @@
+include flow/flow.mk
+-include flow/route.mk
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
+SIGNOFF_OUT := $(BUILD)/signoff
+LINT_FILES := sim/lint.vlt -f sim/kit_models.f $(trk_top_files)
+
+.PHONY: lint model function early check signoff
+
+lint:
+	verilator --lint-only -Wall --top-module trk_top $(LINT_FILES)
+
+model:
+	@mkdir -p $(BUILD)/model
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module trk_model_tb \
+		-Mdir $(BUILD)/model/obj -f tests/model/trk_model.f >$(BUILD)/model/build.log 2>&1
+	$(BUILD)/model/obj/Vtrk_model_tb | tee $(BUILD)/model/run.log | tail -1
+	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/model/run.log
+
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*_function
+
+early-%: $(BUILD)/%/place/%.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(SIGNOFF_OUT)/$*_early
+
+function: function-trk_part function-trk_top
+early: early-trk_part early-trk_top
+
+check:
+	bash scripts/check.sh
+
+signoff:
+	signoff run signoff/trk_part.toml --out $(SIGNOFF_OUT)/trk_part
+	signoff run signoff/trk_top.toml --out $(SIGNOFF_OUT)/trk_top
