@@ -30,3 +30,23 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the layout flow after synthesis"
+
+# Partition ports are registered on both sides, so each path between the top's
+# middle-band register and the partition's boundary register is given the
+# constraints' budget: 3 ns of the 8 ns period on each side (20 ns in shift).
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]

@@ -39,3 +39,51 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the layout flow after synthesis"
+
+# Ports outside the specification's budgets: every port in shift, the scan
+# ports in the other modes, the AXI and dump ports in capture, and aclk_phase.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "aclk_phase"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["smp_*", "dump_*", "s_axi_*", "irq", "tap_tms", "tap_tdi", "tap_tdo"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "dump_*"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["capture"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["capture"]
+input_ns = [0.0, 2.8]
+
+# In capture the TAP runs on clk and its tdo flop launches on the falling
+# edge, so the tester strobes the TAP ports at a fifth of the period.
+[[timing.port]]
+name = ["tap_tms", "tap_tdi", "tap_tdo"]
+modes = ["capture"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]

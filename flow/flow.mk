@@ -1,0 +1,120 @@
+include tools/tools.mk
+
+LANES ?= 3
+BUILD ?= build
+LEVELS := trk_part trk_top
+CORNERS := slow typ fast
+
+trk_part_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/trk_part.json"))["files"]))')
+trk_top_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+trk_part_constraints := constraints/trk_common.sdc constraints/trk_part_func.sdc constraints/trk_part_ports.sdc
+trk_top_constraints := constraints/trk_common.sdc constraints/trk_top_func.sdc constraints/trk_top_ports.sdc \
+	constraints/trk_top_async.sdc constraints/trk_top_tck.sdc
+trk_part_views :=
+trk_top_views := $(BUILD)/trk_part/views/trk_part.lef $(addprefix $(BUILD)/trk_part/views/trk_part_,$(addsuffix .lib,$(CORNERS)))
+
+# stage order; scan_swap and scan_stitch are the hooks of scan insertion
+after_floorplan := synth
+after_scan_swap := floorplan
+after_grid := scan_swap
+after_global_place := grid
+after_scan_stitch := global_place
+after_place := scan_stitch
+script_floorplan = flow/floorplan_$(subst trk_,,$(1)).tcl
+script_scan_swap = $(wildcard flow/scan_swap.tcl)
+script_grid = flow/grid_$(subst trk_,,$(1)).tcl
+script_global_place = flow/global_place.tcl
+script_scan_stitch = $(wildcard flow/scan_stitch.tcl)
+script_place = flow/place.tcl
+flow_env = BUILD=$(BUILD) LEVEL=$(1) SDC=constraints/$(1)_func.sdc THREADS=$(THREADS)
+
+.PHONY: FORCE synth place views reports check-floorplan pictures sizes
+FORCE:
+
+# A step runs again only when the content of its inputs changes: its stamp
+# holds their hashes and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define level_rules
+$(BUILD)/$(1)/synth/inputs.sha: FORCE tools/synth.tcl $$($(1)_files) $($(1)_constraints)
+	$$(call stamp,LANES=$(LANES))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	$$(call synthesize,$(1),constraints/$(1)_func.sdc,$$(@D),$$($(1)_files))
+
+$(BUILD)/$(1)/report/inputs.sha: FORCE $(BUILD)/$(1)/place/$(1).odb flow/common.tcl flow/report.tcl \
+		flow/settings/$(1).tcl $($(1)_constraints) $($(1)_views)
+	$$(call stamp,report)
+
+$(BUILD)/$(1)/report/placed_timing.rpt: $(BUILD)/$(1)/report/inputs.sha
+	$(call flow_env,$(1)) $$(call place_route,flow/report.tcl,$$(@D)/stage.log)
+
+$(BUILD)/$(1)/check/passed: $(BUILD)/$(1)/place/$(1).odb flow/check_floorplan.tcl flow/settings/sizes.tcl \
+		flow/settings/$(1).tcl $($(1)_views)
+	@mkdir -p $$(@D)
+	rm -f $$@
+	$(call flow_env,$(1)) $$(call place_route,flow/check_floorplan.tcl,$$(@D)/check.log)
+	touch $$@
+
+$(BUILD)/$(1)/picture/$(1).png: $(BUILD)/$(1)/place/$(1).odb flow/image.tcl
+	@mkdir -p $$(@D)
+	$(call flow_env,$(1)) DEF=$(BUILD)/$(1)/place/$(1).def PNG=$$@ $(DRAW) flow/image.tcl >$$(@D)/draw.log 2>&1
+
+$(BUILD)/$(1)/synth/units.txt: $(BUILD)/$(1)/synth/$(1).v flow/unit_counts.tcl
+	tclsh flow/unit_counts.tcl $(BUILD)/$(1)/synth/cells.rpt >$$@
+
+synth: $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/units.txt
+place: $(BUILD)/$(1)/place/$(1).odb
+reports: $(BUILD)/$(1)/report/placed_timing.rpt
+check-floorplan: $(BUILD)/$(1)/check/passed
+pictures: $(BUILD)/$(1)/picture/$(1).png
+endef
+
+define stage_rules
+$(BUILD)/$(1)/$(2)/inputs.sha: FORCE \
+		$(BUILD)/$(1)/$(after_$(2))/$(1).$(if $(filter floorplan,$(2)),v,odb) \
+		flow/common.tcl flow/settings/$(1).tcl flow/settings/sizes.tcl $($(1)_constraints) \
+		$(call script_$(2),$(1)) $($(1)_views)
+	$$(call stamp,$(2))
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+ifneq ($(call script_$(2),$(1)),)
+	$(call flow_env,$(1)) $$(call place_route,$(call script_$(2),$(1)),$$(@D)/stage.log)
+else
+	cp $(BUILD)/$(1)/$(after_$(2))/$(1).odb $(BUILD)/$(1)/$(after_$(2))/$(1).def $$(@D)/
+endif
+endef
+
+define corner_rules
+$(BUILD)/trk_part/views/$(1).sha: FORCE $(BUILD)/trk_part/place/trk_part.odb flow/common.tcl flow/views.tcl \
+		$(trk_part_constraints)
+	$$(call stamp,$(1))
+
+$(BUILD)/trk_part/views/trk_part_$(1).lib: $(BUILD)/trk_part/views/$(1).sha
+	$(call flow_env,trk_part) CORNER=$(1) $$(call place_route,flow/views.tcl,$$(@D)/$(1).log)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,floorplan scan_swap grid global_place scan_stitch place, \
+	$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach corner,$(CORNERS),$(eval $(call corner_rules,$(corner))))
+
+# The abstract is written in the session of the slow corner.
+$(BUILD)/trk_part/views/trk_part.lef: $(BUILD)/trk_part/views/trk_part_slow.lib
+
+# The top's abstract, cut back to the L (see flow/lef_outline.tcl).
+$(BUILD)/trk_top/views/trk_top.lef: $(BUILD)/trk_top/place/trk_top.odb flow/abstract_top.tcl flow/lef_outline.tcl \
+		flow/settings/sizes.tcl
+	@mkdir -p $(@D)
+	$(call flow_env,trk_top) $(call place_route,flow/abstract_top.tcl,$(BUILD)/trk_top/views/abstract.log)
+	tclsh flow/lef_outline.tcl $(BUILD)/trk_top/views/trk_top_box.lef flow/settings/sizes.tcl >$@
+
+views: $(trk_top_views) $(BUILD)/trk_top/views/trk_top.lef
+
+# sizes from the synthesis areas of both levels; the result is committed
+sizes: $(BUILD)/trk_part/synth/trk_part.v $(BUILD)/trk_top/synth/trk_top.v
+	tclsh flow/size.tcl $(BUILD) >flow/settings/sizes.tcl

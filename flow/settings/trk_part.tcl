@@ -1,0 +1,25 @@
+# floorplan
+set core_margin 6.0
+set sram_halo 10.0
+set pin_layers {Metal2 Metal4}
+
+# grid
+# The bar pattern is that of RM_IHPSG13_1P_512x64_c2_bm_bist: pairs of a VDD
+# and a VSS bar, 2.81 um wide, every 11.24 um, 32 pairs from each end, and an
+# irregular stretch in the middle that the straps leave alone.
+set rail_width 0.44
+set strap_top_width 2.2
+set strap_top_pitch 37.8
+set sram_bar_width 2.81
+set sram_bar_pitch 11.24
+set sram_bar_pairs 32
+set sram_bar_offsets {4.26 428.97}
+
+# placement
+set signal_layers Metal1-Metal5
+set place_density 0.68
+
+# congestion estimate
+# Capacity held back for pin access on the lower metals, as the routing
+# stage holds it.
+set route_adjustments {Metal1 0.65 Metal2 0.6 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0.15}

@@ -1,0 +1,32 @@
+# floorplan
+set core_margin 20.0
+set channel 30.0
+# A halo of half the channel leaves no rows between partitions, where no
+# TopMetal1 strap could reach them.
+set sram_halo 15.0
+set sram_channel 60.0
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+
+# grid
+set rail_width 0.44
+set strap_top_width 2.2
+set strap_top_pitch 75.6
+set strap_top_pair_spacing 8.0
+set strap_top_pair_inset 8.0
+set strap5_width 1.6
+set strap5_pitch 22.68
+set tm2_width 10.0
+set tm2_spacing 10.0
+set tm2_pitch 60.0
+set tm2_wide_spacing 5.0
+set tap_length 20.0
+
+# placement
+set signal_layers Metal1-TopMetal1
+set place_density 0.50
+
+# congestion estimate
+# Capacity held back for pin access on the lower metals, as the routing
+# stage holds it.
+set route_adjustments {Metal1 0.65 Metal2 0.6 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0.15}

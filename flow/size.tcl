@@ -1,0 +1,111 @@
+set build [lindex $argv 0]
+
+# Every flop is swapped for its scan twin after the floorplan, which adds a
+# sixth to the cells of a register-heavy level, so the flops count at their
+# twins' size (from the cell LEF).
+set cells_lef [read [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef]]
+proc footprint {cell} {
+    if {![regexp "MACRO $cell\\s.*?SIZE (\\S+) BY (\\S+) ;" $::cells_lef -> w h]} { error "no $cell in the cell LEF" }
+    expr {$w * $h}
+}
+
+# standard-cell area with scan flops, and SRAM area, of a level, from its synthesis report
+proc areas {report} {
+    set text [read [open $report]]
+    set text [string range $text [string first "=== design hierarchy ===" $text] end]
+    set total [lindex [regexp -inline {=== design hierarchy ===\s+\d+\s+([0-9.]+) cells} $text] 1]
+    if {$total eq ""} { error "$report: no design hierarchy total" }
+    set srams 0.0
+    foreach {line area} [regexp -all -inline {\n\s+\d+\s+([0-9.]+)\s+RM_IHPSG13_\S+} $text] {
+        set srams [expr {$srams + $area}]
+    }
+    set scan 0.0
+    foreach {line count flop} [regexp -all -inline {\n\s+(\d+)\s+[0-9.]+\s+sg13g2_(dfrbpq?_\d)} $text] {
+        set scan [expr {$scan + $count * ([footprint sg13g2_s$flop] - [footprint sg13g2_$flop])}]
+    }
+    list [expr {($total - $srams + $scan) / 1e6}] [expr {$srams / 1e6}]
+}
+
+# fixed choices, in mm
+set utilization 0.62
+set allowance 1.15
+set aspect 1.2
+set notch_share 0.15
+set part_margin 0.006
+set top_margin 0.020
+set channel 0.030
+set gap 0.020
+set sram_halo 0.010
+
+lassign [areas $build/trk_part/synth/cells.rpt] part_cells part_srams
+lassign [areas $build/trk_top/synth/cells.rpt] top_cells top_srams
+
+# partition: placed cells over the core less its SRAMs come to the utilization
+# once the tree and repairs have added their share
+set part_core [expr {$allowance * $part_cells / $utilization + $part_srams}]
+
+# top content: its own cells at the same utilization, and its SRAMs with halos
+set snapshot [expr {0.78448 + 2 * $sram_halo}]
+set snapshot_height [expr {0.19134 + 2 * $sram_halo}]
+set chip [expr {0.41664 + 2 * $sram_halo}]
+set chip_height [expr {0.11878 + 2 * $sram_halo}]
+set top_content [expr {$allowance * $top_cells / $utilization + 4 * $snapshot * $snapshot_height \
+    + 4 * $chip * $chip_height}]
+
+# L outline: the north row of partitions fills the width west of the notch,
+# the notch reaches down to the foot of that row, and the middle band grows
+# until the band and the east block hold the top's content.
+proc outline {part_core band} {
+    global part_margin top_margin channel gap aspect notch_share
+    set low 0.3
+    set high 3.0
+    for {set i 0} {$i < 60} {incr i} {
+        set h [expr {($low + $high) / 2}]
+        set core_h [expr {$h - 2 * $part_margin}]
+        set w [expr {$part_core / $core_h + 2 * $part_margin}]
+        set height [expr {2 * $top_margin + 2 * $h + $band}]
+        set width [expr {$aspect * $height}]
+        set notch_h [expr {$top_margin + $h + $gap}]
+        set notch_w [expr {$notch_share * $width * $height / $notch_h}]
+        set f [expr {$top_margin + 2 * $w + $channel + $gap + $notch_w - $width}]
+        if {$f > 0} { set low $h } else { set high $h }
+    }
+    list $w $h $width $height $notch_w $notch_h
+}
+
+for {set band 0.150} {$band < 2.0} {set band [expr {$band + 0.010}]} {
+    lassign [outline $part_core $band] w h width height notch_w notch_h
+    set east [expr {($width - 2 * $top_margin - 2 * $w - $channel) * ($height - $notch_h - $top_margin)}]
+    set room [expr {$east + (2 * $w + $channel) * $band}]
+    if {$room >= $top_content} break
+}
+
+# rounded to the placement grid, sites of 0.48 um and rows of 3.78 um, with
+# the notch clear of the partitions as they come to lie on that grid
+proc snap {mm pitch} { expr {ceil(round($mm * 1e6) / 1e3 / $pitch) * $pitch} }
+set part_w [snap $w 0.48]
+set part_h [snap $h 3.78]
+set top_w [snap $width 0.48]
+set top_h [snap $height 3.78]
+set margin_x [snap $top_margin 0.48]
+set margin_y [snap $top_margin 3.78]
+set north_row [expr {$margin_x + 2 * $part_w + [snap $channel 0.48]}]
+set notch_x [expr {max([snap [expr {$width - $notch_w}] 0.48], $north_row + [snap $top_margin 0.48])}]
+set notch_y [snap [expr {$height - $notch_h}] 3.78]
+set notch_share [expr {($top_w - $notch_x) * ($top_h - $notch_y) / ($top_w * $top_h)}]
+
+puts "# made by flow/size.tcl from the synthesis areas, so rerun that rather than edit this"
+puts [format "# trk_part: cells with scan flops %.3f mm2, SRAMs %.3f mm2, core %.3f mm2" $part_cells $part_srams $part_core]
+puts [format "# trk_top: cells with scan flops %.3f mm2, SRAMs %.3f mm2, content with halos %.3f mm2" \
+    $top_cells $top_srams $top_content]
+puts [format "# L: %.3f x %.3f mm less a notch of %.3f x %.3f mm (%.1f%%), %.2f mm2 (%+.2f mm2 against 7.0)" \
+    [expr {$top_w / 1e3}] [expr {$top_h / 1e3}] [expr {($top_w - $notch_x) / 1e3}] [expr {($top_h - $notch_y) / 1e3}] \
+    [expr {100 * $notch_share}] [expr {($top_w * $top_h - ($top_w - $notch_x) * ($top_h - $notch_y)) / 1e6}] \
+    [expr {($top_w * $top_h - ($top_w - $notch_x) * ($top_h - $notch_y)) / 1e6 - 7.0}]]
+puts [format "set part_width %.2f" $part_w]
+puts [format "set part_height %.2f" $part_h]
+puts [format "set top_width %.2f" $top_w]
+puts [format "set top_height %.2f" $top_h]
+puts [format "set notch_x %.2f" $notch_x]
+puts [format "set notch_y %.2f" $notch_y]
+puts [format "set band_height %.2f" [expr {$band * 1000}]]

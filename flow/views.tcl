@@ -1,0 +1,18 @@
+source flow/common.tcl
+set corner $::env(CORNER)
+set views $build/trk_part/views
+file mkdir $views
+
+# One corner per session, and no port drivers, or the view takes the slow
+# corner's clock-to-output or the driver's delay into every arc.
+read_libraries $corner
+read_db $build/trk_part/place/trk_part.odb
+set trk_views 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name trk_part_$corner $views/trk_part_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/trk_part.lef
+}
