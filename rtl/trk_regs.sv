@@ -95,8 +95,9 @@ module trk_regs (
 
   localparam logic [11:0] PART_CAPS = 12'h800;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     CFG_WAIT,
     CHIP_WAIT,
     RESPOND
@@ -104,6 +105,7 @@ module trk_regs (
 
   state_t      state;
   logic        open;
+  logic [15:2] address;
   logic        top_space;
   logic        part_space;
   logic [1:0]  part_index;
@@ -129,11 +131,21 @@ module trk_regs (
   logic [31:0] status_value;
 
   // address decode
-  assign open       = (state == IDLE) & (host_req != host_ack);
-  assign top_space  = host_addr[15:8] == 8'h00;
-  assign part_space = (host_addr[15:12] >= 4'h1) & (host_addr[15:12] <= 4'h4);
-  assign part_index = 2'(host_addr[13:12] - 2'd1);
-  assign offset     = host_addr[7:2];
+  // the address is taken into a clk register first, so that the decode and the
+  // read multiplexer have a whole cycle of their own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else if (state == IDLE) begin
+      address <= host_addr[15:2];
+    end
+  end
+
+  assign open       = state == DECODE;
+  assign top_space  = address[15:8] == 8'h00;
+  assign part_space = (address[15:12] >= 4'h1) & (address[15:12] <= 4'h4);
+  assign part_index = 2'(address[13:12] - 2'd1);
+  assign offset     = address[7:2];
   assign top_write  = open & top_space & host_we & known;
 
   always_comb begin
@@ -193,26 +205,30 @@ module trk_regs (
       cfg_req <= '0;
       case (state)
         IDLE: begin
-          if (open) begin
-            host_rdata <= '0;
-            host_err   <= 1'b0;
-            caps_read  <= 1'b0;
-            if (top_space && offset == REG_CAPS && !host_we) begin
-              state     <= CFG_WAIT;
-              caps_read <= 1'b1;
-              cfg_part  <= 2'd0;
-              cfg_req   <= 4'b0001;
-            end else if (top_space && known) begin
-              state      <= (host_we && offset == REG_CHIP_RADDR) ? CHIP_WAIT : RESPOND;
-              host_rdata <= host_we ? 32'd0 : read_value;
-            end else if (part_space) begin
-              state    <= CFG_WAIT;
-              cfg_part <= part_index;
-              cfg_req  <= 4'b0001 << part_index;
-            end else begin
-              state    <= RESPOND;
-              host_err <= 1'b1;
-            end
+          if (host_req != host_ack) begin
+            state <= DECODE;
+          end
+        end
+
+        DECODE: begin
+          host_rdata <= '0;
+          host_err   <= 1'b0;
+          caps_read  <= 1'b0;
+          if (top_space && offset == REG_CAPS && !host_we) begin
+            state     <= CFG_WAIT;
+            caps_read <= 1'b1;
+            cfg_part  <= 2'd0;
+            cfg_req   <= 4'b0001;
+          end else if (top_space && known) begin
+            state      <= (host_we && offset == REG_CHIP_RADDR) ? CHIP_WAIT : RESPOND;
+            host_rdata <= host_we ? 32'd0 : read_value;
+          end else if (part_space) begin
+            state    <= CFG_WAIT;
+            cfg_part <= part_index;
+            cfg_req  <= 4'b0001 << part_index;
+          end else begin
+            state    <= RESPOND;
+            host_err <= 1'b1;
           end
         end
 
@@ -237,6 +253,10 @@ module trk_regs (
             state    <= IDLE;
             host_ack <= ~host_ack;
           end
+        end
+
+        default: begin
+          state <= IDLE;
         end
       endcase
     end

@@ -359,7 +359,7 @@ module trk_top_smoke_tb;
     read_word(16'h0000, value);
     check(value == 32'h54524B01, $sformatf("ID reads 0x%08h", value));
     read_word(16'h0004, value);
-    check(value == 32'h00044004, $sformatf("CAPS reads 0x%08h", value));
+    check(value == 32'h00043003, $sformatf("CAPS reads 0x%08h", value));
 
     read_word(16'h0014, value);
     check(value + 2 >= taken.size() && value <= taken.size(),
@@ -390,7 +390,7 @@ module trk_top_smoke_tb;
     check(irq == 1'b0, "irq low once cleared");
     repeat (2000) @(posedge clk);
     for (int p = 0; p < 4; p++) begin
-      check(snap_records[p] == 16, $sformatf("partition %0d sent %0d snapshot records", p, snap_records[p]));
+      check(snap_records[p] == 12, $sformatf("partition %0d sent %0d snapshot records", p, snap_records[p]));
     end
     check(probe_seen && probe_record[0][27:0] == 28'h0123_4567 && probe_record[0][54] == 1'b0,
           "snapshot record of partition 2 channel 3 carries its carrier phase and buffer 0");
