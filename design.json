@@ -28,25 +28,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8, "target_ns": 8},
-    {"port": "tap_tck", "period_ns": 50, "target_ns": 50}
+    {
+      "port": "clk",
+      "period_ns": 8,
+      "target_ns": 8
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 50,
+      "target_ns": 50
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "tap_trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "trk_tb",
-    "files": ["model/trk_model_pkg.sv", "tb/trk_tb.sv"],
+    "files": [
+      "model/trk_model_pkg.sv",
+      "tb/trk_tb_pkg.sv",
+      "tb/trk_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/trk_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "trk_part"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/trk_top_func.sdc"]},
-  "goal": {"figure": "bench_replay_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/trk_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_replay_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -15,9 +15,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8, "target_ns": 8}
+    {
+      "port": "clk",
+      "period_ns": 8,
+      "target_ns": 8
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "trk_tb",
     "files": [
@@ -35,6 +43,7 @@
       "rtl/trk_regs.sv",
       "rtl/trk_top.sv",
       "model/trk_model_pkg.sv",
+      "tb/trk_tb_pkg.sv",
       "tb/trk_tb.sv"
     ],
     "instance": "dut.u_part0",
@@ -42,13 +51,28 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/trk_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/trk_part_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/trk_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
