@@ -108,6 +108,7 @@ module trk_code_mem #(
   end
 
   // sram ports
+  // fetches are held off in reset, where the wrappers' test state is not yet known
   logic [1:0]        request;
   logic [1:0]        fetching;
   logic [11:0]       index [2];
@@ -118,7 +119,7 @@ module trk_code_mem #(
 
   for (genvar s = 0; s < 2; s++) begin : g_sram
     assign index[s]    = fetch_index[{pair, 1'(s)}];
-    assign fetching[s] = fetch_cycle && coded[{pair, 1'(s)}] && !testing[s];
+    assign fetching[s] = rst_n && fetch_cycle && coded[{pair, 1'(s)}] && !testing[s];
     assign request[s]  = fetching[s] || (bus_issue && bus_sram == 1'(s));
     assign address[s]  = fetch_cycle ? {pair, index[s][11:6]} : {bus_addr_q[9:7], bus_addr_q[5:0]};
 

@@ -125,8 +125,13 @@ module trk_lane (
   logic        cos_double;
   logic        sin_negate;
   logic        sin_double;
-  logic [6:0]  wipe_i;
-  logic [6:0]  wipe_q;
+  logic [6:1]  wipe_i;
+  logic [6:1]  wipe_q;
+  // one product is odd and the other even, so bit 0 of a sum is always 1 and is not stored
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]  sum_i;
+  logic [6:0]  sum_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign sample        = smp_valid ? {smp_l1_i, smp_l1_q, smp_l5_i, smp_l5_q} : sample_hold;
   assign sample_i      = state[wipe_chan].band ? sample[7:4] : sample[15:12];
@@ -150,13 +155,16 @@ module trk_lane (
     endcase
   end
 
+  assign sum_i = weigh(sample_i, cos_negate, cos_double) + weigh(sample_q, sin_negate, sin_double);
+  assign sum_q = weigh(sample_q, cos_negate, cos_double) + weigh(sample_i, !sin_negate, sin_double);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wipe_i <= '0;
       wipe_q <= '0;
     end else begin
-      wipe_i <= weigh(sample_i, cos_negate, cos_double) + weigh(sample_q, sin_negate, sin_double);
-      wipe_q <= weigh(sample_q, cos_negate, cos_double) + weigh(sample_i, !sin_negate, sin_double);
+      wipe_i <= sum_i[6:1];
+      wipe_q <= sum_q[6:1];
     end
   end
 
@@ -283,7 +291,7 @@ module trk_lane (
       logic       flip;
       logic [6:0] wipe;
       flip = (j >= 4) ? early : (j >= 2) ? prompt : late;
-      wipe = j[0] ? wipe_i : wipe_q;
+      wipe = j[0] ? {wipe_i, 1'b1} : {wipe_q, 1'b1};
       sums[j] = accumulate(base[slot].acc[j], flip ? -wipe : wipe);
     end
   end

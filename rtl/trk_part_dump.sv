@@ -43,22 +43,14 @@ module trk_part_dump #(
 
   // arbitration state
   logic             second;
-  logic [INDEX-1:0] source;
+  logic [53:0]      second_payload;
   logic [INDEX-1:0] granted;
   logic             take;
   logic [INDEX-1:0] take_source;
-
-  // A source stays valid in the cycle of its take pulse, so it is left out
-  // of that cycle's choice.
-  logic [SOURCES-1:0] candidates;
-  logic               found;
-  logic [INDEX-1:0]   pick;
+  logic             found;
+  logic [INDEX-1:0] pick;
 
   always_comb begin
-    candidates = valid;
-    if (take) begin
-      candidates[take_source] = 1'b0;
-    end
     found = 1'b0;
     pick  = granted;
     for (int step = 1; step <= SOURCES; step++) begin
@@ -67,7 +59,7 @@ module trk_part_dump #(
       if (index >= SOURCES) begin
         index = index - SOURCES;
       end
-      if (!found && candidates[index]) begin
+      if (!found && valid[index]) begin
         found = 1'b1;
         pick  = INDEX'(index);
       end
@@ -75,40 +67,42 @@ module trk_part_dump #(
   end
 
   // output stage
-  // The stream's ready goes straight to the output registers' enable. A
-  // registered ready would come one cycle late and a taken beat would be
-  // offered twice.
+  // The stream's ready drives the output registers' enable directly, since a
+  // registered ready comes a cycle late and a taken beat would be offered
+  // twice. A record is taken from its source as its first beat is loaded and
+  // its second beat waits here, so the overrun bit it carries is the one of
+  // the moment its holding register empties.
   logic advance;
 
   assign advance = ~dump_valid | dump_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_valid  <= 1'b0;
-      dump_data   <= '0;
-      dump_last   <= 1'b0;
-      second      <= 1'b0;
-      source      <= '0;
-      granted     <= INDEX'(SOURCES - 1);
-      take        <= 1'b0;
-      take_source <= '0;
+      dump_valid     <= 1'b0;
+      dump_data      <= '0;
+      dump_last      <= 1'b0;
+      second         <= 1'b0;
+      second_payload <= '0;
+      granted        <= INDEX'(SOURCES - 1);
+      take           <= 1'b0;
+      take_source    <= '0;
     end else begin
       take <= 1'b0;
       if (advance) begin
         if (second) begin
-          dump_valid  <= 1'b1;
-          dump_data   <= {10'b0, payload[source][53:0]};
-          dump_last   <= 1'b1;
-          second      <= 1'b0;
-          take        <= 1'b1;
-          take_source <= source;
-        end else if (found) begin
           dump_valid <= 1'b1;
-          dump_data  <= {header[pick], payload[pick][107:54]};
-          dump_last  <= 1'b0;
-          second     <= 1'b1;
-          source     <= pick;
-          granted    <= pick;
+          dump_data  <= {10'b0, second_payload};
+          dump_last  <= 1'b1;
+          second     <= 1'b0;
+        end else if (found) begin
+          dump_valid     <= 1'b1;
+          dump_data      <= {header[pick], payload[pick][107:54]};
+          dump_last      <= 1'b0;
+          second         <= 1'b1;
+          second_payload <= payload[pick][53:0];
+          granted        <= pick;
+          take           <= 1'b1;
+          take_source    <= pick;
         end else begin
           dump_valid <= 1'b0;
         end

@@ -26,8 +26,8 @@ module trk_replay (
 );
 
   // The first chips of a pass can only be read once its first sample names
-  // the half, and they return eight cycles later. The samples wait that long
-  // in a delay line, so the correlator runs DELAY cycles behind the pins.
+  // the half, and they return eight cycles later. The samples wait for them
+  // in a delay line, so the correlator runs nine cycles behind its inputs.
   localparam int DELAY = 9;
 
   typedef struct packed {
@@ -77,19 +77,19 @@ module trk_replay (
     end
   end
 
-  sample_t exec;
+  sample_t current;
   logic    entry_first;
   logic    entry_last;
   logic    ahead_first;
-  logic    exec_first;
-  logic    exec_last;
+  logic    current_first;
+  logic    current_last;
 
-  assign exec        = line[DELAY-1];
-  assign entry_first = entry.valid & entry.first;
-  assign entry_last  = entry.valid & entry.last;
-  assign ahead_first = line[DELAY-2].valid & line[DELAY-2].first;
-  assign exec_first  = exec.valid & exec.first;
-  assign exec_last   = exec.valid & exec.last;
+  assign current       = line[DELAY-1];
+  assign entry_first   = entry.valid & entry.first;
+  assign entry_last    = entry.valid & entry.last;
+  assign ahead_first   = line[DELAY-2].valid & line[DELAY-2].first;
+  assign current_first = current.valid & current.first;
+  assign current_last  = current.valid & current.last;
 
   // start register
   logic [27:0] shadow_carr;
@@ -141,7 +141,7 @@ module trk_replay (
       loaded       <= (loaded & ~entry_first) | (start_we & (start_index == 3'd5) & start_wdata[0]);
       copy_pending <= entry_first | (copy_pending & ~ahead_first);
       in_pass      <= (in_pass | entry_first) & ~entry_last;
-      tail         <= entry_last | (tail & ~exec_last);
+      tail         <= entry_last | (tail & ~current_last);
     end
   end
 
@@ -169,8 +169,8 @@ module trk_replay (
   assign start_position = shadow_chip - 12'd1;
   assign refill_req     = refill & ~tail;
 
-  // Refills stop at the last sample at the pins, because a read issued after
-  // it would return among the next pass's first two words.
+  // Refills stop once the last sample has entered, because a read issued
+  // after it would return among the next pass's first two words.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_second <= 1'b0;
@@ -205,7 +205,7 @@ module trk_replay (
   // straight from the input register.
   assign load_low  = chip_valid_q & ahead_first;
   assign load_high = chip_valid_q & ~ahead_first;
-  assign high_now  = (chip_valid_q & exec_first) ? chip_data_q : word_high;
+  assign high_now  = (chip_valid_q & current_first) ? chip_data_q : word_high;
   assign word_pair = {high_now[1:0], word_low};
   assign window    = word_pair[{1'b0, offset} +: 3];
 
@@ -221,7 +221,7 @@ module trk_replay (
 
   assign code_sum = {1'b0, code_phase} + {1'b0, code_rate};
   assign advance  = code_sum[28];
-  assign refill   = exec.valid & advance & (offset == 5'd31);
+  assign refill   = current.valid & advance & (offset == 5'd31);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,7 +240,7 @@ module trk_replay (
       offset     <= start_position[4:0];
       band       <= band_q;
       tag        <= shadow_tag;
-    end else if (exec.valid) begin
+    end else if (current.valid) begin
       carr_phase <= carr_phase + carr_rate;
       code_phase <= code_sum[27:0];
       if (advance) begin
@@ -273,8 +273,8 @@ module trk_replay (
   logic signed [4:0] wipe_i;
   logic signed [4:0] wipe_q;
 
-  assign level_i = exec.i[1] ? (exec.i[0] ? -3'sd3 : -3'sd1) : (exec.i[0] ? 3'sd3 : 3'sd1);
-  assign level_q = exec.q[1] ? (exec.q[0] ? -3'sd3 : -3'sd1) : (exec.q[0] ? 3'sd3 : 3'sd1);
+  assign level_i = current.i[1] ? (current.i[0] ? -3'sd3 : -3'sd1) : (current.i[0] ? 3'sd3 : 3'sd1);
+  assign level_q = current.q[1] ? (current.q[0] ? -3'sd3 : -3'sd1) : (current.q[0] ? 3'sd3 : 3'sd1);
 
   always_comb begin
     case (carr_phase[27:25])
@@ -322,9 +322,9 @@ module trk_replay (
       product_q       <= '0;
       product_replica <= '0;
     end else begin
-      product_valid   <= exec.valid;
-      product_first   <= exec.first;
-      product_last    <= exec.last;
+      product_valid   <= current.valid;
+      product_first   <= current.first;
+      product_last    <= current.last;
       product_i       <= wipe_i;
       product_q       <= wipe_q;
       product_replica <= {early, prompt, late};
@@ -362,6 +362,21 @@ module trk_replay (
     end
   end
 
+  // The next pass's copy lands while the last product is still being added,
+  // so the finishing pass's tag and band are kept here.
+  logic [4:0] finish_tag;
+  logic       finish_band;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish_tag  <= '0;
+      finish_band <= 1'b0;
+    end else if (current_last) begin
+      finish_tag  <= tag;
+      finish_band <= band;
+    end
+  end
+
   assign sums_flat      = {sums[0], sums[1], sums[2], sums[3], sums[4], sums[5]};
   assign sums_next_flat = {sums_next[0], sums_next[1], sums_next[2],
                            sums_next[3], sums_next[4], sums_next[5]};
@@ -378,13 +393,13 @@ module trk_replay (
     end else begin
       if (finish & ~result_valid) begin
         result_valid <= 1'b1;
-        result_tag   <= tag;
-        result_band  <= band;
+        result_tag   <= finish_tag;
+        result_band  <= finish_band;
         result_data  <= sums_next_flat;
       end else if (waiting & ~result_valid) begin
         result_valid <= 1'b1;
-        result_tag   <= tag;
-        result_band  <= band;
+        result_tag   <= finish_tag;
+        result_band  <= finish_band;
         result_data  <= sums_flat;
         waiting      <= 1'b0;
       end else if (result_take) begin
