@@ -135,7 +135,7 @@ CARR_PHASE  +0x0C   RW    0      27:0
 CODE_PHASE  +0x10   RW    0      27:0
 CHIP        +0x14   RW    0      E1: 11:0 index ``n``, 16 ``c[n-1]``, 17 ``c[n]``, 18 ``c[n+1]``,
                                  19 ``c[n+2]``; L5: 13:0 count ``n``, 16 ``c[n-1]``
-LFSR        +0x18   RW    0      12:0 ``xa``; 28:16 ``xb``
+LFSR        +0x18   RW    0      L5 only: 12:0 ``xa``; 28:16 ``xb``. Reads as zero on E1
 STATUS      +0x1C   RW    0      0 overrun (sticky, write 1 to clear); 1 dump holding full;
                                  2 snapshot record pending
 CAPS        0x800   RO           3:0 ``LANES``; 12:8 channels
@@ -156,7 +156,9 @@ RPL_CTRL    0x854   RW    0      write bit 0 = 1: the start state is loaded. Rea
                                  1 result held; 2 pass active
 ==========  ======  ====  =====  =========================================================
 
-Word ``w`` of the code memory holds chips ``64 (w % 64)`` to ``64 (w % 64) + 63``
+``CHIP`` and ``LFSR`` are read and written in the layout of the band that
+``CFG`` holds at that moment, so ``CFG`` is written first when a channel is set
+up. Word ``w`` of the code memory holds chips ``64 (w % 64)`` to ``64 (w % 64) + 63``
 of channel ``w / 64``. Other offsets in the window answer ``SLVERR``.
 
 Requests that meet

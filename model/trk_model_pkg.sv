@@ -664,7 +664,7 @@ package trk_model_pkg;
           end
         end
         REG_LFSR: begin
-          if (!enable) begin
+          if (!enable && band) begin
             xa = data[12:0];
             xb = data[28:16];
           end
@@ -686,7 +686,7 @@ package trk_model_pkg;
             return {15'b0, window[0], 2'b0, count};
           return {12'b0, window, 4'b0, count[11:0]};
         end
-        REG_LFSR: return {3'b0, xb, 3'b0, xa};
+        REG_LFSR: return band ? {3'b0, xb, 3'b0, xa} : 32'b0;
         REG_STATUS: return {29'b0, snap_pending, dump_full, overrun};
         default: return '0;
       endcase
