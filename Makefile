@@ -32,3 +32,7 @@ check:
 signoff:
 	signoff run signoff/trk_part.toml --out $(SIGNOFF_OUT)/trk_part
 	signoff run signoff/trk_top.toml --out $(SIGNOFF_OUT)/trk_top
+
+check-chains:
+	python3 scripts/check_chains.py --build $(BUILD) --stage place
+	python3 -m unittest -q tests/scan/test_check_chains.py

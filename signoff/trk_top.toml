@@ -87,3 +87,8 @@ name = ["tap_tms", "tap_tdi", "tap_tdo"]
 modes = ["capture"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
