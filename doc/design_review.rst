@@ -6,8 +6,8 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second set of cases was
 found later by reading the plan against the requirements. Each fault below has
 its failing case, its severity, the fix now in the specification, and the test
-or run that covers it. The state column says whether that test or run has been
-done and with what result; the runs are recorded under runs/.
+or run that covers it, with its result where it has run. Runs are recorded
+under runs/.
 
 First review
 ------------
@@ -146,4 +146,6 @@ Second review
      - None in the sizing rule: ``LANES`` follows the planned cell count, as
        the plan requires, and the area is measured at the first synthesis.
        The miss, if it stands, is listed with its figure and what was tried.
-     - First synthesis area and the floorplan check's L area.
+     - First synthesis: ``LANES`` = 3 (125,375 cells). Placement: the L is
+       8.33 mm2, listed as a miss; the record of the first placement gives
+       the cause.
