@@ -93,7 +93,7 @@ Top registers
 ============  =====  ====  =======  ===========================================================
 register      addr   type  reset    fields
 ============  =====  ====  =======  ===========================================================
-ID            0x000  RO    0x54524B01
+ID            0x000  RO             0x54524B01
 CAPS          0x004  RO             3:0 ``LANES``; 15:8 channels (16 x ``LANES``); 19:16 partitions (4)
 STATUS        0x008  RO             0 capture active; 1 buffer being captured; 2 buffer 0 held;
                                     3 buffer 1 held; 4 records pending; 5 pass active; 6 pass
@@ -153,7 +153,7 @@ RPL_CRATE   0x848   RW    0      27:0 carrier rate
 RPL_KRATE   0x84C   RW    0      27:0 code rate
 RPL_CHIP    0x850   RW    0      11:0 first prompt chip ``p0``; 20:16 tag
 RPL_CTRL    0x854   RW    0      write bit 0 = 1: the start state is loaded. Reads: 0 loaded;
-                                 1 result held; 2 pass active
+                                 1 result held; 2 pass announced or active
 ==========  ======  ====  =====  =========================================================
 
 ``CHIP`` and ``LFSR`` are read and written in the layout of the band that
@@ -184,8 +184,10 @@ chip command while one runs, or for the half  refused
 of an active or queued pass
 chip SRAM: replay read, chip write, bus read  replay read first, then the chip write, then the bus
 in one cycle                                  read; the others wait a cycle
-start register written around a pass's first  the write lands before or after the copy; the order is
-sample                                        free. Software writes after ``IRQ_STATUS.PASS_STARTED``
+start register written around a pass's        the write lands before or after the announcement; the
+announcement                                  order is free. A write that arrives after it is held off
+                                              for at most 12 cycles, until the copy. Software writes
+                                              after ``IRQ_STATUS.PASS_STARTED``
 holding register full at the channel's epoch  newer record dropped, overrun bit set, ``DROPS`` counts
 AXI write and read waiting together           write first
 ============================================  =======================================================
@@ -224,8 +226,9 @@ clk, rst_n             in   1      clock; synchronized reset from the top
 smp_valid, smp_first   in   1      broadcast sample and snapshot mark
 smp_l1_i ... smp_l5_q  in   4      broadcast samples
 rpl_valid              in   1      replay sample
-rpl_first, rpl_last    in   1      first and last sample of a pass
-rpl_band, rpl_half     in   1      band and chip half of the pass, held for the pass
+rpl_first              in   1      announcement of a pass, then its first sample
+rpl_last               in   1      last sample of a pass
+rpl_band, rpl_half     in   1      band and chip half of the pass, with its announcement
 rpl_i, rpl_q           in   2      2-bit replay sample
 chip_req               out  1      read of a chip word
 chip_addr              out  8      ``{half, word}``
@@ -249,3 +252,13 @@ mbist_fail             out  2      failing SRAM, held with ``mbist_done``
 scan_en, scan_mode     in   1
 scan_in, scan_out      i/o  3
 =====================  ===  =====  ========================================================
+
+The replay stream has no flow control, and ``rpl_first`` is high twice for
+every pass. The first time announces the pass exactly 12 cycles before its
+first sample and carries the pass's ``rpl_band`` and ``rpl_half``, which are
+read only then. On an idle stream ``rpl_valid`` is low in that cycle. During a
+pass the cycle also carries one of the running pass's samples, with
+``rpl_valid`` high, and the partition tells the two apart by the order of the
+pulses. The second time, with ``rpl_valid`` high, marks the pass's first
+sample. The partition takes each sample into its input register and
+correlates it in the next cycle.

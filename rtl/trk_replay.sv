@@ -25,10 +25,12 @@ module trk_replay (
   input  logic         result_take
 );
 
-  // The first chips of a pass can only be read once its first sample names
-  // the half, and they return eight cycles later. The samples wait for them
-  // in a delay line, so the correlator runs nine cycles behind its inputs.
-  localparam int DELAY = 9;
+  localparam logic [3:0] LEAD = 4'd12;
+
+  // The running pass can use both window words until its last sample, one
+  // cycle before the next pass's first. The first word is therefore asked for
+  // so that it returns in that cycle, and the second with the first sample.
+  localparam logic [3:0] FETCH = LEAD - 4'd9;
 
   typedef struct packed {
     logic       valid;
@@ -61,35 +63,46 @@ module trk_replay (
     end
   end
 
-  // delay line
-  sample_t line [DELAY];
+  // announcement
+  // rpl_first comes in pairs: the announcement, then the first sample LEAD
+  // cycles later. An announcement during a pass rides on one of its samples.
+  logic [3:0] lead;
+  logic       announce;
+  logic       copy;
+  logic       starting;
+  logic       sample_last;
+  logic       next_band;
+  logic       half;
+
+  assign announce    = entry.first & (lead == 4'd0);
+  assign copy        = lead == LEAD - 4'd1;
+  assign starting    = entry.valid & entry.first & (lead == LEAD);
+  assign sample_last = entry.valid & entry.last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < DELAY; k++) begin
-        line[k] <= '0;
-      end
+      lead      <= '0;
+      next_band <= 1'b0;
+      half      <= 1'b0;
     end else begin
-      line[0] <= entry;
-      for (int k = 1; k < DELAY; k++) begin
-        line[k] <= line[k-1];
+      if (announce) begin
+        lead      <= 4'd1;
+        next_band <= band_q;
+        half      <= half_q;
+      end else if (lead == LEAD) begin
+        lead <= 4'd0;
+      end else if (lead != 4'd0) begin
+        lead <= lead + 4'd1;
       end
     end
   end
 
-  sample_t current;
-  logic    entry_first;
-  logic    entry_last;
-  logic    ahead_first;
-  logic    current_first;
-  logic    current_last;
-
-  assign current       = line[DELAY-1];
-  assign entry_first   = entry.valid & entry.first;
-  assign entry_last    = entry.valid & entry.last;
-  assign ahead_first   = line[DELAY-2].valid & line[DELAY-2].first;
-  assign current_first = current.valid & current.first;
-  assign current_last  = current.valid & current.last;
+  // disabled in reset, where a four-state start leaves the counter unknown
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+      lead == 4'd0 || ((entry.first == (lead == LEAD)) && (lead != LEAD || entry.valid)))
+    else $error("replay first sample not %0d cycles after its announcement", LEAD);
+  /* verilator lint_on SYNCASYNCNET */
 
   // start register
   logic [27:0] shadow_carr;
@@ -99,14 +112,12 @@ module trk_replay (
   logic [11:0] shadow_chip;
   logic [4:0]  shadow_tag;
   logic        loaded;
-  logic        copy_pending;
   logic        in_pass;
-  logic        tail;
   logic        waiting;
 
-  // Writes are held off from the first sample at the pins until the copy,
-  // so that the copy and the first chip reads see the same start state.
-  assign start_locked = entry_first | copy_pending;
+  // Writes are held off from the announcement until the copy, so that the
+  // chip prefetch and the copy see the state taken at the announcement.
+  assign start_locked = announce | ((lead != 4'd0) & (lead != LEAD));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,15 +144,11 @@ module trk_replay (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loaded       <= 1'b0;
-      copy_pending <= 1'b0;
-      in_pass      <= 1'b0;
-      tail         <= 1'b0;
+      loaded  <= 1'b0;
+      in_pass <= 1'b0;
     end else begin
-      loaded       <= (loaded & ~entry_first) | (start_we & (start_index == 3'd5) & start_wdata[0]);
-      copy_pending <= entry_first | (copy_pending & ~ahead_first);
-      in_pass      <= (in_pass | entry_first) & ~entry_last;
-      tail         <= entry_last | (tail & ~current_last);
+      loaded  <= (loaded & ~announce) | (start_we & (start_index == 3'd5) & start_wdata[0]);
+      in_pass <= starting | (in_pass & ~sample_last);
     end
   end
 
@@ -152,7 +159,7 @@ module trk_replay (
       3'd2:    start_rdata = {4'b0, shadow_carr_rate};
       3'd3:    start_rdata = {4'b0, shadow_code_rate};
       3'd4:    start_rdata = {11'b0, shadow_tag, 4'b0, shadow_chip};
-      3'd5:    start_rdata = {29'b0, in_pass | tail, result_valid, loaded};
+      3'd5:    start_rdata = {29'b0, in_pass | (lead != 4'd0), result_valid, loaded};
       default: start_rdata = '0;
     endcase
   end
@@ -161,30 +168,33 @@ module trk_replay (
 
   // chip reads
   logic [11:0] start_position;
+  logic        fetch_first;
   logic        fetch_second;
   logic [6:0]  next_word;
   logic        refill;
   logic        refill_req;
 
   assign start_position = shadow_chip - 12'd1;
-  assign refill_req     = refill & ~tail;
+  assign fetch_first    = lead == FETCH;
+  assign fetch_second   = lead == FETCH + 4'd1;
 
-  // Refills stop once the last sample has entered, because a read issued
-  // after it would return among the next pass's first two words.
+  // Refill reads stop from the announcement to the first sample. The running
+  // pass ends within that time, and a word read then would land among the
+  // next pass's prefetched words.
+  assign refill_req = refill & ~announce & ((lead == 4'd0) | (lead == LEAD));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_second <= 1'b0;
-      chip_req     <= 1'b0;
-      chip_addr    <= '0;
-      next_word    <= '0;
+      chip_req  <= 1'b0;
+      chip_addr <= '0;
+      next_word <= '0;
     end else begin
-      fetch_second <= entry_first;
-      chip_req     <= entry_first | fetch_second | refill_req;
-      if (entry_first) begin
-        chip_addr <= {half_q, start_position[11:5]};
+      chip_req <= fetch_first | fetch_second | refill_req;
+      if (fetch_first) begin
+        chip_addr <= {half, start_position[11:5]};
         next_word <= start_position[11:5] + 7'd1;
       end else if (fetch_second | refill_req) begin
-        chip_addr <= {half_q, next_word};
+        chip_addr <= {half, next_word};
         next_word <= next_word + 7'd1;
       end
     end
@@ -200,12 +210,10 @@ module trk_replay (
   logic        load_low;
   logic        load_high;
 
-  // word_low holds chip p-1 at bit offset, word_high the word after it. The
-  // pass's second word lands in the cycle of its first sample and is used
-  // straight from the input register.
-  assign load_low  = chip_valid_q & ahead_first;
-  assign load_high = chip_valid_q & ~ahead_first;
-  assign high_now  = (chip_valid_q & current_first) ? chip_data_q : word_high;
+  // word_low holds chip p-1 at bit offset, word_high the word after it
+  assign load_low  = chip_valid_q & copy;
+  assign load_high = chip_valid_q & ~copy;
+  assign high_now  = (chip_valid_q & starting) ? chip_data_q : word_high;
   assign word_pair = {high_now[1:0], word_low};
   assign window    = word_pair[{1'b0, offset} +: 3];
 
@@ -221,8 +229,10 @@ module trk_replay (
 
   assign code_sum = {1'b0, code_phase} + {1'b0, code_rate};
   assign advance  = code_sum[28];
-  assign refill   = current.valid & advance & (offset == 5'd31);
+  assign refill   = entry.valid & advance & (offset == 5'd31);
 
+  // The copy lands with the running pass's last sample at the latest, whose
+  // own update is no longer needed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carr_phase <= '0;
@@ -232,15 +242,15 @@ module trk_replay (
       offset     <= '0;
       band       <= 1'b0;
       tag        <= '0;
-    end else if (ahead_first) begin
+    end else if (copy) begin
       carr_phase <= shadow_carr;
       code_phase <= shadow_code;
       carr_rate  <= shadow_carr_rate;
       code_rate  <= shadow_code_rate;
       offset     <= start_position[4:0];
-      band       <= band_q;
+      band       <= next_band;
       tag        <= shadow_tag;
-    end else if (current.valid) begin
+    end else if (entry.valid) begin
       carr_phase <= carr_phase + carr_rate;
       code_phase <= code_sum[27:0];
       if (advance) begin
@@ -273,8 +283,8 @@ module trk_replay (
   logic signed [4:0] wipe_i;
   logic signed [4:0] wipe_q;
 
-  assign level_i = current.i[1] ? (current.i[0] ? -3'sd3 : -3'sd1) : (current.i[0] ? 3'sd3 : 3'sd1);
-  assign level_q = current.q[1] ? (current.q[0] ? -3'sd3 : -3'sd1) : (current.q[0] ? 3'sd3 : 3'sd1);
+  assign level_i = entry.i[1] ? (entry.i[0] ? -3'sd3 : -3'sd1) : (entry.i[0] ? 3'sd3 : 3'sd1);
+  assign level_q = entry.q[1] ? (entry.q[0] ? -3'sd3 : -3'sd1) : (entry.q[0] ? 3'sd3 : 3'sd1);
 
   always_comb begin
     case (carr_phase[27:25])
@@ -322,9 +332,9 @@ module trk_replay (
       product_q       <= '0;
       product_replica <= '0;
     end else begin
-      product_valid   <= current.valid;
-      product_first   <= current.first;
-      product_last    <= current.last;
+      product_valid   <= entry.valid;
+      product_first   <= starting;
+      product_last    <= sample_last;
       product_i       <= wipe_i;
       product_q       <= wipe_q;
       product_replica <= {early, prompt, late};
@@ -371,7 +381,7 @@ module trk_replay (
     if (!rst_n) begin
       finish_tag  <= '0;
       finish_band <= 1'b0;
-    end else if (current_last) begin
+    end else if (sample_last) begin
       finish_tag  <= tag;
       finish_band <= band;
     end

@@ -59,6 +59,12 @@ module trk_snapshot (
 );
 
   localparam logic [12:0] LAST_SAMPLE = 13'h1FFF;
+  localparam logic [3:0]  LEAD        = 4'd12;
+
+  // The announcement takes the place of a read in the pipeline, so a pass
+  // that follows back to back is announced LEAD - 1 cycles before the running
+  // pass's last read, and its first read comes right after that one.
+  localparam logic [12:0] ANNOUNCE_INDEX = LAST_SAMPLE - 13'(LEAD) + 13'd1;
 
   function automatic logic [1:0] requantize(input logic [3:0] code, input logic [2:0] limit);
     logic [2:0] magnitude;
@@ -84,7 +90,9 @@ module trk_snapshot (
   logic [12:0] rpl_index;
   logic        first_read;
   logic        last_read;
-  logic        start_pass;
+  logic        announce;
+  logic [3:0]  lead;
+  logic        launch;
   logic        pass_refused;
 
   logic [5:0]  quiet_count;
@@ -186,9 +194,13 @@ module trk_snapshot (
   end
 
   // pass sequencer
+  // The queued pass is announced when every partition is ready. It stays
+  // queued, with its half and buffer guarded, until its first read.
   assign first_read   = pass_active & (rpl_index == 13'd0);
   assign last_read    = pass_active & (rpl_index == LAST_SAMPLE);
-  assign start_pass   = pass_queued & (&part_rpl_ready) & (~pass_active | last_read);
+  assign announce     = pass_queued & (lead == 4'd0) & (&part_rpl_ready) &
+                        (~pass_active | (rpl_index >= ANNOUNCE_INDEX));
+  assign launch       = lead == LEAD - 4'd1;
   assign pass_refused = pass_cmd & (pass_queued | ~held[pass_buffer] |
                                     (capture_active & (capture_buffer == pass_buffer)));
 
@@ -196,6 +208,7 @@ module trk_snapshot (
     if (!rst_n) begin
       pass_active   <= 1'b0;
       pass_queued   <= 1'b0;
+      lead          <= '0;
       rpl_index     <= '0;
       active_buffer <= 1'b0;
       active_band   <= 1'b0;
@@ -211,7 +224,14 @@ module trk_snapshot (
       if (pass_active) begin
         rpl_index <= rpl_index + 13'd1;
       end
-      if (start_pass) begin
+      if (announce) begin
+        lead <= 4'd1;
+      end else if (launch) begin
+        lead <= 4'd0;
+      end else if (lead != 4'd0) begin
+        lead <= lead + 4'd1;
+      end
+      if (launch) begin
         pass_active   <= 1'b1;
         pass_queued   <= 1'b0;
         active_buffer <= queued_buffer;
@@ -320,47 +340,47 @@ module trk_snapshot (
   logic        stage1_valid;
   logic        stage1_first;
   logic        stage1_last;
+  logic        stage1_announce;
   logic [3:0]  stage1_slot;
   logic [1:0]  stage1_sram;
-  logic        stage1_half;
   logic        stage2_valid;
   logic        stage2_first;
   logic        stage2_last;
+  logic        stage2_announce;
   logic [3:0]  stage2_slot;
   logic [1:0]  stage2_sram;
-  logic        stage2_half;
   logic [3:0]  replay_nibble;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage1_first <= 1'b0;
-      stage1_last  <= 1'b0;
-      stage1_slot  <= '0;
-      stage1_sram  <= '0;
-      stage1_half  <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage2_first <= 1'b0;
-      stage2_last  <= 1'b0;
-      stage2_slot  <= '0;
-      stage2_sram  <= '0;
-      stage2_half  <= 1'b0;
+      stage1_valid    <= 1'b0;
+      stage1_first    <= 1'b0;
+      stage1_last     <= 1'b0;
+      stage1_announce <= 1'b0;
+      stage1_slot     <= '0;
+      stage1_sram     <= '0;
+      stage2_valid    <= 1'b0;
+      stage2_first    <= 1'b0;
+      stage2_last     <= 1'b0;
+      stage2_announce <= 1'b0;
+      stage2_slot     <= '0;
+      stage2_sram     <= '0;
     end else begin
-      stage1_valid <= pass_active;
-      stage1_first <= first_read;
-      stage1_last  <= last_read;
-      stage2_valid <= stage1_valid;
-      stage2_first <= stage1_first;
-      stage2_last  <= stage1_last;
+      stage1_valid    <= pass_active;
+      stage1_first    <= first_read;
+      stage1_last     <= last_read;
+      stage1_announce <= announce;
+      stage2_valid    <= stage1_valid;
+      stage2_first    <= stage1_first;
+      stage2_last     <= stage1_last;
+      stage2_announce <= stage1_announce;
       if (pass_active) begin
         stage1_slot <= rpl_index[3:0];
         stage1_sram <= {active_buffer, active_band};
-        stage1_half <= active_half;
       end
       if (stage1_valid) begin
         stage2_slot <= stage1_slot;
         stage2_sram <= stage1_sram;
-        stage2_half <= stage1_half;
       end
     end
   end
@@ -368,6 +388,8 @@ module trk_snapshot (
   assign replay_nibble = sram_rdata[stage2_sram][{stage2_slot, 2'b00} +: 4];
 
   // sample select register
+  // The queued band and half cannot change before the launch, so the
+  // announcement takes them straight from the queue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpl_valid <= 1'b0;
@@ -379,13 +401,15 @@ module trk_snapshot (
       rpl_q     <= '0;
     end else begin
       rpl_valid <= stage2_valid;
-      rpl_first <= stage2_first;
+      rpl_first <= stage2_first | stage2_announce;
       rpl_last  <= stage2_last;
+      if (stage2_announce) begin
+        rpl_band <= queued_band;
+        rpl_half <= queued_half;
+      end
       if (stage2_valid) begin
-        rpl_band <= stage2_sram[0];
-        rpl_half <= stage2_half;
-        rpl_i    <= replay_nibble[1:0];
-        rpl_q    <= replay_nibble[3:2];
+        rpl_i <= replay_nibble[1:0];
+        rpl_q <= replay_nibble[3:2];
       end
     end
   end

@@ -7,6 +7,11 @@ module trk_part_tb;
   localparam int LANES = 4;
   localparam int CHANNELS = 4 * LANES;
   localparam int TIMEOUT = 200000;
+  localparam int LEAD = 12;
+  localparam int FOLLOW = SNAP_SAMPLES - LEAD;
+  // the start register is locked from the announcement to the copy, and an
+  // unlocked write is answered one cycle after its request
+  localparam int HELD_OFF = LEAD + 1;
 
   logic        clk;
   logic        rst_n;
@@ -401,16 +406,37 @@ module trk_part_tb;
     return replay_pass(start, band, snap, words);
   endfunction
 
-  // One pass of 8,192 samples. The stream is left valid at its end, so that a
-  // following call runs back to back.
-  task automatic run_pass(input trk_replay_start_t start, input logic band, input logic half);
+  // announcement on an idle stream, LEAD cycles ahead of the first sample
+  task automatic announce(input logic band, input logic half);
+    rpl_valid <= 1'b0;
+    rpl_first <= 1'b1;
+    rpl_last  <= 1'b0;
+    rpl_band  <= band;
+    rpl_half  <= half;
+    @(posedge clk);
+    rpl_first <= 1'b0;
+    rpl_band  <= 1'($urandom);
+    rpl_half  <= 1'($urandom);
+    repeat (LEAD - 1) @(posedge clk);
+  endtask
+
+  // One pass of 8,192 samples, announced beforehand. The next pass's
+  // announcement rides on sample next_at; at FOLLOW the next pass follows back
+  // to back, and later ones need next_at - FOLLOW idle cycles before it. Band
+  // and half are random outside the announcement, since only it carries them.
+  task automatic run_pass(input trk_replay_start_t start, input logic band, input logic half,
+                          input int next_at = -1, input logic next_band = 1'b0,
+                          input logic next_half = 1'b0);
     replay_expected.push_back(replay_record(0, start.tag, band, expected_pass(start, band, half)));
     for (int k = 0; k < SNAP_SAMPLES; k++) begin
+      if (k == next_at) begin
+        check(sts_rpl_ready, $sformatf("ready at the announcement on sample %0d", k));
+      end
       rpl_valid <= 1'b1;
-      rpl_first <= (k == 0);
+      rpl_first <= (k == 0) || (k == next_at);
       rpl_last  <= (k == SNAP_SAMPLES - 1);
-      rpl_band  <= band;
-      rpl_half  <= half;
+      rpl_band  <= (k == next_at) ? next_band : 1'($urandom);
+      rpl_half  <= (k == next_at) ? next_half : 1'($urandom);
       rpl_i     <= snap[k / 16][4 * (k % 16) +: 2];
       rpl_q     <= snap[k / 16][4 * (k % 16) + 2 +: 2];
       @(posedge clk);
@@ -644,8 +670,9 @@ module trk_part_tb;
       drive_samples(9000, 100);
       begin
         check(sts_rpl_ready, "ready before the first pass");
+        announce(1'b0, 1'b0);
         fork
-          run_pass(first_start, 1'b0, 1'b0);
+          run_pass(first_start, 1'b0, 1'b0, FOLLOW, 1'b1, 1'b1);
           begin
             logic [31:0] data;
             logic err;
@@ -655,15 +682,13 @@ module trk_part_tb;
             check(data == 32'h5, $sformatf("RPL_CTRL 0x%08h in a pass, next state loaded", data));
           end
         join
-        check(sts_rpl_ready, "ready before the second pass");
         fork
-          run_pass(second_start, 1'b1, 1'b1);
+          run_pass(second_start, 1'b1, 1'b1, FOLLOW, 1'b0, 1'b1);
           begin
             repeat (40) @(posedge clk);
             write_start(third_start);
           end
         join
-        check(sts_rpl_ready, "ready before the third pass");
         run_pass(third_start, 1'b0, 1'b1);
         stop_stream(1);
       end
@@ -681,9 +706,9 @@ module trk_part_tb;
     read_compare(REG_DROPS);
   endtask
 
-  // The start state is written in the cycle of a pass's first sample. The
+  // The start state is written in the cycle of a pass's announcement. The
   // write is held off until the copy, so the pass runs on the old state.
-  task automatic test_start_write_at_first_sample();
+  task automatic test_start_write_at_announcement();
     trk_replay_start_t old_start;
     trk_replay_start_t new_start;
     logic [31:0] unused_rdata;
@@ -695,16 +720,67 @@ module trk_part_tb;
     new_start.carrier_phase = old_start.carrier_phase ^ 28'h800_0000;
     write_start(old_start);
     fork
-      run_pass(old_start, 1'b1, 1'b0);
+      begin
+        announce(1'b1, 1'b0);
+        run_pass(old_start, 1'b1, 1'b0);
+      end
       begin
         cfg_access(1'b1, REG_RPL_CARR, {4'b0, new_start.carrier_phase}, unused_rdata, err,
                    cycles);
         void'(model.write(REG_RPL_CARR, {4'b0, new_start.carrier_phase}));
-        check(cycles >= 9, $sformatf("write held off for %0d cycles", cycles));
+        check(cycles >= HELD_OFF, $sformatf("write held off for %0d cycles", cycles));
       end
     join
     stop_stream(5);
     read_compare(REG_RPL_CARR);
+  endtask
+
+  // Announcements that come later than back to back: on the fifth sample
+  // after FOLLOW, on the last sample, and on the idle stream after it. Each
+  // next pass starts exactly LEAD cycles after its announcement.
+  task automatic test_late_announcements();
+    trk_replay_start_t starts [4];
+    int next_at [3] = '{FOLLOW + 5, SNAP_SAMPLES - 1, -1};
+    logic [3:0] bands = 4'b0110;
+    logic [3:0] halves = 4'b1100;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_both(12'(CHANNEL_STRIDE * c), 32'h0);
+    end
+    drain("before the late announcements");
+    ready_percent = 100;
+    fill_snapshot();
+    foreach (chip_half0[w]) begin
+      chip_half0[w] = $urandom;
+      chip_half1[w] = $urandom;
+    end
+    // the first pass refills on its sample 8,190, after the next announcement
+    starts[0] = random_start(34, 28'h7FF_FFFF);
+    starts[0].code_phase = 28'h0;
+    starts[1] = random_start(4064, 28'h7FF_FFF0);
+    starts[2] = random_start(2, 28'h555_5555);
+    starts[3] = random_start(63, 28'h7FF_FFFF);
+
+    write_start(starts[0]);
+    announce(bands[0], halves[0]);
+    for (int p = 0; p < 3; p++) begin
+      fork
+        run_pass(starts[p], bands[p], halves[p], next_at[p], bands[p+1], halves[p+1]);
+        begin
+          repeat (40) @(posedge clk);
+          write_start(starts[p+1]);
+        end
+      join
+      if (next_at[p] < 0) begin
+        stop_stream(1);
+        announce(bands[p+1], halves[p+1]);
+      end else begin
+        stop_stream(next_at[p] - FOLLOW);
+      end
+    end
+    run_pass(starts[3], bands[3], halves[3]);
+    stop_stream(1);
+    drain("late announcements");
   endtask
 
   // With the stream stopped, the first result waits in the output stage and
@@ -726,11 +802,13 @@ module trk_part_tb;
     starts[1] = random_start(100, 28'h7FF_0000);
     starts[2] = random_start(3000, 28'h00F_0000);
     write_start(starts[0]);
+    announce(1'b0, 1'b0);
     run_pass(starts[0], 1'b0, 1'b0);
     stop_stream(30);
     write_start(starts[1]);
     repeat (4) @(posedge clk);
     check(sts_rpl_ready, "ready with the first result in the output stage");
+    announce(1'b1, 1'b1);
     run_pass(starts[1], 1'b1, 1'b1);
     stop_stream(30);
     write_start(starts[2]);
@@ -738,6 +816,7 @@ module trk_part_tb;
     check(!sts_rpl_ready, "not ready while a result is held");
     cfg_read(REG_RPL_CTRL, data, err);
     check(data == 32'h3, $sformatf("RPL_CTRL 0x%08h with a result held", data));
+    announce(1'b0, 1'b1);
     run_pass(starts[2], 1'b0, 1'b1);
     stop_stream(30);
     cfg_read(REG_RPL_CTRL, data, err);
@@ -865,7 +944,8 @@ module trk_part_tb;
     if (only == "" || only == "registers") test_registers();
     if (only == "" || only == "code") test_code_memory();
     if (only == "" || only == "tracking") test_tracking_and_replay();
-    if (only == "" || only == "start") test_start_write_at_first_sample();
+    if (only == "" || only == "start") test_start_write_at_announcement();
+    if (only == "" || only == "late") test_late_announcements();
     if (only == "" || only == "waiting") test_result_waiting();
     if (only == "" || only == "drop") test_drop();
     if (only == "" || only == "mbist") test_memory_test();

@@ -138,13 +138,22 @@ module trk_top_smoke_tb;
   endfunction
 
   // replay stream at partition 0 against the captured samples
+  // rpl_first comes in pairs: the announcement, which carries the band and
+  // half, then the first sample 12 cycles later.
+  localparam int LEAD = 12;
+
   longint unsigned cycle = 0;
   longint unsigned first_read_cycle = 0;
+  longint unsigned first_reads [$];
+  longint unsigned announce_cycle = 0;
+  bit              announced = 1'b0;
+  int              announcements = 0;
   int              snap_first = -1;
   int              replay_band = 0;
   int              replay_index = 0;
   int              replay_errors = 0;
   int              replay_passes = 0;
+  int              announce_errors = 0;
   int              path_errors = 0;
 
   always @(posedge clk) begin
@@ -154,31 +163,89 @@ module trk_top_smoke_tb;
   always @(posedge clk) begin
     if (dut.u_snapshot.first_read) begin
       first_read_cycle = cycle;
+      first_reads.push_back(cycle);
+    end
+    if (dut.u_part0.rpl_first && !announced) begin
+      announced      = 1'b1;
+      announce_cycle = cycle;
+      if (dut.u_part0.rpl_band != 1'(announcements) || dut.u_part0.rpl_half != 1'b0) begin
+        announce_errors++;
+      end
+      announcements++;
+    end else if (dut.u_part0.rpl_first) begin
+      announced = 1'b0;
+      replay_index = 0;
+      replay_band  = announcements - 1;
+      if (!dut.u_part0.rpl_valid || cycle != announce_cycle + LEAD) begin
+        announce_errors++;
+      end
+      if (cycle != first_read_cycle + 4) begin
+        path_errors++;
+      end
     end
     if (dut.u_part0.rpl_valid) begin
       logic [15:0] sample;
       logic [1:0]  want_i;
       logic [1:0]  want_q;
-      if (dut.u_part0.rpl_first) begin
-        replay_index = 0;
-        if (cycle != first_read_cycle + 4) begin
-          path_errors++;
-        end
-      end
       sample = taken[snap_first + replay_index];
       want_i = requantize(replay_band == 0 ? sample[15:12] : sample[7:4]);
       want_q = requantize(replay_band == 0 ? sample[11:8] : sample[3:0]);
       if (dut.u_part0.rpl_i != want_i || dut.u_part0.rpl_q != want_q ||
-          dut.u_part0.rpl_band != 1'(replay_band) ||
           dut.u_part0.rpl_last != (replay_index == 8191)) begin
         replay_errors++;
       end
       if (dut.u_part0.rpl_last) begin
         replay_passes++;
-        replay_band = 1;
       end
       replay_index++;
     end
+  end
+
+  // Replay path in every partition. A sample leaves the SRAM wrapper two
+  // cycles after its read, is in the partition's input register three cycles
+  // later, and is taken by the correlator's product register in that cycle.
+  longint unsigned wrapper_cycle [4][$];
+  logic [3:0]      wrapper_nibble [4][$];
+  logic [3:0]      part_entry_valid;
+  logic [3:0]      part_product_valid;
+  logic [3:0]      entry_seen = 4'b0;
+  logic [3:0]      part_entry_nibble [4];
+  int              path_samples = 0;
+
+  assign part_entry_valid   = {dut.u_part3.u_replay.entry.valid, dut.u_part2.u_replay.entry.valid,
+                               dut.u_part1.u_replay.entry.valid, dut.u_part0.u_replay.entry.valid};
+  assign part_product_valid = {dut.u_part3.u_replay.product_valid,
+                               dut.u_part2.u_replay.product_valid,
+                               dut.u_part1.u_replay.product_valid,
+                               dut.u_part0.u_replay.product_valid};
+  assign part_entry_nibble[0] = {dut.u_part0.u_replay.entry.q, dut.u_part0.u_replay.entry.i};
+  assign part_entry_nibble[1] = {dut.u_part1.u_replay.entry.q, dut.u_part1.u_replay.entry.i};
+  assign part_entry_nibble[2] = {dut.u_part2.u_replay.entry.q, dut.u_part2.u_replay.entry.i};
+  assign part_entry_nibble[3] = {dut.u_part3.u_replay.entry.q, dut.u_part3.u_replay.entry.i};
+
+  always @(posedge clk) begin
+    if (dut.u_snapshot.stage2_valid) begin
+      if (dut.u_snapshot.stage2_first && cycle != first_read_cycle + 2) begin
+        path_errors++;
+      end
+      for (int p = 0; p < 4; p++) begin
+        wrapper_cycle[p].push_back(cycle);
+        wrapper_nibble[p].push_back(dut.u_snapshot.replay_nibble);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (entry_seen[p] && !part_product_valid[p]) begin
+        path_errors++;
+      end
+      if (part_entry_valid[p]) begin
+        path_samples++;
+        if (wrapper_cycle[p].size() == 0 || wrapper_cycle[p].pop_front() + 3 != cycle ||
+            wrapper_nibble[p].pop_front() != part_entry_nibble[p]) begin
+          path_errors++;
+        end
+      end
+    end
+    entry_seen <= part_entry_valid;
   end
 
   // chip reads answered six cycles after the request at each partition
@@ -204,6 +271,21 @@ module trk_top_smoke_tb;
           chip_errors++;
         end
       end
+    end
+  end
+
+  // cycles from an RPL_CMD write's address and data handshake to the pass
+  // sequencer, reported for the specification's command deadline
+  longint unsigned command_cycle = 0;
+  int              command_latency = -1;
+
+  always @(posedge clk) begin
+    if (aclk_phase && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready &&
+        s_axi_awaddr == 16'h0040) begin
+      command_cycle = cycle;
+    end
+    if (dut.u_snapshot.pass_cmd) begin
+      command_latency = int'(cycle - command_cycle);
     end
   end
 
@@ -418,17 +500,26 @@ module trk_top_smoke_tb;
     repeat (2000) @(posedge clk);
     read_word(16'h0044, value);
     check(value == 32'd8192, $sformatf("RPL_INTERVAL reads %0d", value));
+    check(first_reads.size() == 2 && first_reads[1] - first_reads[0] == 8192,
+          $sformatf("first reads %p, 8,192 cycles apart", first_reads));
     for (int p = 0; p < 4; p++) begin
       check(result_records[p] == 2, $sformatf("partition %0d sent %0d replay results", p, result_records[p]));
     end
     check(replay_passes == 2 && replay_errors == 0,
           $sformatf("%0d passes replayed with %0d wrong samples", replay_passes, replay_errors));
-    check(path_errors == 0, "first replay sample at the partition four cycles after its read");
+    check(announcements == 2 && announce_errors == 0,
+          $sformatf("%0d announcements with %0d errors of lead, band or half", announcements,
+                    announce_errors));
+    check(path_samples == 4 * 2 * 8192 && path_errors == 0,
+          $sformatf("%0d samples taken by the correlators five cycles after their read, %0d late",
+                    path_samples, path_errors));
     check(chip_reads > 0 && chip_errors == 0,
           $sformatf("%0d chip reads, %0d not answered after six cycles", chip_reads, chip_errors));
     check(held_errors == 0, "beats held while not ready");
     check(format_errors == 0, "record framing");
 
+    check(command_latency > 0, "RPL_CMD write reaches the pass sequencer");
+    $display("trk_top_smoke: RPL_CMD write to the pass sequencer in %0d cycles", command_latency);
     $display("trk_top_smoke: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "smoke test failed");
