@@ -85,10 +85,14 @@ module trk_sram_256x32 (
   // handover rule of the macro, on the edge that moves A_BIST_EN and the
   // next one. The change is read at the flop input rather than by comparing
   // with $past, which starts random in a two-state simulation and would
-  // flag the first edge.
+  // flag the first edge. In a four-state simulation the enable flops are
+  // unknown until the first edges of reset, so the rule applies once they
+  // are known.
   assert property (@(posedge clk)
-      !((bist_enable_next != bist_enable || $past(bist_enable_next != bist_enable))
-        && (memory_enable || bist_memory_enable)))
+      !$isunknown({bist_enable_next, bist_enable, $past(bist_enable_next), $past(bist_enable),
+                   memory_enable, bist_memory_enable})
+      |-> !((bist_enable_next != bist_enable || $past(bist_enable_next != bist_enable))
+            && (memory_enable || bist_memory_enable)))
     else $error("access next to an A_BIST_EN change");
 
 endmodule
