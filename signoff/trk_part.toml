@@ -54,3 +54,12 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset bypass or clock multiplexer, because the top's bypass drives its rst_n in scan mode, and the port stays so that the partition keeps the specified port list"
+
+# rst_n needs no [[crossing]] here. It is the top's synchronized reset, or in
+# scan mode the tester's through the top's bypass, and the partition's
+# constraints time it against clk.

@@ -92,3 +92,58 @@ output_pct = [0.0, 20.0]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the AXI protection bits carry no meaning for this slave and are ignored, as the interface states"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released through the two-flop synchronizer on clk in trk_clk_rst"
+
+# With scan_mode at 1 the bypass multiplexers take rst_n straight to every
+# flop, to the partitions' rst_n pins and to the SRAM wrappers' handover flops.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan mode the reset bypass hands every reset to the tester, which drives rst_n as a test input, so no synchronizer is wanted there"
+
+[[crossing]]
+scheme = "reset"
+from = ["tap_trst_n"]
+reason = "asserted asynchronously and released through the two-flop synchronizer on tck in trk_clk_rst"
+
+# memory test handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start_toggle"]
+reason = "the start toggle from tck is taken into clk by a two-flop synchronizer in trk_mbist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "the done level from clk is taken into tck by a two-flop synchronizer in trk_tap"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_mode"]
+reason = "the mode bits are written one tck cycle before the start toggle moves and stay unchanged until the next start, so they are read only behind the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+reason = "the fail bits are cleared at a start and held with done until the next start, and the TAP takes them only while the synchronized done is high"
+
+# A top chain can end on a TAP flop. In functional mode the scan outputs are
+# not read, so the tck data on them has no receiver.
+[[crossing]]
+scheme = "other"
+from = ["u_tap.*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "a scan output carries the last flop of its chain, which may be on tck, and scan outputs are read only in shift, where the TAP runs on clk"

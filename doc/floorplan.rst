@@ -1,0 +1,105 @@
+Floorplan and clocking
+======================
+
+The floorplan follows the data flow. Samples enter at the notch, next to the
+ADCs, and are broadcast through the middle band to the four partitions. The
+replay stream leaves the snapshot SRAMs in the east block and takes the same
+way. The dump streams and the configuration bus run between the band and the
+register file and dump output at the south end of the east block, toward the
+SoC bus. The TAP, the memory test controller and the scan ports sit at the
+west end of the band.
+
+Outline
+-------
+
+The top is an L: a bounding box of aspect 1.2 with 15% notched from its
+north-east corner. The partitions stand in two rows of two, ``u_part0`` and
+``u_part1`` along the south edge in R0 and ``u_part2`` and ``u_part3`` along
+the north edge in MX, so that every partition's pin edge faces the middle
+band. The two partitions of a row are 30 um apart. The east block is the
+column east of both rows below the notch, and the notch reaches down to the
+foot of the north row, so the band meets the notch's west inner edge.
+
+The sizes are derived from the synthesis areas by ``flow/size.tcl``:
+
+=====================================  ===========================================
+size                                   rule
+=====================================  ===========================================
+partition core                         1.15 x cell area / 0.62 + SRAM area, with
+                                       every flip-flop counted at its scan twin
+                                       (1.15 is kept for the clock tree and repair)
+partition outline                      core and a 6 um margin; its height and width
+                                       follow from the outline below
+bounding box                           width 1.2 x height
+notch                                  15% of the bounding box, from the top edge
+                                       down to the foot of the north row
+middle band                            at least 150 um, grown until band and east
+                                       block hold the top's SRAMs with halos and its
+                                       cells at 62%
+=====================================  ===========================================
+
+At ``LANES`` = 3 this gives a partition of 1,143.84 x 1,334.34 um and an
+outline of 3,426 x 2,858 um less a notch of 1,068 x 1,372 um: 8.33 mm2 against
+the specification's 7.0 mm2. The partitions alone take 6.1 mm2, and the
+outline's shape leaves the top 2.2 mm2 for 1.3 mm2 of content, so a top packed
+without loss would still give 7.4 mm2. The miss is listed.
+
+Partition
+---------
+
+The partition's pins are all on its north edge. Its two code SRAMs stand on
+the west and east edges, turned R90 and R270 so that their pins face the lanes
+between them. Two 512x64 SRAMs side by side would make a partition at least
+1,569 um wide, and a row of two wider than the outline. Signals route on Metal1
+to Metal5. The grid has Metal1 rails, Metal5 straps and TopMetal1 straps, which
+are also the partition's supply pins. Turned SRAMs have their Metal4 supply
+bars running east to west, so Metal5 straps lie along the bars and TopMetal1
+crosses them.
+
+Top
+---
+
+The snapshot SRAMs stand in facing pairs under the notch, close to the sample
+pins and the band, and the chip SRAMs in facing pairs below them. Each pair
+shares a 60 um channel for its pins and read registers, because every SRAM
+output is registered at the SRAM's pins. The top routes up to TopMetal1. Its
+grid has TopMetal1 straps in close pairs, one up each channel between
+partitions, and TopMetal2 lines that cross the partitions and join their
+TopMetal1 pins. The block's only supply pins are five TopMetal2 taps per rail
+on the south and west edges. TopMetal2 lines are 10 um wide and kept 10 um
+apart, twice what the kit's TM2.bR asks of lines over 5 um wide.
+
+SRAM read budget
+----------------
+
+The 512x64 read at the slow corner takes 6.75 ns from the clock in the
+placed layouts, 7.09 ns with the 5% derate, so with 0.24 ns of uncertainty
+0.67 ns are left for wire and the register's setup. The read register sits in
+the SRAM wrapper, placed at the SRAM's pins, with nothing between. The clock
+tree clocks the SRAMs about 0.35 ns ahead of their registers at the slow
+corner, which adds to the read's margin and helps the SRAM's input hold (0.85
+to 0.99 ns at the slow corner).
+
+Clocks
+------
+
+One tree starts at ``clk``. In the partition it reaches the lanes' clock gates
+(nine per channel) and the flip-flops behind them, and the two SRAMs. At the
+top it reaches the partitions' clock pins, the SRAMs, the ``aclk`` gate and the
+``tck`` multiplexer. Liberty's fanout limit of 8 binds the tree, so its leaf
+clusters are at most 8. The skew limit of the specification is 0.8 ns per
+domain in every mode.
+
+``aclk`` is made by a clock gate on ``clk`` whose enable is a toggle
+flip-flop, and is declared as a clock generated on the gate's output with the
+edges 1, 2 and 5 of ``clk``. In shift the gate's test enable (``scan_en``)
+opens it, so ``aclk`` runs at ``clk``; in capture it stays divided. ``tck``
+comes from ``tap_tck`` through a clock multiplexer that selects ``clk`` when
+``scan_mode`` is 1.
+
+Static IR
+---------
+
+The specification's 2% per rail at 1.25 times the heavier load is 1.6% at the
+measured load. It is shared out as 1.2% for the top's grid and 0.4% for the
+partition's, since the drops of the two levels add.
