@@ -10,5 +10,8 @@ source [file join [file dirname [info script]] trk_common.sdc]
 set_case_analysis 1 [get_ports scan_mode]
 # capture: the chains are not shifting
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds rst_n high through a capture and applies resets in shift
+# only, so no reset edge is timed in this mode.
+set_case_analysis 1 [get_ports rst_n]
 
 source [file join [file dirname [info script]] trk_part_ports.sdc]

@@ -18,6 +18,9 @@ source [file join [file dirname [info script]] trk_common.sdc]
 set_case_analysis 1 [get_ports scan_mode]
 # capture: the chains are not shifting, so the aclk gate follows aclk_phase
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds rst_n high through a capture and applies resets in shift
+# only, so no reset edge is timed in this mode.
+set_case_analysis 1 [get_ports rst_n]
 
 source [file join [file dirname [info script]] trk_top_ports.sdc]
 source [file join [file dirname [info script]] trk_top_async.sdc]

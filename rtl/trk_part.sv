@@ -45,6 +45,22 @@ module trk_part #(
 
   localparam int CHANNELS = 4 * LANES;
 
+  // partition reset
+  // The top's reset is released once more here, so that its recovery is met
+  // inside the partition and not across the middle band. In scan mode rst_n
+  // passes straight through, as at the top.
+  logic rst_synced_n;
+  logic rst_local_n;
+
+  trk_sync u_rst_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (rst_synced_n)
+  );
+
+  assign rst_local_n = scan_mode ? rst_n : rst_synced_n;
+
   // broadcast sample registers
   logic       smp_valid_q;
   logic       smp_first_q;
@@ -53,8 +69,8 @@ module trk_part #(
   logic [3:0] smp_l5_i_q;
   logic [3:0] smp_l5_q_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       smp_valid_q <= 1'b0;
       smp_first_q <= 1'b0;
       smp_l1_i_q  <= '0;
@@ -95,7 +111,7 @@ module trk_part #(
   for (genvar l = 0; l < LANES; l++) begin : lane
     trk_lane u_lane (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (rst_local_n),
       .scan_en      (scan_en),
       .smp_valid    (smp_valid_q),
       .smp_first    (smp_first_q),
@@ -147,7 +163,7 @@ module trk_part #(
     .CHANNELS (CHANNELS)
   ) u_code_mem (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_local_n),
     .code_fetch  (code_fetch),
     .code_valid  (code_valid),
     .code_chan   (code_chan),
@@ -170,7 +186,7 @@ module trk_part #(
 
   trk_part_bist u_bist (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_local_n),
     .start       (mbist_start_q),
     .done        (bist_done),
     .fail        (bist_fail),
@@ -194,7 +210,7 @@ module trk_part #(
     .LANES (LANES)
   ) u_regs (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_local_n),
     .cfg_req      (cfg_req),
     .cfg_we       (cfg_we),
     .cfg_addr     (cfg_addr),
@@ -231,7 +247,7 @@ module trk_part #(
 
   trk_replay u_replay (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_local_n),
     .rpl_valid    (rpl_valid),
     .rpl_first    (rpl_first),
     .rpl_last     (rpl_last),
@@ -261,7 +277,7 @@ module trk_part #(
     .LANES (LANES)
   ) u_dump (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_local_n),
     .rec_valid    (rec_valid),
     .rec_kind     (rec_kind),
     .rec_chan     (rec_chan),
@@ -280,8 +296,8 @@ module trk_part #(
   );
 
   // status and memory test registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       sts_snap_pending <= 1'b0;
       sts_rpl_ready    <= 1'b0;
       sts_overrun      <= 1'b0;
@@ -298,11 +314,11 @@ module trk_part #(
     end
   end
 
-  // Scan chains are stitched after synthesis, so scan_in and scan_mode have
-  // no load here and scan_out is tied low.
+  // Scan chains are stitched after synthesis, so scan_in has no load here and
+  // scan_out is tied low.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] scan_unused;
-  assign scan_unused = {scan_in, scan_mode};
+  logic [2:0] scan_unused;
+  assign scan_unused = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_out = '0;

@@ -55,11 +55,15 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the partition has no reset bypass or clock multiplexer, because the top's bypass drives its rst_n in scan mode, and the port stays so that the partition keeps the specified port list"
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the top's synchronized reset, asserted asynchronously and released once more through the partition's own two-flop synchronizer on clk"
 
-# rst_n needs no [[crossing]] here. It is the top's synchronized reset, or in
-# scan mode the tester's through the top's bypass, and the partition's
-# constraints time it against clk.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan mode the partition's bypass hands every reset to the tester, which drives rst_n as a test input, so no synchronizer is wanted there"
