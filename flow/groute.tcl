@@ -1,0 +1,90 @@
+source flow/common.tcl
+source flow/settings/$level.tcl
+source flow/scenes.tcl
+set clock_tree_built 1
+open_scenes cts groute
+
+adjust_route_capacity
+
+# antenna diodes at the hardened blocks
+# A block's abstract carries no antenna areas, so nets across its edge can
+# break the rule in the GDS while check_antennas passes. A diode goes beside
+# each of its inputs and beside each gate that it drives.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set beside {}
+        if {[$iterm isInputSignal]} {
+            lappend beside $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $inst} { lappend beside $load }
+            }
+        }
+        foreach pin $beside {
+            lassign [$pin getAvgXY] found x y
+            set cell [odb::dbInst_create $block $diode block_antenna_$diodes]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect $net
+            incr diodes
+        }
+    }
+}
+if {$diodes > 0} {
+    detailed_placement
+    global_connect
+    puts "groute: $diodes antenna diodes at hardened blocks"
+}
+
+# first route
+clear_route_markers
+global_route -verbose -congestion_report_file $stage/first_congestion.rpt
+set first_overflow [route_markers]
+estimate_parasitics -global_routing
+report_scenes $stage/first_scenes.rpt
+
+# repair on the first routes, then route again in full
+# repair_design splits the nets of nine loads that the repairs can leave.
+repair_timing -setup -setup_margin 0.05
+repair_hold
+repair_design
+detailed_placement
+clear_route_markers
+global_route -verbose -congestion_report_file $stage/congestion.rpt
+set overflow [route_markers]
+set overflow_tracks [overflow_tracks $stage/congestion.rpt]
+estimate_parasitics -global_routing
+
+# antennas, by diodes before detailed routing
+repair_antennas sg13g2_antennanp -ratio_margin 30
+set antennas [check_antennas -report_file $stage/antenna.rpt]
+
+# Fill cells alone: the kit's decap cells break rule M1.b. Placed now, they
+# route clean.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement
+
+report_scenes $stage/scenes.rpt
+report_stage $stage [list block_antenna_diodes $diodes first_overflow_edges $first_overflow overflow_edges $overflow \
+    overflow_tracks $overflow_tracks antenna_violations $antennas]
+
+# Detailed routing starts only from a route with timing nearly met and
+# without overflow beyond five tracks in all. The overflow is counted against
+# the adjusted capacity, so a few edges one track over it still have free
+# tracks. In repeated routes of the partition one to four such edges came and
+# went at random places.
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {$overflow_tracks > 5 || $antennas > 0 || $setup < -0.1 || $hold < -0.02} {
+    write_db $stage/$level.rejected.odb
+    error "global route rejected: overflow of $overflow_tracks tracks, $antennas antenna violations, setup $setup, hold $hold"
+}
+save_stage groute
