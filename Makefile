@@ -26,6 +26,14 @@ early-%: $(BUILD)/%/place/%.odb
 function: function-trk_part function-trk_top
 early: early-trk_part early-trk_top
 
+# a level's flow up to a stage: make flow-trk_top STAGE=place
+STAGE ?= final
+flow-%:
+	$(MAKE) --no-print-directory $(BUILD)/$*/$(STAGE)/$*.odb $(if $(filter final,$(STAGE)),$(BUILD)/$*/final/$*.gds)
+
+test-scripts:
+	python3 -m unittest -q tests/scan/test_check_chains.py scripts/test_power_checks.py
+
 check:
 	bash scripts/check.sh
 

@@ -5,22 +5,29 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The top is taken as far as its flow goes today; the checks that read its
+# layout follow the same stage.
+top_stage=${TOP_STAGE:-place}
+export CHECK_STAGE_trk_top=$top_stage
+
 steps=(
   lint
   model
+  test-scripts
   function-trk_part
   function-trk_top
-  place
+  "flow-trk_part STAGE=final"
+  "flow-trk_top STAGE=$top_stage"
   check-floorplan
   check-chains
   early-trk_part
   early-trk_top
   equivalence-trk_part
   equivalence-trk_top
+  fourstate
+  check-skew-trk_part
+  check-hold-buffers-trk_part
 )
-if [ -f flow/route.mk ]; then
-  steps+=(route check-route)
-fi
 
 log=build/check
 mkdir -p "$log"
@@ -28,20 +35,22 @@ passed=0
 failed=0
 listed=0
 for step in "${steps[@]}"; do
+  name=${step%% *}
   start=$(date +%s)
-  if make --no-print-directory "$step" >"$log/$step.log" 2>&1; then
+  # shellcheck disable=SC2086
+  if make --no-print-directory $step >"$log/$name.log" 2>&1; then
     result=pass
     passed=$((passed + 1))
-  elif grep -qE "^$step[[:space:]]" signoff/pending 2>/dev/null; then
+  elif grep -qE "^$name[[:space:]]" signoff/pending 2>/dev/null; then
     result="listed miss"
     listed=$((listed + 1))
   else
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-24s %-12s %5ds  %s\n' "$step" "$result" "$(( $(date +%s) - start ))" "$log/$step.log"
+  printf '%-24s %-12s %5ds  %s\n' "$name" "$result" "$(( $(date +%s) - start ))" "$log/$name.log"
   if [ "$result" = FAIL ]; then
-    tail -20 "$log/$step.log" | sed 's/^/    /'
+    tail -20 "$log/$name.log" | sed 's/^/    /'
   fi
 done
 
