@@ -89,19 +89,10 @@ else
 endif
 endef
 
-define corner_rules
-$(BUILD)/trk_part/views/$(1).sha: FORCE $(BUILD)/trk_part/place/trk_part.odb flow/common.tcl flow/views.tcl \
-		$(trk_part_constraints)
-	$$(call stamp,$(1))
-
-$(BUILD)/trk_part/views/trk_part_$(1).lib: $(BUILD)/trk_part/views/$(1).sha
-	$(call flow_env,trk_part) CORNER=$(1) $$(call place_route,flow/views.tcl,$$(@D)/$(1).log)
-endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,floorplan scan_swap grid global_place scan_stitch place, \
 	$(eval $(call stage_rules,$(level),$(stage)))))
-$(foreach corner,$(CORNERS),$(eval $(call corner_rules,$(corner))))
 
 # The abstract is written in the session of the slow corner.
 $(BUILD)/trk_part/views/trk_part.lef: $(BUILD)/trk_part/views/trk_part_slow.lib
