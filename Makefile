@@ -20,7 +20,7 @@ model:
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*_function
 
-early-%: $(BUILD)/%/place/%.odb
+early-%:
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(SIGNOFF_OUT)/$*_early
 
 function: function-trk_part function-trk_top
