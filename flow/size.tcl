@@ -73,7 +73,10 @@ proc outline {part_core band} {
     list $w $h $width $height $notch_w $notch_h
 }
 
-for {set band 0.150} {$band < 2.0} {set band [expr {$band + 0.010}]} {
+# The band carries every partition's signals east to west on Metal3 and
+# Metal5 (about 650 tracks at 0.42 um with the routing reserves), so it
+# starts at 250 um.
+for {set band 0.250} {$band < 2.0} {set band [expr {$band + 0.010}]} {
     lassign [outline $part_core $band] w h width height notch_w notch_h
     set east [expr {($width - 2 * $top_margin - 2 * $w - $channel) * ($height - $notch_h - $top_margin)}]
     set room [expr {$east + (2 * $w + $channel) * $band}]
