@@ -25,9 +25,9 @@ The sizes are derived from the synthesis areas by ``flow/size.tcl``:
 =====================================  ===========================================
 size                                   rule
 =====================================  ===========================================
-partition core                         1.15 x cell area / 0.62 + SRAM area, with
+partition core                         1.10 x cell area / 0.62 + SRAM area, with
                                        every flip-flop counted at its scan twin
-                                       (1.15 is kept for the clock tree and repair)
+                                       (the clock tree and repair added 9.3% in the first routed partition)
 partition outline                      core and a 6 um margin; its height and width
                                        follow from the outline below
 bounding box                           width 1.2 x height

@@ -28,7 +28,9 @@ proc areas {report} {
 
 # fixed choices, in mm
 set utilization 0.62
-set allowance 1.15
+# the clock tree, hold and timing repair added 9.3% to the partition's cells
+# from synthesis to the finished layout
+set allowance 1.10
 set aspect 1.2
 set notch_share 0.15
 set part_margin 0.006
