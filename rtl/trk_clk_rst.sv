@@ -35,11 +35,13 @@ module trk_clk_rst (
     end
   end
 
-  // scan_en, not scan_mode, so that aclk stays divided in capture
+  // scan_en, not scan_mode, so that aclk stays divided in capture. The gate
+  // also opens in reset, so that the aclk registers see clock edges there
+  // (see the lane's clock gates).
   trk_clock_gate u_aclk_gate (
     .clk         (clk),
     .enable      (aclk_phase),
-    .test_enable (scan_en),
+    .test_enable (scan_en | ~rst_core_n),
     .gclk        (aclk)
   );
 

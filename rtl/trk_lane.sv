@@ -187,7 +187,8 @@ module trk_lane (
       end else begin
         fetch_index[c] = index + 12'd2;
       end
-      refresh[c] = code_valid && code_chan == 2'(c) && !state[c].band && code_index == fetch_index[c];
+      refresh[c] = code_valid && code_chan == 2'(c) && state[c].enable && !state[c].band
+                && code_index == fetch_index[c];
     end
   end
 
@@ -454,11 +455,15 @@ module trk_lane (
     assign load[7] = running && load_dump;
     assign load[8] = stepped && first_hold;
 
+    // The gates also open while the reset is asserted, so that the registers
+    // behind them see clock edges in reset. A register that powers up with
+    // its reset already low gets no reset edge, and in simulation, which
+    // models the asynchronous reset by its edge, it would keep a random value.
     for (genvar group = 0; group < 9; group++) begin : g_gate
       trk_clock_gate u_gate (
         .clk         (clk),
         .enable      (load[group]),
-        .test_enable (scan_en),
+        .test_enable (scan_en | ~rst_n),
         .gclk        (gated_clk[group])
       );
     end

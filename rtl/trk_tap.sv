@@ -43,7 +43,6 @@ module trk_tap (
   logic        done_synced;
   logic [15:0] fail_qualified;
   logic        start_update;
-  logic        start_pending;
 
   // controller
   always_comb begin
@@ -133,17 +132,10 @@ module trk_tap (
   // memory test start
   assign start_update = state == UPDATE_DR && instruction == MBIST_CTRL && dr_shift[0];
 
-  always_ff @(posedge tck or negedge rst_tck_n) begin
-    if (!rst_tck_n) begin
-      start_pending <= 1'b0;
-    end else begin
-      start_pending <= start_update;
-    end
-  end
-
-  // mode and toggle have no reset, so that a TAP reset leaves a running test
-  // and its start alone. The toggle moves one tck after the mode, so the mode
-  // is settled before the core clock domain can see the toggle.
+  // Mode and toggle have no reset, so that a TAP reset leaves a running test
+  // and its start alone, also in the tck cycle after the update. Both move on
+  // the edge that leaves Update-DR; the mode is then stable for the two clk
+  // cycles that the toggle takes through its synchronizer.
   always_ff @(posedge tck) begin
     if (start_update) begin
       mbist_mode <= dr_shift[2:1];
@@ -153,7 +145,7 @@ module trk_tap (
   // written as if/else so that an unknown power-up value resolves on the
   // first start in a four-state simulation
   always_ff @(posedge tck) begin
-    if (start_pending) begin
+    if (start_update) begin
       if (mbist_start_toggle) begin
         mbist_start_toggle <= 1'b0;
       end else begin
