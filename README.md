@@ -14,7 +14,9 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 ![placed top level](runs/trk_top_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size; clock tree, routing and the sign-off runs are open (see Status).
+full size. The partition is routed to its GDS, and a whole sign-off run passed
+every layout, timing and deck check on it; the checks that need the top-level
+testbench are open. The top is not routed yet (see Status).
 
 ## Targets and results
 
@@ -30,15 +32,18 @@ derates and 240 ps of setup uncertainty.
 | L area with SRAMs | 7.0 mm2 | 8.33 mm2 (**missed**) | placement, b51cc0c |
 | outline aspect, notch | about 1.2, about 15% | 1.20, 15.0% | placement, b51cc0c |
 | placed WNS, functional mode | -0.40 ns | +0.29 ns partition, +0.11 ns top | placement, b51cc0c |
-| partition utilization | 62% | 56.8% | placement, b51cc0c |
+| partition setup / hold, every mode | 0 ns | +0.128 ns slow / +0.063 ns fast | [partition sign-off](runs/trk_part_signoff_1.rst), 52a02ed |
+| partition DRC, LVS, antennas | clean | clean | partition sign-off, 52a02ed |
+| partition utilization | 62% | 58.5% routed (now sized for 62%) | partition sign-off, 52a02ed |
+| partition skew, clock slew | 0.8 ns, 150 ps | 0.115 ns, 62 ps | partition sign-off, 52a02ed |
 | early sign-off (constraints, exceptions) | pass | partial pass at both levels | early, 8c23b84 |
 | replay pass interval | 8,192 cycles | 8,192 (top smoke bench) | smoke bench, e1efbca |
 | memory test, all 16 SRAMs | 40,000 cycles | 10,264 (TAP unit bench, mode 0) | unit bench, bb21a92 |
 | setup and hold uncertainty | 240 ps, 50 ps | in every SDC | constraints, b51cc0c |
-| skew per domain | 0.8 ns | not measured yet | |
-| static IR per rail | 2% at 1.25 x load | not measured yet | |
-| hold buffers | under 2% of cell area | not measured yet | |
-| chains | 16, within 2%, at most 3,000 | not measured yet | |
+| skew per domain, top | 0.8 ns | 0.116 ns clk, 0.015 ns aclk, 0.025 ns tck (clock-tree stage, estimate) | skew script, c991b3b |
+| static IR at scan shift | 0.4% partition, 1.2% top | 0.06%, 0.56% (top at clock-tree stage) | IR script, c991b3b |
+| hold buffers | under 2% of cell area | 0.34% partition, 0.20% top (clock-tree stage) | hold-buffer script, c991b3b |
+| chains | 16, within 2%, at most 3,000 | 3 x 2,301 to 2,302 and 4 x 714 to 715, 2 lockups | chain check, f6a7da7 |
 
 ## Status
 
