@@ -149,3 +149,58 @@ Second review
      - First synthesis: ``LANES`` = 3 (125,375 cells). Placement: the L is
        8.33 mm2, listed as a miss; the record of the first placement gives
        the cause.
+
+Later findings
+--------------
+
+These were found in the design's own runs and benches after the reviews. The
+fixes changed the architecture in small ways; they have not been reviewed by
+anyone outside the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - The replay correlator could fetch a pass's first chip words only once
+       the first sample named the chip half, so it processed each sample nine
+       cycles after the partition's input register, against the five-cycle
+       replay path that the recorded NCO states assume.
+     - high
+     - The top announces each pass 12 cycles before its first sample; the
+       partition takes the start state and prefetches the chips then.
+     - Top smoke bench: every sample of 65,536 is accumulated five cycles
+       after its SRAM read; passes stay 8,192 cycles apart. Partition bench:
+       11 passes equal to the model.
+   * - L-2
+     - Flat timing of both levels: the core reset's recovery from the top's
+       synchronizer into the far partition's lane registers was 0.915 ns
+       short.
+     - medium
+     - Each partition releases the reset once more through its own
+       synchronizer, with a scan bypass.
+     - Flat timing script; partition sign-off (recovery slack met).
+   * - L-3
+     - A TAP reset within one ``tck`` cycle after the Update-DR that starts a
+       memory test cancelled the start.
+     - medium
+     - The start toggle moves on the edge that leaves Update-DR.
+     - Testbench run ``resets`` (TAP reset at five points after the update).
+   * - L-4
+     - A register behind a closed clock gate that powers up with its reset
+       already low saw no reset edge in simulation, so runs from random start
+       values kept channels tracking.
+     - medium
+     - The lane gates and the ``aclk`` gate open while the reset is asserted.
+     - Testbench runs from random start values; the sign-off gate-level runs.
+   * - L-5
+     - The middle band of 143 um overflowed global routing between the
+       partition rows by 13,379 tracks.
+     - medium
+     - The band starts at 250 um in the size derivation.
+     - Global route of the top.
