@@ -1,10 +1,12 @@
 # stage order after placement
-ROUTE_STAGES := cts groute route eco final
-after_cts := place
+ROUTE_STAGES := tree cts groute route eco final
+after_tree := place
+after_cts := tree
 after_groute := cts
 after_route := groute
 after_eco := route
 after_final := eco
+script_tree = flow/tree.tcl
 script_cts = flow/cts.tcl
 script_groute = flow/groute.tcl
 script_route = flow/route.tcl
@@ -56,7 +58,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES), \
 $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 
 # The partition's views for the top come from its finished layout, one
-# corner per session. These recipes replace those from the placed database.
+# corner per session.
 define routed_view_rules
 $(BUILD)/trk_part/views/trk_part_$(1).lib: $(BUILD)/trk_part/final/trk_part.odb flow/abstract.tcl \
 		flow/common.tcl $(trk_part_constraints)

@@ -1,4 +1,4 @@
-set modes {func shift capture}
+set modes {func capture shift}
 set corners {slow fast}
 
 # options of the tool at hand, from the hooks that the make include names
@@ -7,10 +7,15 @@ if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
     source $::env(ROUTE_HOOKS)
 }
 
-# From the clock tree on, a stage times every mode at the slow and the fast
-# corner in one session, so that repairs see shift hold and the SRAM hold at
-# the slow corner too. The mbist mode reads the func constraints and is not
+# From the tree on, a stage times every mode at the slow and the fast corner
+# in one session, so that repairs see shift hold and the SRAM hold at the
+# slow corner too. The mbist mode reads the func constraints and is not
 # loaded apart. A stage behind the tree sets ::clock_tree_built first.
+# Each mode's constraints are read as soon as its scenes exist, func first,
+# since the reference pin of a port budget is picked over all scenes that
+# exist then. Read later, func took a register of aclk, which clk reaches in
+# shift only, and the ports of capture lost their latency (1.4 ns of false
+# hold misses at the top).
 proc open_scenes {from to} {
     global build level platform modes corners stage
     set stage $build/$level/$to
@@ -27,19 +32,6 @@ proc open_scenes {from to} {
             define_scene ${mode}_$corner -mode $mode \
                 -liberty [lmap library [get_libs *_$corner*] {get_name $library}]
         }
-    }
-    foreach mode $modes {
-        read_sdc -mode $mode constraints/${level}_$mode.sdc
-    }
-    set_mode func
-}
-
-# The SDC is read again once the tree stands, so that port budgets count from
-# the registers' mean clock arrival.
-proc read_constraints_again {} {
-    global level modes
-    set ::clock_tree_built 1
-    foreach mode $modes {
         read_sdc -mode $mode constraints/${level}_$mode.sdc
     }
     set_mode func
@@ -156,7 +148,7 @@ proc report_stage {stage {figures {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set hold [dict create]
-    set steps {cts groute route eco final}
+    set steps {tree cts groute route eco final}
     foreach step [lrange $steps 0 [lsearch $steps [file tail $stage]]] {
         set file $build/$level/$step/hold_cells.txt
         if {![file exists $file]} continue
