@@ -18,3 +18,12 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # tck and clk are asynchronous, so the synchronizer and not a hold check protects this crossing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# aclk and tck
+# An aclk register reaches a tck register only along a scan chain, through the
+# lockup latch that joins the aclk branch to the tck branch. The path carries
+# data only in shift, where the TAP runs on clk, so it is kept to the same
+# bound as the other paths between the domains.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks tck]
+# aclk and tck are asynchronous outside scan mode, so no hold check applies.
+set_false_path -hold -from [get_clocks aclk] -to [get_clocks tck]
