@@ -13,6 +13,6 @@ b51cc0c     trk_part  placed       +0.29      0         n/a        0           n
 b51cc0c     trk_top   placed       +0.11      0         n/a        0           n/a    8.33 (L)     placement.rst
 52a02ed     trk_part  sign-off     +0.128     0         +0.063     0           0      1.526 die    trk_part_signoff_1.rst
 c991b3b     trk_top   global route -0.86      n/a       +0.044     13,379      n/a    8.33 (L)     top_route.rst
-986ee67     trk_part  routed       +0.64      0         +0.059     0-4 tracks  0      1.526 die    top_route.rst
-986ee67     trk_top   global route -0.83      n/a       +0.070     923         n/a    8.71 (L)     top_route.rst
+986ee67     trk_part  routed       +0.64      0         +0.059     0-4 tracks  0      1.463 die    top_route.rst
+986ee67     trk_top   global route -0.83      n/a       +0.070     923         n/a    8.43 (L)     top_route.rst
 ==========  ========  ===========  =========  ========  =========  ==========  =====  ===========  =========================
