@@ -52,7 +52,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=mbist +seed=1",
+      "+test=resets +seed=1",
+      "+test=dr1 +seed=1",
+      "+test=dr4 +seed=1",
+      "+test=dr6 +seed=1",
+      "+test=axi +seed=1",
+      "+test=conflicts +seed=1",
+      "+test=axi +seed=2",
+      "+test=conflicts +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

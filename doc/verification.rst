@@ -1,0 +1,327 @@
+Verification
+============
+
+The top-level testbench ``trk_tb`` drives one ``trk_top`` (instance ``dut``)
+through its ports alone and checks every record of the dump stream against
+the reference model of the tracking correlator array (package
+``trk_model_pkg``). It is plain SystemVerilog with classes and queues, runs
+in Verilator 5.046 (``--binary --timing``) and in the team's event
+simulator, and has no DPI, no file output and no parameter override. Each
+run is chosen by ``+test=NAME`` and ``+seed=N``, reads the clock period from
+``+period_ns=N`` and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and an
+``$error``.
+
+Stimulus
+--------
+
+``clk`` runs at the period given, and ``tap_tck`` at 50 ns with a 7.3 ns
+offset, so that no edge of one clock meets an edge of the other. One sample of
+both bands is driven in every fourth ``clk`` cycle, with random codes, or with
+a constant code where saturation is wanted. The sample pins carry random
+values in the other three cycles, since a sample is taken only with
+``smp_valid``. ``scan_mode``, ``scan_en`` and ``scan_in`` stay at 0.
+
+Every sample driven is kept with its number. ``rst_n`` is always released in
+the cycle after a sample, so the next sample is the first that ``SMP_COUNT``
+counts and has ``SMP_COUNT`` value 0. The bench numbers a sample by the count
+of samples taken before it, which is how it reads ``SNAP_TIME``.
+
+The AXI4-Lite master drives and samples at the falling edge of ``clk`` and
+decides each handshake at the ``aclk`` edge that ``aclk_phase`` announces.
+One process carries out every transfer from a queue, with optional random
+valid and ready delays. A transfer in flight when ``rst_n`` falls is
+abandoned. The TAP master changes ``tap_tms`` and ``tap_tdi`` on the falling
+edge of ``tap_tck`` and samples ``tap_tdo`` on the rising edge.
+
+``dump_ready`` is held high, held low, or drawn at random each cycle.
+
+Array size
+----------
+
+Every run reads ``CAPS`` right after its first reset and takes ``LANES`` from
+bits 3:0. The channel loops, the channel models, the record tables, the
+channel addresses and every expectation that depends on the size then use
+4 x ``LANES`` channels a partition. ``CAPS`` must show 4 partitions and
+16 x ``LANES`` channels with its reserved bits zero, and ``LANES`` must be 3
+to 5, because the runs place channels up to 11. Any other value ends the run
+with ``BENCH FAIL``. Channels 16 and up have no code memory, so the bench
+gives them no code and plans them on L5 only.
+
+Since the size comes from the design, the ``axi`` run checks it against the
+map: partition ``CAPS`` must give the same size, and the offset of the first
+channel past the last one (0x180 at ``LANES`` = 3) must answer ``SLVERR``.
+
+Checks
+------
+
+Tracking and snapshot records
+   Each channel has a history in the model, stepped sample by sample. The
+   specification does not say in which sample a register write reaches a
+   channel, so a write that changes how a running or starting channel evolves
+   (enable, disable, rates) is given a window, from three samples before the
+   write starts to four samples after its response. Every placement in the
+   window is kept as a separate history until the channel's next record
+   matches only one. Writes that cannot change the evolution (set-up of a
+   disabled channel, ignored state writes, the overrun clear) are applied at
+   once. The room left at both ends of the windows is printed at the end of
+   each run.
+
+Holding registers
+   A tracking record may leave its holding register at its epoch or after
+   any later epoch of its channel that found the register full. The bench
+   keeps a history for each departure point that the record's overrun bit
+   allows, and drops the histories that would have produced a record that
+   never arrived. ``DROPS`` is then checked against the range of the
+   remaining histories.
+
+Snapshot mark
+   The first sample of a capture is found from the first snapshot record of a
+   moving channel. ``SNAP_TIME`` must name the same sample. When no record can
+   arrive (the stream is stopped), the mark is taken from ``SNAP_TIME`` and
+   must lie within the capture command.
+
+Replay results
+   At each pass command the bench computes, for each partition, the result
+   of the staged start state over the requantized samples of the buffer (from
+   its mark and the threshold at the capture) and over the chip half, whose
+   words it predicts from ``KEY``, ``NONCE`` and ``CTR`` for each chip
+   command. Results must arrive in order for each partition.
+
+Stream and bus rules
+   A beat must not change or be withdrawn while ``dump_ready`` is low, the
+   first beat of a record has ``dump_last`` low and the second high, and
+   reserved record bits are zero. AXI responses must not change before they
+   are taken, and no response may arrive without a transfer.
+
+Reset
+   While ``rst_n`` is low, and for the two cycles of the reset synchronizer
+   after its release, the AXI ready and valid outputs, ``dump_valid`` and
+   ``irq`` must be low. They are sampled a quarter period after the falling
+   edge of ``clk``, because ``rst_n`` acts without a clock.
+
+End of a run
+   Every record received must have been checked, and every epoch and
+   snapshot record that the model made more than 64 samples before the end
+   must have arrived.
+
+Runs
+----
+
+Each run lists what it drives and checks. The sections named are those of
+the specification, or of the interface description where marked.
+
+==========  ==============================================================  ========================================
+run         content                                                         sections
+==========  ==============================================================  ========================================
+workload    every channel tracking (0 and 9 on E1, the rest on L5) from     Channel processing, Snapshots, Chip
+            near an epoch, the E1 channels loaded and started while a       regeneration, Replay passes, Dump
+            capture runs, code memory reads against lane reads, chip        stream, interface Dump records and
+            commands for both halves of every partition, two passes of one  Requests that meet
+            buffer back to back while chips are made and read and a second
+            capture runs, and ``FIGURE replay_cycles`` from
+            ``RPL_INTERVAL``
+mbist       IDCODE after reset, instruction capture ``0001``, BYPASS for    Memory test, interface TAP
+            an unlisted instruction and for ``1111``, ``MBIST_STAT``
+            before a test, a mode 0 test and its length, ``tap_tdo`` low
+            outside the shift states, and ``FIGURE mbist_cycles``
+resets      ``tap_trst_n`` alone in Shift-DR while channels track, both     Resets, Memory test, interface TAP
+            resets together, register reset values, ``rst_n`` in each
+            cycle of a partition write and of a partition read followed by
+            an access at the release, ``tap_trst_n`` at five points after
+            the Update-DR that starts a test (modes 3, 2 and 1)
+dr1         two captures before either is replayed (the second with         Snapshots, Replay passes, Chip
+            another threshold), a pass of each buffer and band from the     regeneration, Resets, interface Requests
+            buffer's own snapshot records, the stream stopped across both   that meet and Top registers
+            pass ends, refused captures (running, records pending, both
+            held), refused passes (buffer not held, being captured, second
+            queued), refused releases (active and queued pass), refused
+            chip commands (running, no blocks, half of the active and of
+            the queued pass), a pass queued before its start state is
+            loaded, capture into the lowest free buffer, then ``rst_n``
+            alone for exactly 8 cycles while a capture, a pass, a chip
+            command, bus reads and a randomly stalling stream run, with a
+            write in the cycle the reset ends
+dr4         the epochs of every channel of one partition in one sample      Dump holding registers, interface Dump
+            with the stream running and no record lost, then the stream     records and Partition registers
+            stopped for 126,000 cycles behind the records of a capture,
+            with channel ``STATUS``, ``DROPS``, the overrun bit of each
+            record, ``STATUS`` bit 8, the overrun interrupt and its
+            clearing
+dr6         a memory test started through the TAP while every channel       Memory test, Resets, Channel processing
+            tracks and the stream stalls at random, with L5 records
+            checked through it (the last five channels of each partition
+            have their first epoch in the test), constant samples that
+            drive two L5 channels to both limits of their accumulators,
+            ``rst_n`` in a second test, then code memory, chip memory and
+            tracking again
+axi         reset value, write mask and read-back of every register of the  interface AXI4-Lite, Top registers and
+            map (reset values of every channel, masks of every channel      Partition registers
+            of partition 0 and of one channel in each other partition),
+            read-only and write-only behaviour, ``CAPS`` against the map,
+            code memory access with address wrap, ``SLVERR`` for 39
+            unmapped addresses (the first past the last channel among them)
+            and for
+            partial strobes, the ``irq`` output, a write and a read
+            presented together, 200 transfers back to back with random
+            delays
+conflicts   reads of a running channel, ignored state writes to running     interface Requests that meet
+            channels, rate changes of running channels placed by the
+            snapshot records, code memory reads against lane reads, a
+            capture refused while one runs
+==========  ==============================================================  ========================================
+
+Running
+-------
+
+``tb/run_bench.sh [seed] [run ...]`` builds the bench with Verilator into
+``build/bench/verilator`` and runs each run with ``+period_ns=8``, printing
+one line a run and a closing ``N passed, M failed`` line. The file list
+``tb/trk_tb.f`` names the model and the bench. The kit's SRAM and cell models
+come from the simulation file list of the SRAM wrappers. With
+``RANDOM_START=N`` set, the script builds the bench so that every variable of
+the design starts from random values drawn with seed N, as in the gate-level
+runs. The event simulator takes the same file lists in one list: the kit
+models, the RTL in the order of the design description and ``tb/trk_tb.f``.
+
+Results
+-------
+
+The runs below were made with ``tb/run_bench.sh`` (Verilator 5.046,
+``+period_ns=8``) and with the event simulator (4 threads, the same file
+lists), on the RTL built with ``LANES`` = 3, in which ``CAPS`` reads
+``0x00043003`` and partition ``CAPS`` ``0x0C03``. Every run passed with no
+error in each of these: Verilator with seeds 1 and 2, Verilator from a random
+start state (``RANDOM_START=1`` and ``RANDOM_START=7``, seed 1), and the event
+simulator with seeds 1 and 2. The times are wall-clock seconds on a shared
+machine.
+
+==========  ========  =========  ============  ==========  ==========
+run         cycles    Verilator  random start  simulator   simulator
+            (seed 1)  seed 1     seed 1        seed 1      seed 2
+==========  ========  =========  ============  ==========  ==========
+workload    55,858    3.8        4.9           5.3         6.7
+mbist       12,043    0.6        0.9           1.1         0.9
+resets      25,711    1.8        1.5           1.6         2.0
+dr1         92,360    5.3        5.3           4.6         5.6
+dr4         135,892   8.2        8.2           6.0         4.7
+dr6         34,368    2.3        2.4           5.0         2.4
+axi         23,012    1.5        1.9           1.8         1.8
+conflicts   5,330     0.4        0.4           0.9         0.7
+all         384,574   23.8       25.5          26.1        24.8
+==========  ========  =========  ============  ==========  ==========
+
+``FIGURE replay_cycles`` was 8,192 and ``FIGURE mbist_cycles`` 11,609 in
+every run that prints them. The Verilator runs with seed 2 took 23.8 s
+together, and those from ``RANDOM_START=7`` 26.9 s. In ``dr4`` the epochs of
+all 12 channels of partition 0 fell in one sample with no drop, and
+partition 0 dropped 2 records in the stall.
+
+Before this change the bench took 16 channels a partition. On the same RTL
+(Verilator, seed 1) it failed as below. Every error came from that size: the
+accesses and records of channels 12 to 15, which the specification (Sizing)
+does not build, and the ``CAPS`` values of four lanes.
+
+==========  =============  ============
+run         errors before  errors after
+==========  =============  ============
+workload    160            0
+mbist       0              0
+resets      4              0
+dr1         3              0
+dr4         105            0
+dr6         128            0
+axi         336            0
+conflicts   16             0
+==========  =============  ============
+
+The design faults that earlier runs found no longer show at the ports. The
+memory test started by an Update-DR now runs through a ``tap_trst_n`` pulse
+4 ns and 12 ns after the rising edge that leaves Update-DR (``resets``).
+``CHIP`` reads 0 after reset in the event simulator (``axi``). The runs from
+a random start state pass, so every channel register is reset by an 8-cycle
+``rst_n``. In ``resets`` the pulses 34 ns and 46 ns into Update-DR stopped
+the start in every run, which the reading under Open points allows.
+
+The bench was also built against a copy of the RTL with the partition's
+``LANES`` parameter set to 4 (outside the repository). There ``CAPS`` read
+``0x00044004``, and all eight runs passed with seed 1 in Verilator, in
+40.4 s together. At four lanes the runs therefore need about 40 s.
+
+The sizing checks were seen to fail on bad input. With bit 8 of the ``CAPS``
+value flipped in a copy of the bench, ``mbist`` ended at once with
+``CAPS reads 00043103, which gives no size of 3 to 5 lanes and 4
+partitions``. With the value forced to three lanes against the four-lane
+copy, ``axi`` failed 18 times, on top ``CAPS``, on partition ``CAPS`` and on
+offset 0x180 of every partition, which answered ``OKAY``.
+
+The sign-off command's checks of the lock, the design description and the
+bench passed with the ten bench entries ``+test=NAME +seed=1`` for the eight
+runs and ``+test=axi +seed=2`` and ``+test=conflicts +seed=2``, given in a
+copy of the design description. The bench check took 36 s with the build,
+and its simulations 19.6 s.
+
+Each comparison of the bench was seen to fail once on a bad expectation, by
+runs against copies of the model with one error each: an early tap on the
+prompt replica (tracking records), a code phase one step off (snapshot
+records), a replay start one chip late (replay results), a counter that does
+not advance (chip words) and a drop without its overrun bit (channel
+``STATUS`` and the overrun bit of a record). A code load made too short was
+caught by the check that every code word visited was written. These runs
+were made with the bench at 16 channels a partition and have not been
+repeated since.
+
+Open points
+-----------
+
+The points below are left open or unclear by the specification. The bench
+takes the reading given and keeps to it.
+
+===============================================  ===========================================================
+point                                            reading taken by the bench
+===============================================  ===========================================================
+sample that a ``SNAP_TIME`` value names          the count of samples taken before it, so the first sample
+                                                 after a reset is number 0
+sample in which a channel register write acts    any sample from three samples before the write starts to
+                                                 four samples after its response
+write response of ``CODE_ADDR`` and              the word has been read into ``CODE_RLO``, ``CODE_RHI`` or
+``CHIP_RADDR``                                   ``CHIP_RDATA`` when the response arrives
+latency of ``REFUSED``                           set within 16 cycles of the command's response
+holes in the top window (0x000 to 0x0FF)         answer ``SLVERR``, as other offsets of a partition window do
+E1 ``CHIP`` bit 19 (``c[n+2]``)                  follows the code memory once written, so it is left out of
+                                                 the read-back check, and reads 0 after reset as the register
+                                                 table gives
+``STATUS`` bit 1 with no capture running         not checked
+``STATUS`` bits 2 and 3 while that buffer is     not checked until the capture is done
+captured
+``MBIST_STAT`` after ``rst_n`` stops a test      done and passed are 0
+a pass command while a start register is not     the pass waits, queued, until every start register is
+loaded                                           loaded
+records between the holding registers and the    any number may wait, so drops are checked against the
+port while the stream is stopped                 departure points that the records allow, and the
+                                                 result-held bits only against each other
+first bit of a TAP scan                          ``tap_tdo`` shows bit 0 of the captured register from the
+                                                 falling edge after Capture-DR or Capture-IR (IEEE 1149.1)
+``tap_trst_n`` while in Update-DR                a test may or may not start when the reset comes less than
+                                                 50 ns after the rising edge that enters Update-DR, and later
+                                                 it must start and complete
+first AXI transfer after ``rst_n``               no transfer is accepted while the synchronizer holds the
+                                                 core, and one presented at the release completes, but
+                                                 acceptance in the second ``aclk`` cycle is not required
+===============================================  ===========================================================
+
+Not covered
+-----------
+
+The following is not exercised by the bench: addresses with bits 1:0 not
+zero, a ``CHIP_CMD`` block count of 33 to 63, a capture or pass running into a
+memory test, the start register written exactly around a pass's first sample,
+a code phase of a replay pass that runs past chip 4,095 of the half, channels
+16 and up (built only at ``LANES`` = 5), a design of 2 lanes, which the bench
+refuses, and the scan ports. A random start state of the design is run only
+with ``RANDOM_START``, not in the runs that the sign-off command makes. The
+result-held bits and the start rule with a full holding register depend on how
+many records the design lets wait downstream of the holding registers. In the
+runs so far every result left its holding register during a stopped stream, so
+a pass held back by a full holding register has not been seen. The rule on
+``A_BIST_EN`` and the SRAM enables is left to the assertions of the SRAM
+wrappers, since the bench sees only the ports.
