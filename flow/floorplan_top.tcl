@@ -64,7 +64,11 @@ foreach {name x y orient} [list \
 # east block SRAMs
 # Each pair faces its shared channel: the lower SRAM mirrored (pins north),
 # the upper one in R0 (pins south). The snapshot pairs come first under the
-# notch, next to the sample pins and the band, and the chip SRAMs below them.
+# notch, next to the sample pins and the band. The chip SRAMs stand on the
+# south edge, so that the room left in the east block lies between the two
+# groups and beside the column west of them. Stacked right under the snapshot
+# pairs, they left the chip generator packed into that column, 222 um wide,
+# with Metal2 overflowing there and the block's south end empty.
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
@@ -87,15 +91,17 @@ foreach {lower upper} $snapshots {
 
 lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] sram_w sram_h
 set chips [lsort [lmap inst [get_cells -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"] {get_full_name $inst}]]
-set y [expr {$y - $sram_halo - 2 * $sram_h - $sram_channel}]
+set chip_y [expr {$core_bottom + $sram_halo}]
 set x $core_right
 foreach {lower upper} $chips {
     set x [expr {$x - $sram_w}]
-    place_pair $lower $upper $x $y $sram_h
+    place_pair $lower $upper $x $chip_y $sram_h
     set x [expr {$x - 2 * $sram_halo}]
 }
-if {$y - $sram_halo < [ord::dbu_to_microns [$core_box yMin]]} {
-    error "the SRAM pairs need [format %.1f [expr {$core_bottom - $y + $sram_halo}]] um more under the notch"
+set chips_west [expr {$x + $sram_halo}]
+set chips_top [expr {$chip_y + 2 * $sram_h + $sram_channel + $sram_halo}]
+if {$chips_top > $y} {
+    error "the SRAM pairs need [format %.1f [expr {$chips_top - $y}]] um more under the notch"
 }
 
 # halos
@@ -110,6 +116,25 @@ foreach inst [$block getInsts] {
         [expr {min($top_height - $m, [ord::dbu_to_microns [$box yMax]] + $sram_halo)}]]
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# routing room at the band's mouth
+# Every signal between the partitions and the east block passes the east end
+# of the band, about 760 tracks across at the route's reserves. Cells there
+# let the register file and the chip generator sit half in the band and half
+# in the east column, so that their own buses crossed the mouth too: 721 nets
+# crossed it, and it overflowed by 923 tracks. The band's east end, beyond
+# the pins of u_part1 and u_part3, and the corner of the east column beside
+# the upper snapshot SRAM are kept free of cells and left to the routes.
+set part1_box [[$block findInst u_part1] getBBox]
+set part2_box [[$block findInst u_part2] getBBox]
+set part1_east [ord::dbu_to_microns [$part1_box xMax]]
+set band_from [expr {[ord::dbu_to_microns [$part1_box yMax]] + $sram_halo}]
+set band_to [expr {[ord::dbu_to_microns [$part2_box yMin]] - $sram_halo}]
+create_blockage -region [list [expr {$part1_east - $mouth_length}] $band_from $part1_east $band_to]
+set upper_snapshot [$block findInst [lindex $snapshots 1]]
+set upper_box [$upper_snapshot getBBox]
+create_blockage -region [list $part1_east [expr {[ord::dbu_to_microns [$upper_box yMin]] - $sram_halo}] \
+    [expr {[ord::dbu_to_microns [$upper_box xMin]] - $sram_halo}] [expr {$notch_y - $m}]]
 
 # pins
 # Samples enter on the notch's two inner edges, E1 on the south one and L5 on
@@ -128,13 +153,17 @@ spread_pins $e1 Metal2 [expr {$notch_x + 100}] [expr {$notch_y - 0.36}] 20 0
 spread_pins $l5 Metal3 [expr {$notch_x - 0.36}] [expr {$notch_y + 100}] 0 20
 
 # The partitions block every layer up to TopMetal1, so the south pins stay
-# under the east block and the west pins at the mouth of the middle band.
-set east_from [expr {[ord::dbu_to_microns [[[$block findInst u_part1] getBBox] xMax]] + $sram_halo}]
-set band_from [expr {[ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMax]] + $sram_halo}]
-set band_to [expr {[ord::dbu_to_microns [[[$block findInst u_part2] getBBox] yMin]] - $sram_halo}]
-set south [get_ports {clk rst_n aclk_phase irq dump_* s_axi_*}]
+# under the east block, west of the chip SRAMs, and the west pins at the
+# mouth of the middle band. The south pins are spread evenly over that span,
+# AXI to the west and dump to the east. Left to the pin placer they bunched
+# into its western 150 um, and the routes down to them overflowed Metal2 in a
+# column of the same width.
+set south [lmap p [get_ports {s_axi_* clk rst_n aclk_phase irq dump_*}] {get_full_name $p}]
+set east_from [expr {$part1_east + $sram_halo}]
+set south_pitch [expr {floor(($chips_west - $east_from) / [llength $south] / 0.48) * 0.48}]
+set south_from [expr {ceil(($east_from + $chips_west - ([llength $south] - 1) * $south_pitch) / 2 / 0.48) * 0.48}]
+spread_pins $south Metal2 $south_from 0.36 $south_pitch 0
 set west [get_ports {tap_* scan_*}]
-set_io_pin_constraint -region bottom:$east_from-$core_right -pin_names $south
 set_io_pin_constraint -region left:$band_from-$band_to -pin_names $west
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 

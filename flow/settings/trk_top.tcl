@@ -5,6 +5,8 @@ set channel 30.0
 # TopMetal1 strap could reach them.
 set sram_halo 15.0
 set sram_channel 60.0
+# the band's pins end 180 um short of its east end
+set mouth_length 160.0
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 
