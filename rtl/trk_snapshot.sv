@@ -300,10 +300,7 @@ module trk_snapshot (
   assign sample_l5_i = requantize(smp_l5_i, threshold);
   assign sample_l5_q = requantize(smp_l5_q, threshold);
 
-  always_comb begin
-    write_mask = '0;
-    write_mask[{capture_index[3:0], 2'b00} +: 4] = 4'hF;
-  end
+  assign write_mask = 64'hF << {capture_index[3:0], 2'b00};
 
   for (genvar i = 0; i < 4; i++) begin : g_sram
     logic       write;
