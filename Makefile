@@ -18,7 +18,7 @@ model:
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/model/run.log
 
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*_function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$*_function
 
 early-%:
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(SIGNOFF_OUT)/$*_early
