@@ -62,6 +62,7 @@ $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 define routed_view_rules
 $(BUILD)/trk_part/views/trk_part_$(1).lib: $(BUILD)/trk_part/final/trk_part.odb flow/abstract.tcl \
 		flow/common.tcl $(trk_part_constraints)
+	@mkdir -p $$(@D)
 	$(call flow_env,trk_part) CORNER=$(1) $$(call place_route,flow/abstract.tcl,$$(@D)/$(1).log)
 endef
 $(foreach corner,$(CORNERS),$(eval $(call routed_view_rules,$(corner))))
