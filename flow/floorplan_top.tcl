@@ -27,11 +27,21 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2
 
 # The notch holds nothing: a placement blockage and an obstruction on every
-# routing and cut layer. The obstruction keeps 0.5 um off the notch's inner
-# edges, so that the sample pins on those edges keep their spacing to it.
+# routing and cut layer. initialize_floorplan already obstructs the notch of
+# a polygon die flush with its inner edges, where the sample pins touch it
+# and the router counts each as a short. Those obstructions are replaced by
+# ones that keep the least spacing of the pin layers off the inner edges,
+# room for the pins but too little for a wire.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set notch [lmap v [list [expr {$notch_x + 0.5}] [expr {$notch_y + 0.5}] $top_width $top_height] \
+set notch_corner [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}]]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [$box xMin] [$box yMin]] eq $notch_corner && [[$box getTechLayer] getType] in {ROUTING CUT}} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+set notch [lmap v [list [expr {$notch_x + $notch_clearance}] [expr {$notch_y + $notch_clearance}] $top_width $top_height] \
     {expr {round($v * $dbu)}}]
 odb::dbBlockage_create $block {*}$notch
 foreach layer [[ord::get_db_tech] getLayers] {

@@ -88,12 +88,18 @@ proc add_tap {net x1 y1 x2 y2} {
     $pin setPlacementStatus FIRM
 }
 
+# The grid ends its TopMetal2 lines 25 to 55 um short of the west edge, so
+# each tapped line is drawn on to the edge under its pin. A pin over no
+# metal of its own is not a drawn port.
 set tap_length [expr {round($tap_length * $dbu)}]
+set tm2 [$tech findLayer TopMetal2]
 foreach net {VDD VSS} {
     set lines [lines_of $net]
     foreach share {0.2 0.5 0.8} {
         set line [lindex $lines [expr {int($share * ([llength $lines] - 1))}]]
-        add_tap $net 0 [$line yMin] [expr {[$line xMin] + $tap_length}] [$line yMax]
+        set tap_end [expr {[$line xMin] + $tap_length}]
+        odb::dbSBox_create [$line getSWire] $tm2 0 [$line yMin] $tap_end [$line yMax] STRIPE
+        add_tap $net 0 [$line yMin] $tap_end [$line yMax]
     }
 }
 
@@ -106,7 +112,6 @@ foreach box [concat [boxes_of VDD TopMetal1] [boxes_of VSS TopMetal1]] {
 set straps [lsort -integer -unique $straps]
 set width [expr {round($tm2_width * $dbu)}]
 set gap [expr {round($tm2_wide_spacing * $dbu)}]
-set tm2 [$tech findLayer TopMetal2]
 foreach {net share} {VSS 0.74 VDD 0.78 VSS 0.88 VDD 0.92} {
     set want [expr {round($share * $top_width * $dbu)}]
     set i [lsearch -integer -bisect $straps $want]

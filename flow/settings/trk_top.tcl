@@ -7,6 +7,8 @@ set sram_halo 15.0
 set sram_channel 60.0
 # the band's pins end 180 um short of its east end
 set mouth_length 160.0
+# least Metal2 and Metal3 spacing, between the sample pins and the notch
+set notch_clearance 0.21
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 
