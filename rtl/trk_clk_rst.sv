@@ -40,8 +40,8 @@ module trk_clk_rst (
   // (see the lane's clock gates).
   trk_clock_gate u_aclk_gate (
     .clk         (clk),
-    .enable      (aclk_phase),
-    .test_enable (scan_en | ~rst_core_n),
+    .enable      (aclk_phase | ~rst_core_n),
+    .test_enable (scan_en),
     .gclk        (aclk)
   );
 

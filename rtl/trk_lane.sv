@@ -462,8 +462,8 @@ module trk_lane (
     for (genvar group = 0; group < 9; group++) begin : g_gate
       trk_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load[group]),
-        .test_enable (scan_en | ~rst_n),
+        .enable      (load[group] | ~rst_n),
+        .test_enable (scan_en),
         .gclk        (gated_clk[group])
       );
     end
