@@ -33,16 +33,18 @@ partition outline                      core and a 6 um margin; its height and wi
 bounding box                           width 1.2 x height
 notch                                  15% of the bounding box, from the top edge
                                        down to the foot of the north row
-middle band                            at least 150 um, grown until band and east
+middle band                            at least 250 um, grown until band and east
                                        block hold the top's SRAMs with halos and its
                                        cells at 62%
 =====================================  ===========================================
 
-At ``LANES`` = 3 this gives a partition of 1,143.84 x 1,334.34 um and an
-outline of 3,426 x 2,858 um less a notch of 1,068 x 1,372 um: 8.33 mm2 against
-the specification's 7.0 mm2. The partitions alone take 6.1 mm2, and the
-outline's shape leaves the top 2.2 mm2 for 1.3 mm2 of content, so a top packed
-without loss would still give 7.4 mm2. The miss is listed.
+At ``LANES`` = 3, with a band of at least 250 um (the partitions' signals
+need about 650 east-west tracks there), this gives a partition of
+1,131.84 x 1,292.76 um and an outline of 3,449 x 2,877 um less a notch of
+1,115 x 1,334 um: 8.43 mm2 against the specification's 7.0 mm2. The
+partitions alone take 5.85 mm2, and the outline's shape leaves the top about
+2.6 mm2 for 1.45 mm2 of content, so even a top packed without loss would give
+7.3 mm2. The miss is listed.
 
 Partition
 ---------
@@ -60,9 +62,16 @@ Top
 ---
 
 The snapshot SRAMs stand in facing pairs under the notch, close to the sample
-pins and the band, and the chip SRAMs in facing pairs below them. Each pair
-shares a 60 um channel for its pins and read registers, because every SRAM
-output is registered at the SRAM's pins. The top routes up to TopMetal1. Its
+pins and the band, and the chip SRAMs in facing pairs on the south edge. Each
+pair shares a 60 um channel for its pins and read registers, because every
+SRAM output is registered at the SRAM's pins. The band's last 160 um before
+the east column and the column's corner beside the first snapshot pair are
+kept free of cells: every partition's signals turn there into the east block,
+and the chip generator and register file, placed there, added their own
+buses to the crossing. The south pins are spread evenly west of the chip
+SRAMs. The notch's obstruction starts 0.21 um inside the notch, the least
+Metal2 and Metal3 spacing, so that the sample pins on its inner edges are
+clear of it while no wire fits between them and the notch. The top routes up to TopMetal1. Its
 grid has TopMetal1 straps in close pairs, one up each channel between
 partitions, and TopMetal2 lines that cross the partitions and join their
 TopMetal1 pins. The block's only supply pins are five TopMetal2 taps per rail
