@@ -15,4 +15,6 @@ b51cc0c     trk_top   placed       +0.11      0         n/a        0           n
 c991b3b     trk_top   global route -0.86      n/a       +0.044     13,379      n/a    8.33 (L)     top_route.rst
 986ee67     trk_part  routed       +0.64      0         +0.059     0-4 tracks  0      1.463 die    top_route.rst
 986ee67     trk_top   global route -0.83      n/a       +0.070     923         n/a    8.43 (L)     top_route.rst
+5b60e97     trk_top   global route +0.458     n/a       +0.063     7           n/a    8.43 (L)     top_route.rst
+a313740     trk_top   global route +0.266     n/a       +0.042     5,394       n/a    8.43 (L)     top_route.rst
 ==========  ========  ===========  =========  ========  =========  ==========  =====  ===========  =========================

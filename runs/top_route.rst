@@ -33,3 +33,35 @@ routed on the same run: setup +0.64 ns at slow, hold +0.06 ns at fast, no
 router marker.
 
 The mouth's congestion is open at this record.
+
+Later attempts
+--------------
+
+Keep-outs at the band's mouth (its last 160 um and the column's corner beside
+the first snapshot pair), the chip SRAM pairs moved to the south edge and the
+south pins spread evenly brought the overflow from 923 to 7 tracks on five
+edges (commit 5b60e97). A first detailed route then stopped with 23 markers:
+17 shorts between the sample pins and an obstruction that the floorplan tool
+draws flush with the notch's inner edges, and six west supply taps over bare
+die. Both were fixed at their cause (commit a313740 and the one before it), and
+a trial detailed route of that global route had no marker.
+
+The same floorplan on later netlists did not hold: after the snapshot's write
+mask change the global route came to 32 tracks over on 21 edges, and after the
+clock gates' reset change to 5,394 tracks on 3,447 edges, every edge with free
+tracks in both. The register file and the chip generator move between the
+band and the east block on small changes of the netlist, so the east block
+needs fences for its units before the top can be routed reliably. The scan
+swap rebuilds every flip-flop as a new instance, which drops the fences'
+group membership, so that stage must learn to keep it first. The top is not
+routed at this record.
+
+==============================  =========  ==========  ===========
+run                             overflow   setup (ns)  hold (ns)
+==============================  =========  ==========  ===========
+mouth keep-outs, 5b60e97        7 / 5      +0.458      +0.063
+write-mask netlist              32 / 21    +0.234      +0.058
+clock-gate netlist, a313740     5,394      +0.266      +0.042
+==============================  =========  ==========  ===========
+
+Overflow is tracks over the reserved capacity, then edges.
