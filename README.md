@@ -14,9 +14,11 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 ![placed top level](runs/trk_top_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size. The partition is routed to its GDS, and a whole sign-off run passed
-every layout, timing and deck check on it; the checks that need the top-level
-testbench are open. The top is not routed yet (see Status).
+full size, and the self-checking testbench passes all ten runs on the RTL.
+The partition is routed to its GDS, and a whole sign-off run passed every
+layout, timing and deck check on it. The top is not routed: its global route
+does not converge on the current floorplan (see Status). The RTL is not
+frozen.
 
 ## Targets and results
 
@@ -27,33 +29,38 @@ derates and 240 ps of setup uncertainty.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | cells, all levels | about 131,000 | 125,383 (4 x 27,656 + 14,759) | placement, b51cc0c |
-| LANES (2 to 5) | nearest 131,000 cells | 3 | [runs/sizing.rst](runs/sizing.rst), caab80b |
-| flip-flops per partition | 8,700 | 6,970 | placement, b51cc0c |
-| L area with SRAMs | 7.0 mm2 | 8.33 mm2 (**missed**) | placement, b51cc0c |
-| outline aspect, notch | about 1.2, about 15% | 1.20, 15.0% | placement, b51cc0c |
-| placed WNS, functional mode | -0.40 ns | +0.29 ns partition, +0.11 ns top | placement, b51cc0c |
+| LANES (2 to 5) | nearest 131,000 cells | 3 (48 channels) | [runs/sizing.rst](runs/sizing.rst), caab80b |
+| flip-flops per partition | 8,700 | 6,906 | chain check, a313740 |
+| L area with SRAMs | 7.0 mm2 | 8.43 mm2 (**missed**) | [runs/top_route.rst](runs/top_route.rst), 986ee67 |
+| outline aspect, notch | about 1.2, about 15% | 1.20, 15.0% | floorplan check, 5b60e97 |
+| placed WNS, functional mode | -0.40 ns | +0.29 ns partition, +0.11 ns top | [runs/placement.rst](runs/placement.rst), b51cc0c |
 | partition setup / hold, every mode | 0 ns | +0.128 ns slow / +0.063 ns fast | [partition sign-off](runs/trk_part_signoff_1.rst), 52a02ed |
 | partition DRC, LVS, antennas | clean | clean | partition sign-off, 52a02ed |
-| partition utilization | 62% | 58.5% routed (now sized for 62%) | partition sign-off, 52a02ed |
+| partition utilization | 62% | 58.5% routed (since sized for 62%) | partition sign-off, 52a02ed |
 | partition skew, clock slew | 0.8 ns, 150 ps | 0.115 ns, 62 ps | partition sign-off, 52a02ed |
-| early sign-off (constraints, exceptions) | pass | partial pass at both levels | early, 8c23b84 |
-| replay pass interval | 8,192 cycles | 8,192 (top smoke bench) | smoke bench, e1efbca |
-| memory test, all 16 SRAMs | 40,000 cycles | 10,264 (TAP unit bench, mode 0) | unit bench, bb21a92 |
+| top routing | routed, no DRC | **not routed**: global route over the reserved capacity | [runs/top_route.rst](runs/top_route.rst), a313740 |
+| replay pass interval | 8,192 cycles | 8,192 | testbench workload, 25028ba |
+| memory test, all 16 SRAMs | 40,000 cycles | 11,609 | testbench mbist, 25028ba |
+| testbench runs | all pass | 10 of 10, 24 s | sign-off bench check, 25028ba |
+| mutants caught | 85% (all), 70% (control) | partition passes; top 73% (22 of 30) | landing check, b7d5348 |
 | setup and hold uncertainty | 240 ps, 50 ps | in every SDC | constraints, b51cc0c |
 | skew per domain, top | 0.8 ns | 0.116 ns clk, 0.015 ns aclk, 0.025 ns tck (clock-tree stage, estimate) | skew script, c991b3b |
 | static IR at scan shift | 0.4% partition, 1.2% top | 0.06%, 0.56% (top at clock-tree stage) | IR script, c991b3b |
 | hold buffers | under 2% of cell area | 0.34% partition, 0.20% top (clock-tree stage) | hold-buffer script, c991b3b |
-| chains | 16, within 2%, at most 3,000 | 3 x 2,301 to 2,302 and 4 x 714 to 715, 2 lockups | chain check, f6a7da7 |
+| chains | 16, within 2%, at most 3,000 | 3 x 2,302 and 4 x 718 to 719, 2 lockups | chain check, a313740 |
 
 ## Status
 
-Done: specification, interface and review table; reference model with its own
-tests; RTL of both levels; unit benches; synthesis and placement of both levels
-with four-mode constraints; the floorplan check; early sign-off of both levels.
+Done: specification, interface, floorplan and review documents; reference
+model with its own tests; RTL of both levels; unit benches; the self-checking
+testbench; synthesis, scan and placement of both levels with four-mode
+constraints; the partition's clock tree, routing, GDS and views; the
+project's own checks (floorplan, chains, equivalence, four-state simulation,
+skew, hold buffers, flat timing, IR, TopMetal2 spacing).
 
-Open: the self-checking top-level testbench and its sign-off runs, clock trees,
-routing, GDS and hand-off views, the project's own sign-off scripts, and the L
-area (8.33 mm2 against 7.0 mm2). Every miss stands in
+Open: routing the top (its east block needs fences for the register file and
+the chip generator), sign-off of the top, coverage, the top's mutant score,
+the L area (8.43 mm2 against 7.0 mm2) and the RTL freeze. Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Building and testing
