@@ -1,5 +1,5 @@
 # Port budgets count from the mean clock arrival at the registers, so the
-# helper is called once per clock after clocks, case analysis and loads.
+# arrival procedure is called once per clock after clocks, case analysis and loads.
 source /opt/signoff/sdc.tcl
 
 set on_clk [at_mean_arrival clk]
