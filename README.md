@@ -11,7 +11,7 @@ stream, the AXI4-Lite registers and the TAP with the memory test. The
 specification is in [doc/specification.rst](doc/specification.rst) and the
 ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![placed top level](runs/trk_top_placed.png)
+![placed top level](runs/trk_top_placed.png) ![routed partition](runs/trk_part_routed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size, and the self-checking testbench passes all ten runs on the RTL.
