@@ -17,4 +17,5 @@ c991b3b     trk_top   global route -0.86      n/a       +0.044     13,379      n
 986ee67     trk_top   global route -0.83      n/a       +0.070     923         n/a    8.43 (L)     top_route.rst
 5b60e97     trk_top   global route +0.458     n/a       +0.063     7           n/a    8.43 (L)     top_route.rst
 a313740     trk_top   global route +0.266     n/a       +0.042     5,394       n/a    8.43 (L)     top_route.rst
-==========  ========  ===========  =========  ========  =========  ==========  =====  ===========  =========================
+==========  ========  ===========  =========  ========  =========  ==========  =====  =a313740     trk_part  sign-off     +0.573     0         +0.043     0           0      1.463 die    trk_part_signoff_2.rst
+==========  =========================

@@ -15,8 +15,9 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size, and the self-checking testbench passes all ten runs on the RTL.
-The partition is routed to its GDS, and a whole sign-off run passed every
-layout, timing and deck check on it. The top is not routed: its global route
+The partition is routed to its GDS and **signed off**: a whole sign-off run
+gave SIGNOFF PASS (testbench, coverage, gate-level simulation, mutants,
+timing in every mode and corner, power, IR, DRC and LVS). The top is not routed: its global route
 does not converge on the current floorplan (see Status). The RTL is not
 frozen.
 
@@ -34,10 +35,12 @@ derates and 240 ps of setup uncertainty.
 | L area with SRAMs | 7.0 mm2 | 8.43 mm2 (**missed**) | [runs/top_route.rst](runs/top_route.rst), 986ee67 |
 | outline aspect, notch | about 1.2, about 15% | 1.20, 15.0% | floorplan check, 5b60e97 |
 | placed WNS, functional mode | -0.40 ns | +0.29 ns partition, +0.11 ns top | [runs/placement.rst](runs/placement.rst), b51cc0c |
-| partition setup / hold, every mode | 0 ns | +0.128 ns slow / +0.063 ns fast | [partition sign-off](runs/trk_part_signoff_1.rst), 52a02ed |
-| partition DRC, LVS, antennas | clean | clean | partition sign-off, 52a02ed |
-| partition utilization | 62% | 58.5% routed (since sized for 62%) | partition sign-off, 52a02ed |
-| partition skew, clock slew | 0.8 ns, 150 ps | 0.115 ns, 62 ps | partition sign-off, 52a02ed |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [partition sign-off](runs/trk_part_signoff_2.rst), a313740 |
+| partition setup / hold, every mode | 0 ns | +0.573 ns slow / +0.043 ns fast | partition sign-off, a313740 |
+| partition DRC, LVS, antennas | clean | clean | partition sign-off, a313740 |
+| partition utilization | 62% | 61.7% | partition sign-off, a313740 |
+| partition skew, clock slew | 0.8 ns, 150 ps | 0.134 ns, 62 ps | partition sign-off, a313740 |
+| partition coverage, mutants | 90%, 85% / 70% | 98.6% lines, 98.5% branches; 90% / 90% | partition sign-off, a313740 |
 | top routing | routed, no DRC | **not routed**: global route over the reserved capacity | [runs/top_route.rst](runs/top_route.rst), a313740 |
 | replay pass interval | 8,192 cycles | 8,192 | testbench workload, 25028ba |
 | memory test, all 16 SRAMs | 40,000 cycles | 11,609 | testbench mbist, 25028ba |
