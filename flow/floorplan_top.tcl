@@ -146,6 +146,65 @@ set upper_box [$upper_snapshot getBBox]
 create_blockage -region [list $part1_east [expr {[ord::dbu_to_microns [$upper_box yMin]] - $sram_halo}] \
     [expr {[ord::dbu_to_microns [$upper_box xMin]] - $sram_halo}] [expr {$notch_y - $m}]]
 
+# east block fence
+# Left free, the register file and the chip generator moved between the band
+# and the east block on small netlist changes, and in the band their own buses
+# took the tracks that the partitions' signals need. The units that serve the
+# SoC side and the top's SRAMs are held in the east block. The band keeps the
+# partitions' pipeline registers, the sample input and the repair buffers,
+# which may also stand in the east block.
+set east_region [odb::dbRegion_create $block east_block]
+$east_region setRegionType INCLUSIVE
+odb::dbBox_create $east_region {*}[lmap v [list $part1_east $core_bottom $core_right [expr {$notch_y - $m}]] \
+    {expr {round($v * $dbu)}}]
+set east_group [odb::dbGroup_create $east_region east_block]
+proc east_unit {inst} {
+    global east_units
+    expr {[lsearch -exact $east_units [lindex [split [$inst getName] .] 0]] >= 0}
+}
+set fenced 0
+foreach inst [$block getInsts] {
+    if {![east_unit $inst] || [[$inst getMaster] isBlock]} continue
+    $east_group addInst $inst
+    incr fenced
+}
+
+# Synthesis names some of a unit's gates at the top (the march engines'
+# decoders, for one), and left out of the fence they were placed in the band,
+# 1.3 mm from the SRAMs that they drive. A gate so named joins the fence when
+# it meets the fenced units and no register, port, partition or other unit of
+# the top. Nets of over 32 pins (reset, scan enable) are not followed.
+proc east_side {inst} {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL"} { return in }
+    if {[$master isBlock]} { return [expr {[east_unit $inst] ? "in" : "out"}] }
+    if {[string match u_* [$inst getName]] || [$master isSequential]} { return out }
+    return open
+}
+set joined 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[east_side $inst] ne "open"} continue
+        set sides {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 32} continue
+            if {[$net getBTermCount] > 0} { lappend sides out }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} { lappend sides [east_side [$other getInst]] }
+            }
+        }
+        if {"in" in $sides && "out" ni $sides} {
+            $east_group addInst $inst
+            incr joined
+            set changed 1
+        }
+    }
+}
+puts "floorplan: $fenced cells of the east units and $joined of their gates fenced in the east block"
+
 # pins
 # Samples enter on the notch's two inner edges, E1 on the south one and L5 on
 # the west one, inside the die and touching its edge. The SoC side (clock,

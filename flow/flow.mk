@@ -23,7 +23,7 @@ after_place := scan_stitch
 script_floorplan = flow/floorplan_$(subst trk_,,$(1)).tcl
 script_scan_swap = $(wildcard flow/scan_swap.tcl)
 script_grid = flow/grid_$(subst trk_,,$(1)).tcl
-script_global_place = flow/global_place.tcl
+script_global_place = flow/global_place$(if $(filter trk_top,$(1)),_top).tcl
 script_scan_stitch = $(wildcard flow/scan_stitch.tcl)
 script_place = flow/place.tcl
 flow_env = BUILD=$(BUILD) LEVEL=$(1) SDC=constraints/$(1)_func.sdc THREADS=$(THREADS)

@@ -8,7 +8,8 @@ set scan_en [[$block findBTerm scan_en] getNet]
 
 # plain flops to their scan twins
 # The database cannot swap masters whose pin lists differ, so each flop is
-# rebuilt as a new instance under its old name. SCD stays open until the stitch.
+# rebuilt as a new instance under its old name, in its old fence. SCD stays
+# open until the stitch.
 set twins {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -27,6 +28,8 @@ foreach inst [$block getInsts] {
         [$scan findITerm [[$iterm getMTerm] getName]] connect $net
     }
     [$scan findITerm SCE] connect $scan_en
+    set group [$inst getGroup]
+    if {$group ne "NULL"} { $group addInst $scan }
     odb::dbInst_destroy $inst
     $scan rename $name
     incr swapped

@@ -243,16 +243,14 @@ proc route_layers {} {
     return Metal2-[lindex [split $signal_layers -] 1]
 }
 
-# Routing capacity is cut most on Metal2 and Metal3, which cell pins and
-# their access crowd, and little above, where wires are long and straight.
-# Metal4 keeps nearly all of its tracks: the read registers and multiplexers
-# line up along the SRAMs' pin edges, and their select nets run up to 500 um
-# along these columns, which overflowed vertical edges there at 0.1.
+# routing capacity held back, by layer, from the level's settings
 proc adjust_route_capacity {} {
     set_routing_layers -signal [route_layers]
-    set top [lindex [split [route_layers] -] 1]
-    foreach {layer share} {Metal2 0.6 Metal3 0.5 Metal4 0.05 Metal5 0.15 TopMetal1 0.15} {
-        set_global_routing_layer_adjustment $layer $share
+    lassign [split [route_layers] -] bottom top
+    set routed 0
+    foreach {layer share} $::route_adjustments {
+        if {$layer eq $bottom} { set routed 1 }
+        if {$routed} { set_global_routing_layer_adjustment $layer $share }
         if {$layer eq $top} break
     }
 }

@@ -19,7 +19,10 @@ set sram_bar_offsets {4.26 428.97}
 set signal_layers Metal1-Metal5
 set place_density 0.68
 
-# congestion estimate
-# Capacity held back for pin access on the lower metals, as the routing
-# stage holds it.
-set route_adjustments {Metal1 0.65 Metal2 0.6 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0.15}
+# routing
+# Capacity is held back for pin access most on Metal2 and Metal3, which cell
+# pins crowd, and little above, where wires are long and straight. Metal4
+# keeps nearly all of its tracks: the read registers and multiplexers line up
+# along the SRAMs' pin edges, and their select nets run up to 500 um along
+# these columns, which overflowed vertical edges there at 0.1.
+set route_adjustments {Metal1 0.65 Metal2 0.6 Metal3 0.5 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}

@@ -11,6 +11,8 @@ set mouth_length 160.0
 set notch_clearance 0.21
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
+# units held in the east block
+set east_units {u_axi u_regs u_snapshot u_chip_gen u_dump u_tap u_mbist}
 
 # grid
 set rail_width 0.44
@@ -30,7 +32,9 @@ set tap_length 20.0
 set signal_layers Metal1-TopMetal1
 set place_density 0.50
 
-# congestion estimate
-# Capacity held back for pin access on the lower metals, as the routing
-# stage holds it.
-set route_adjustments {Metal1 0.65 Metal2 0.6 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0.15}
+# routing
+# Capacity held back for pin access as in the partition, but Metal3 keeps
+# more of its tracks. Every signal between the partitions and the east block
+# runs east through the middle band on Metal3 and Metal5, some 730 nets across
+# its last 500 um, where a Metal3 share of 0.5 leaves 800 tracks.
+set route_adjustments {Metal1 0.65 Metal2 0.6 Metal3 0.25 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
