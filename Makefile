@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 LINT_FILES := sim/lint.vlt -f sim/kit_models.f $(trk_top_files)
 
-.PHONY: lint model function early check signoff
+.PHONY: lint model function early check signoff own-checks check-chains check-chains-final
 
 lint:
 	verilator --lint-only -Wall --top-module trk_top $(LINT_FILES)
@@ -18,7 +18,7 @@ model:
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/model/run.log
 
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$*_function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$*_function
 
 early-%:
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(SIGNOFF_OUT)/$*_early
@@ -37,10 +37,21 @@ test-scripts:
 check:
 	bash scripts/check.sh
 
-signoff:
+# The project's own checks on the finished layouts of both levels come first,
+# then the sign-off command at each level, the partition first. Each own check
+# stops the run where it fails.
+OWN_CHECKS := check-floorplan check-chains-final check-shift equivalence fourstate check-skew \
+	check-hold-buffers check-flat-timing check-ir check-tm2
+
+own-checks: $(OWN_CHECKS)
+
+signoff: own-checks
 	signoff run signoff/trk_part.toml --out $(SIGNOFF_OUT)/trk_part
 	signoff run signoff/trk_top.toml --out $(SIGNOFF_OUT)/trk_top
 
 check-chains:
 	python3 scripts/check_chains.py --build $(BUILD) --stage place
 	python3 -m unittest -q tests/scan/test_check_chains.py
+
+check-chains-final:
+	python3 scripts/check_chains.py --build $(BUILD) --stage final

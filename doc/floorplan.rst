@@ -6,8 +6,9 @@ ADCs, and are broadcast through the middle band to the four partitions. The
 replay stream leaves the snapshot SRAMs in the east block and takes the same
 way. The dump streams and the configuration bus run between the band and the
 register file and dump output at the south end of the east block, toward the
-SoC bus. The TAP, the memory test controller and the scan ports sit at the
-west end of the band.
+SoC bus. The TAP and the scan ports sit at the west end of the band. The
+memory test controller, whose march engines drive the eight top SRAMs, stands
+in the east block beside them.
 
 Outline
 -------
@@ -68,8 +69,17 @@ SRAM output is registered at the SRAM's pins. The band's last 160 um before
 the east column and the column's corner beside the first snapshot pair are
 kept free of cells: every partition's signals turn there into the east block,
 and the chip generator and register file, placed there, added their own
-buses to the crossing. The south pins are spread evenly west of the chip
-SRAMs. The notch's obstruction starts 0.21 um inside the notch, the least
+buses to the crossing. These units, with the AXI slave, the snapshot writer,
+the dump output and the memory test controller, are fenced in the east block
+during global placement, together with the gates that synthesis names at the
+top but that only serve them. Without the fence they moved between the band
+and the east block on small changes of the netlist. The fence ends before
+repair, because the legalizer moves every cell that is not a member out of a
+fence. The band keeps the partitions' pipeline registers and the sample input.
+Every signal between the partitions and the east block crosses the band's
+east end, about 730 nets, so the top holds back only a quarter of its Metal3
+tracks for pin access, against half in the partition. The south pins are
+spread evenly west of the chip SRAMs. The notch's obstruction starts 0.21 um inside the notch, the least
 Metal2 and Metal3 spacing, so that the sample pins on its inner edges are
 clear of it while no wire fits between them and the notch. The top routes up to TopMetal1. Its
 grid has TopMetal1 straps in close pairs, one up each channel between
@@ -95,7 +105,12 @@ Clocks
 One tree starts at ``clk``. In the partition it reaches the lanes' clock gates
 (nine per channel) and the flip-flops behind them, and the two SRAMs. At the
 top it reaches the partitions' clock pins, the SRAMs, the ``aclk`` gate and the
-``tck`` multiplexer. Liberty's fanout limit of 8 binds the tree, so its leaf
+``tck`` multiplexer. The tree reaches each partition's pin early by the
+partition's own insertion delay, which its timing views give, and a small
+buffer ahead of the pin then delays the partition's clock by about 0.09 ns at
+the fast corner. Without it the partitions' outputs reached the top's
+pipeline registers with little hold slack, and their padding took half of
+the top's hold cells. Liberty's fanout limit of 8 binds the tree, so its leaf
 clusters are at most 8. The skew limit of the specification is 0.8 ns per
 domain in every mode.
 

@@ -14,7 +14,7 @@ report_scenes $stage/tree_scenes.rpt
 # refuses, so repair_design follows them.
 repair_timing -setup -setup_margin 0.1
 repair_hold
-repair_design
+repair_design -cap_margin $cap_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

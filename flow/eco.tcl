@@ -12,7 +12,7 @@ report_scenes $stage/before_scenes.rpt
 
 # The ECO runs only where extraction shows a setup or hold miss. Otherwise
 # the routed database goes on unchanged.
-set needed [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0}]
+set needed [expr {[worst_of_scenes -max] < 0 || [worst_of_scenes -min] < 0}]
 set touched [dict create]
 set markers 0
 set antennas 0

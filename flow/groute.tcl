@@ -51,16 +51,20 @@ estimate_parasitics -global_routing
 report_scenes $stage/first_scenes.rpt
 
 # repair on the first routes, then route again in full
-# repair_design splits the nets of nine loads that the repairs can leave.
+# repair_design splits the nets of nine loads that the repairs can leave. A
+# second round mends the hold misses that the repairs and new routes leave.
 repair_timing -setup -setup_margin 0.05
-repair_hold
-repair_design
-detailed_placement
-clear_route_markers
-global_route -verbose -congestion_report_file $stage/congestion.rpt
+for {set round 1} {$round <= 2} {incr round} {
+    repair_hold
+    repair_design -cap_margin $cap_margin
+    detailed_placement
+    clear_route_markers
+    global_route -verbose -congestion_report_file $stage/congestion.rpt
+    estimate_parasitics -global_routing
+    if {[worst_of_scenes -min] >= 0} break
+}
 set overflow [route_markers]
 set overflow_tracks [overflow_tracks $stage/congestion.rpt]
-estimate_parasitics -global_routing
 
 # antennas, by diodes before detailed routing
 repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -82,8 +86,8 @@ report_stage $stage [list block_antenna_diodes $diodes first_overflow_edges $fir
 # over it still have free tracks: one to four came and went in the
 # partition's routes, and the top kept 32 tracks on 21 edges, every one with
 # free tracks. More than 50 such tracks is taken as a floorplan to mend first.
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+set setup [worst_of_scenes -max]
+set hold [worst_of_scenes -min]
 if {$overflow_tracks > 50 || $antennas > 0 || $setup < -0.1 || $hold < -0.02} {
     write_db $stage/$level.rejected.odb
     error "global route rejected: overflow of $overflow_tracks tracks, $antennas antenna violations, setup $setup, hold $hold"

@@ -57,12 +57,36 @@ $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES), \
 	$(eval $(call route_inputs,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 
-# The partition's views for the top come from its finished layout, one
-# corner per session.
+# Each level's views come from its finished layout, one corner per session;
+# the partition's are what the top is built with.
 define routed_view_rules
-$(BUILD)/trk_part/views/trk_part_$(1).lib: $(BUILD)/trk_part/final/trk_part.odb flow/abstract.tcl \
-		flow/common.tcl $(trk_part_constraints)
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/$(1).odb flow/abstract.tcl flow/common.tcl \
+		$($(1)_constraints) $($(1)_views)
 	@mkdir -p $$(@D)
-	$(call flow_env,trk_part) CORNER=$(1) $$(call place_route,flow/abstract.tcl,$$(@D)/$(1).log)
+	$(call flow_env,$(1)) CORNER=$(2) $$(call place_route,flow/abstract.tcl,$$(@D)/$(2).log)
 endef
-$(foreach corner,$(CORNERS),$(eval $(call routed_view_rules,$(corner))))
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call routed_view_rules,$(level),$(corner)))))
+
+# constraints of every mode, flat; the functional session also writes the
+# netlist and the parasitics
+MODES_ALL := func shift capture mbist
+define handoff_rules
+$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final/$(1).odb flow/handoff.tcl flow/common.tcl \
+		$(wildcard constraints/$(1)_*.sdc) constraints/trk_common.sdc $($(1)_views)
+	@mkdir -p $$(@D)
+	$(call flow_env,$(1)) MODE=$(2) $$(call place_route,flow/handoff.tcl,$$(@D)/$(2).log)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES_ALL),$(eval $(call handoff_rules,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).v $(BUILD)/$(level)/views/$(level).spef: \
+	$(BUILD)/$(level)/views/$(level)_func.sdc))
+
+# The hand-off of a level: GDS, LEF, Liberty at each corner, netlist,
+# parasitics and the constraints of each mode.
+handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).lef \
+	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+	$(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef \
+	$(foreach mode,$(MODES_ALL),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+.PHONY: handoff
+handoff-%:
+	$(MAKE) --no-print-directory $(call handoff_files,$*)
+handoff: handoff-trk_part handoff-trk_top

@@ -52,6 +52,19 @@ proc report_scenes {file} {
     close $out
 }
 
+# worst slack over every mode and corner, -max or -min
+proc worst_of_scenes {kind} {
+    global modes corners
+    set worst {}
+    foreach mode $modes {
+        foreach corner $corners {
+            set slack [worst_slack $kind -scene ${mode}_$corner]
+            if {$worst eq {} || $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
 # rising clock arrival at a pin, midway between early and late, or nothing
 # where the clock does not reach it
 proc clock_arrival {pin scene clock} {
@@ -124,16 +137,16 @@ proc report_clocks {file} {
     close $out
 }
 
-# Hold is repaired with 0.1 ns more margin into the SRAMs, whose hold times
+# Hold is repaired with 0.15 ns more margin into the SRAMs, whose hold times
 # at the slow corner reach 0.9 ns. The extra uncertainty on their clock pins
-# lives only for the repair.
+# lives only for the repair. A level's hold_repair_options add to the repair.
 proc repair_hold {} {
-    global stage
+    global stage hold_repair_options
     set srams [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ A*CLK"]
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
     set_clock_uncertainty -hold 0.15 $srams
-    repair_timing -hold -hold_margin 0.03
+    repair_timing -hold -hold_margin 0.03 {*}$hold_repair_options
     unset_clock_uncertainty -hold $srams
     set file [open $stage/hold_cells.txt a]
     foreach inst [[ord::get_db_block] getInsts] {

@@ -5,9 +5,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The top is taken as far as its flow goes today; the checks that read its
-# layout follow the same stage.
-top_stage=${TOP_STAGE:-place}
+# TOP_STAGE=place stops the top at placement; the checks that read its layout
+# follow the same stage.
+top_stage=${TOP_STAGE:-final}
 export CHECK_STAGE_trk_top=$top_stage
 
 steps=(
@@ -26,8 +26,13 @@ steps=(
   equivalence-trk_top
   fourstate
   check-skew-trk_part
+  check-skew-trk_top
   check-hold-buffers-trk_part
+  check-hold-buffers-trk_top
 )
+if [ "$top_stage" = final ]; then
+  steps+=(handoff)
+fi
 
 log=build/check
 mkdir -p "$log"

@@ -19,6 +19,11 @@ set sram_bar_offsets {4.26 428.97}
 set signal_layers Metal1-Metal5
 set place_density 0.68
 
+# clock tree and repair
+set partition_clock_buffer ""
+set cap_margin 0
+set hold_repair_options {}
+
 # routing
 # Capacity is held back for pin access most on Metal2 and Metal3, which cell
 # pins crowd, and little above, where wires are long and straight. Metal4

@@ -12,7 +12,7 @@ set notch_clearance 0.21
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 # units held in the east block
-set east_units {u_axi u_regs u_snapshot u_chip_gen u_dump u_tap u_mbist}
+set east_units {u_axi u_regs u_snapshot u_chip_gen u_dump u_mbist}
 
 # grid
 set rail_width 0.44
@@ -32,9 +32,22 @@ set tap_length 20.0
 set signal_layers Metal1-TopMetal1
 set place_density 0.50
 
+# clock tree and repair
+set partition_clock_buffer sg13g2_buf_1
+# Sign-off's extraction read a 1.3 mm net from the band to the dump output
+# 2% over its driver's load limit, where the router's own read it under.
+set cap_margin 10
+# By default the hold repair also pads ends that already meet its margin.
+# At the top's global route that took 410 cells where 70 mend every miss,
+# and the top's hold cells came to 2.0% of its cell area.
+set hold_repair_options {-hold_missed_only}
+
 # routing
-# Capacity held back for pin access as in the partition, but Metal3 keeps
-# more of its tracks. Every signal between the partitions and the east block
-# runs east through the middle band on Metal3 and Metal5, some 730 nets across
-# its last 500 um, where a Metal3 share of 0.5 leaves 800 tracks.
-set route_adjustments {Metal1 0.65 Metal2 0.6 Metal3 0.25 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
+# Capacity held back for pin access as in the partition, but Metal2 and
+# Metal3 keep more of their tracks. Every signal between the partitions and
+# the east block runs east through the middle band on Metal3 and Metal5, some
+# 730 nets across its last 500 um, where a Metal3 share of 0.5 leaves 800
+# tracks, and turns south into the east column on Metal2 and Metal4. The
+# top's cells stand at about a third of the free area, so pin access needs
+# fewer tracks than in the partition.
+set route_adjustments {Metal1 0.65 Metal2 0.5 Metal3 0.25 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
