@@ -30,7 +30,7 @@ power_modules_trk_top := --two-state-module trk_top --two-state-module trk_part
 # steps), once the random start values have settled through the logic.
 SHIFT_SETTLE := 400000
 
-.PHONY: check-ir check-tm2 test-power-checks
+.PHONY: check-ir check-tm2 check-shift test-power-checks
 
 # The databases are named by a stamp of their content, never as
 # prerequisites, so that these checks cannot start a stage of the flow.
@@ -75,6 +75,10 @@ endef
 $(foreach level,trk_part trk_top,$(eval $(call power_level_rules,$(level))))
 $(foreach level,trk_part trk_top,$(foreach load,$(POWER_LOADS), \
 	$(eval $(call power_load_rules,$(level),$(load)))))
+
+# scan shift through every chain of both levels' netlists
+check-shift: $(POWER)/trk_part/shift/activity.saif $(POWER)/trk_top/shift/activity.saif
+	grep -h "^scan shift:" $(POWER)/trk_part/shift/sim.log $(POWER)/trk_top/shift/sim.log
 
 # IR_LIMITS="trk_top=0.5" replaces a level's share of the locked limits
 check-ir: $(foreach level,trk_part trk_top,$(foreach load,$(POWER_LOADS),$(POWER)/$(level)/$(load).rpt))
