@@ -3,6 +3,7 @@ set corners {slow fast}
 
 # options of the tool at hand, from the hooks that the make include names
 set tree_options {}
+set hold_repair_options {}
 if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
     source $::env(ROUTE_HOOKS)
 }
@@ -139,7 +140,7 @@ proc report_clocks {file} {
 
 # Hold is repaired with 0.15 ns more margin into the SRAMs, whose hold times
 # at the slow corner reach 0.9 ns. The extra uncertainty on their clock pins
-# lives only for the repair. A level's hold_repair_options add to the repair.
+# lives only for the repair.
 proc repair_hold {} {
     global stage hold_repair_options
     set srams [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ A*CLK"]

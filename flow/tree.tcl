@@ -12,11 +12,12 @@ estimate_parasitics -placement
 # pins are to lead their registers by 0.3 to 0.4 ns, which the SRAM read and
 # the SRAM input hold need. The builder lands up to 0.06 ns off the lead it
 # is asked for, so the ask is corrected and the tree built again, up to three
-# times, until the slow corner's lead lies within 0.32 to 0.38 ns. The eight
-# SRAMs of the top spread over 0.04 ns in one tree, and the routed wires have
-# moved the lead by up to 0.03 ns.
+# times, until the slow corner's lead lies within the level's
+# sram_lead_window. The routed wires move the lead on by up to 0.05 ns.
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ A*CLK"]
-set ask 0.35
+lassign $sram_lead_window lowest highest
+set aim [expr {($lowest + $highest) / 2}]
+set ask $aim
 for {set try 1} {$try <= 4} {incr try} {
     set_clock_latency -$ask $sram_clocks
     clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.4 {*}$tree_options
@@ -24,11 +25,11 @@ for {set try 1} {$try <= 4} {incr try} {
     estimate_parasitics -placement
     lassign [sram_lead func_slow] least most
     puts [format "tree: try %d asked %.3f, SRAM lead %.3f to %.3f" $try $ask $least $most]
-    if {$least >= 0.32 && $most <= 0.38} break
-    set ask [expr {$ask + 0.35 - ($least + $most) / 2}]
+    if {$least >= $lowest && $most <= $highest} break
+    set ask [expr {$ask + $aim - ($least + $most) / 2}]
 }
-if {$least < 0.32 || $most > 0.38} {
-    puts [format "tree: SRAM lead %.3f to %.3f is left outside 0.32 to 0.38 ns" $least $most]
+if {$least < $lowest || $most > $highest} {
+    puts [format "tree: SRAM lead %.3f to %.3f is left outside %.2f to %.2f ns" $least $most $lowest $highest]
 }
 
 # partitions' clock

@@ -53,8 +53,8 @@ tracks in both. The register file and the chip generator move between the
 band and the east block on small changes of the netlist, so the east block
 needs fences for its units before the top can be routed reliably. The scan
 swap rebuilds every flip-flop as a new instance, which drops the fences'
-group membership, so that stage must learn to keep it first. The top is not
-routed at this record.
+group membership, so that stage must learn to keep it first. The top was not
+routed at that record.
 
 ==============================  =========  ==========  ===========
 run                             overflow   setup (ns)  hold (ns)
@@ -65,3 +65,53 @@ clock-gate netlist, a313740     5,394      +0.266      +0.042
 ==============================  =========  ==========  ===========
 
 Overflow is tracks over the reserved capacity, then edges.
+
+Fence, band capacity and routing
+--------------------------------
+
+Fencing the east block's units (commit 8d9dc9d) first made timing far worse:
+setup -11.5 ns at the clock tree and 531,934 tracks over at global route.
+Synthesis names some of a unit's gates at the top, and these stayed in the
+band, 1.3 mm from the SRAMs they drive::
+
+    u_mbist.g_chip[0].u_march.element[0]/Q       1.540  (3103.7  196.6)
+    _3682_/Y                                      6.838  (2149.9 1338.1)
+    u_chip_gen.g_sram[0].u_sram.u_macro/A_BIST_WEN 14.498 (3012.5   37.7)
+
+Such gates now join the fence when they meet only fenced units. Even then
+the legalizer moved the placer's and the repairs' buffers out of the fence,
+up to 1.3 mm into the band, because they are no members of it, so the fence
+now ends after global placement, which adds no buffers while it holds. With
+that, setup was +0.40 ns at the clock tree and the band's east end
+overflowed by 3,088 tracks, every edge with free tracks: about 730 nets cross
+it, against some 800 tracks at a Metal3 share of 0.5. The top now holds back
+0.25 of Metal3 and 0.5 of Metal2, and the overflow came to 32 to 50 tracks.
+
+The first detailed route had no marker. Sign-off's slack and electrical
+checks then found one load 2% over its limit (305.7 fF on a 1.3 mm net from
+the band to the dump output), and the own hold-buffer check found 2.05% of
+the cell area in hold cells. The repairs of the top now keep 10% of each load
+limit in hand. The hold cells were traced to the router's hold repair, which
+pads ends that already meet its margin: at global route it added 410 cells
+where 70 mend every miss. The top's repair now mends misses alone, with a
+second round after the second global route, and a buffer ahead of each
+partition's clock pin delays the partitions by about 0.09 ns at the fast
+corner, since their outputs reached the top's pipeline registers with little
+hold slack.
+
+=============================  ==========  ==========  ==========
+figure                         8d9dc9d     020052f     this record
+=============================  ==========  ==========  ==========
+overflow, tracks / edges       32 / 28     45 / 43     36 / 34
+router markers                 0           0           0
+setup, slow (ns, router)       +0.357      +0.249      +0.154
+hold, fast (ns, router)        +0.041      +0.045      +0.067
+hold cells, share of area      2.05%       0.97%       1.43%
+SRAM lead, slow (ns)           0.36-0.39   0.37-0.42   0.40-0.43
+=============================  ==========  ==========  ==========
+
+The SRAMs' lead on the registers moves by 0 to 0.1 ns between the clock
+tree's estimate and the routed wires, from one tree to the next. On this
+layout the chip SRAMs lead by 0.42 ns at the slow corner, 0.02 ns beyond the
+0.3 to 0.4 ns that the floorplan allows; the SRAM read, which binds, gains
+from it, and sign-off times the SRAM inputs with it.

@@ -20,9 +20,10 @@ set signal_layers Metal1-Metal5
 set place_density 0.68
 
 # clock tree and repair
+set sram_lead_window {0.32 0.38}
 set partition_clock_buffer ""
 set cap_margin 0
-set hold_repair_options {}
+set hold_pad_met_ends 1
 
 # routing
 # Capacity is held back for pin access most on Metal2 and Metal3, which cell

@@ -33,14 +33,17 @@ set signal_layers Metal1-TopMetal1
 set place_density 0.50
 
 # clock tree and repair
+# The top's routed clock wires move the SRAMs' lead by 0 to 0.1 ns from the
+# tree's estimate, so its tree aims lower than the partition's.
+set sram_lead_window {0.30 0.35}
 set partition_clock_buffer sg13g2_buf_1
 # Sign-off's extraction read a 1.3 mm net from the band to the dump output
 # 2% over its driver's load limit, where the router's own read it under.
 set cap_margin 10
-# By default the hold repair also pads ends that already meet its margin.
-# At the top's global route that took 410 cells where 70 mend every miss,
-# and the top's hold cells came to 2.0% of its cell area.
-set hold_repair_options {-hold_missed_only}
+# The router's hold repair also pads ends that already meet its margin,
+# unless told not to. At the top's global route that took 410 cells where 70
+# mend every miss, and the top's hold cells came to 2.0% of its cell area.
+set hold_pad_met_ends 0
 
 # routing
 # Capacity held back for pin access as in the partition, but Metal2 and
