@@ -2,8 +2,25 @@ Integration notes
 =================
 
 The block is delivered as a hard macro ``trk_top`` with its GDS, LEF, Liberty
-per corner, netlist, SPEF and SDC per mode, built by ``make views``. This page
+per corner, netlist, SPEF and SDC per mode, built by ``make handoff``. This page
 gives what the chip needs to place, power, clock and test it.
+
+=======================================  ==========================================
+file under ``build/trk_top/``            content
+=======================================  ==========================================
+``final/trk_top.gds``                    layout, with the partitions and SRAMs merged
+``views/trk_top.lef``                    abstract; the L as outline and obstructions
+``views/trk_top_CORNER.lib``             timing model, each corner from a session of
+                                         its own (slow, typ, fast), with the clock
+                                         tree in the arcs
+``views/trk_top.v``                      netlist, the partitions as instances
+``views/trk_top.spef``                   parasitics, typical corner, nominal
+                                         extraction
+``views/trk_top_MODE.sdc``              constraints of each mode (func, shift,
+                                         capture, mbist), flat
+=======================================  ==========================================
+
+The partition's views are built the same way under ``build/trk_part/``.
 
 Outline
 -------

@@ -143,7 +143,7 @@ set band_to [expr {[ord::dbu_to_microns [$part2_box yMin]] - $sram_halo}]
 create_blockage -region [list [expr {$part1_east - $mouth_length}] $band_from $part1_east $band_to]
 set upper_snapshot [$block findInst [lindex $snapshots 1]]
 set upper_box [$upper_snapshot getBBox]
-create_blockage -region [list $part1_east [expr {[ord::dbu_to_microns [$upper_box yMin]] - $sram_halo}] \
+create_blockage -region [list $part1_east [expr {[ord::dbu_to_microns [$upper_box yMin]] - $sram_halo - $corner_drop}] \
     [expr {[ord::dbu_to_microns [$upper_box xMin]] - $sram_halo}] [expr {$notch_y - $m}]]
 
 # east block fence

@@ -30,6 +30,47 @@ if len(design_cells) != 1:
     raise RuntimeError("gds: the DEF gave %d top cells" % len(design_cells))
 design = design_cells[0]
 
+# Blocks are placed again from their LEF outlines. The reader offsets a
+# mirrored SRAM by its height, but it placed the mirrored partitions by their
+# DEF location alone, a partition's height too low.
+sizes = {}
+for path in lefs.split():
+    with open(path) as handle:
+        text = handle.read()
+    for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+        if re.search(r"^\s*CLASS BLOCK", body, re.M):
+            sizes[name] = tuple(float(v) for v in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body).groups())
+orientations = {"N": (0, False), "S": (180, False), "W": (90, False), "E": (270, False),
+                "FS": (0, True), "FN": (180, True)}
+with open(routed) as handle:
+    text = handle.read()
+dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+targets = {}
+for cell, x, y, orient in re.findall(r"^\s*- \S+ (\S+) \+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)",
+                                     text, re.M):
+    if cell not in sizes:
+        continue
+    if orient not in orientations:
+        raise RuntimeError("gds: block %s in orientation %s" % (cell, orient))
+    angle, mirror = orientations[orient]
+    turn = pya.DCplxTrans(1, angle, mirror, 0, 0)
+    corner = (turn * pya.DBox(0, 0, *sizes[cell])).p1
+    location = pya.DPoint(int(x) / dbu, int(y) / dbu)
+    target = pya.DCplxTrans(1, angle, mirror, location.x - corner.x, location.y - corner.y)
+    targets[(cell, round(location.x, 3), round(location.y, 3), angle, mirror)] = target
+    targets[(cell, round(target.disp.x, 3), round(target.disp.y, 3), angle, mirror)] = target
+placed = 0
+for inst in design.each_inst():
+    cell = inst.cell.name
+    if cell not in sizes:
+        continue
+    trans = inst.dcplx_trans
+    key = (cell, round(trans.disp.x, 3), round(trans.disp.y, 3), round(trans.angle) % 360, trans.is_mirror())
+    if key not in targets:
+        raise RuntimeError("gds: no DEF placement for %s at %s" % (cell, trans))
+    inst.dcplx_trans = targets[key]
+    placed += 1
+
 
 def outline(cell):
     """bounding box and shape count of a cell, enough to tell two drawings apart"""

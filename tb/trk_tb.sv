@@ -432,6 +432,16 @@ module trk_tb;
 
   event drive_change;
 
+  // power-on reset
+  // rst_n falls at 2 ns, ahead of the first clk edge, as a power-on reset
+  // does. From a random start state the design's own assertions would else
+  // judge the state of the first edges, which no reset has cleared yet.
+  initial begin
+    #1;
+    drive_rst_n = 1'b0;
+    -> drive_change;
+  end
+
   always @(drive_change) begin
     #(period_ns / 8.0);
     if (s_axi_awvalid !== drive_awvalid)

@@ -7,6 +7,10 @@ set sram_halo 15.0
 set sram_channel 60.0
 # the band's pins end 180 um short of its east end
 set mouth_length 160.0
+# The keep-out in the east column's corner reaches this far below the first
+# snapshot pair's channel, where the band's nets turn south on Metal2 and
+# Metal4 past part1's north-east corner.
+set corner_drop 120.0
 # least Metal2 and Metal3 spacing, between the sample pins and the notch
 set notch_clearance 0.21
 set pin_layers_horizontal {Metal3}
@@ -16,7 +20,10 @@ set east_units {u_axi u_regs u_snapshot u_chip_gen u_dump u_mbist}
 
 # grid
 set rail_width 0.44
-set strap_top_width 2.2
+# TopMetal1 straps of 3.3 um, half again the partition's width, carry the
+# east block's current north from the south taps. At 2.2 um the memory test
+# of the top's SRAMs dropped 1.27% at the final stage, over the top's 1.2%.
+set strap_top_width 3.3
 set strap_top_pitch 75.6
 set strap_top_pair_spacing 8.0
 set strap_top_pair_inset 8.0
