@@ -98,8 +98,18 @@ module trk_replay (
   end
 
   // disabled in reset, where a four-state start leaves the counter unknown
+  // Cell models take an asynchronous reset only on its falling edge, so from
+  // a random start the first clock edges can come before the reset has
+  // acted. The check waits for a clock edge in reset.
+`ifndef SYNTHESIS
+  bit reset_seen;
+  initial reset_seen = 1'b0;
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n)
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+`endif
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       lead == 4'd0 || ((entry.first == (lead == LEAD)) && (lead != LEAD || entry.valid)))
     else $error("replay first sample not %0d cycles after its announcement", LEAD);
   /* verilator lint_on SYNCASYNCNET */
