@@ -106,11 +106,7 @@ One tree starts at ``clk``. In the partition it reaches the lanes' clock gates
 (nine per channel) and the flip-flops behind them, and the two SRAMs. At the
 top it reaches the partitions' clock pins, the SRAMs, the ``aclk`` gate and the
 ``tck`` multiplexer. The tree reaches each partition's pin early by the
-partition's own insertion delay, which its timing views give, and a small
-buffer ahead of the pin then delays the partition's clock by about 0.09 ns at
-the fast corner. Without it the partitions' outputs reached the top's
-pipeline registers with little hold slack, and their padding took half of
-the top's hold cells. Liberty's fanout limit of 8 binds the tree, so its leaf
+partition's own insertion delay, which its timing views give. Liberty's fanout limit of 8 binds the tree, so its leaf
 clusters are at most 8. The skew limit of the specification is 0.8 ns per
 domain in every mode.
 

@@ -1,6 +1,8 @@
 include tools/tools.mk
 
 LANES ?= 3
+layout_threads_trk_part := 4
+layout_threads_trk_top := 8
 BUILD ?= build
 LEVELS := trk_part trk_top
 CORNERS := slow typ fast
@@ -26,7 +28,8 @@ script_grid = flow/grid_$(subst trk_,,$(1)).tcl
 script_global_place = flow/global_place$(if $(filter trk_top,$(1)),_top).tcl
 script_scan_stitch = $(wildcard flow/scan_stitch.tcl)
 script_place = flow/place.tcl
-flow_env = BUILD=$(BUILD) LEVEL=$(1) SDC=constraints/$(1)_func.sdc THREADS=$(THREADS)
+# Layouts repeat exactly only at a fixed thread count, so each level has its own.
+flow_env = BUILD=$(BUILD) LEVEL=$(1) SDC=constraints/$(1)_func.sdc THREADS=$(layout_threads_$(1))
 
 .PHONY: FORCE synth place views reports check-floorplan pictures sizes
 FORCE:

@@ -32,20 +32,6 @@ if {$least < $lowest || $most > $highest} {
     puts [format "tree: SRAM lead %.3f to %.3f is left outside %.2f to %.2f ns" $least $most $lowest $highest]
 }
 
-# partitions' clock
-# A partition's outputs leave about as early as the top's registers take them,
-# so at the fast corner hold repair padded some 330 of them, half of the top's
-# hold cells. A small buffer ahead of each partition's clock pin delays its
-# clock by about 0.09 ns there, which its inputs, with 0.25 ns of hold slack,
-# can give.
-if {$partition_clock_buffer ne ""} {
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == trk_part"] -filter "name == clk"] {
-        set name [string map {/ _} [get_full_name $pin]]
-        insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin -buffer_name ${name}_delay \
-            -net_name ${name}_delay
-    }
-    detailed_placement
-}
 report_cts -out_file $stage/tree.rpt
 
 save_stage tree

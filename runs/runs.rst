@@ -3,19 +3,26 @@ Runs
 
 One row a run that decided something; slow corner for setup, fast for hold,
 functional mode unless the record says otherwise. Placed figures use ideal
-clocks. Each run has its record beside this file.
+clocks, routed figures the router's own extraction, sign-off figures the
+sign-off command's. Overflow of global routes is in tracks over the adjusted
+capacity. Each run has its record beside this file.
 
-==========  ========  ===========  =========  ========  =========  ==========  =====  ===========  =========================
-run         level     stage        WNS (ns)   TNS (ns)  hold (ns)  overflow    DRC    area (mm2)   record
-==========  ========  ===========  =========  ========  =========  ==========  =====  ===========  =========================
-caab80b     both      synthesis    est. met   n/a       n/a        n/a         n/a    0.84 / 1.05  sizing.rst
-b51cc0c     trk_part  placed       +0.29      0         n/a        0           n/a    1.526 core   placement.rst
-b51cc0c     trk_top   placed       +0.11      0         n/a        0           n/a    8.33 (L)     placement.rst
-52a02ed     trk_part  sign-off     +0.128     0         +0.063     0           0      1.526 die    trk_part_signoff_1.rst
-c991b3b     trk_top   global route -0.86      n/a       +0.044     13,379      n/a    8.33 (L)     top_route.rst
-986ee67     trk_part  routed       +0.64      0         +0.059     0-4 tracks  0      1.463 die    top_route.rst
-986ee67     trk_top   global route -0.83      n/a       +0.070     923         n/a    8.43 (L)     top_route.rst
-5b60e97     trk_top   global route +0.458     n/a       +0.063     7           n/a    8.43 (L)     top_route.rst
-a313740     trk_top   global route +0.266     n/a       +0.042     5,394       n/a    8.43 (L)     top_route.rst
-==========  ========  ===========  =========  ========  =========  ==========  =====  =a313740     trk_part  sign-off     +0.573     0         +0.043     0           0      1.463 die    trk_part_signoff_2.rst
-==========  =========================
+==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
+run         level     stage         WNS (ns)   TNS (ns)  hold (ns)  overflow    DRC    area (mm2)   record
+==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
+caab80b     both      synthesis     est. met   n/a       n/a        n/a         n/a    0.84 / 1.05  sizing.rst
+b51cc0c     trk_part  placed        +0.29      0         n/a        0           n/a    1.526 core   placement.rst
+b51cc0c     trk_top   placed        +0.11      0         n/a        0           n/a    8.33 (L)     placement.rst
+52a02ed     trk_part  sign-off      +0.128     0         +0.063     0           0      1.526 die    trk_part_signoff_1.rst
+c991b3b     trk_top   global route  -0.86      n/a       +0.044     13,379      n/a    8.33 (L)     top_route.rst
+986ee67     trk_part  routed        +0.64      0         +0.059     0-4 tracks  0      1.463 die    top_route.rst
+986ee67     trk_top   global route  -0.83      n/a       +0.070     923         n/a    8.43 (L)     top_route.rst
+5b60e97     trk_top   global route  +0.458     n/a       +0.063     7           n/a    8.43 (L)     top_route.rst
+a313740     trk_top   global route  +0.266     n/a       +0.042     5,394       n/a    8.43 (L)     top_route.rst
+a313740     trk_part  sign-off      +0.573     0         +0.043     0           0      1.463 die    trk_part_signoff_2.rst
+8d9dc9d     trk_top   routed        +0.357     0         +0.041     32          0      8.43 (L)     top_route.rst
+020052f     trk_top   routed        +0.249     0         +0.045     45          0      8.43 (L)     top_route.rst
+2e7413f     trk_top   routed        +0.154     0         +0.067     36          0      8.43 (L)     top_route.rst
+2a90424     trk_top   routed        +0.103     0         +0.050     20          0      8.43 (L)     top_route.rst
+this        trk_top   routed        +0.045     0         +0.051     23          0      8.43 (L)     top_route.rst
+==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

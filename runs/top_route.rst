@@ -115,3 +115,40 @@ tree's estimate and the routed wires, from one tree to the next. On this
 layout the chip SRAMs lead by 0.42 ns at the slow corner, 0.02 ns beyond the
 0.3 to 0.4 ns that the floorplan allows; the SRAM read, which binds, gains
 from it, and sign-off times the SRAM inputs with it.
+
+Sign-off of the routed top
+--------------------------
+
+The first whole sign-off run of the routed top (commit 2e7413f) passed timing,
+electrical, power, IR, grid, routing, antenna, equivalence and crossings, and
+failed two checks:
+
+- LVS found the two mirrored partitions a partition's height too low in the
+  GDS. The GDS merge placed every block by the reader's transform, which
+  offsets a mirrored SRAM by its height but not a mirrored partition. The
+  merge now places every block again from its DEF location and LEF outline
+  (commit 2a90424).
+- Gate-level simulation of the routed netlist failed from some random start
+  states: the replay assertion in the partition fired at the first clock
+  edge. The cell models take an asynchronous reset only on its falling edge,
+  and where the top's reset synchronizer started low, the partitions' reset
+  pin never fell before that edge. The testbench now pulls ``rst_n`` low at
+  2 ns, and the assertion waits for a clock edge in reset (commit 68f504a,
+  a simulation-only flag that synthesis does not see; both netlists are
+  unchanged).
+
+The project's own IR script found the memory test of the top's eight SRAMs
+dropping 1.27% on VDD at the final stage, over the top's 1.2%. The worst
+points lay in the east block, about 1 mm north of the south supply taps,
+whose current climbs the TopMetal1 straps. Straps of 3.3 um in place of
+2.2 um brought it to 1.13% (commit 2a90424). Straps of 4.4 um gave the same
+drop at the clock-tree stage and cost Metal2 and Metal4 tracks under their
+via stacks at the east column's entrance.
+
+Flat timing across both levels (the own script, with each level's extracted
+wires) then missed hold at four AXI outputs in shift mode by 0.012 ns. The
+port budgets count from the mean clock arrival at the registers; flat, the
+partitions' 110,000 registers set that mean, and the buffer ahead of each
+partition's clock pin had moved them 0.08 ns later than the top's own. Hold
+repair that pads only misses (commit 020052f) had since cut the padding of
+the partitions' outputs to a few cells, so the buffer was taken out.

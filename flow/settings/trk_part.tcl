@@ -21,7 +21,6 @@ set place_density 0.68
 
 # clock tree and repair
 set sram_lead_window {0.32 0.38}
-set partition_clock_buffer ""
 set cap_margin 0
 set hold_pad_met_ends 1
 

@@ -43,7 +43,6 @@ set place_density 0.50
 # The top's routed clock wires move the SRAMs' lead by 0 to 0.1 ns from the
 # tree's estimate, so its tree aims lower than the partition's.
 set sram_lead_window {0.30 0.35}
-set partition_clock_buffer sg13g2_buf_1
 # Sign-off's extraction read a 1.3 mm net from the band to the dump output
 # 2% over its driver's load limit, where the router's own read it under.
 set cap_margin 10
