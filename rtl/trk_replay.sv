@@ -108,11 +108,11 @@ module trk_replay (
   always @(posedge clk)
     if (!rst_n)
       reset_seen <= 1'b1;
-`endif
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       lead == 4'd0 || ((entry.first == (lead == LEAD)) && (lead != LEAD || entry.valid)))
     else $error("replay first sample not %0d cycles after its announcement", LEAD);
   /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // start register
   logic [27:0] shadow_carr;

@@ -24,5 +24,5 @@ a313740     trk_part  sign-off      +0.573     0         +0.043     0           
 020052f     trk_top   routed        +0.249     0         +0.045     45          0      8.43 (L)     top_route.rst
 2e7413f     trk_top   routed        +0.154     0         +0.067     36          0      8.43 (L)     top_route.rst
 2a90424     trk_top   routed        +0.103     0         +0.050     20          0      8.43 (L)     top_route.rst
-this        trk_top   routed        +0.045     0         +0.051     23          0      8.43 (L)     top_route.rst
+2fdbe75     trk_top   routed        +0.045     0         +0.051     23          0      8.43 (L)     top_route.rst
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
