@@ -72,7 +72,8 @@
       "+test=axi +seed=1",
       "+test=conflicts +seed=1",
       "+test=axi +seed=2",
-      "+test=conflicts +seed=2"
+      "+test=conflicts +seed=2",
+      "+test=scan +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

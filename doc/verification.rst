@@ -2,7 +2,8 @@ Verification
 ============
 
 The top-level testbench ``trk_tb`` drives one ``trk_top`` (instance ``dut``)
-through its ports alone and checks every record of the dump stream against
+through its ports, with the one exception of the memory faults below, and
+checks every record of the dump stream against
 the reference model of the tracking correlator array (package
 ``trk_model_pkg``). It is plain SystemVerilog with classes and queues, runs
 in Verilator 5.046 (``--binary --timing``) and in the team's event
@@ -19,7 +20,8 @@ offset, so that no edge of one clock meets an edge of the other. One sample of
 both bands is driven in every fourth ``clk`` cycle, with random codes, or with
 a constant code where saturation is wanted. The sample pins carry random
 values in the other three cycles, since a sample is taken only with
-``smp_valid``. ``scan_mode``, ``scan_en`` and ``scan_in`` stay at 0.
+``smp_valid``. ``scan_en`` and ``scan_in`` stay at 0, and so does
+``scan_mode`` except in the ``scan`` run, which holds it at 1 from the start.
 
 Every sample driven is kept with its number. ``rst_n`` is always released in
 the cycle after a sample, so the next sample is the first that ``SMP_COUNT``
@@ -31,9 +33,24 @@ decides each handshake at the ``aclk`` edge that ``aclk_phase`` announces.
 One process carries out every transfer from a queue, with optional random
 valid and ready delays. A transfer in flight when ``rst_n`` falls is
 abandoned. The TAP master changes ``tap_tms`` and ``tap_tdi`` on the falling
-edge of ``tap_tck`` and samples ``tap_tdo`` on the rising edge.
+edge of ``tap_tck`` and samples ``tap_tdo`` on the rising edge. In the ``scan``
+run it does the same on ``clk``, which then clocks the TAP.
 
 ``dump_ready`` is held high, held low, or drawn at random each cycle.
+
+Memory faults
+-------------
+
+A small module is bound into each of the kit's two SRAM models
+(``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``).
+When the bench asks for it, the module forces one read data bit of every SRAM
+of that size: bit 37 of ``A_DOUT`` to 0 in the 512x64 macros and bit 20 to 1
+in the 256x32 macros. The bind names the macro's module and not a path
+through ``dut``, so the same fault reaches the macros in the RTL and in the
+netlists, whose instance names differ. The fault is held only while a memory
+test runs, because functional reads would see it too. A fault in one SRAM
+alone would need an instance path, so each fault covers all SRAMs of one
+size.
 
 Array size
 ----------
@@ -97,7 +114,24 @@ Reset
    While ``rst_n`` is low, and for the two cycles of the reset synchronizer
    after its release, the AXI ready and valid outputs, ``dump_valid`` and
    ``irq`` must be low. They are sampled a quarter period after the falling
-   edge of ``clk``, because ``rst_n`` acts without a clock.
+   edge of ``clk``, because ``rst_n`` acts without a clock. In scan mode the
+   synchronizer is bypassed and only the time in reset is checked.
+
+Reset release
+   ``aclk_phase`` is a flip-flop of the core, so after every release of
+   ``rst_n`` it must be low after the first and second rising edges of
+   ``clk`` and high after the third. In scan mode it must be high after the
+   first. In the same way the TAP must stay in Test-Logic-Reset over the
+   first two rising edges of ``tap_tck`` after ``tap_trst_n`` is released.
+
+Memory test status
+   A test run with a memory fault must end with done set, passed clear and
+   exactly the fail bits of the SRAMs of that size which the mode tests.
+
+Code window
+   An enabled E1 channel with a code rate of 0 stays on its chip index, and
+   once the refresh has run its ``CHIP`` register must hold its own chips
+   ``c[n-1]`` to ``c[n+2]``, also where ``c[n+2]`` was written wrong.
 
 End of a run
    Every record received must have been checked, and every epoch and
@@ -119,16 +153,35 @@ workload    every channel tracking (0 and 9 on E1, the rest on L5) from     Chan
             commands for both halves of every partition, two passes of one  Requests that meet
             buffer back to back while chips are made and read and a second
             capture runs, and ``FIGURE replay_cycles`` from
-            ``RPL_INTERVAL``
+            ``RPL_INTERVAL``. Channels 2, 3, 6 and 10 of each partition
+            start in the second pass, and a third pass follows it back to
+            back. The stream stops from 800 samples into the second pass
+            until after the third ends, so that the second pass's results
+            wait beside tracking records of all three lanes, those of lane
+            0 having reached the stream first, and the third pass ends
+            with the holding registers still full. The third pass starts
+            with ``p0`` a multiple of 32 and a chip advance at its first
+            sample, so that the chip words move on at once
 mbist       IDCODE after reset, instruction capture ``0001``, BYPASS for    Memory test, interface TAP
             an unlisted instruction and for ``1111``, ``MBIST_STAT``
             before a test, a mode 0 test and its length, ``tap_tdo`` low
-            outside the shift states, and ``FIGURE mbist_cycles``
+            outside the shift states, and ``FIGURE mbist_cycles``, then
+            scans through Pause-IR and Pause-DR, an IR scan with no shift
+            (which selects the captured IDCODE), IDCODE again after five
+            clocks with ``tap_tms`` high from BYPASS, a mode 3 test with
+            the 512x64 fault (fail bits 0 to 11) and a mode 2 test with
+            the 256x32 fault (fail bits 12 to 15)
 resets      ``tap_trst_n`` alone in Shift-DR while channels track, both     Resets, Memory test, interface TAP
             resets together, register reset values, ``rst_n`` in each
             cycle of a partition write and of a partition read followed by
             an access at the release, ``tap_trst_n`` at five points after
-            the Update-DR that starts a test (modes 3, 2 and 1)
+            the Update-DR that starts a test (modes 3, 2 and 1),
+            ``tap_tms`` low on the two ``tck`` edges after the release of
+            ``tap_trst_n``, which the synchronizer keeps in
+            Test-Logic-Reset, then ``rst_n`` while the records of a
+            capture fill a stopped
+            stream, with ``STATUS`` before it and the reset values after
+            it, and tracking in every lane and a capture from the release
 dr1         two captures before either is replayed (the second with         Snapshots, Replay passes, Chip
             another threshold), a pass of each buffer and band from the     regeneration, Resets, interface Requests
             buffer's own snapshot records, the stream stopped across both   that meet and Top registers
@@ -153,21 +206,28 @@ dr6         a memory test started through the TAP while every channel       Memo
             have their first epoch in the test), constant samples that
             drive two L5 channels to both limits of their accumulators,
             ``rst_n`` in a second test, then code memory, chip memory and
-            tracking again
+            tracking again, and the code window of every channel in four
+            rounds at one chip index, where ``c[n+2]`` of round ``k`` is
+            bit ``k`` of the channel number, so that a refresh that
+            reaches another channel shows in some round
 axi         reset value, write mask and read-back of every register of the  interface AXI4-Lite, Top registers and
             map (reset values of every channel, masks of every channel      Partition registers
             of partition 0 and of one channel in each other partition),
             read-only and write-only behaviour, ``CAPS`` against the map,
             code memory access with address wrap, ``SLVERR`` for 39
-            unmapped addresses (the first past the last channel among them)
-            and for
-            partial strobes, the ``irq`` output, a write and a read
-            presented together, 200 transfers back to back with random
-            delays
+            unmapped addresses (the first past the last channel among
+            them) and for partial strobes, the ``irq`` output, a write and
+            a read presented together, 200 transfers back to back with
+            random delays
 conflicts   reads of a running channel, ignored state writes to running     interface Requests that meet
             channels, rate changes of running channels placed by the
             snapshot records, code memory reads against lane reads, a
             capture refused while one runs
+scan        ``scan_mode`` at 1 with ``scan_en`` at 0: ``aclk_phase`` after  Resets, Clocks, Scan, interface TAP
+            each release of ``rst_n``, ``ID``, IDCODE and BYPASS with the
+            TAP on ``clk``, tracking in every lane, ``rst_n`` in the
+            middle of it with BYPASS selected, the reset values and
+            IDCODE after it, and tracking again
 ==========  ==============================================================  ========================================
 
 Running
@@ -186,37 +246,55 @@ models, the RTL in the order of the design description and ``tb/trk_tb.f``.
 Results
 -------
 
-The runs below were made with ``tb/run_bench.sh`` (Verilator 5.046,
-``+period_ns=8``) and with the event simulator (4 threads, the same file
-lists), on the RTL built with ``LANES`` = 3, in which ``CAPS`` reads
-``0x00043003`` and partition ``CAPS`` ``0x0C03``. Every run passed with no
-error in each of these: Verilator with seeds 1 and 2, Verilator from a random
-start state (``RANDOM_START=1`` and ``RANDOM_START=7``, seed 1), and the event
-simulator with seeds 1 and 2. The times are wall-clock seconds on a shared
-machine.
+The runs below were made with the command lines of ``tb/run_bench.sh``
+(Verilator 5.046, ``+period_ns=8``) and with the event simulator (4 threads,
+the same file lists), on the RTL built with ``LANES`` = 3, in which ``CAPS``
+reads ``0x00043003`` and partition ``CAPS`` ``0x0C03``. Every run passed with
+no error in each of these: Verilator with seeds 1 and 2, Verilator from a
+random start state (``RANDOM_START=1`` and ``RANDOM_START=7``, seed 1), and
+the event simulator with seeds 1 and 2. The times are wall-clock seconds on a
+shared machine that was busy throughout. The random start and simulator runs
+shared their four cores with a mutant run of the sign-off command, and
+repeats of one run on the same build differed by up to 40%.
 
 ==========  ========  =========  ============  ==========  ==========
 run         cycles    Verilator  random start  simulator   simulator
             (seed 1)  seed 1     seed 1        seed 1      seed 2
 ==========  ========  =========  ============  ==========  ==========
-workload    55,858    3.8        4.9           5.3         6.7
-mbist       12,043    0.6        0.9           1.1         0.9
-resets      25,711    1.8        1.5           1.6         2.0
-dr1         92,360    5.3        5.3           4.6         5.6
-dr4         135,892   8.2        8.2           6.0         4.7
-dr6         34,368    2.3        2.4           5.0         2.4
-axi         23,012    1.5        1.9           1.8         1.8
-conflicts   5,330     0.4        0.4           0.9         0.7
-all         384,574   23.8       25.5          26.1        24.8
+workload    62,068    6.0        7.0           14.1        10.2
+mbist       23,825    2.4        1.7           2.5         2.5
+resets      31,414    3.7        3.2           3.0         3.4
+dr1         92,360    8.1        9.6           8.8         15.2
+dr4         135,892   11.1       22.8          8.0         10.2
+dr6         50,688    4.7        9.3           8.2         8.5
+axi         23,012    3.0        2.6           2.4         2.6
+conflicts   5,330     0.7        0.6           1.0         1.4
+scan        4,468     0.4        0.4           0.8         0.8
+all         429,057   40.2       57.3          48.9        54.9
 ==========  ========  =========  ============  ==========  ==========
 
 ``FIGURE replay_cycles`` was 8,192 and ``FIGURE mbist_cycles`` 11,609 in
-every run that prints them. The Verilator runs with seed 2 took 23.8 s
-together, and those from ``RANDOM_START=7`` 26.9 s. In ``dr4`` the epochs of
-all 12 channels of partition 0 fell in one sample with no drop, and
-partition 0 dropped 2 records in the stall.
+every run that prints them. In ``dr4`` the epochs of all 12 channels of
+partition 0 fell in one sample with no drop, and partition 0 dropped 2
+records in the stall. In ``workload`` all four results of the second pass
+and 11 of the 16 records of the late channels were still waiting when the
+stream had been stopped for 40 cycles after that pass.
 
-Before this change the bench took 16 channels a partition. On the same RTL
+The sign-off command's bench check passed with the eleven entries of the
+design description, and its simulations took 19.3 s together
+(``rtl_simulation_s``, in the mutant run below), against the 40 s that the
+description allows. The same runs take longer in a build made with
+``tb/run_bench.sh`` (40.2 s above for the nine runs with seed 1). Part of
+that comes from the ``scan`` run: once a run drives ``scan_mode``, Verilator
+no longer treats it as a constant, and in repeated runs of ``workload`` and
+``dr6`` on builds with and without the ``scan`` run the former took about 10
+to 20% longer.
+
+The gate-level runs of the sign-off command were not made with these runs,
+so the memory faults and the ``scan`` run have been seen on the RTL only.
+
+Before the bench took its size from ``CAPS``, it took 16 channels a
+partition. On the same RTL
 (Verilator, seed 1) it failed as below. Every error came from that size: the
 accesses and records of channels 12 to 15, which the specification (Sizing)
 does not build, and the ``CAPS`` values of four lanes.
@@ -270,6 +348,89 @@ caught by the check that every code word visited was written. These runs
 were made with the bench at 16 channels a partition and have not been
 repeated since.
 
+Mutants
+-------
+
+The sign-off command's mutant check (``--only bench,mutants``, default draw)
+gave the figures below, in its last run on the ten earlier entries and in a
+run on the eleven entries of this bench.
+
+=======  ========  ========  =====
+draw     before    after     bar
+=======  ========  ========  =====
+all      22 of 30  26 of 30  26
+control  19 of 20  19 of 20  14
+=======  ========  ========  =====
+
+The four mutants newly caught are a lane take that also took the replay
+result in partition 3 (``workload``), a March engine that never compared in
+partition 0 and a lost fail bit of partition 3 in the TAP (``mbist``), and an
+inverted reset bypass in scan mode (``scan``). The four survivors of the
+first draw change no port under inputs that the specification allows, as far
+as the reasoning below goes, and the one of the control draw was not analysed
+in full. None was proved equivalent by the sign-off command.
+
+==============================================  ===========================================================
+survivor                                        reason
+==============================================  ===========================================================
+``quiet_count`` of the snapshot logic, bit 4    the count is read only while ``records_pending`` is set, and
+inverted where ``records_pending`` clears       the capture mark that sets it also clears the count
+``mid_dump_full`` of the middle band without    the flag keeps its clock in reset, and the record arbiter,
+its reset                                       whose output register is then empty, takes the waiting beat
+                                                at the first ``clk`` edge of the reset, which lasts 8 cycles
+                                                with ``clk`` running
+lane 1 code select of partition 3, bit 3 of     lane 1 then also answers channels 12 to 15, which have no
+the code channel stuck at 0                     code fetch at ``LANES`` = 3
+``wipe_i`` of a lane without its reset          the register is loaded from the sample in every cycle and read
+                                                only with ``slot_valid``, which is reset and rises only after
+                                                a sample has passed it
+control: ``settled`` stuck at 0 in the          ``A_BIST_EN`` then follows the request one cycle sooner,
+handover of chip SRAM 1                         with both enables still low around the change. Whether a
+                                                functional request can fall in the cycle this frees was not
+                                                analysed
+==============================================  ===========================================================
+
+The near relatives of these that do reach the ports are caught. In copies of
+the RTL outside the repository, a middle-band flag held through the whole
+reset failed ``resets`` with a record of kind 0, and a lane 0 that also took
+the code bits of lane 2 failed ``dr6`` in 16 code window reads.
+
+Another draw of the same check (``--seed 2``) caught 26 of 30 and 19 of 20
+with this bench, where the bench without the Test-Logic-Reset, TAP reset
+release and first-sample checks had caught 25 and 17. Its survivors are a
+code memory bus issue outside the wait state and a read enable held with the
+writes of one chip SRAM, neither analysed, bit 26 of the sample counter
+(2^26 samples), a lane 2 code refresh taken without its valid, which differs
+only during a memory test, and a March step in the final read element, which
+writes ones to every second word there in place of reading it, in an SRAM
+whose contents the test loses anyway.
+
+Each check added with these runs was seen to fail once, in a copy of the RTL
+with one change:
+
+====================================================  =========  ==========================================================
+change                                                run        first error
+====================================================  =========  ==========================================================
+replay result taken with every lane 1 record          workload   replay result of partition 1 differs from the model
+March compare never set                               mbist      ``mode 3 test with FAULT_512X64: MBIST_STAT 00003,
+                                                                 expected 03ffd``
+fail bit 7 lost in the TAP                            mbist      ``MBIST_STAT 03dfd, expected 03ffd``
+Exit2-DR leading to Exit1-DR                          mbist      IDCODE read through Pause-DR gives ``00000001``
+Test-Logic-Reset leaving the instruction alone        mbist      ``IDCODE after Test-Logic-Reset with BYPASS selected
+                                                                 reads 00000000``
+TAP reset synchronizer with its first stage unreset   resets     IDCODE after ``tap_tms`` low on the two edges after the
+                                                                 release reads ``00000000``
+no chip word read at a pass's first sample            workload   replay result of partition 0 differs from the model
+middle-band flag held through the reset               resets     second beat without ``dump_last``, record of kind 0
+reset bypass inverted in scan mode                    scan       ``aclk_phase is 0 after clk edge 1 from the release``
+core reset synchronizer left out                      conflicts  ``aclk_phase is 1 after clk edge 1 from the release``
+lane 0 taking the code bits of lane 2                 dr6        ``CHIP of channel 0.0 standing at chip 3083 reads
+                                                                 00080c0b, expected 00000c0b``
+====================================================  =========  ==========================================================
+
+The sign-off command also reported that the project's open item on these
+mutants no longer fails, so that row is due to be removed.
+
 Open points
 -----------
 
@@ -312,16 +473,19 @@ first AXI transfer after ``rst_n``               no transfer is accepted while t
 Not covered
 -----------
 
-The following is not exercised by the bench: addresses with bits 1:0 not
-zero, a ``CHIP_CMD`` block count of 33 to 63, a capture or pass running into a
+The following is not exercised by the bench: addresses with bits 1:0 not zero,
+a ``CHIP_CMD`` block count of 33 to 63, a capture or pass running into a
 memory test, the start register written exactly around a pass's first sample,
 a code phase of a replay pass that runs past chip 4,095 of the half, channels
 16 and up (built only at ``LANES`` = 5), a design of 2 lanes, which the bench
-refuses, and the scan ports. A random start state of the design is run only
-with ``RANDOM_START``, not in the runs that the sign-off command makes. The
-result-held bits and the start rule with a full holding register depend on how
-many records the design lets wait downstream of the holding registers. In the
-runs so far every result left its holding register during a stopped stream, so
-a pass held back by a full holding register has not been seen. The rule on
-``A_BIST_EN`` and the SRAM enables is left to the assertions of the SRAM
-wrappers, since the bench sees only the ports.
+refuses, ``scan_en`` and the scan chains, ``tap_trst_n`` while ``scan_mode``
+is 1, and a memory fault in one SRAM alone. A random start state of the design
+is run only with ``RANDOM_START``, not in the runs that the sign-off command
+makes. The result-held bits and the start rule with a full holding register
+depend on how many records the design lets wait downstream of the holding
+registers. In ``workload`` the second pass's results stay in their holding
+registers behind the tracking records, so the third pass ends on full holding
+registers, but a pass whose announcement waits for a full holding register has
+not been seen. A bus access to the code memory during a memory test is not
+made either. The rule on ``A_BIST_EN`` and the SRAM enables is left to the
+assertions of the SRAM wrappers, since the bench sees only the ports.

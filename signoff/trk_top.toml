@@ -147,3 +147,14 @@ from = ["u_tap.*"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
 reason = "a scan output carries the last flop of its chain, which may be on tck, and scan outputs are read only in shift, where the TAP runs on clk"
+
+# state machines whose register takes only the codes of its enum
+[[coverage.exclude]]
+module = "trk_axi"
+text = ["default: begin"]
+reason = "the 3-bit state register is reset to IDLE and loaded only with the five codes of its enum, so no input reaches codes 5 to 7 and the default arm"
+
+[[coverage.exclude]]
+module = "trk_regs"
+text = ["default: begin"]
+reason = "the 3-bit state register is reset to IDLE and loaded only with the five codes of its enum, so no input reaches codes 5 to 7 and the default arm"

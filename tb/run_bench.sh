@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/bench/verilator
 seed=${1:-1}
 [ $# -gt 0 ] && shift
-tests=${*:-"workload mbist resets dr1 dr4 dr6 axi conflicts"}
+tests=${*:-"workload mbist resets dr1 dr4 dr6 axi conflicts scan"}
 start_options=""
 run_options=""
 if [ -n "${RANDOM_START:-}" ]; then

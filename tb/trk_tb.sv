@@ -90,6 +90,9 @@ module trk_tb;
     .scan_out(scan_out)
   );
 
+  bind RM_IHPSG13_1P_512x64_c2_bm_bist trk_tb_fault_512x64 u_fault ();
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist trk_tb_fault_256x32 u_fault ();
+
   // run options
   real period_ns = 8.0;
   string test_name = "workload";
@@ -399,7 +402,7 @@ module trk_tb;
     if ((!rst_n || release_guard > 0) && cycle > 2) begin
       #(period_ns / 4.0);
       if (!rst_n)
-        release_guard = 2;
+        release_guard = scan_mode ? 0 : 2;
       if ((s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
            || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0 || dump_valid !== 1'b0
            || irq !== 1'b0) && !reset_quiet_failed) begin
@@ -410,6 +413,26 @@ module trk_tb;
       end
       if (rst_n)
         release_guard--;
+    end
+  end
+
+  // aclk_phase is a core flip-flop, so it starts to toggle on the third clk edge after the release
+  // of rst_n, behind the two-flop synchronizer, and on the first edge in scan mode
+  event core_released;
+
+  always @(core_released) begin
+    bit scan;
+    bit expected;
+    scan = scan_mode;
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (!rst_n)
+        break;
+      expected = scan ? edge_count % 2 : edge_count == 3;
+      check(aclk_phase === expected,
+            $sformatf("aclk_phase is %b after clk edge %0d from the release of rst_n (scan_mode %b)",
+                      aclk_phase, edge_count, scan));
     end
   end
 
@@ -656,9 +679,21 @@ module trk_tb;
   bit tms_next = 1'b1;
   bit tdi_next = 1'b0;
 
+  // in scan mode the TAP runs on clk
+  bit tap_on_clk = 1'b0;
+
   always @(negedge tap_tck) begin
-    tap_tms = tms_next;
-    tap_tdi = tdi_next;
+    if (!tap_on_clk) begin
+      tap_tms = tms_next;
+      tap_tdi = tdi_next;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (tap_on_clk) begin
+      tap_tms = tms_next;
+      tap_tdi = tdi_next;
+    end
   end
   bit tdo_failed = 1'b0;
 
@@ -754,6 +789,14 @@ module trk_tb;
 
   // channel plans
   int e1_channels[2] = '{0, 9};
+  int late_channels[4] = '{2, 3, 6, 10};
+
+  function automatic bit is_late(int c);
+    foreach (late_channels[k])
+      if (late_channels[k] == c)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic bit is_e1(int c);
     foreach (e1_channels[k])
@@ -1121,6 +1164,7 @@ module trk_tb;
     task release_core();
       drive_rst_n = 1'b1;
       -> drive_change;
+      -> core_released;
       release_cycle = cycle;
       count_base = samples.size();
       scoreboard_reset();
@@ -1353,8 +1397,13 @@ module trk_tb;
     task tap_clock(input bit tms, input bit tdi, output bit tdo);
       tms_next = tms;
       tdi_next = tdi;
-      @(negedge tap_tck);
-      @(posedge tap_tck);
+      if (tap_on_clk) begin
+        @(negedge clk);
+        @(posedge clk);
+      end else begin
+        @(negedge tap_tck);
+        @(posedge tap_tck);
+      end
       tdo = tap_tdo;
       if (tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_tdo !== 1'b0 && !tdo_failed) begin
         fail($sformatf("tap_tdo is %b outside Shift-DR and Shift-IR", tap_tdo));
@@ -1385,6 +1434,41 @@ module trk_tb;
       tap_clock(1'b0, 1'b0, tdo);
     endtask
 
+    // an IR or DR scan from Run-Test/Idle that pauses after `first` bits
+    task tap_scan_paused(input bit ir, input int n, input int first, input logic [63:0] din,
+                         output logic [63:0] dout);
+      bit tdo;
+      dout = '0;
+      tap_clock(1'b1, 1'b0, tdo);
+      if (ir)
+        tap_clock(1'b1, 1'b0, tdo);
+      tap_clock(1'b0, 1'b0, tdo);
+      tap_clock(1'b0, 1'b0, tdo);
+      for (int i = 0; i < n; i++) begin
+        tap_clock(i == first - 1 || i == n - 1, din[i], tdo);
+        dout[i] = tdo;
+        if (i == first - 1) begin
+          tap_clock(1'b0, 1'b0, tdo);
+          tap_clock(1'b0, 1'b0, tdo);
+          tap_clock(1'b1, 1'b0, tdo);
+          tap_clock(1'b0, 1'b0, tdo);
+        end
+      end
+      tap_clock(1'b1, 1'b0, tdo);
+      tap_clock(1'b0, 1'b0, tdo);
+    endtask
+
+    // from Run-Test/Idle through Update-IR with no shift
+    task tap_ir_unshifted();
+      bit tdo;
+      tap_clock(1'b1, 1'b0, tdo);
+      tap_clock(1'b1, 1'b0, tdo);
+      tap_clock(1'b0, 1'b0, tdo);
+      tap_clock(1'b1, 1'b0, tdo);
+      tap_clock(1'b1, 1'b0, tdo);
+      tap_clock(1'b0, 1'b0, tdo);
+    endtask
+
     // from Run-Test/Idle through Update-DR; stops in Update-DR when stay_in_update is set
     task tap_dr(input int n, input logic [63:0] din, output logic [63:0] dout,
                 input bit stay_in_update = 1'b0);
@@ -1400,6 +1484,27 @@ module trk_tb;
       tap_clock(1'b1, 1'b0, tdo);
       if (!stay_in_update)
         tap_clock(1'b0, 1'b0, tdo);
+    endtask
+
+    // tap_trst_n is released 5 ns after a rising tck edge, and the TAP must stay in
+    // Test-Logic-Reset over the two edges of its synchronizer, where tap_tms is low
+    task tap_reset_release();
+      bit tdo;
+      tap_ir(4'b1111);
+      drive_trst_n = 1'b0;
+      -> drive_change;
+      tms_next = 1'b1;
+      #120.0;
+      @(posedge tap_tck);
+      #5.0;
+      drive_trst_n = 1'b1;
+      -> drive_change;
+      tap_clock(1'b0, 1'b0, tdo);
+      tap_clock(1'b0, 1'b0, tdo);
+      tap_state = TLR;
+      tap_clock(1'b1, 1'b0, tdo);
+      tap_clock(1'b0, 1'b0, tdo);
+      idcode_check("with tap_tms low on the two tck edges after the release of tap_trst_n");
     endtask
 
     // tms stays high through the reset, so the TAP waits in Test-Logic-Reset after it
@@ -1535,20 +1640,71 @@ module trk_tb;
         held[b] = 1'b0;
     endtask
 
-    // every channel tracking, a capture, chips and two passes back to back
+    // The second pass ends into a stopped stream, behind tracking records of every lane, and a
+    // third pass follows it back to back. Lane 0 records reach the stream first, so the round
+    // robin then offers lane 1 and lane 2 before the result that waits beside them, and the third
+    // pass ends while the second one's result still fills the holding register.
+    task passes_into_stopped_stream(input int b, input int second_pass);
+      trk_replay_start_t start;
+      int lead;
+      logic [31:0] value;
+      int held_results;
+      int waiting_records;
+      foreach (late_channels[k])
+        for (int p = 0; p < 4; p++) begin
+          lead = second_pass + (late_channels[k] < 4 ? 900 : 1300) - samples.size();
+          chan_near_epoch(p, late_channels[k], l5_fast_rate(), lead);
+        end
+      wait_irq(IRQ_PASS_STARTED, 12000, "second pass started");
+
+      // the third pass's first sample takes chip p0 - 1 past the last bit of its word
+      for (int p = 0; p < 4; p++) begin
+        start = start_from_record(b, p, 4 + p, 1'b0);
+        start.p0 = 12'(32 * random_range(1, 90));
+        start.code_phase = 28'(29'h1000_0000 - 29'(start.code_rate >> 1));
+        replay_stage(p, start);
+      end
+      replay_start(b, 0, 1);
+      wait_irq(IRQ_PASS_DONE, 12000, "pass done");
+      wait (replay_expect[0].size() + replay_expect[1].size() + replay_expect[2].size()
+            + replay_expect[3].size() == 8);
+      wait_samples_until(second_pass + 800);
+      ready_mode = 0;
+      wait_irq(IRQ_PASS_DONE, 12000, "second pass done");
+      wait_cycles(40);
+      held_results = 0;
+      waiting_records = 0;
+      for (int p = 0; p < 4; p++) begin
+        reg_read(part_base(p) + REG_RPL_CTRL, value);
+        held_results += value[1];
+        foreach (late_channels[k]) begin
+          reg_read(chan_addr(p, late_channels[k], REG_STATUS), value);
+          waiting_records += value[1];
+        end
+      end
+      $display("note: %0d results and %0d tracking records of the late channels wait in the stopped stream",
+               held_results, waiting_records);
+      wait_irq(IRQ_PASS_STARTED, 2000, "third pass started");
+      wait_irq(IRQ_PASS_DONE, 12000, "third pass done");
+      wait_cycles(40);
+      ready_mode = 1;
+    endtask
+
+    // every channel tracking, a capture, chips and three passes back to back
     task test_workload();
       int b0;
       int b1;
+      int first_pass;
       logic [31:0] value;
       logic [27:0] rate;
       watchdog_cycles = 90000;
       start_run();
       program_key();
 
-      // L5 channels first, since they need no code memory
+      // L5 channels first, since they need no code memory; the late ones start in the second pass
       for (int p = 0; p < 4; p++)
         for (int c = 0; c < channels; c++)
-          if (!is_e1(c))
+          if (!is_e1(c) && !is_late(c))
             chan_near_epoch(p, c, l5_fast_rate(), random_range(24, 64));
       wait_settled(4000);
 
@@ -1576,6 +1732,7 @@ module trk_tb;
       irq_seen[IRQ_PASS_STARTED] = 1'b0;
       replay_start(b0, 0, 0);
       wait_irq(IRQ_PASS_STARTED, 2000, "pass started");
+      first_pass = samples.size();
       for (int p = 0; p < 4; p++)
         replay_stage(p, start_from_record(b0, p, 1 + p, 1'b1));
       replay_start(b0, 1, 0);
@@ -1589,10 +1746,8 @@ module trk_tb;
         chip_check(p, 0, random_below(128));
         wait_irq(IRQ_CHIP_DONE, 6000, "chip command done");
       end
-      wait_irq(IRQ_PASS_STARTED, 12000, "second pass started");
-      wait_irq(IRQ_PASS_DONE, 12000, "pass done");
-      wait_irq(IRQ_PASS_DONE, 12000, "second pass done");
-      wait_replay_results(2000);
+      passes_into_stopped_stream(b0, first_pass + SNAP_SAMPLES / 4);
+      wait_replay_results(3000);
       reg_read(A_RPL_INTERVAL, value);
       check(value == 32'd8192, $sformatf("RPL_INTERVAL %0d after passes back to back", value));
       $display("FIGURE replay_cycles %0d", value[15:0]);
@@ -1637,8 +1792,48 @@ module trk_tb;
         $display("FIGURE mbist_cycles %0d", done_cycle - release_cycle);
       check(done_cycle - release_cycle < 40000, "memory test over 40,000 cycles");
 
+      // scans through Pause-IR and Pause-DR, and an IR scan with no shift, which updates the
+      // instruction with the captured 0001
+      tap_scan_paused(1'b1, 4, 2, 64'hF, value);
+      check(value[3:0] === 4'b0001, $sformatf("instruction register captured %b in a paused scan",
+                                              value[3:0]));
+      tap_dr(8, 64'h5A, value);
+      check(value[7:0] === 8'hB4, $sformatf("BYPASS after a paused IR scan shifted out %02h for 5a",
+                                            value[7:0]));
+      tap_ir_unshifted();
+      tap_scan_paused(1'b0, 32, 13, 64'h0, value);
+      check(value[31:0] === IDCODE_VALUE,
+            $sformatf("IDCODE after an IR scan with no shift, read through Pause-DR: %08h",
+                      value[31:0]));
+
+      // five clocks with tap_tms high reach Test-Logic-Reset, which selects IDCODE again
+      tap_ir(4'b1111);
+      tap_to_idle();
+      idcode_check("after Test-Logic-Reset with BYPASS selected");
+
+      // a stuck read bit in every SRAM of one size fails those SRAMs and no other; the second
+      // test also shows that a start clears the fail bits of the first
+      mbist_fault(FAULT_512X64, 3, 16'h0FFF);
+      mbist_fault(FAULT_256X32, 2, 16'hF000);
+
       sram_lost();
       wait_cycles(20);
+    endtask
+
+    task mbist_fault(input sram_fault_t fault, input int mode, input logic [15:0] failing);
+      logic [17:0] status;
+      longint unsigned started;
+      longint unsigned done_cycle;
+      sram_fault = fault;
+      mbist_start(mode, started);
+      mbist_poll(8000, status, done_cycle);
+      sram_fault = FAULT_NONE;
+      check(status === {failing, 2'b01},
+            $sformatf("mode %0d test with %s: MBIST_STAT %05h, expected %05h", mode, fault.name(),
+                      status, {failing, 2'b01}));
+      check(done_cycle - started < 7000,
+            $sformatf("mode %0d test with %s took %0d cycles", mode, fault.name(),
+                      done_cycle - started));
     endtask
 
     task background_reads();
@@ -1732,6 +1927,7 @@ module trk_tb;
       tap_clock(1'b1, 1'b0, tdo);
       tap_clock(1'b0, 1'b0, tdo);
       idcode_check("after tap_trst_n in Shift-DR");
+      tap_reset_release();
       reg_expect(A_NONCE0, 32'h1357_9BDF, "NONCE0 after a TAP reset");
       reg_expect(chan_addr(0, 1, REG_CFG), 32'h1, "CFG after a TAP reset", 32'h1);
 
@@ -1775,6 +1971,32 @@ module trk_tb;
       foreach (offsets[k])
         sweep_tap_reset(offsets[k], 3 - k % 3);
       sram_lost();
+      reset_behind_records();
+    endtask
+
+    // rst_n while the records of a capture fill the stopped stream, then tracking and a capture
+    // again, checked from the first sample after the release
+    task reset_behind_records();
+      int b;
+      reg_write(A_IRQ_ENABLE, 32'h3F);
+      for (int p = 0; p < 4; p++)
+        for (int l = 0; l < lanes; l++)
+          chan_near_epoch(p, 4 * l + 1, l5_fast_rate(), random_range(24, 64));
+      wait_settled(4000);
+      ready_mode = 0;
+      capture(b);
+      status_expect(32'h11, 32'h11, "with records waiting in a stopped stream");
+      reset_core(8);
+      reset_values("after rst_n with records in a stopped stream");
+      ready_mode = 1;
+      reg_write(A_IRQ_ENABLE, 32'h3F);
+      for (int p = 0; p < 4; p++)
+        for (int l = 0; l < lanes; l++)
+          chan_near_epoch(p, 4 * l + 2, l5_fast_rate(), random_range(24, 64));
+      wait_settled(4000);
+      capture(b);
+      check(b == 0, "capture after rst_n not in buffer 0");
+      wait_cycles(600);
     endtask
 
     // rst_n asserted d cycles after the address handshake of a partition write
@@ -2171,7 +2393,7 @@ module trk_tb;
       longint unsigned started;
       longint unsigned done_cycle;
       int late;
-      watchdog_cycles = 45000;
+      watchdog_cycles = 60000;
       ready_mode = 2;
       start_run();
       program_key();
@@ -2238,6 +2460,7 @@ module trk_tb;
         chan_near_epoch(p, 8, l5_fast_rate(), random_range(24, 64));
       end
       wait_settled(4000);
+      window_rounds();
     endtask
 
     // an L5 channel whose chip before the epoch lasts 3,400 samples, so that a chip of level 45
@@ -2562,6 +2785,91 @@ module trk_tb;
       reg_write(A_SNAP_THRESH, 32'h2);
     endtask
 
+    // Every channel stands still on E1 at the same chip index, with c[n+2] written wrong, and the
+    // refresh must put the channel's own chip there. In round k that chip is bit k of the channel
+    // number, so a refresh that reaches another channel shows in some round.
+    task window_rounds();
+      logic [63:0] word;
+      logic [31:0] value;
+      logic [31:0] expected;
+      int n;
+      int w;
+      code_coverage_check();
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < channels; c++) begin
+          reg_write(chan_addr(p, c, REG_CFG), 32'h0);
+          reg_write(chan_addr(p, c, REG_CODE_RATE), 32'h0);
+          tracker(p, c).lost = 1'b1;
+        end
+      w = random_below(64);
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < channels; c++) begin
+          word = {random32(), random32()};
+          word[13:10] = 4'(c);
+          code_mem[p].word[64 * c + w] = word;
+          code_known[p][64 * c + w] = 1'b1;
+          reg_write(part_base(p) + REG_CODE_ADDR, 32'(64 * c + w));
+          reg_write(part_base(p) + REG_CODE_WLO, word[31:0]);
+          reg_write(part_base(p) + REG_CODE_WHI, word[63:32]);
+        end
+      for (int k = 0; k < 4; k++) begin
+        n = 64 * w + 8 + k;
+        for (int p = 0; p < 4; p++)
+          for (int c = 0; c < channels; c++) begin
+            word = code_mem[p].word[64 * c + w];
+            reg_write(chan_addr(p, c, REG_CHIP), {12'b0, ~word[10 + k], word[9 + k -: 3], 4'b0, 12'(n)});
+            reg_write(chan_addr(p, c, REG_CFG), 32'h1);
+          end
+        for (int p = 0; p < 4; p++)
+          for (int c = 0; c < channels; c++) begin
+            word = code_mem[p].word[64 * c + w];
+            expected = {12'b0, word[10 + k -: 4], 4'b0, 12'(n)};
+            reg_read(chan_addr(p, c, REG_CHIP), value);
+            check(value === expected,
+                  $sformatf("CHIP of channel %0d.%0d standing at chip %0d reads %08h, expected %08h",
+                            p, c, n, value, expected));
+            reg_write(chan_addr(p, c, REG_CFG), 32'h0);
+          end
+      end
+    endtask
+
+    // scan_mode held at 1 with scan_en at 0, as in a capture: rst_n reaches every flip-flop
+    // without the synchronizers, the TAP included, and the TAP runs on clk
+    task test_scan();
+      logic [63:0] value;
+      bit tdo;
+      watchdog_cycles = 30000;
+      scan_mode = 1'b1;
+      tap_on_clk = 1'b1;
+      start_run();
+      reg_expect(A_ID, ID_VALUE, "ID in scan mode");
+      tap_to_idle();
+      idcode_check("on clk in scan mode");
+      tap_ir(4'b1111);
+      tap_dr(8, 64'hC3, value);
+      check(value[7:0] === 8'h86, $sformatf("BYPASS on clk shifted out %02h for c3", value[7:0]));
+
+      // tracking in every lane, then rst_n in the middle of it with BYPASS selected
+      for (int p = 0; p < 4; p++)
+        for (int l = 0; l < lanes; l++)
+          chan_near_epoch(p, 4 * l + 3, l5_fast_rate(), random_range(24, 64));
+      reg_write(A_NONCE0, 32'h0F1E_2D3C);
+      wait_settled(4000);
+      tms_next = 1'b1;
+      reset_core(8);
+      tap_state = TLR;
+      reset_values("after rst_n in scan mode");
+      tap_clock(1'b0, 1'b0, tdo);
+      idcode_check("after rst_n in scan mode");
+
+      // normal operation right after the release
+      reg_write(A_IRQ_ENABLE, 32'h3F);
+      for (int p = 0; p < 4; p++)
+        for (int l = 0; l < lanes; l++)
+          chan_near_epoch(p, 4 * l, l5_fast_rate(), random_range(24, 64));
+      wait_settled(4000);
+    endtask
+
     // requests that meet on a running channel, the code memory and the capture path
     task test_conflicts();
       int b;
@@ -2623,6 +2931,7 @@ module trk_tb;
       "dr6": steps.test_dr6();
       "axi": steps.test_axi();
       "conflicts": steps.test_conflicts();
+      "scan": steps.test_scan();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -2630,4 +2939,28 @@ module trk_tb;
     steps.finish_run();
   end
 
+endmodule
+
+// Bound into the kit's SRAM models rather than placed on a path through dut, so that the fault
+// reaches the same macros in the RTL and in the netlists, whose instance names differ.
+module trk_tb_fault_512x64;
+  import trk_tb_pkg::*;
+
+  always @(sram_fault) begin
+    if (sram_fault == FAULT_512X64)
+      force RM_IHPSG13_1P_512x64_c2_bm_bist.A_DOUT[37] = 1'b0;
+    else
+      release RM_IHPSG13_1P_512x64_c2_bm_bist.A_DOUT[37];
+  end
+endmodule
+
+module trk_tb_fault_256x32;
+  import trk_tb_pkg::*;
+
+  always @(sram_fault) begin
+    if (sram_fault == FAULT_256X32)
+      force RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[20] = 1'b1;
+    else
+      release RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[20];
+  end
 endmodule

@@ -53,6 +53,15 @@ package trk_tb_pkg;
   int mark_sample[2] = '{-1, -1};
   int step_limit = 32'h7FFFFFFF;
 
+  // a stuck read bit that the bench puts on every SRAM of one size
+  typedef enum int {
+    FAULT_NONE,
+    FAULT_512X64,
+    FAULT_256X32
+  } sram_fault_t;
+
+  sram_fault_t sram_fault = FAULT_NONE;
+
   function automatic void fail(string text);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
