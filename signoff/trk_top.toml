@@ -22,11 +22,15 @@ sdc = ["constraints/trk_top_capture.sdc"]
 name = "mbist"
 sdc = ["constraints/trk_top_mbist.sdc"]
 
+# The SRAMs' simulation models are the kit's behavioural core, with a read
+# bit that the testbench can hold stuck to see the memory test fail.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_512x64_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_256x32_model.sv"]
 
 [[macro]]
 name = "trk_part"

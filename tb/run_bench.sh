@@ -18,7 +18,7 @@ cd "$root" || exit 2
 
 # shellcheck disable=SC2086
 if ! verilator --binary --timing -j 4 --top-module trk_tb -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps $start_options -f sim/kit_models.f rtl/*.sv -f tb/trk_tb.f \
+    --timescale 1ns/1ps $start_options -f sim/bench_models.f rtl/*.sv -f tb/trk_tb.f \
     -Mdir "$out/obj" > "$out/build.log" 2>&1; then
   echo "build failed, see $out/build.log"
   exit 2

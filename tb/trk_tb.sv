@@ -90,9 +90,6 @@ module trk_tb;
     .scan_out(scan_out)
   );
 
-  bind RM_IHPSG13_1P_512x64_c2_bm_bist trk_tb_fault_512x64 u_fault ();
-  bind RM_IHPSG13_1P_256x32_c2_bm_bist trk_tb_fault_256x32 u_fault ();
-
   // run options
   real period_ns = 8.0;
   string test_name = "workload";
@@ -2939,28 +2936,4 @@ module trk_tb;
     steps.finish_run();
   end
 
-endmodule
-
-// Bound into the kit's SRAM models rather than placed on a path through dut, so that the fault
-// reaches the same macros in the RTL and in the netlists, whose instance names differ.
-module trk_tb_fault_512x64;
-  import trk_tb_pkg::*;
-
-  always @(sram_fault) begin
-    if (sram_fault == FAULT_512X64)
-      force RM_IHPSG13_1P_512x64_c2_bm_bist.A_DOUT[37] = 1'b0;
-    else
-      release RM_IHPSG13_1P_512x64_c2_bm_bist.A_DOUT[37];
-  end
-endmodule
-
-module trk_tb_fault_256x32;
-  import trk_tb_pkg::*;
-
-  always @(sram_fault) begin
-    if (sram_fault == FAULT_256X32)
-      force RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[20] = 1'b1;
-    else
-      release RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[20];
-  end
 endmodule

@@ -53,7 +53,7 @@ package trk_tb_pkg;
   int mark_sample[2] = '{-1, -1};
   int step_limit = 32'h7FFFFFFF;
 
-  // a stuck read bit that the bench puts on every SRAM of one size
+  // a stuck read bit that the memory models put on every SRAM of one size
   typedef enum int {
     FAULT_NONE,
     FAULT_512X64,

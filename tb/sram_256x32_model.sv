@@ -1,0 +1,51 @@
+// Simulation model of the kit's 256x32 SRAM: the kit's behavioural core with one
+// read bit that the testbench can hold stuck at 1 (trk_tb_pkg::sram_fault), to
+// see the memory test find a faulty memory.
+module RM_IHPSG13_1P_256x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM
+);
+  logic [31:0] core_dout;
+  logic [31:0] stuck;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH(32),
+    .P_ADDR_WIDTH(8)
+  ) core (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (core_dout),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  assign stuck = trk_tb_pkg::sram_fault == trk_tb_pkg::FAULT_256X32 ? 32'(1) << 20 : '0;
+  assign A_DOUT = core_dout | stuck;
+endmodule
