@@ -2,8 +2,7 @@ Verification
 ============
 
 The top-level testbench ``trk_tb`` drives one ``trk_top`` (instance ``dut``)
-through its ports, with the one exception of the memory faults below, and
-checks every record of the dump stream against
+through its ports and checks every record of the dump stream against
 the reference model of the tracking correlator array (package
 ``trk_model_pkg``). It is plain SystemVerilog with classes and queues, runs
 in Verilator 5.046 (``--binary --timing``) and in the team's event
@@ -41,16 +40,16 @@ run it does the same on ``clk``, which then clocks the TAP.
 Memory faults
 -------------
 
-A small module is bound into each of the kit's two SRAM models
-(``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``).
-When the bench asks for it, the module forces one read data bit of every SRAM
-of that size: bit 37 of ``A_DOUT`` to 0 in the 512x64 macros and bit 20 to 1
-in the 256x32 macros. The bind names the macro's module and not a path
-through ``dut``, so the same fault reaches the macros in the RTL and in the
-netlists, whose instance names differ. The fault is held only while a memory
-test runs, because functional reads would see it too. A fault in one SRAM
-alone would need an instance path, so each fault covers all SRAMs of one
-size.
+Each SRAM is simulated by a model of its own (``tb/sram_512x64_model.sv``,
+``tb/sram_256x32_model.sv``): the kit's behavioural core, with one read data
+bit that the bench can hold stuck through a variable of its package
+(``sram_fault``). Bit 37 of ``A_DOUT`` is held at 0 in every 512x64 macro, or
+bit 20 at 1 in every 256x32 macro. Sign-off names these files as the
+macros' models, so the same fault reaches the macros in the RTL and in the
+netlists without the bench naming anything inside ``dut``. The fault is held
+only while a memory test runs, because functional reads would see it too. A
+fault in one SRAM alone would need an instance path, so each fault covers all
+SRAMs of one size.
 
 Array size
 ----------
@@ -290,8 +289,9 @@ no longer treats it as a constant, and in repeated runs of ``workload`` and
 ``dr6`` on builds with and without the ``scan`` run the former took about 10
 to 20% longer.
 
-The gate-level runs of the sign-off command were not made with these runs,
-so the memory faults and the ``scan`` run have been seen on the RTL only.
+The sign-off command's gate-level check passed all eleven runs, the memory
+faults and the ``scan`` run among them, on the synthesized and the routed
+netlists of the top (commit edfcb51).
 
 Before the bench took its size from ``CAPS``, it took 16 channels a
 partition. On the same RTL

@@ -104,6 +104,8 @@ if missing:
 
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# no dates, so that an unchanged layout streams to the same file
+save.gds2_write_timestamps = False
 save.clear_cells()
 save.add_cell(design.cell_index())
 layout.write(out, save)

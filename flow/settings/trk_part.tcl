@@ -25,6 +25,7 @@ set cap_margin 0
 set hold_pad_met_ends 1
 
 # routing
+set groute_setup_margin 0.05
 # Capacity is held back for pin access most on Metal2 and Metal3, which cell
 # pins crowd, and little above, where wires are long and straight. Metal4
 # keeps nearly all of its tracks: the read registers and multiplexers line up

@@ -52,6 +52,11 @@ set cap_margin 10
 set hold_pad_met_ends 0
 
 # routing
+# Sign-off reads the slow corner with 12% more wire capacitance than the
+# router's nominal extraction, and the top's longest nets, such as a scan
+# input that crosses the die, lost 0.27 ns by it. Its repair at global route
+# keeps 0.3 ns in hand.
+set groute_setup_margin 0.3
 # Capacity held back for pin access as in the partition, but Metal2 and
 # Metal3 keep more of their tracks. Every signal between the partitions and
 # the east block runs east through the middle band on Metal3 and Metal5, some
