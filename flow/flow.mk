@@ -99,11 +99,10 @@ $(foreach level,$(LEVELS),$(foreach stage,floorplan scan_swap grid global_place 
 
 # The abstract is written in the session of the slow corner.
 $(BUILD)/trk_part/views/trk_part.lef: $(BUILD)/trk_part/views/trk_part_slow.lib
-$(BUILD)/trk_top/views/trk_top_box.lef: $(BUILD)/trk_top/views/trk_top_slow.lib
 
 # The top's abstract, cut back to the L (see flow/lef_outline.tcl).
-$(BUILD)/trk_top/views/trk_top.lef: $(BUILD)/trk_top/views/trk_top_box.lef flow/lef_outline.tcl flow/settings/sizes.tcl
-	tclsh flow/lef_outline.tcl $< flow/settings/sizes.tcl >$@
+$(BUILD)/trk_top/views/trk_top.lef: $(BUILD)/trk_top/views/trk_top_slow.lib flow/lef_outline.tcl flow/settings/sizes.tcl
+	tclsh flow/lef_outline.tcl $(BUILD)/trk_top/views/trk_top_box.lef flow/settings/sizes.tcl >$@
 
 views: $(trk_top_views) $(BUILD)/trk_top/views/trk_top.lef
 

@@ -25,4 +25,7 @@ a313740     trk_part  sign-off      +0.573     0         +0.043     0           
 2e7413f     trk_top   routed        +0.154     0         +0.067     36          0      8.43 (L)     top_route.rst
 2a90424     trk_top   routed        +0.103     0         +0.050     20          0      8.43 (L)     top_route.rst
 2fdbe75     trk_top   routed        +0.045     0         +0.051     23          0      8.43 (L)     top_route.rst
+edfcb51     trk_top   sign-off      -0.227     -0.227    +0.095     n/a         0      8.43 (L)     top_route.rst
+7270f84     trk_top   routed        +0.118     0         +0.052     47          0      8.43 (L)     top_route.rst
+ba9f968     trk_part  sign-off      +0.573     0         +0.043     0           0      1.463 die    trk_part_signoff_3.rst
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

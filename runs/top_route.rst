@@ -111,10 +111,13 @@ SRAM lead, slow (ns)           0.36-0.39   0.37-0.42   0.40-0.43
 =============================  ==========  ==========  ==========
 
 The SRAMs' lead on the registers moves by 0 to 0.1 ns between the clock
-tree's estimate and the routed wires, from one tree to the next. On this
-layout the chip SRAMs lead by 0.42 ns at the slow corner, 0.02 ns beyond the
-0.3 to 0.4 ns that the floorplan allows; the SRAM read, which binds, gains
-from it, and sign-off times the SRAM inputs with it.
+tree's estimate and the routed wires, from one tree to the next. On that
+layout the chip SRAMs led by 0.42 ns at the slow corner, 0.02 ns beyond the
+0.3 to 0.4 ns that the floorplan allows, and the top's tree now aims at 0.30
+to 0.35 ns. On the final layout (commit 7270f84) the leads are 0.37 ns for
+the chip SRAMs and 0.29 and 0.32 ns for the two snapshot pairs, the first
+pair 0.01 ns short of the window. Sign-off times the SRAM reads and inputs
+with these leads.
 
 Sign-off of the routed top
 --------------------------
@@ -152,3 +155,19 @@ partitions' 110,000 registers set that mean, and the buffer ahead of each
 partition's clock pin had moved them 0.08 ns later than the top's own. Hold
 repair that pads only misses (commit 020052f) had since cut the padding of
 the partitions' outputs to a few cells, so the buffer was taken out.
+
+The whole sign-off run on commit edfcb51 then passed 29 checks, DRC (1,116 s),
+LVS, mutants (26 of 30, 19 of 20), coverage and gate-level simulation among
+them, and failed slack alone::
+
+    FAIL  slack        84 of 87 items passed, 254 s
+            fail setup/func/slow_1p08V_125C: -0.22688 ns (at least 0), scan_in[2]
+            to u_chip_gen.u_aes.round_key_q[93]$_DFFE_PP0P_/SCD; 1 of 7410
+            endpoints miss, by 0.2269 ns in all
+
+The scan input on the west edge feeds the first flop of its chain in the
+AES, 3 mm away, and the functional modes give scan ports 40% of the period.
+The router had this path at +0.045 ns: sign-off reads the slow corner with
+12% more wire capacitance than the router's nominal extraction. The top's
+repair at global route now keeps 0.3 ns in hand (commit 7270f84); on that
+layout the router reads +0.118 ns and sign-off's slack check +0.130 ns.
