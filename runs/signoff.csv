@@ -1,5 +1,5 @@
 name,figure,value
-trk_part,bench_cycles,55858
+trk_part,bench_cycles,62068
 trk_part,bench_mbist_cycles,11609
 trk_part,bench_replay_cycles,8192
 trk_part,cell_area_um2,696956
@@ -9,8 +9,24 @@ trk_part,excepted_endpoints,0
 trk_part,exceptions,6
 trk_part,hold_slack_ns,0.043271
 trk_part,period_ns,8
-trk_part,power_mw,38.0298
+trk_part,power_mw,35.8952
 trk_part,setup_slack_ns,0.573425
 trk_part,synth_cells,27696
 trk_part,timed_endpoints,85076
 trk_part,wire_length_um,2.45915e+06
+trk_top,bench_cycles,62068
+trk_top,bench_mbist_cycles,11609
+trk_top,bench_replay_cycles,8192
+trk_top,cell_area_um2,347547
+trk_top,core_area_um2,5.19301e+06
+trk_top,die_area_um2,9.92213e+06
+trk_top,excepted_endpoints,5894
+trk_top,exceptions,16
+trk_top,hold_slack_ns,0.094616
+trk_top,max_delays_ns,48
+trk_top,period_ns,8
+trk_top,power_mw,176.606
+trk_top,setup_slack_ns,-0.226878
+trk_top,synth_cells,14647
+trk_top,timed_endpoints,41582
+trk_top,wire_length_um,3.1773e+06
