@@ -27,5 +27,6 @@ a313740     trk_part  sign-off      +0.573     0         +0.043     0           
 2fdbe75     trk_top   routed        +0.045     0         +0.051     23          0      8.43 (L)     top_route.rst
 edfcb51     trk_top   sign-off      -0.227     -0.227    +0.095     n/a         0      8.43 (L)     top_route.rst
 7270f84     trk_top   routed        +0.118     0         +0.052     47          0      8.43 (L)     top_route.rst
-ba9f968     trk_part  sign-off      +0.573     0         +0.043     0           0      1.463 die    trk_part_signoff_3.rst
+aecd990     trk_part  sign-off      +0.573     0         +0.043     0           0      1.463 die    trk_part_signoff_3.rst
+ce06cbe     trk_top   sign-off      +0.130     0         +0.077     n/a         0      8.43 (L)     trk_top_signoff_1.rst
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

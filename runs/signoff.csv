@@ -17,16 +17,16 @@ trk_part,wire_length_um,2.45915e+06
 trk_top,bench_cycles,62068
 trk_top,bench_mbist_cycles,11609
 trk_top,bench_replay_cycles,8192
-trk_top,cell_area_um2,347547
+trk_top,cell_area_um2,348074
 trk_top,core_area_um2,5.19301e+06
 trk_top,die_area_um2,9.92213e+06
 trk_top,excepted_endpoints,5894
 trk_top,exceptions,16
-trk_top,hold_slack_ns,0.094616
+trk_top,hold_slack_ns,0.077012
 trk_top,max_delays_ns,48
 trk_top,period_ns,8
-trk_top,power_mw,176.606
-trk_top,setup_slack_ns,-0.226878
+trk_top,power_mw,168.061
+trk_top,setup_slack_ns,0.129669
 trk_top,synth_cells,14647
 trk_top,timed_endpoints,41582
-trk_top,wire_length_um,3.1773e+06
+trk_top,wire_length_um,3.17507e+06
