@@ -31,3 +31,9 @@ uncertainty_ns = [0.05, 0.24]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.24]
+
+# Outline, at RTL freeze: the partition at its 62% utilization, as placed
+# four times in the L. It may shrink, never grow.
+[[goal]]
+figure = "die_area_um2"
+max = 1463300

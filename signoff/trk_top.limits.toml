@@ -88,3 +88,10 @@ max = 8192
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 40000
+
+# Outline, at RTL freeze: the L, SRAMs included, within 7.0 mm2. With the
+# notch at 15% of the bounding box, the box is at most 7.0 / 0.85 mm2. The
+# L's own area, notch share and aspect are the project's own measure.
+[[goal]]
+figure = "die_area_um2"
+max = 8235300
