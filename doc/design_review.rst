@@ -204,3 +204,61 @@ anyone outside the work.
      - medium
      - The band starts at 250 um in the size derivation.
      - Global route of the top.
+
+Review of a proposed change: records in the code memory
+--------------------------------------------------------
+
+To shrink the partition, keeping the dump and snapshot records in the code
+memory's 256 free words (``LANES`` = 3) behind a staging buffer was proposed.
+Before any RTL, a reviewer who had no part in the design was given the
+requirements and the specification's sections on channel processing, dumps,
+snapshots and the dump stream, and worked concrete cases through them. The
+change was not adopted, so the specification and RTL keep their records in
+registers, and the cases need no test of their own. The figures are in the
+record of the area attempts (runs/area.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+   * - RS-1
+     - All 12 channels of a partition reach the epoch on a snapshot's marked
+       sample, in all four partitions, with ``dump_ready`` high: 534 record
+       bits a cycle for four cycles, of which the free words take at most six
+       64-bit writes before the last sums are overwritten.
+     - high
+     - A staging buffer of at least 1,644 bits, against 2,172 record bits of
+       today.
+   * - RS-2
+     - A memory test during tracking (bench run ``dr6``) destroys records held
+       in the free words and blocks writes for at least 5,120 cycles, while
+       L5 channels go on dumping.
+     - high
+     - The staging buffer must hold all 2,136 record bits, so the change saves
+       nothing under the specification.
+   * - RS-3
+     - The stream takes a record before it is written to the memory.
+     - medium
+     - Would need a written flag a record.
+   * - RS-4
+     - A bus write to words 768 to 1,023 corrupts held records.
+     - medium
+     - Would need the words reserved in the interface.
+   * - RS-5
+     - At ``LANES`` = 4 and 5 no words are free.
+     - medium
+     - Two storage schemes in the RTL, one of them never built.
+   * - RS-6
+     - A snapshot record rebuilt from a later state is wrong when a rate is
+       written after the marked sample (bench run ``conflicts``).
+     - high
+     - Would need such writes held off, a change of the interface.
+   * - RS-7
+     - Latches in place of the record registers are on no chain, so a stuck
+       write enable cannot be tested.
+     - high
+     - Against full scan; not allowed.

@@ -41,11 +41,47 @@ middle band                            at least 250 um, grown until band and eas
 
 At ``LANES`` = 3, with a band of at least 250 um (the partitions' signals
 need about 650 east-west tracks there), this gives a partition of
-1,131.84 x 1,292.76 um and an outline of 3,449 x 2,877 um less a notch of
-1,115 x 1,334 um: 8.43 mm2 against the specification's 7.0 mm2. The
-partitions alone take 5.85 mm2, and the outline's shape leaves the top about
-2.6 mm2 for 1.45 mm2 of content, so even a top packed without loss would give
-7.3 mm2. The miss is listed.
+1,131.84 x 1,292.76 um and an outline of 3,449.28 x 2,876.58 um less a notch
+of 1,115.04 x 1,334.34 um: 8.43 mm2 against the specification's 7.0 mm2.
+
+Area budget
+-----------
+
+The specification's 7.0 mm2 cannot be reached with the partitions as they
+are. The recorded layouts (partition sign-off of commit aecd990, top of
+7270f84) hold these areas:
+
+=====================================  ===========  ===========
+content                                mm2 each     mm2 in all
+=====================================  ===========  ===========
+partition standard cells, placed       0.697        2.788
+top standard cells, placed             0.351        0.351
+partition SRAMs (two 512x64)           0.300        1.201
+top SRAMs (four 512x64, four 256x32)   0.798        0.798
+=====================================  ===========  ===========
+
+At 62% with no margin, channel, band or halo, the standard cells alone take
+3.139 / 0.62 = 5.06 mm2, and with the SRAMs 7.06 mm2. Any outline is larger:
+the partitions' margins and SRAM halos, the channels between them, the band
+and the top's own margin come on top.
+
+The outline's shape adds more. With the partitions in two rows of two, an
+aspect of 1.2 and a notch of 15% that reaches down to the foot of the north
+row, the bounding box follows from the partition alone. For a partition of
+area P at the best aspect, and the band and margins above, the L comes to
+about 5.8 P, whatever the top holds (P = 1.463 mm2 gives 8.47 mm2 by this
+rule, and the layout 8.43 mm2). The east column under the notch is then
+1.7 mm2, for 1.45 mm2 of top content with halos at 62%. A band of 200 um in
+place of 250 saves 0.25 mm2 of L, but the routed top needs 774 tracks across
+the band at its east end (361 on Metal3, 419 on Metal5, in the top routed at
+commit 7270f84), which 200 um cannot give at the routing reserves.
+
+To reach 7.0 mm2 in this arrangement, a partition must come to 1.19 mm2,
+that is about 0.50 mm2 of placed cells at 62%, 28% less than today. With an
+arrangement that wasted nothing on its shape, the budget would be
+partitions of about 1.30 mm2 (0.58 mm2 of cells, 17% less) and 1.8 mm2 for
+the top. The three attempts to close this gap, and why each fell short, are
+recorded in runs/area.rst. The miss stays listed with its figure.
 
 Partition
 ---------
