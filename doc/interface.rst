@@ -196,7 +196,12 @@ TAP
 ---
 
 The instruction register has 4 bits and captures ``0001``. Unlisted
-instructions select ``BYPASS``.
+instructions select ``BYPASS``. As IEEE 1149.1 specifies for update stages, a
+new instruction takes effect on the falling edge of ``tck`` in Update-IR, and
+``IDCODE`` is loaded on the falling edge in Test-Logic-Reset. An Update-DR of
+``MBIST_CTRL`` loads the mode and issues the start on the falling edge in
+that state, so a ``tap_trst_n`` asserted later in Update-DR leaves the start
+in place.
 
 ===========  ======  =====  =========================================================
 instruction  code    DR     content

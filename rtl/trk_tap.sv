@@ -78,16 +78,22 @@ module trk_tap (
   // instruction register
   always_ff @(posedge tck or negedge rst_tck_n) begin
     if (!rst_tck_n) begin
-      ir_shift    <= IDCODE;
+      ir_shift <= IDCODE;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  // update stage, on the falling edge as IEEE 1149.1 requires
+  always_ff @(negedge tck or negedge rst_tck_n) begin
+    if (!rst_tck_n) begin
       instruction <= IDCODE;
-    end else begin
-      unique case (state)
-        TEST_LOGIC_RESET: instruction <= IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
-      endcase
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -133,10 +139,11 @@ module trk_tap (
   assign start_update = state == UPDATE_DR && instruction == MBIST_CTRL && dr_shift[0];
 
   // Mode and toggle have no reset, so that a TAP reset leaves a running test
-  // and its start alone, also in the tck cycle after the update. Both move on
-  // the edge that leaves Update-DR; the mode is then stable for the two clk
-  // cycles that the toggle takes through its synchronizer.
-  always_ff @(posedge tck) begin
+  // and its start alone once the update is made. Both move on the falling
+  // edge in Update-DR. The mode then holds until the next start, four tck
+  // cycles later at the earliest, well past the two clk cycles that the
+  // toggle takes through its synchronizer.
+  always_ff @(negedge tck) begin
     if (start_update) begin
       mbist_mode <= dr_shift[2:1];
     end
@@ -144,7 +151,7 @@ module trk_tap (
 
   // written as if/else so that an unknown power-up value resolves on the
   // first start in a four-state simulation
-  always_ff @(posedge tck) begin
+  always_ff @(negedge tck) begin
     if (start_update) begin
       if (mbist_start_toggle) begin
         mbist_start_toggle <= 1'b0;

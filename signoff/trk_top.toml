@@ -136,7 +136,7 @@ reason = "the done level from clk is taken into tck by a two-flop synchronizer i
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.mbist_mode"]
-reason = "the mode bits are written one tck cycle before the start toggle moves and stay unchanged until the next start, so they are read only behind the synchronized toggle"
+reason = "the mode bits are written on the same falling edge of tck as the start toggle and stay unchanged until the next start, so they are read only behind the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"

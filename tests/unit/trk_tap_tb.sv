@@ -105,6 +105,16 @@ module trk_tap_tb;
     .q     (stub_toggle_synced)
   );
 
+  // The mode must hold from the move of the toggle until the stub takes the
+  // start. It is sampled with a nonblocking assignment, because Verilator
+  // keeps a variable that such a block assigns with a blocking one at its
+  // first value.
+  logic [1:0] mode_at_toggle;
+
+  always @(stub_toggle) begin
+    mode_at_toggle <= stub_mode;
+  end
+
   // fail carries noise until done, which the TAP must not capture
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -115,6 +125,10 @@ module trk_tap_tb;
       if (stub_toggle_synced !== 1'bx && stub_toggle_synced !== stub_toggle_seen) begin
         stub_starts++;
         stub_last_mode = stub_mode;
+        if (tap_checks_armed && stub_mode !== mode_at_toggle) begin
+          errors++;
+          $error("mode moved from %0d to %0d while the start toggle crossed", mode_at_toggle, stub_mode);
+        end
         stub_done      <= 1'b0;
         stub_countdown = stub_latency;
       end else if (stub_countdown > 0) begin
@@ -130,20 +144,6 @@ module trk_tap_tb;
   // TAP checks start once the TAP has been reset, because a two-state
   // simulation can start its flops at any value
   bit tap_checks_armed;
-
-  // the mode settles at least one tck period before the toggle moves
-  realtime mode_change_time;
-
-  always @(stub_mode) begin
-    mode_change_time = $realtime;
-  end
-
-  always @(stub_toggle) begin
-    if (tap_checks_armed && $realtime - mode_change_time < 45.0) begin
-      errors++;
-      $error("start toggle moved %0.1f ns after the mode", $realtime - mode_change_time);
-    end
-  end
 
   // TAP in front of the memory test controller and the SRAMs
   logic         system_tdo;
@@ -419,6 +419,23 @@ module trk_tap_tb;
     end
   end
 
+  // The update stages move on the falling edge of tck alone: the instruction
+  // in Update-IR and Test-Logic-Reset, the mode and toggle in Update-DR.
+  always @(u_tap.instruction) begin
+    if (tap_checks_armed && rst_tck_n === 1'b1 && !(tck === 1'b0
+        && (u_tap.state == u_tap.UPDATE_IR || u_tap.state == u_tap.TEST_LOGIC_RESET))) begin
+      errors++;
+      $error("instruction changed with tck %b in %s", tck, u_tap.state.name());
+    end
+  end
+
+  always @(stub_mode or stub_toggle) begin
+    if (tap_checks_armed && !(tck === 1'b0 && u_tap.state == u_tap.UPDATE_DR)) begin
+      errors++;
+      $error("MBIST_CTRL updated with tck %b in %s", tck, u_tap.state.name());
+    end
+  end
+
   // TAP access
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
@@ -439,9 +456,11 @@ module trk_tap_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // from Run-Test/Idle back to it; returns the captured bits, with a pause
-  // after pause_after bits if that is below 4
-  task automatic shift_ir(input logic [3:0] code, input int pause_after, output logic [3:0] captured);
+  // from Run-Test/Idle to just after the rising edge that enters Update-IR;
+  // returns the captured bits, with a pause after pause_after bits if that is
+  // below 4
+  task automatic shift_ir_to_update(input logic [3:0] code, input int pause_after,
+                                    output logic [3:0] captured);
     bit unused;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
@@ -457,12 +476,19 @@ module trk_tap_tb;
       end
     end
     tap_step(1'b1, 1'b0, unused);
+  endtask
+
+  // from Run-Test/Idle back to it
+  task automatic shift_ir(input logic [3:0] code, input int pause_after, output logic [3:0] captured);
+    bit unused;
+    shift_ir_to_update(code, pause_after, captured);
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // a pause after pause_after bits, if it is below length
-  task automatic shift_dr(input int length, input logic [31:0] data, input int pause_after,
-                          output logic [31:0] captured);
+  // to just after the rising edge that enters Update-DR, with a pause after
+  // pause_after bits if that is below length
+  task automatic shift_dr_to_update(input int length, input logic [31:0] data, input int pause_after,
+                                    output logic [31:0] captured);
     bit unused;
     captured = '0;
     tap_step(1'b1, 1'b0, unused);
@@ -478,6 +504,12 @@ module trk_tap_tb;
       end
     end
     tap_step(1'b1, 1'b0, unused);
+  endtask
+
+  task automatic shift_dr(input int length, input logic [31:0] data, input int pause_after,
+                          output logic [31:0] captured);
+    bit unused;
+    shift_dr_to_update(length, data, pause_after, captured);
     tap_step(1'b0, 1'b0, unused);
   endtask
 
@@ -529,7 +561,9 @@ module trk_tap_tb;
     logic [31:0] value;
     logic [3:0]  ir_captured;
     logic [1:0]  mode_before;
+    logic        toggle_before;
     logic [17:0] status;
+    bit          unused;
     int starts;
     system_selected = 1'b0;
     stub_latency    = 60;
@@ -573,6 +607,57 @@ module trk_tap_tb;
       check(stub_starts == starts + 1, $sformatf("mode %0d: %0d starts seen", mode, stub_starts - starts));
       check(stub_last_mode === 2'(mode), $sformatf("mode %0d arrived as %0d", mode, stub_last_mode));
     end
+
+    // instruction update on the falling edge in Update-IR
+    select(IR_BYPASS);
+    shift_ir_to_update(IR_MBIST_CTRL, 4, ir_captured);
+    check(ir_captured === 4'b0001, $sformatf("IR captured %b", ir_captured));
+    #1;
+    check(u_tap.instruction === IR_BYPASS, "instruction updated before the falling edge in Update-IR");
+    fork
+      tap_step(1'b0, 1'b0, unused);
+      begin
+        @(negedge tck);
+        #1;
+        check(u_tap.instruction === IR_MBIST_CTRL, "instruction not updated on the falling edge in Update-IR");
+      end
+    join
+
+    // MBIST_CTRL update on the falling edge in Update-DR
+    starts = stub_starts;
+    toggle_before = stub_toggle;
+    shift_dr_to_update(3, 32'h3, 3, value);
+    #1;
+    check(stub_toggle === toggle_before && stub_mode === 2'd3,
+          "MBIST_CTRL updated before the falling edge in Update-DR");
+    fork
+      tap_step(1'b0, 1'b0, unused);
+      begin
+        @(negedge tck);
+        #1;
+        check(stub_toggle === !toggle_before && stub_mode === 2'd1,
+              "MBIST_CTRL not updated on the falling edge in Update-DR");
+      end
+    join
+    tap_idle(2);
+    check(stub_starts == starts + 1, $sformatf("%0d starts seen for one update", stub_starts - starts));
+    check(stub_last_mode === 2'd1, $sformatf("mode 1 arrived as %0d", stub_last_mode));
+
+    // A pin reset in the second half of Update-DR comes after the update, so
+    // the test starts and the TAP is reset.
+    starts = stub_starts;
+    shift_dr_to_update(3, 32'h5, 3, value);
+    @(negedge tck);
+    #5;
+    tap_trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    #11;
+    tap_trst_n = 1'b1;
+    repeat (3) @(posedge tck);
+    tap_idle(1);
+    check(stub_starts == starts + 1, "a pin reset after the falling edge in Update-DR lost the start");
+    check(stub_last_mode === 2'd2, $sformatf("mode 2 arrived as %0d", stub_last_mode));
+    check(u_tap.instruction === IR_IDCODE, "IR not IDCODE after a pin reset in Update-DR");
 
     // status while busy shows no fail, whatever the fail lines carry
     stub_fail_value = 16'hA5C3;
