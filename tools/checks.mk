@@ -19,6 +19,10 @@ endif
 database = $(if $(filter unclear,$(call check_stage,$(1))),$(CHECKS)/unclear.odb,$(BUILD)/$(1)/$(call check_stage,$(1))/$(1).odb)
 timing_inputs = $(CHECKS)/timing/$(1)/$(call check_stage,$(1))
 
+# Extraction and timing take a fixed thread count. laypnr runs no more threads
+# than it has cores, so the count is that of the three cores of CHECK_CPUS.
+timing_threads := 3
+
 check_env = CPUS=$(CHECK_CPUS) THREADS=$(THREADS) LANES=$(LANES) BUILD=$(BUILD) MODES="$(MODES)"
 
 .PHONY: equivalence fourstate check-skew check-hold-buffers check-flat-timing
@@ -33,9 +37,9 @@ fourstate-$(1): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/trk_part/synth/trk_part.v
 	$(check_env) tools/fourstate.sh $(1) rtl $(CHECKS)/fourstate/$(1)_rtl
 	$(check_env) tools/fourstate.sh $(1) netlist $(CHECKS)/fourstate/$(1)_netlist
 
-$(call timing_inputs,$(1))/$(1).facts: $(call database,$(1)) flow/checks/parasitics.tcl
+$(call timing_inputs,$(1))/$(1).facts: $(call database,$(1)) flow/checks/parasitics.tcl flow/common.tcl
 	@mkdir -p $$(@D)
-	$(check_env) LEVEL=$(1) DATABASE=$$< NETLIST=$$(@D)/$(1).v SPEF=$$(@D)/$(1).spef FACTS=$$@.new \
+	$(check_env) THREADS=$(timing_threads) LEVEL=$(1) DATABASE=$$< FOLDER=$$(@D) FACTS=$$@.new \
 		taskset -c $(CHECK_CPUS) laypnr -exit flow/checks/parasitics.tcl >$$(@D)/parasitics.log 2>&1
 	mv $$@.new $$@
 
@@ -66,5 +70,7 @@ check-skew-trk_top: $(call timing_inputs,trk_part)/trk_part.facts $(call timing_
 
 check-skew: check-skew-trk_part check-skew-trk_top
 
+# Flat timing reads the extraction of every corner, in every mode.
 check-flat-timing: $(call timing_inputs,trk_part)/trk_part.facts $(call timing_inputs,trk_top)/trk_top.facts
-	$(check_env) tools/timing_checks.sh flat_timing $(call timing_inputs,trk_part) $(call timing_inputs,trk_top)
+	$(check_env) THREADS=$(timing_threads) CHECKS=$(CHECKS) TIMING_CORNERS="slow typ fast" \
+		tools/timing_checks.sh flat_timing $(call timing_inputs,trk_part) $(call timing_inputs,trk_top)

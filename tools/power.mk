@@ -21,8 +21,8 @@ power_database_trk_top := $(call furthest_database,trk_top)
 # the top's shift bench runs the partition's netlist in each of its places
 power_netlists_trk_part := $(POWER)/trk_part/trk_part.v
 power_netlists_trk_top := $(POWER)/trk_top/trk_top.v $(POWER)/trk_part/trk_part.v
-power_chains_trk_part := $(BUILD)/trk_part/scan_stitch/trk_part.chains
-power_chains_trk_top := $(BUILD)/trk_top/scan_stitch/trk_top.chains $(power_chains_trk_part)
+power_chains_trk_part := $(BUILD)/trk_part/views/trk_part_chains.txt
+power_chains_trk_top := $(BUILD)/trk_top/views/trk_top_chains.txt
 power_modules_trk_part := --two-state-module trk_part
 power_modules_trk_top := --two-state-module trk_top --two-state-module trk_part
 
