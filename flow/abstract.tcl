@@ -12,7 +12,7 @@ set trk_views 1
 set clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_kit $corner $views/rules -for_timing
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 

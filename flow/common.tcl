@@ -47,3 +47,75 @@ proc save_stage {stage} {
 }
 
 set_thread_count $::env(THREADS)
+
+# Extraction as sign-off reads the layout: the kit's rules of its reference
+# extractor, capacitance scaled by corner (12% more at slow, 12% less at
+# fast), resistance nominal. The platform's estimate settings give the
+# database a tenth of the kit's via resistance, so every cut layer takes its
+# value from the kit's technology LEF first.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+proc kit_cut_resistance {} {
+    global kit
+    set file [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+    set cuts {}
+    set layer ""
+    set cut 0
+    while {[gets $file line] >= 0} {
+        regsub {#.*} $line {} line
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        }
+    }
+    close $file
+    if {[dict size $cuts] == 0} {
+        error "extraction: no cut resistance in the kit's technology LEF"
+    }
+    return $cuts
+}
+
+# the rules with coupling and fringe capacitance scaled
+proc scale_rules {source factor target} {
+    set in [open $source]
+    set out [open $target w]
+    while {[gets $in line] >= 0} {
+        set numbers [regexp -all -inline {\S+} $line]
+        if {[llength $numbers] == 4 && [llength [lsearch -all -not -regexp $numbers {^[-+.0-9eE]+$}]] == 0} {
+            lassign $numbers distance coupling fringe resistance
+            set line [format "%s %.8g %.8g %s" $distance [expr {$coupling * $factor}] \
+                [expr {$fringe * $factor}] $resistance]
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+}
+
+# extract_kit CORNER FOLDER ?OPTIONS?: scaled rules are written into FOLDER
+proc extract_kit {corner folder args} {
+    global extraction_rules extraction_capacitance
+    set tech [ord::get_db_tech]
+    dict for {name ohms} [kit_cut_resistance] {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "extraction: cut layer $name of the kit's LEF is not in the database"
+        }
+        $layer setResistance $ohms
+    }
+    set factor [dict get $extraction_capacitance $corner]
+    set rules $extraction_rules
+    if {$factor != 1.0} {
+        file mkdir $folder
+        set rules $folder/rules_$corner.rules
+        scale_rules $extraction_rules $factor $rules
+    }
+    extract_parasitics {*}$args -ext_model_file $rules
+}

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 lassign [split [route_layers] -] bottom top
 adjust_route_capacity
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_scenes
 report_scenes $stage/before_scenes.rpt
 
 # The ECO runs only where extraction shows a setup or hold miss. Otherwise
@@ -63,7 +63,7 @@ if {$needed} {
 save_stage eco
 
 if {$needed} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_scenes
 }
 report_scenes $stage/scenes.rpt
 report_clocks $stage/clocks.rpt

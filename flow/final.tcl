@@ -17,7 +17,7 @@ save_stage final
 write_verilog $stage/$level.v
 
 set_routing_layers -signal [route_layers]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_scenes
 report_scenes $stage/scenes.rpt
 report_clocks $stage/clocks.rpt
 report_stage $stage [list router_markers $markers antenna_violations $antennas]

@@ -51,10 +51,11 @@ estimate_parasitics -global_routing
 report_scenes $stage/first_scenes.rpt
 
 # repair on the first routes, then route again in full
-# repair_design splits the nets of nine loads that the repairs can leave. A
-# second round mends the hold misses that the repairs and new routes leave.
+# repair_design splits the nets of nine loads that the repairs can leave.
+# Further rounds, up to three in all, mend the hold misses that the repairs
+# and new routes leave.
 repair_timing -setup -setup_margin $groute_setup_margin
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     repair_hold
     repair_design -cap_margin $cap_margin
     detailed_placement

@@ -4,8 +4,8 @@ set views $build/$level/views
 file mkdir $views
 
 # Each mode's constraints are written flat, in a session of their own. The
-# functional session also writes the netlist and the parasitics, at the
-# typical corner with nominal extraction.
+# functional session also writes the netlist and the parasitics of each
+# corner, extracted as sign-off extracts them.
 read_libraries typ
 read_db $build/$level/final/$level.odb
 set clock_tree_built 1
@@ -14,7 +14,8 @@ write_sdc -no_timestamp $views/${level}_$mode.sdc
 
 if {$mode eq "func"} {
     write_verilog $views/$level.v
-    source $platform/setRC.tcl
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/$level.spef
+    foreach corner {slow typ fast} {
+        extract_kit $corner $views/rules
+        write_spef $views/${level}_$corner.spef
+    }
 }

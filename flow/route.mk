@@ -77,14 +77,14 @@ $(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final/$(1).odb flow/handoff.tcl
 	$(call flow_env,$(1)) MODE=$(2) $$(call place_route,flow/handoff.tcl,$$(@D)/$(2).log)
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES_ALL),$(eval $(call handoff_rules,$(level),$(mode)))))
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).v $(BUILD)/$(level)/views/$(level).spef: \
-	$(BUILD)/$(level)/views/$(level)_func.sdc))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).v \
+	$(foreach corner,$(CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).spef): $(BUILD)/$(level)/views/$(level)_func.sdc))
 
 # The hand-off of a level: GDS, LEF, Liberty at each corner, netlist,
 # parasitics and the constraints of each mode.
 handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-	$(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef \
+	$(BUILD)/$(1)/views/$(1).v $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef) \
 	$(foreach mode,$(MODES_ALL),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
 .PHONY: handoff
 handoff-%:

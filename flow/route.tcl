@@ -31,7 +31,7 @@ if {$markers > 0 || $antennas > 0} {
 # The database is written before extraction, which drops the router's patches.
 save_stage route
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_scenes
 report_scenes $stage/scenes.rpt
 report_clocks $stage/clocks.rpt
 report_stage $stage [list router_markers $markers antenna_violations $antennas]

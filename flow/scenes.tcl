@@ -38,6 +38,21 @@ proc open_scenes {from to} {
     set_mode func
 }
 
+# The routed wires of each corner, extracted as sign-off extracts them, time
+# that corner's scenes.
+proc extract_scenes {} {
+    global modes corners stage
+    foreach corner $corners {
+        extract_kit $corner $stage
+        write_spef $stage/parasitics_$corner.spef
+    }
+    foreach mode $modes {
+        foreach corner $corners {
+            read_spef -corner ${mode}_$corner $stage/parasitics_$corner.spef
+        }
+    }
+}
+
 # figures of a stage, one line a scene
 proc report_scenes {file} {
     global modes corners

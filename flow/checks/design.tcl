@@ -8,8 +8,8 @@ set mode $::env(MODE)
 set_thread_count $::env(THREADS)
 
 # The fast corner takes the SRAMs' -55 C view, as they have no -40 C one.
-set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set srams [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set srams [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$srams.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$srams.lib
@@ -29,11 +29,12 @@ foreach level $levels folder $folders {
 link_design $top
 set partitions [get_cells -quiet -filter "ref_name == trk_part"]
 
+# each level's extraction at this corner
 proc read_parasitics {} {
-    global folders top partitions
-    read_spef [lindex $folders end]/$top.spef
+    global folders top partitions corner
+    read_spef [lindex $folders end]/${top}_$corner.spef
     foreach partition $partitions {
-        read_spef -path [get_full_name $partition] [lindex $folders 0]/trk_part.spef
+        read_spef -path [get_full_name $partition] [lindex $folders 0]/trk_part_$corner.spef
     }
 }
 

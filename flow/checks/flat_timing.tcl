@@ -11,8 +11,11 @@ report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORT)
 report_checks -path_delay max -digits 3 >> $::env(REPORT)
 report_checks -path_delay min -digits 3 >> $::env(REPORT)
 
-if {![string is double -strict $setup] || ![string is double -strict $hold]} {
-    error "flat timing: no slack in $mode at the $corner corner"
+# The timer gives a huge slack where no path is constrained.
+foreach slack [list $setup $hold] {
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        error "flat timing: no slack in $mode at the $corner corner"
+    }
 }
 if {$setup < 0 || $hold < 0} {
     error [format "flat timing: setup %.3f ns, hold %.3f ns in %s at the %s corner" $setup $hold $mode $corner]

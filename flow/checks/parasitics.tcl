@@ -1,8 +1,10 @@
 source flow/common.tcl
 read_libraries slow
 read_db $::env(DATABASE)
-source $platform/setRC.tcl
 set block [ord::get_db_block]
+set folder $::env(FOLDER)
+set corners {slow typ fast}
+file delete $folder/$level.spef {*}[lmap corner $corners {string cat $folder/${level}_$corner.spef}]
 
 # parasitics of the furthest stage that the database has reached
 set routed 0
@@ -11,16 +13,28 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
     if {!$guided && [llength [$net getGuides]] > 0} { set guided 1 }
 }
+
 if {$routed} {
     set source extracted
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(SPEF)
-} elseif {$guided} {
-    set source global_routes
-    estimate_parasitics -global_routing -spef_file $::env(SPEF)
+    set rules $extraction_rules
+    foreach corner $corners {
+        extract_kit $corner $folder
+        write_spef $folder/${level}_$corner.spef
+    }
 } else {
-    set source placement
-    estimate_parasitics -placement -spef_file $::env(SPEF)
+    # Estimates have no corners, so every corner reads the same file.
+    source $platform/setRC.tcl
+    set rules none
+    if {$guided} {
+        set source global_routes
+        estimate_parasitics -global_routing -spef_file $folder/${level}_typ.spef
+    } else {
+        set source placement
+        estimate_parasitics -placement -spef_file $folder/${level}_typ.spef
+    }
+    foreach corner {slow fast} {
+        file copy -force $folder/${level}_typ.spef $folder/${level}_$corner.spef
+    }
 }
 
 # a clock tree stands once buffers or inverters drive clock nets
@@ -34,9 +48,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-write_verilog $::env(NETLIST)
+write_verilog $folder/$level.v
 set file [open $::env(FACTS) w]
 puts $file "parasitics $source"
+puts $file "rules [file tail $rules]"
+puts $file "corners {$corners}"
 puts $file "tree_cells $tree_cells"
 close $file
 puts "parasitics from $source, $tree_cells clock tree cells"
