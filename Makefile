@@ -1,5 +1,6 @@
 include flow/flow.mk
 -include flow/route.mk
+include flow/scan_views.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -5,7 +5,9 @@ Every flip-flop of both levels is a scan flip-flop on one of the 16 chains of
 the specification (section Scan). The synthesized netlists hold plain
 flip-flops. The layout flow swaps them for scan flip-flops after the floorplan
 and stitches the chains by placement after global placement. The stitch writes
-a chain definition for each level, which the test controller reads.
+a chain definition for each level. The test flow reads the chains of the chip
+from files that are generated from these definitions and the final netlists
+(see Test flow files).
 
 Insertion
 ---------
@@ -119,6 +121,203 @@ The partition's file serves all four instances. Chain ``j`` of instance
 ``u_partk`` is chain ``4 + 3k + j`` of the chip, on ``scan_in[4+3k+j]`` and
 ``scan_out[4+3k+j]``.
 
+Test flow files
+---------------
+
+``scripts/scan_views.py`` writes the test flow's view of a level from its final
+netlist and the stitch's chain definition. ``make handoff`` builds it for both
+levels, and ``make scan-views`` builds it alone (rules in
+``flow/scan_views.mk``).
+
+================================  ======================================================
+file                              content
+================================  ======================================================
+``views/trk_top.stil``            IEEE 1450 STIL: signals, groups, timing, the 16 chains
+                                  with the partition in its four places, procedures and
+                                  ``test_setup``
+``views/trk_top_chains.txt``      the same chains, one line a cell
+``views/trk_part.stil``           the partition alone, with its three chains
+``views/trk_part_chains.txt``     the partition's chains, one line a cell
+================================  ======================================================
+
+Before it writes, the generator traces every chain of the final netlists with
+the rules of the chain check (see Checks) and compares it with the stitch's
+definition, element by element. It also traces each branch root back to
+``clk``: the ``aclk`` gate takes ``clk`` on its clock pin, and the ``tck``
+multiplexer takes it on the input that ``scan_mode`` selects. At the top it
+finds that ``tap_tck`` and ``tap_trst_n`` reach only multiplexer inputs that
+``scan_mode`` deselects. The files are written only when all of this holds. ``scripts/check_stil.py`` then checks the
+structure of the STIL file (see Checks).
+
+Chains of the chip
+~~~~~~~~~~~~~~~~~~
+
+The figures come from ``make scan-views`` on the final netlists of the
+signed-off layouts of both levels, built at commit 7270f84. Partition ``u_partk`` holds chains ``4 + 3k``
+to ``6 + 3k`` (``k`` = 0 to 3), and all four are alike. The last column counts
+the read data registers of the SRAMs (see Patterns).
+
+=====  ===========  ============  ========  =====  =====  ===============  =======  ====
+chain  scan in      scan out      instance  flops  shift  flops by branch  lockups  SRAM
+=====  ===========  ============  ========  =====  =====  ===============  =======  ====
+0      scan_in[0]   scan_out[0]   top       718    718    clk 718          0        0
+1      scan_in[1]   scan_out[1]   top       719    719    clk 719          0        0
+2      scan_in[2]   scan_out[2]   top       719    719    clk 719          0        116
+3      scan_in[3]   scan_out[3]   top       719    718    clk 572,         2        268
+                                                          aclk 95,
+                                                          tck 52
+4      scan_in[4]   scan_out[4]   u_part0   2,302  2,302  clk 2,302        0        64
+5      scan_in[5]   scan_out[5]   u_part0   2,302  2,302  clk 2,302        0        0
+6      scan_in[6]   scan_out[6]   u_part0   2,302  2,302  clk 2,302        0        64
+7      scan_in[7]   scan_out[7]   u_part1   2,302  2,302  clk 2,302        0        64
+8      scan_in[8]   scan_out[8]   u_part1   2,302  2,302  clk 2,302        0        0
+9      scan_in[9]   scan_out[9]   u_part1   2,302  2,302  clk 2,302        0        64
+10     scan_in[10]  scan_out[10]  u_part2   2,302  2,302  clk 2,302        0        64
+11     scan_in[11]  scan_out[11]  u_part2   2,302  2,302  clk 2,302        0        0
+12     scan_in[12]  scan_out[12]  u_part2   2,302  2,302  clk 2,302        0        64
+13     scan_in[13]  scan_out[13]  u_part3   2,302  2,302  clk 2,302        0        64
+14     scan_in[14]  scan_out[14]  u_part3   2,302  2,302  clk 2,302        0        0
+15     scan_in[15]  scan_out[15]  u_part3   2,302  2,302  clk 2,302        0        64
+=====  ===========  ============  ========  =====  =====  ===============  =======  ====
+
+That is 30,499 flip-flops, 2 lockup latches and 896 SRAM read registers. In
+chain 3 the ``clk`` flip-flops come first, then the lockup
+``scan_lockup_3_0``, the ``aclk`` branch, the lockup ``scan_lockup_3_1`` and
+the ``tck`` branch, which holds the falling-edge ``u_tap.tdo`` flip-flop at
+position 671. The toggle flip-flop ``u_clk_rst.aclk_phase`` is position 38 of
+chain 2.
+
+Chain file
+~~~~~~~~~~
+
+The chain file is plain text with words parted by spaces. Lines that begin
+with ``#`` are comments, and the first says which generator wrote the file
+from which inputs.
+
+===================================================================  ===========================================
+line                                                                 content
+===================================================================  ===========================================
+``level NAME``                                                       the level
+``chain C scan_in[P] scan_out[Q] length L lockups K shift S``        start of chain ``C``, as in the stitch's
+                                                                     definition, with the ports of the chip
+``C N PATH CLOCK EDGE KIND CAPTURE``                                 element ``N`` of chain ``C``
+===================================================================  ===========================================
+
+Elements are counted from 0 at ``scan_in``, lockup latches included. ``PATH``
+is the instance name without escapes. At the top a partition's cell is named
+``u_partk/NAME``, with a slash because the flat names of the netlists already
+contain dots. ``CLOCK`` is ``clk``, ``aclk`` or ``tck``, ``KIND`` is ``flop``
+or ``lockup``, and ``EDGE`` is ``rise`` or ``fall`` for a flip-flop and
+``low`` for a lockup latch, which is open while its clock is low. ``CAPTURE``
+is ``sram`` for an SRAM read register and ``-`` for every other cell.
+
+STIL file
+~~~~~~~~~
+
+The STIL file holds the test protocol and no patterns, which the pattern
+generator adds. Its header repeats the rules of Patterns below.
+
+==================  ==============================================================
+block               content
+==================  ==============================================================
+Signals             every port of the level, one signal a bit
+SignalGroups        ``si``, ``so``, ``pi`` (data inputs), ``po`` (data outputs),
+                    ``test_inputs`` (``rst_n``, ``scan_mode``, ``scan_en``, and at
+                    the top ``tap_tck`` and ``tap_trst_n``), ``all_inputs``,
+                    ``all_outputs``
+Timing              waveform tables ``shift`` and ``capture``
+ScanStructures      one ``ScanChain`` a chain, with ``ScanIn``, ``ScanOut``,
+                    ``ScanMasterClock "clk"``, ``ScanLength`` and ``ScanCells``
+Procedures          ``load_unload``, ``capture``, ``launch_capture`` and, at the
+                    top, ``launch_capture_aclk``
+MacroDefs           ``test_setup``
+==================  ==============================================================
+
+``ScanLength`` counts the shift cycles and ``ScanCells`` lists the rising-edge
+flip-flops from ``ScanIn`` to ``ScanOut``. Lockup latches and falling-edge
+flip-flops are no shift stages, so they are not among the cells. The
+annotations of each chain name them and where they stand, the runs of cells on
+each clock with their edge, and the SRAM read registers by their index in
+``ScanCells``. In scan mode every branch runs from ``clk``, so ``clk`` is the
+scan clock of every chain.
+
+Tester timing
+~~~~~~~~~~~~~
+
+Every vector begins with ``clk`` high, so ``clk`` rests high and a pulse is
+the low half period followed by the rising edge.
+
+=====================  ===========  =============
+event                  shift        capture
+=====================  ===========  =============
+period                 40 ns        8 ns
+inputs change          0 ns         0 ns
+``clk`` falls          15 ns        3 ns
+outputs strobed        30 ns        6 ns
+``clk`` rises          35 ns        7 ns
+=====================  ===========  =============
+
+The shift vector is the cycle of the shift simulation (see Checks), seen from
+its input edge. Inputs change 5 ns after a rising edge and ``scan_out`` is
+strobed 5 ns before the next one, inside the tester budget of 40% of the
+period that the shift constraints give each top port, and inside the 20 ns
+that they give each partition port. In capture the inputs change 1 ns after
+the rising edge of the vector before, inside the smallest input budget of the
+capture constraints (1.6 ns for ``tap_tms`` and ``tap_tdi``). The capture
+procedures measure outputs only in a vector without a pulse.
+
+Procedures
+~~~~~~~~~~
+
+``test_setup`` sets ``scan_mode`` and holds ``rst_n`` low for one shift
+vector with ``clk`` at rest, then releases it. ``load_unload`` raises
+``scan_en`` for one vector and then shifts, one vector a cycle, with ``si``
+applied, ``so`` strobed and ``clk`` pulsed. A load takes the longest chain's
+``ScanLength`` in cycles (2,302 at both levels). Each capture procedure lowers
+``scan_en``, forces ``pi`` in one vector, measures the outputs in the next and
+then pulses ``clk`` at 125 MHz.
+
+=======================  ======  ==============================================================
+procedure                pulses  use
+=======================  ======  ==============================================================
+``capture``              1       every register captures once, an ``aclk`` register only where
+                                 ``aclk_phase`` is loaded 1
+``launch_capture``       2       launch and capture 8 ns apart on ``clk`` and between ``clk``
+                                 and ``aclk``
+``launch_capture_aclk``  3       ``aclk`` pulses with the first and third pulse where
+                                 ``aclk_phase`` is loaded 1, so ``aclk`` paths are launched and
+                                 captured 16 ns apart (top only)
+=======================  ======  ==============================================================
+
+In capture ``aclk`` stays divided, because its gate takes ``scan_en`` and not
+``scan_mode`` on its test enable (specification, section Clocks), and the
+``tck`` multiplexer hands the TAP to ``clk``.
+
+Patterns
+~~~~~~~~
+
+A pattern must keep these rules:
+
+- ``scan_mode`` is 1 from ``test_setup`` on. At the top ``tap_tck`` and
+  ``tap_trst_n`` are held at 0, because ``clk`` replaces ``tck`` and ``rst_n``
+  replaces ``tap_trst_n`` in scan mode.
+- ``rst_n`` stays high through every ``load_unload`` and capture. Its one
+  pulse is in ``test_setup``, at shift timing, since the capture constraints
+  time no reset edge.
+- ``scan_en`` is 1 through ``load_unload`` and 0 through capture. It is not
+  timed at speed.
+- SRAM contents are undefined in capture. The SRAM wrappers register the read
+  data, and these registers (``rdata``) are the only flip-flops whose ``D``
+  takes an SRAM output through logic, as the generator's trace of the netlists
+  finds. They capture unknown values, so a pattern masks them at unload and
+  does not rely on them. After a second pulse the cells that they feed are
+  unknown too, which the pattern generator finds when it treats the SRAMs as
+  black boxes with unknown outputs.
+- A falling-edge flip-flop (``u_tap.tdo`` in the current netlists) captures on
+  the falling edge of the capture pulse. The falling edge of the first unload
+  cycle overwrites that value before it is shifted, so no scan output shows
+  it. After a load it holds the value of the flip-flop that follows it.
+
 Checks
 ------
 
@@ -149,16 +348,38 @@ fault to be reported.
 
 ``tests/scan/run_shift.py --level trk_part`` (or ``trk_top``) simulates the
 stitched netlist in Verilator with ``scan_mode`` and ``scan_en`` high and
-``clk`` at 40 ns. The cells are modules that Yosys writes from the kit's
-Liberty, except the clock gate, whose model is in ``tests/scan`` because
-Liberty describes it by a state table. The SRAMs are the kit's models. Every
-flip-flop starts at a random value. Random bits are shifted into every chain
-and each chain's output must repeat them exactly ``S`` cycles later, for 64
-bits. The top netlist is simulated with the partition netlist in its four
-places, so that run covers all 16 chains. The runner writes the chain lengths
-and a file list (``files.f``) into its build folder, and with ``--list-only``
-stops there, so that another simulator can run the same bench.
+``clk`` at 40 ns. ``make check-shift`` runs the same bench on the final
+netlists in the simulator (``scripts/shift_files.py`` writes its file list).
+The cells are modules that Yosys writes from the kit's Liberty, except the
+clock gate, whose model is in ``tests/scan`` because Liberty describes it by a
+state table. The SRAMs are the kit's models. Every flip-flop starts at a
+random value.
 
-The simulation does not see the order of the flip-flops along a chain, which
-the check covers, nor timing. Capture, fault coverage and test patterns are
-checked by neither.
+The bench takes the chains from the level's test flow chain file (see Chain
+file), never from the stitch's definition, so that the file is checked by its
+use. Random bits are applied to the ``scan_in`` port of each chain and must
+come out of its ``scan_out`` port exactly ``S`` cycles later, for 64 bits.
+Once every chain is full, the output of every cell is compared at each strobe
+for the last 64 cycles. A flip-flop behind ``k`` shift stages must hold the bit
+applied ``k`` cycles earlier, and a lockup latch and the falling-edge
+flip-flop the bit of the stage ahead of them. A wrong port, shift count or
+order of cells therefore fails the run, and so does a file that the bench
+cannot read or whose counts disagree with its cells. The top netlist is
+simulated with the partition netlist in its four places, so that run covers
+all 16 chains. The runner writes the bench's view of the chains
+(``scan_chains.svh``) and a file list (``files.f``) into its build folder, and
+with ``--list-only`` stops there, so that another simulator can run the same
+bench.
+
+``scripts/check_stil.py`` reads a STIL file on its own, without the
+generator's code. It fails on a syntax fault, on a name that is neither a
+signal nor a group, on an event that does not suit the direction of its
+signal or lies past the period, on a vector whose characters do not match its
+signals or have no waveform in the table in force, on a chain whose
+``ScanLength`` differs from its count of ``ScanCells`` or whose ports are of
+the wrong direction, on a cell on two chains, and on a missing
+``load_unload`` or ``test_setup``. It covers the part of IEEE 1450 that the
+generator writes, and no STIL reader of a test tool has read the files.
+
+Neither the simulation nor the checks see timing. Capture, fault coverage and
+test patterns are checked by none of them.

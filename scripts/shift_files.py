@@ -7,16 +7,17 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tests", "scan")
 sys.path.insert(0, BENCH)
-from run_shift import LIBERTY, SRAMS, shift_lengths  # noqa: E402
-from check_chains import Unreadable  # noqa: E402
+from run_shift import LIBERTY, SRAMS, chain_file, write_bench_chains  # noqa: E402
 
 
 def main():
     parser = argparse.ArgumentParser(
         description="Writes the file list of the scan shift bench for netlists written from a layout.",
-        epilog="Exits 1 when a netlist, the chain lengths or the cell models are missing.")
+        epilog="Exits 1 when a netlist, the cell models or the chain file are missing, and when the chain file "
+               "cannot be read.")
     parser.add_argument("--level", choices=["trk_part", "trk_top"], required=True)
-    parser.add_argument("--build", default="build", help="build folder holding LEVEL/scan_stitch")
+    parser.add_argument("--build", default="build", help="build folder holding LEVEL/views")
+    parser.add_argument("--chains", help="chain file of the level, by default BUILD/LEVEL/views/LEVEL_chains.txt")
     parser.add_argument("--netlist", action="append", required=True,
                         help="netlist of the level, and of the partition for the top")
     parser.add_argument("--out", required=True, help="folder for the file list")
@@ -25,13 +26,10 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     try:
-        shifts = shift_lengths(args.build, args.level)
-    except (OSError, KeyError, ValueError, Unreadable) as error:
-        print(f"shift files: no chain lengths: {error}")
+        shifts = write_bench_chains(args.chains or chain_file(args.build, args.level), args.level, out)
+    except (OSError, ValueError) as error:
+        print(f"shift files: no chains: {error}")
         return 1
-    with open(os.path.join(out, "scan_lengths.svh"), "w") as handle:
-        handle.write(f"localparam int CHAINS = {len(shifts)};\n")
-        handle.write("localparam int SHIFT [CHAINS] = '{" + ", ".join(map(str, shifts)) + "};\n")
 
     for path in args.netlist:
         if not os.path.exists(path):

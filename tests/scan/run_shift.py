@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-ROOT = os.path.dirname(os.path.dirname(HERE))
-sys.path.insert(0, os.path.join(ROOT, "scripts"))
-from check_chains import Unreadable, read_chains  # noqa: E402
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
 LIBERTY = os.path.join(KIT, "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
@@ -15,17 +13,99 @@ SRAMS = [os.path.join(KIT, "sg13g2_sram/verilog", name) for name in (
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
     "RM_IHPSG13_1P_256x32_c2_bm_bist.v")]
+CHAIN = re.compile(r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] length (\d+) lockups (\d+) shift (\d+)$")
+CELL = re.compile(r"^(\d+) (\d+) (\S+) (\S+) (rise|fall|low) (flop|lockup) (sram|-)$")
 
 
-def shift_lengths(build, level):
-    """Shift cycles of every chain seen at the level's ports, in port order."""
-    _, part = read_chains(os.path.join(build, "trk_part", "scan_stitch", "trk_part.chains"))
-    part = {chain["index"]: chain["shift"] for chain in part}
-    if level == "trk_part":
-        return [part[j] for j in range(3)]
-    _, top = read_chains(os.path.join(build, "trk_top", "scan_stitch", "trk_top.chains"))
-    top = {chain["index"]: chain["shift"] for chain in top}
-    return [top[c] for c in range(4)] + [part[j] for j in range(3)] * 4
+class ChainFileError(ValueError):
+    pass
+
+
+def chain_file(build, level):
+    return os.path.join(build, level, "views", f"{level}_chains.txt")
+
+
+def read_chain_file(path, level):
+    """Chains of the test flow's chain file, with their cells in order."""
+    chains = []
+    written = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            where = f"{path}:{number}"
+            if not text or text.startswith("#"):
+                continue
+            if written is None:
+                if text != f"level {level}":
+                    raise ChainFileError(f"{where}: not the chain file of {level}")
+                written = level
+                continue
+            match = CHAIN.match(text)
+            if match:
+                index, scan_in, scan_out, length, lockups, shift = map(int, match.groups())
+                if index != len(chains):
+                    raise ChainFileError(f"{where}: chain {index} out of order")
+                chains.append({"index": index, "scan_in": scan_in, "scan_out": scan_out, "length": length,
+                               "lockups": lockups, "shift": shift, "cells": []})
+                continue
+            match = CELL.match(text)
+            if not match or not chains or int(match.group(1)) != chains[-1]["index"]:
+                raise ChainFileError(f"{where}: unparsed line")
+            chain = chains[-1]
+            position, path_name, edge, kind = int(match.group(2)), match.group(3), match.group(5), match.group(6)
+            if position != len(chain["cells"]):
+                raise ChainFileError(f"{where}: position {position} out of order")
+            chain["cells"].append((path_name, edge, kind))
+    if written is None or not chains:
+        raise ChainFileError(f"{path}: no chains")
+    for chain in chains:
+        flops = sum(1 for _, _, kind in chain["cells"] if kind == "flop")
+        lockups = sum(1 for _, _, kind in chain["cells"] if kind == "lockup")
+        if (flops, lockups) != (chain["length"], chain["lockups"]):
+            raise ChainFileError(f"{path}: chain {chain['index']} holds {flops} flops and {lockups} lockups, "
+                                 f"written {chain['length']} and {chain['lockups']}")
+    ports = sorted(chain["scan_in"] for chain in chains), sorted(chain["scan_out"] for chain in chains)
+    if ports != (list(range(len(chains))), list(range(len(chains)))):
+        raise ChainFileError(f"{path}: the chains do not take each scan port once")
+    return chains
+
+
+def output_pin(path_name):
+    """Hierarchical name of a cell's output in the bench."""
+    parts = path_name.split("/")
+    return "dut." + "".join(f"{part}." for part in parts[:-1]) + f"\\{parts[-1]} .Q"
+
+
+def write_bench_chains(path, level, out):
+    """Ports and shift cycles of each chain, and every cell with its output and shift stage."""
+    chains = read_chain_file(path, level)
+    cells = []
+    for chain in chains:
+        stage = 0
+        for position, (path_name, edge, kind) in enumerate(chain["cells"]):
+            if kind == "flop" and edge == "rise":
+                stage += 1
+            cells.append((chain["index"], position, stage, path_name))
+    shifts = [chain["shift"] for chain in chains]
+
+    # a few values a line, since Verilator limits the tokens of one line
+    def array(name, values):
+        rows = [", ".join(map(str, values[i:i + 32])) for i in range(0, len(values), 32)]
+        return f"localparam int {name} [{len(values)}] = '{{\n  " + ",\n  ".join(rows) + "};\n"
+
+    with open(os.path.join(out, "scan_chains.svh"), "w") as handle:
+        handle.write(f"localparam int CHAINS = {len(chains)};\n")
+        handle.write(array("SHIFT", shifts))
+        handle.write(array("SCAN_IN", [chain["scan_in"] for chain in chains]))
+        handle.write(array("SCAN_OUT", [chain["scan_out"] for chain in chains]))
+        handle.write(f"localparam int CELLS = {len(cells)};\n")
+        handle.write(array("CELL_CHAIN", [cell[0] for cell in cells]))
+        handle.write(array("CELL_POSITION", [cell[1] for cell in cells]))
+        handle.write(array("CELL_STAGE", [cell[2] for cell in cells]))
+        handle.write("wire cell_value [CELLS];\n")
+        for i, cell in enumerate(cells):
+            handle.write(f"assign cell_value[{i}] = {output_pin(cell[3])};\n")
+    return shifts
 
 
 def run(command, log):
@@ -39,23 +119,21 @@ def main():
         description="Shifts a random pattern through every scan chain of a level's netlist.",
         epilog="Exits 1 when a chain's output is wrong, and when the netlist cannot be built or run.")
     parser.add_argument("--level", choices=["trk_part", "trk_top"], required=True)
-    parser.add_argument("--build", default="build", help="build folder holding LEVEL/scan_stitch")
+    parser.add_argument("--build", default="build", help="build folder holding LEVEL/scan_stitch and LEVEL/views")
+    parser.add_argument("--chains", help="chain file of the level, by default BUILD/LEVEL/views/LEVEL_chains.txt")
     parser.add_argument("--out", default="build/scan/sim", help="folder for the simulation build")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--list-only", action="store_true",
-                        help="write the chain lengths and the file list, and run nothing")
+                        help="write the chain view of the bench and the file list, and run nothing")
     args = parser.parse_args()
 
     out = os.path.abspath(os.path.join(args.out, args.level))
     os.makedirs(out, exist_ok=True)
     try:
-        shifts = shift_lengths(args.build, args.level)
-    except (OSError, KeyError, ValueError, Unreadable) as error:
-        print(f"scan shift: no chain lengths: {error}")
+        shifts = write_bench_chains(args.chains or chain_file(args.build, args.level), args.level, out)
+    except (OSError, ValueError) as error:
+        print(f"scan shift: no chains: {error}")
         return 1
-    with open(os.path.join(out, "scan_lengths.svh"), "w") as handle:
-        handle.write(f"localparam int CHAINS = {len(shifts)};\n")
-        handle.write("localparam int SHIFT [CHAINS] = '{" + ", ".join(map(str, shifts)) + "};\n")
 
     # cell models from Liberty, less the clock gate
     cells = os.path.join(args.out, "cells.v")

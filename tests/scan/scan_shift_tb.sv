@@ -2,7 +2,7 @@
 
 module scan_shift_tb;
 
-  `include "scan_lengths.svh"
+  `include "scan_chains.svh"
 
   localparam time PERIOD = 40ns;
   localparam int EXTRA = 64;
@@ -44,11 +44,16 @@ module scan_shift_tb;
 
   // shift
   // Each bit is applied 5 ns after a rising edge and scan_out is read 5 ns
-  // before the next one, as a tester strobes them.
+  // before the next one, as a tester strobes them. A cell behind k shift
+  // stages then holds the bit applied k cycles earlier; a lockup and the
+  // falling-edge flop hold the bit of the stage ahead of them.
   int longest;
   int cycles;
   int errors [CHAINS];
   int first_error [CHAINS];
+  int cell_errors [CHAINS];
+  int first_cell [CHAINS];
+  int cells_checked [CHAINS];
   bit pattern [CHAINS][$];
 
   initial begin
@@ -61,6 +66,9 @@ module scan_shift_tb;
       longest = SHIFT[c] > longest ? SHIFT[c] : longest;
       errors[c] = 0;
       first_error[c] = -1;
+      cell_errors[c] = 0;
+      first_cell[c] = -1;
+      cells_checked[c] = 0;
     end
     cycles = longest + EXTRA;
 
@@ -69,24 +77,37 @@ module scan_shift_tb;
       #5ns;
       for (int c = 0; c < CHAINS; c++) begin
         pattern[c].push_back(1'($urandom()));
-        scan_in[c] = pattern[c][t];
+        scan_in[SCAN_IN[c]] = pattern[c][t];
       end
       #30ns;
       for (int c = 0; c < CHAINS; c++) begin
-        if (t >= SHIFT[c] && scan_out[c] !== pattern[c][t - SHIFT[c]]) begin
+        if (t >= SHIFT[c] && scan_out[SCAN_OUT[c]] !== pattern[c][t - SHIFT[c]]) begin
           errors[c]++;
           if (first_error[c] < 0) first_error[c] = t;
+        end
+      end
+
+      // cells, once every chain is full
+      if (t >= longest) begin
+        for (int i = 0; i < CELLS; i++) begin
+          cells_checked[CELL_CHAIN[i]]++;
+          if (cell_value[i] !== pattern[CELL_CHAIN[i]][t - CELL_STAGE[i]]) begin
+            cell_errors[CELL_CHAIN[i]]++;
+            if (first_cell[CELL_CHAIN[i]] < 0) first_cell[CELL_CHAIN[i]] = CELL_POSITION[i];
+          end
         end
       end
     end
 
     for (int c = 0; c < CHAINS; c++) begin
-      $display("chain %0d: %0d shift cycles, %0d bits compared, %0d wrong%s", c, SHIFT[c],
-               cycles - SHIFT[c], errors[c],
+      $display("chain %0d: scan_in[%0d] to scan_out[%0d], %0d shift cycles, %0d bits compared, %0d wrong%s",
+               c, SCAN_IN[c], SCAN_OUT[c], SHIFT[c], cycles - SHIFT[c], errors[c],
                errors[c] > 0 ? $sformatf(", first in cycle %0d", first_error[c]) : "");
+      $display("chain %0d: %0d cell values compared, %0d wrong%s", c, cells_checked[c], cell_errors[c],
+               cell_errors[c] > 0 ? $sformatf(", first at position %0d", first_cell[c]) : "");
     end
     for (int c = 0; c < CHAINS; c++) begin
-      if (errors[c] > 0) $fatal(1, "scan shift: chain %0d failed", c);
+      if (errors[c] > 0 || cell_errors[c] > 0) $fatal(1, "scan shift: chain %0d failed", c);
     end
     $display("scan shift: %0d chains passed", CHAINS);
     $finish;
