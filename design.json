@@ -59,7 +59,9 @@
       "tb/trk_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/mbist_pdl.vec"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -73,7 +75,8 @@
       "+test=conflicts +seed=1",
       "+test=axi +seed=2",
       "+test=conflicts +seed=2",
-      "+test=scan +seed=1"
+      "+test=scan +seed=1",
+      "+test=tap_pdl +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,7 +48,9 @@
     ],
     "instance": "dut.u_part0",
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/mbist_pdl.vec"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -61,7 +63,8 @@
       "+test=axi +seed=1",
       "+test=conflicts +seed=1",
       "+test=axi +seed=2",
-      "+test=conflicts +seed=2"
+      "+test=conflicts +seed=2",
+      "+test=tap_pdl +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

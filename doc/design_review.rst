@@ -189,8 +189,13 @@ anyone outside the work.
      - A TAP reset within one ``tck`` cycle after the Update-DR that starts a
        memory test cancelled the start.
      - medium
-     - The start toggle moves on the edge that leaves Update-DR.
-     - Testbench run ``resets`` (TAP reset at five points after the update).
+     - The start toggle and the mode have no reset. They moved on the edge
+       that leaves Update-DR, and since the TAP follows IEEE 1149.1 they move
+       on the falling edge in Update-DR, so a TAP reset after that edge
+       keeps the start.
+     - Testbench runs ``resets`` (TAP reset at five points after the update)
+       and ``tap_pdl`` (three points after the falling edge); the TAP unit
+       bench.
    * - L-4
      - A register behind a closed clock gate that powers up with its reset
        already low saw no reset edge in simulation, so runs from random start

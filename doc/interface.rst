@@ -203,20 +203,95 @@ new instruction takes effect on the falling edge of ``tck`` in Update-IR, and
 that state, so a ``tap_trst_n`` asserted later in Update-DR leaves the start
 in place.
 
-===========  ======  =====  =========================================================
-instruction  code    DR     content
-===========  ======  =====  =========================================================
-IDCODE       0001    32     0x17A4C001 (version 1, part 0x7A4C, manufacturer 0); loaded at reset
-MBIST_CTRL   1000    3      Update-DR with bit 0 set starts a test; 2:1 mode: 0 two groups in
-                            turn, 1 partition SRAMs only, 2 top SRAMs only, 3 all at once
-MBIST_STAT   1001    18     0 done; 1 passed (done and no fail); 17:2 fail, one bit per SRAM
-BYPASS       1111    1
-===========  ======  =====  =========================================================
+In the chip the TAP is one link of the daisy chain from the chip's TDI to its
+TDO. Every IR scan of the chain counts its 4 instruction bits, and every DR
+scan counts one bit for it while it holds ``BYPASS``.
 
-Fail bits 0 to 7 (DR bits 9:2) are partition ``k``'s code SRAMs ``2k`` and
-``2k+1``; 8 to 11 the snapshot SRAMs (buffer 0 E1, buffer 0 L5, buffer 1 E1,
-buffer 1 L5); 12 to 15 the chip SRAMs of partitions 0 to 3. The manufacturer
-field of ``IDCODE`` is set by the chip integrator.
+===========  ======  =============  ======
+instruction  code    data register  length
+===========  ======  =============  ======
+IDCODE       0001    IDCODE         32
+MBIST_CTRL   1000    MBIST_CTRL     3
+MBIST_STAT   1001    MBIST_STAT     18
+BYPASS       1111    BYPASS         1
+unlisted             BYPASS         1
+===========  ======  =============  ======
+
+Bit 0 of each register is shifted out first. A register without an update
+stage has no reset value; its capture value is given instead.
+
+==========  =====  ============  =============================  ==========================================
+register    bits   field         reset or capture value         meaning
+==========  =====  ============  =============================  ==========================================
+IR          3:0    instruction   ``0001`` in Test-Logic-Reset,  instruction in effect
+                                 captures ``0001``
+IDCODE      31:28  version       captures 1
+IDCODE      27:12  part          captures 0x7A4C
+IDCODE      11:1   manufacturer  captures 0                     set by the chip integrator
+IDCODE      0                    captures 1
+BYPASS      0                    captures 0
+MBIST_CTRL  0      start         not specified                  Update-DR with 1 starts a test
+MBIST_CTRL  2:1    mode          not specified                  0 two groups in turn, 1 partition SRAMs
+                                                                only, 2 top SRAMs only, 3 all at once
+MBIST_STAT  0      done          0 after ``rst_n``              the test has ended; held until the next
+                                                                start or ``rst_n``
+MBIST_STAT  1      passed        0 after ``rst_n``              done and no fail bit set
+MBIST_STAT  17:2   fail          valid only with done           one bit per SRAM, below
+==========  =====  ============  =============================  ==========================================
+
+A start clears the fail bits of the previous test. The capture value of
+``MBIST_CTRL`` is not specified, and a scan of it must shift in 0 at bit 0
+unless it starts a test.
+
+========  ======  ================================================
+fail bit  DR bit  SRAM
+========  ======  ================================================
+2k        2k+2    code SRAM 0 of partition ``k`` (k = 0 to 3)
+2k+1      2k+3    code SRAM 1 of partition ``k``
+8         10      snapshot buffer 0, E1
+9         11      snapshot buffer 0, L5
+10        12      snapshot buffer 1, E1
+11        13      snapshot buffer 1, L5
+12+k      14+k    chip SRAM of partition ``k``
+========  ======  ================================================
+
+Memory test through the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ICL of the TAP and the memory test controller (IEEE 1687) and the
+memory test's procedure in PDL are kept in ``test/``. The procedure
+``mbist_test`` runs a test of two groups and then one of all 16 SRAMs, each
+as the TAP operations below, from Run-Test/Idle. The script
+``scripts/pdl_tap.py`` turns it into TAP vectors of the block's own pins, one
+``tck`` cycle a line, which the testbench replays. The chip's test flow
+retargets the same procedure through the daisy chain.
+
+====  ==============================================================  ==========
+step  TAP operation                                                   tck cycles
+====  ==============================================================  ==========
+1     five cycles with ``tap_tms`` high, then Run-Test/Idle            6
+2     DR scan of ``IDCODE``, which reset selects: 0x17A4C001           37
+3     IR scan of ``1000`` (``MBIST_CTRL``), which captures ``0001``    10
+4     DR scan of start 1 and the mode (0 or 3); the test starts on     8
+      the falling edge of ``tck`` in Update-DR
+5     IR scan of ``1001`` (``MBIST_STAT``)                             10
+6     poll: 64 cycles in Run-Test/Idle and a DR scan, repeated until   87 a poll
+      done reads 1, at most 80 times
+7     DR scan of ``MBIST_STAT``: done 1, passed 1, no fail bit         23
+====  ==============================================================  ==========
+
+Steps 1 and 2 come once, and steps 3 to 7 once for each mode. A poll takes
+4.35 us (543 ``clk`` cycles), and 80 polls wait 348 us, longer than the 40,000
+``clk`` cycles (320 us) that a test may take. The time to the poll that sees
+done is the test's length rounded up by at most one poll. A failing SRAM
+clears passed and sets its fail bit, so in step 7 these two bits miscompare.
+
+The testbench runs ``mbist_pdl`` and ``mbist_pdl_fault`` replay these vectors
+(Verilator, seed 1, RTL of commit 2aa3b3d). In ``mbist_pdl`` the poll that saw
+done came 10,812 ``clk`` cycles after the start of the test of two groups and
+5,375 after the start of the test of all 16. In ``mbist_pdl_fault``, with a
+stuck read bit in the chip SRAM of partition 2, both results read ``10001``
+(fail bit 14) and miscompared in passed and fail bit 14 alone.
 
 Partition ports
 ---------------

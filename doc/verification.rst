@@ -58,10 +58,18 @@ Every run reads ``CAPS`` right after its first reset and takes ``LANES`` from
 bits 3:0. The channel loops, the channel models, the record tables, the
 channel addresses and every expectation that depends on the size then use
 4 x ``LANES`` channels a partition. ``CAPS`` must show 4 partitions and
-16 x ``LANES`` channels with its reserved bits zero, and ``LANES`` must be 3
-to 5, because the runs place channels up to 11. Any other value ends the run
-with ``BENCH FAIL``. Channels 16 and up have no code memory, so the bench
+16 x ``LANES`` channels with its reserved bits zero, and ``LANES`` must be 2
+to 5. Any other value ends the run with ``BENCH FAIL``. ``workload`` and
+``dr6`` place channels up to 10 and 8 and end with ``BENCH FAIL`` and that
+reason at 2 lanes. Channels 16 and up have no code memory, so the bench
 gives them no code and plans them on L5 only.
+
+The ``lanes`` run is a short directed test for any size: tracking with an
+epoch in each lane, a snapshot record from every channel, and a replay pass.
+``tb/run_lanes.sh`` builds the bench at ``LANES`` = 2, 3, 4 and 5 (from
+copies of the partition's RTL with the parameter's default changed, since
+the top places the partitions without an override) and runs it at each;
+``+lanes=N`` fails the run if ``CAPS`` gives another size.
 
 Since the size comes from the design, the ``axi`` run checks it against the
 map: partition ``CAPS`` must give the same size, and the offset of the first
@@ -133,9 +141,16 @@ Code window
    ``c[n-1]`` to ``c[n+2]``, also where ``c[n+2]`` was written wrong.
 
 End of a run
-   Every record received must have been checked, and every epoch and
-   snapshot record that the model made more than 64 samples before the end
-   must have arrived.
+   At the end the bench counts what each channel's model still owes (at
+   most one tracking and one snapshot record) and what each partition owes
+   in replay results, and waits for exactly those. The wait is
+   8 x 4 x (2 x channels + 1) + 64 cycles (864 at ``LANES`` = 3): everything
+   the design can hold at once, at a quarter of the stream's rate, and the
+   trip from a holding register to the port, which took 12 to 20 cycles in
+   the runs. It is waited out in full so that a late extra record shows, and
+   runs on to two passes after the last pass command while a replay result is
+   owed. A missing record, an extra one, or one out of order for its channel
+   and kind fails the run.
 
 Runs
 ----
@@ -227,6 +242,22 @@ scan        ``scan_mode`` at 1 with ``scan_en`` at 0: ``aclk_phase`` after  Rese
             TAP on ``clk``, tracking in every lane, ``rst_n`` in the
             middle of it with BYPASS selected, the reset values and
             IDCODE after it, and tracking again
+tap_pdl     the memory test as the TAP vectors retargeted from the PDL      Memory test, interface TAP and Memory
+            (``tests/cases/mbist_pdl.vec``, checked against the PDL by      test through the TAP
+            ``tb/run_bench.sh``): IDCODE, two groups, then all 16 at once,
+            each polled until done and its result compared bit for bit;
+            the same with a stuck bit in the chip SRAM of partition 2,
+            whose result must name fail bit 14 alone; ``tap_trst_n`` at
+            three points after the falling edge of ``tck`` in the
+            Update-DR that starts a test, each of which must find the
+            test started; an instruction update, in effect at the next
+            capture, and IDCODE after a reset late in Update-IR. Its parts
+            also run alone as ``mbist_pdl``, ``mbist_pdl_fault``,
+            ``tap_update_dr`` and ``tap_update_ir``
+lanes       at the size that the build gives (``+lanes=N`` checks it):      Channel processing, Snapshots, Replay
+            tracking with an epoch in every lane, a snapshot record from    passes, Sizing
+            every channel and a replay pass; run at ``LANES`` = 2 to 5 by
+            ``tb/run_lanes.sh``, outside the sign-off command's runs
 ==========  ==============================================================  ========================================
 
 Running
@@ -431,6 +462,83 @@ lane 0 taking the code bits of lane 2                 dr6        ``CHIP of chann
 The sign-off command also reported that the project's open item on these
 mutants no longer fails, so that row is due to be removed.
 
+Flat timing
+-----------
+
+The sign-off command times the top with each partition as its timing view.
+The flat timing check (``make check-flat-timing``) times the top's final
+netlist with the partition's final netlist in each of its four places, so
+that paths across the partition pins run through the partition's own cells
+and wires. Each mode (func, shift, capture, mbist) is timed at each corner in
+a session of its own, with the mode's SDC and propagated clocks. The check
+fails where a setup or hold slack is negative, where a session gives no
+slack (no constrained path, a missing SPEF or library), and where a loaded
+net has no parasitics.
+
+Both levels are extracted by the router from their final databases, once
+for each corner, into ``build/checks/timing/LEVEL/final/LEVEL_CORNER.spef``:
+
+======  ====================================  =================================
+corner  libraries                             wires
+======  ====================================  =================================
+slow    1.08 V, 125 C                         kit rules, capacitance times 1.12
+typ     1.20 V, 25 C                          kit rules
+fast    1.32 V, -40 C (SRAMs -55 C)           kit rules, capacitance times 0.88
+======  ====================================  =================================
+
+The kit rules are the PDK's OpenRCX rules from its reference extractor
+(``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), which the PDK
+gives for the nominal corner only. The corner factors and the unchanged
+resistance are those of the sign-off command's extraction, so the two differ
+only in the partitions. The PDK's min, nom and max rules from open tools in
+the same folder are not used, because their nominal capacitances lie a
+median 32% below those of the reference rules. The final databases hold the
+via resistance that the flow sets for its estimates, a tenth of the kit's,
+so each cut layer is given its value from the kit's technology LEF before
+extraction (20 ohm a cut on Via1 to Via4, 4.0 on TopVia1, 2.2 on TopVia2).
+Port budgets count from the mean clock arrival of every register in the
+flat design, the partitions' included.
+
+On the final layouts that the sign-off runs of aecd990 and ce06cbe passed,
+the check failed setup in func and mbist at the slow corner. The table gives
+the worst slack in ns. The columns headed before are the check's earlier
+reading of the same layouts, from one extraction at the rules' nominal
+capacitance with the databases' via resistance, timed at both corners.
+
+=======  ======  ======  ======  ======  ======  ========  ========
+mode     corner  setup   hold    setup   hold    setup     hold
+                                 before  before  sign-off  sign-off
+=======  ======  ======  ======  ======  ======  ========  ========
+func     slow    -0.056  0.205   0.118   0.201   0.130     0.256
+func     typ     1.925   0.105                   2.038     0.142
+func     fast    2.658   0.046   2.701   0.053   2.649     0.077
+shift    slow    2.701   0.224   2.710   0.187   2.774     0.256
+shift    typ     3.128   0.117                   3.164     0.142
+shift    fast    3.365   0.027   3.328   0.061   3.385     0.077
+capture  slow    0.013   0.205   0.118   0.201   0.130     0.256
+capture  typ     1.528   0.105                   1.644     0.142
+capture  fast    1.766   0.046   1.728   0.053   1.830     0.077
+mbist    slow    -0.056  0.205   0.118   0.201   0.130     0.256
+mbist    typ     1.925   0.105                   2.038     0.142
+mbist    fast    2.658   0.046   2.701   0.053   2.649     0.077
+=======  ======  ======  ======  ======  ======  ========  ========
+
+The miss is ``scan_out[9]``, fed by the last flop of a chain in ``u_part1``
+through two ``sg13g2_inv_1`` of the partition, which drive 0.15 and 0.12 pF,
+and a buffer of the top that drives 0.28 pF. Its slack is 0.417 ns with the
+earlier extraction and -0.056 ns with this one. In scratch runs it had
+0.062 ns with the heavier capacitance alone, 0.331 ns with the kit's via
+resistance alone, and -0.049 ns with the wire resistance 18% higher as well. The sign-off command gives
+this port 0.529 ns. It reads the partition through its timing view, which
+the flow writes from its own nominal extraction with the databases' via
+resistance. Timed alone with the check's extraction, the partition gives
+setup 0.570 ns and hold 0.043 ns against sign-off's 0.573 ns and 0.043 ns,
+and the extracted capacitance of each level lies within 2% of sign-off's.
+
+The check was seen to fail on three bad inputs, each in a scratch copy: a
+hold uncertainty of 0.15 ns (hold -0.054 ns at the fast corner), a missing
+partition SPEF, and an SDC without clocks, which left no path constrained.
+
 Open points
 -----------
 
@@ -477,8 +585,8 @@ The following is not exercised by the bench: addresses with bits 1:0 not zero,
 a ``CHIP_CMD`` block count of 33 to 63, a capture or pass running into a
 memory test, the start register written exactly around a pass's first sample,
 a code phase of a replay pass that runs past chip 4,095 of the half, channels
-16 and up (built only at ``LANES`` = 5), a design of 2 lanes, which the bench
-refuses, ``scan_en`` and the scan chains, ``tap_trst_n`` while ``scan_mode``
+16 and up (built only at ``LANES`` = 5) beyond the ``lanes`` run, in
+particular their code window, ``scan_en`` and the scan chains, ``tap_trst_n`` while ``scan_mode``
 is 1, and a memory fault in one SRAM alone. A random start state of the design
 is run only with ``RANDOM_START``, not in the runs that the sign-off command
 makes. The result-held bits and the start rule with a full holding register

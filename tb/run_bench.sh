@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/bench/verilator
 seed=${1:-1}
 [ $# -gt 0 ] && shift
-tests=${*:-"workload mbist resets dr1 dr4 dr6 axi conflicts scan"}
+tests=${*:-"workload mbist resets dr1 dr4 dr6 axi conflicts scan mbist_pdl mbist_pdl_fault tap_update_ir"}
 start_options=""
 run_options=""
 if [ -n "${RANDOM_START:-}" ]; then
@@ -15,6 +15,12 @@ if [ -n "${RANDOM_START:-}" ]; then
 fi
 mkdir -p "$out"
 cd "$root" || exit 2
+
+# the memory test's TAP vectors must match their PDL
+if ! python3 scripts/pdl_tap.py --check > "$out/vectors.log" 2>&1; then
+  cat "$out/vectors.log"
+  exit 2
+fi
 
 # shellcheck disable=SC2086
 if ! verilator --binary --timing -j 4 --top-module trk_tb -Wno-fatal -Wno-lint -Wno-style \

@@ -46,6 +46,15 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     .A_BIST_BM   (A_BIST_BM)
   );
 
-  assign stuck = trk_tb_pkg::sram_fault == trk_tb_pkg::FAULT_256X32 ? 32'(1) << 20 : '0;
+  int unit;
+
+  initial begin
+    unit = trk_tb_pkg::sram_unit($sformatf("%m"));
+    trk_tb_pkg::sram_units.push_back(unit);
+  end
+
+  assign stuck = trk_tb_pkg::sram_fault == trk_tb_pkg::FAULT_256X32
+                 || (trk_tb_pkg::sram_fault == trk_tb_pkg::FAULT_ONE && trk_tb_pkg::sram_fault_unit == unit)
+                 ? 32'(1) << 20 : '0;
   assign A_DOUT = core_dout | stuck;
 endmodule

@@ -46,6 +46,15 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     .A_BIST_BM   (A_BIST_BM)
   );
 
-  assign stuck = trk_tb_pkg::sram_fault == trk_tb_pkg::FAULT_512X64 ? 64'(1) << 37 : '0;
+  int unit;
+
+  initial begin
+    unit = trk_tb_pkg::sram_unit($sformatf("%m"));
+    trk_tb_pkg::sram_units.push_back(unit);
+  end
+
+  assign stuck = trk_tb_pkg::sram_fault == trk_tb_pkg::FAULT_512X64
+                 || (trk_tb_pkg::sram_fault == trk_tb_pkg::FAULT_ONE && trk_tb_pkg::sram_fault_unit == unit)
+                 ? 64'(1) << 37 : '0;
   assign A_DOUT = core_dout & ~stuck;
 endmodule

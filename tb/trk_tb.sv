@@ -1184,19 +1184,33 @@ module trk_tb;
       read_caps();
     endtask
 
-    // the runs place channels up to 11, so a build of 2 lanes fails here
+    // +lanes=N names the size that the build was made for
     task read_caps();
       logic [31:0] value;
+      int built;
       reg_read(A_CAPS, value);
       lanes = int'(value[3:0]);
       $display("note: CAPS reads %08h, %0d lanes", value, lanes);
       if (value[31:20] != 0 || value[19:16] != 4'd4 || int'(value[15:8]) != 16 * lanes
-          || value[7:4] != 0 || lanes < 3 || lanes > 5) begin
-        fail($sformatf("CAPS reads %08h, which gives no size of 3 to 5 lanes and 4 partitions",
+          || value[7:4] != 0 || lanes < 2 || lanes > 5) begin
+        fail($sformatf("CAPS reads %08h, which gives no size of 2 to 5 lanes and 4 partitions",
                        value));
         finish_run();
       end
+      if ($value$plusargs("lanes=%d", built) && built != lanes) begin
+        fail($sformatf("CAPS gives %0d lanes in a build of %0d", lanes, built));
+        finish_run();
+      end
       size_channels(4 * lanes);
+    endtask
+
+    // some channel plans need more channels than two lanes give
+    task need_channel(input int highest, input string run);
+      if (highest < channels)
+        return;
+      fail($sformatf("%s places channel %0d, which a partition of %0d lanes lacks", run, highest,
+                     lanes));
+      finish_run();
     endtask
 
     task chan_write(input int p, input int c, input logic [4:0] offset,
@@ -1375,6 +1389,7 @@ module trk_tb;
     task replay_start(input int b, input int band, input int half);
       replay_predict(b, band, half);
       reg_write(A_RPL_CMD, replay_command_word(b, band, half));
+      pass_cycle = cycle;
     endtask
 
     task wait_replay_results(input int timeout);
@@ -1555,10 +1570,89 @@ module trk_tb;
                                          status));
     endtask
 
-    // end of run
-    task drain(input int cycles = 400);
+    // account of the records
+    longint unsigned pass_cycle = 0;
+
+    function bit all_paid();
+      foreach (trackers[i])
+        if (!trackers[i].paid())
+          return 1'b0;
+      foreach (replay_expect[p])
+        if (replay_expect[p].size() > 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Every record that the model has made by the cut must arrive, in order for its channel and
+    // kind, and no other. The bound lets all that the design can hold at once (a tracking and a
+    // snapshot record for each channel and a result for each partition) leave at 8 cycles a
+    // record, a quarter of the stream's rate of a beat a cycle, since the arbiters were seen to
+    // pass a record in 3 to 4 cycles. ACCOUNT_LATENCY covers the way to the port. The bound is
+    // waited out in full, so that a record the model did not make shows up. A result may also
+    // wait for its pass, which ends at most two passes after the last pass command.
+    task account(input string when);
+      int cut;
+      int owed_track;
+      int owed_snap;
+      int owed_replay;
+      int left_out;
+      int bound;
+      bit in_time;
+      longint unsigned start;
+      longint unsigned stop;
+      longint unsigned paid_at;
       ready_mode = 1;
-      wait_cycles(cycles);
+      to_negedge();
+      cut = samples.size();
+      foreach (trackers[i])
+        foreach (trackers[i].events[k])
+          if (trackers[i].events[k].hi > cut)
+            cut = trackers[i].events[k].hi;
+      wait_samples_until(cut);
+      if (mark_pending[0] || mark_pending[1])
+        fail("bench: account with the first sample of a capture unknown");
+      owed_track = 0;
+      owed_snap = 0;
+      owed_replay = 0;
+      left_out = 0;
+      foreach (trackers[i]) begin
+        if (!trackers[i].owe(cut))
+          fail($sformatf("bench: channel %0d.%0d cannot be accounted at sample %0d",
+                         i / channels, i % channels, cut));
+        if (trackers[i].lost) begin
+          left_out++;
+        end else begin
+          owed_track += trackers[i].cands[0].owed_track;
+          owed_snap += trackers[i].cands[0].owed_snap;
+        end
+      end
+      foreach (replay_expect[p])
+        owed_replay += replay_expect[p].size();
+
+      bound = 8 * 4 * (2 * channels + 1) + ACCOUNT_LATENCY;
+      start = cycle;
+      stop = start + longint'(bound);
+      if (owed_replay > 0 && pass_cycle + 2 * (SNAP_SAMPLES + 12) + bound > stop)
+        stop = pass_cycle + 2 * (SNAP_SAMPLES + 12) + bound;
+      in_time = 1'b0;
+      paid_at = stop;
+      while (cycle < start + longint'(bound) || (!in_time && cycle < stop)) begin
+        if (!in_time && all_paid()) begin
+          in_time = 1'b1;
+          paid_at = cycle;
+        end
+        @(negedge clk);
+      end
+      stop = cycle;
+      foreach (trackers[i])
+        trackers[i].close_account(int'(stop - start), cut);
+      foreach (replay_expect[p])
+        if (replay_expect[p].size() > 0)
+          fail($sformatf("partition %0d: %0d replay results missing after %0d cycles", p,
+                         replay_expect[p].size(), stop - start));
+      $display("note: account %s at sample %0d: %0d tracking, %0d snapshot and %0d replay records owed, %0s after %0d of %0d cycles, %0d channels left out",
+               when, cut, owed_track, owed_snap, owed_replay, in_time ? "all in" : "not all in",
+               paid_at - start, stop - start, left_out);
     endtask
 
     task finish_run();
@@ -1566,18 +1660,14 @@ module trk_tb;
       int tracked;
       int snapped;
       int unchecked;
-      drain();
+      account("at the end");
       now = samples.size();
       foreach (trackers[i]) begin
-        trackers[i].finish(now);
         tracked += trackers[i].tracking_checked;
         snapped += trackers[i].snapshots_checked;
         unchecked += trackers[i].unchecked;
       end
       code_coverage_check();
-      foreach (replay_expect[p])
-        if (replay_expect[p].size() > 0)
-          fail($sformatf("partition %0d: %0d replay results missing", p, replay_expect[p].size()));
       $display("summary: %0d cycles, %0d samples, %0d tracking and %0d snapshot records matched, %0d replay results matched, %0d records not predictable, %0d checks",
                cycle, now, tracked, snapped, replay_checked, unchecked, checks);
       report_windows();
@@ -1696,6 +1786,7 @@ module trk_tb;
       logic [27:0] rate;
       watchdog_cycles = 90000;
       start_run();
+      need_channel(10, "workload");
       program_key();
 
       // L5 channels first, since they need no code memory; the late ones start in the second pass
@@ -2341,14 +2432,12 @@ module trk_tb;
       check(irq_seen[IRQ_OVERRUN], "no overrun interrupt");
 
       // the held records leave with the overrun bit
-      ready_mode = 1;
-      wait_cycles(600);
+      account("after the stall");
       for (int p = 0; p < 2; p++) begin
         lo_drops = 0;
         hi_drops = 0;
         for (int c = 0; c < channels; c++) begin
           watched = tracker(p, c);
-          watched.prune(samples.size());
           least = 1 << 30;
           most = 0;
           foreach (watched.cands[i]) begin
@@ -2393,6 +2482,8 @@ module trk_tb;
       watchdog_cycles = 60000;
       ready_mode = 2;
       start_run();
+      need_channel(8, "dr6");
+      watchdog_cycles = 30000 + 3000 * channels;
       program_key();
       late = channels - 5;
       for (int p = 0; p < 4; p++)
@@ -2791,16 +2882,24 @@ module trk_tb;
       logic [31:0] expected;
       int n;
       int w;
+      int coded;
       code_coverage_check();
+
+      // the records of the tracking so far are settled before the rounds, which the model does
+      // not follow; channels 16 and up have no code memory and only stand disabled
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < channels; c++)
+          chan_write(p, c, REG_CFG, 32'h0);
+      account("before the code window rounds");
       for (int p = 0; p < 4; p++)
         for (int c = 0; c < channels; c++) begin
-          reg_write(chan_addr(p, c, REG_CFG), 32'h0);
           reg_write(chan_addr(p, c, REG_CODE_RATE), 32'h0);
           tracker(p, c).lost = 1'b1;
         end
+      coded = channels < CODE_CHANNELS ? channels : CODE_CHANNELS;
       w = random_below(64);
       for (int p = 0; p < 4; p++)
-        for (int c = 0; c < channels; c++) begin
+        for (int c = 0; c < coded; c++) begin
           word = {random32(), random32()};
           word[13:10] = 4'(c);
           code_mem[p].word[64 * c + w] = word;
@@ -2812,13 +2911,13 @@ module trk_tb;
       for (int k = 0; k < 4; k++) begin
         n = 64 * w + 8 + k;
         for (int p = 0; p < 4; p++)
-          for (int c = 0; c < channels; c++) begin
+          for (int c = 0; c < coded; c++) begin
             word = code_mem[p].word[64 * c + w];
             reg_write(chan_addr(p, c, REG_CHIP), {12'b0, ~word[10 + k], word[9 + k -: 3], 4'b0, 12'(n)});
             reg_write(chan_addr(p, c, REG_CFG), 32'h1);
           end
         for (int p = 0; p < 4; p++)
-          for (int c = 0; c < channels; c++) begin
+          for (int c = 0; c < coded; c++) begin
             word = code_mem[p].word[64 * c + w];
             expected = {12'b0, word[10 + k -: 4], 4'b0, 12'(n)};
             reg_read(chan_addr(p, c, REG_CHIP), value);
@@ -2827,6 +2926,12 @@ module trk_tb;
                             p, c, n, value, expected));
             reg_write(chan_addr(p, c, REG_CFG), 32'h0);
           end
+      end
+
+      // a channel at code rate 0 makes no record, so the model starts again from the disabled state
+      foreach (trackers[i]) begin
+        trackers[i].reset(samples.size());
+        e1_first_chip[i] = -1;
       end
     endtask
 
@@ -2907,6 +3012,41 @@ module trk_tb;
       wait_cycles(1200);
     endtask
 
+    // a short run for any size: one channel in every lane of every partition, E1 in the even
+    // lanes that have code memory, a capture and one L5 pass from the last lane's records
+    task test_lanes();
+      int b;
+      int c;
+      logic [27:0] rate;
+      watchdog_cycles = 70000;
+      start_run();
+      program_key();
+      for (int p = 0; p < 4; p++)
+        for (int l = 0; l < lanes; l++) begin
+          c = 4 * l + (p + l) % 4;
+          if (l % 2 == 0 && c < CODE_CHANNELS) begin
+            rate = e1_fast_rate();
+            e1_near_epoch(p, c, rate, random_range(24, 64),
+                          chips_until(rate, samples.size() + 14000));
+          end else begin
+            chan_near_epoch(p, c, l5_fast_rate(), random_range(24, 64));
+          end
+        end
+      wait_settled(6000);
+
+      capture(b);
+      for (int p = 0; p < 4; p++)
+        chip_fill(p, 0);
+      capture_wait(b);
+      for (int p = 0; p < 4; p++)
+        replay_stage(p, start_from_record(b, p, 4 * (lanes - 1) + (3 - p), 1'b1));
+      irq_seen[IRQ_PASS_DONE] = 1'b0;
+      replay_start(b, 1, 0);
+      wait_irq(IRQ_PASS_DONE, 9000, "pass done");
+    endtask
+
+`include "tb/trk_tb_tap.svh"
+
   endclass
 
   bench_steps steps = new();
@@ -2929,6 +3069,12 @@ module trk_tb;
       "axi": steps.test_axi();
       "conflicts": steps.test_conflicts();
       "scan": steps.test_scan();
+      "mbist_pdl": steps.test_mbist_pdl(1'b0);
+      "mbist_pdl_fault": steps.test_mbist_pdl(1'b1);
+      "tap_update_dr": steps.test_tap_update_dr();
+      "tap_update_ir": steps.test_tap_update_ir();
+      "tap_pdl": steps.test_tap_pdl();
+      "lanes": steps.test_lanes();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

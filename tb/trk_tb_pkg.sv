@@ -32,9 +32,11 @@ package trk_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h54524B01;
   localparam logic [31:0] IDCODE_VALUE = 32'h17A4C001;
 
-  // samples the bench needs before a record arrives, and after the end of a run
+  // samples the bench needs before a record arrives
   localparam int RECORD_MARGIN = 2;
-  localparam int END_MARGIN = 64;
+
+  // cycles from a holding register to the port, allowed on top of the stream's own rate
+  localparam int ACCOUNT_LATENCY = 64;
   localparam int MAX_CANDIDATES = 512;
 
   function automatic logic [15:0] part_base(int p);
@@ -53,14 +55,48 @@ package trk_tb_pkg;
   int mark_sample[2] = '{-1, -1};
   int step_limit = 32'h7FFFFFFF;
 
-  // a stuck read bit that the memory models put on every SRAM of one size
+  // a stuck read bit that the memory models put on every SRAM of one size, or on the one SRAM
+  // whose fail bit in MBIST_STAT is sram_fault_unit
   typedef enum int {
     FAULT_NONE,
     FAULT_512X64,
-    FAULT_256X32
+    FAULT_256X32,
+    FAULT_ONE
   } sram_fault_t;
 
   sram_fault_t sram_fault = FAULT_NONE;
+  int sram_fault_unit = -1;
+  int sram_units[$];
+
+  function automatic int text_index(string text, string key);
+    for (int i = 0; i + key.len() <= text.len(); i++)
+      if (text.substr(i, i + key.len() - 1) == key)
+        return i;
+    return -1;
+  endfunction
+
+  // The fail bit of an SRAM model from its instance path, which the RTL and the netlists share:
+  // the g_sram index within a partition's code memory, the snapshot buffers or the chip memories.
+  function automatic int sram_unit(string path);
+    int at;
+    int index;
+    int part;
+    at = text_index(path, "g_sram[");
+    if (at < 0)
+      return -1;
+    index = int'(path.getc(at + 7)) - 48;
+    if (index < 0 || index > 3)
+      return -1;
+    if (text_index(path, "u_snapshot") >= 0)
+      return 8 + index;
+    if (text_index(path, "u_chip_gen") >= 0)
+      return 12 + index;
+    at = text_index(path, "u_part");
+    part = at < 0 ? -1 : int'(path.getc(at + 6)) - 48;
+    if (part < 0 || part > 3 || index > 1 || text_index(path, "u_code_mem") < 0)
+      return -1;
+    return 2 * part + index;
+  endfunction
 
   function automatic void fail(string text);
     errors++;
@@ -118,6 +154,9 @@ package trk_tb_pkg;
     int epochs = 0;
     int last_epoch = -1;
     int held_epoch = -1;
+    bit owed_track = 1'b0;
+    bit owed_snap = 1'b0;
+    int owed_epoch = -1;
     int chosen[$];
     int slack_before[$];
     int slack_after[$];
@@ -131,6 +170,9 @@ package trk_tb_pkg;
       c.epochs = epochs;
       c.last_epoch = last_epoch;
       c.held_epoch = held_epoch;
+      c.owed_track = owed_track;
+      c.owed_snap = owed_snap;
+      c.owed_epoch = owed_epoch;
       c.chosen = chosen;
       c.slack_before = slack_before;
       c.slack_after = slack_after;
@@ -179,6 +221,7 @@ package trk_tb_pkg;
     record_t inbox[$];
     bit open_write = 1'b0;
     bit lost = 1'b0;
+    int account_cut = -1;
     int tracking_checked = 0;
     int snapshots_checked = 0;
     int unchecked = 0;
@@ -201,6 +244,7 @@ package trk_tb_pkg;
       inbox = {};
       open_write = 1'b0;
       lost = 1'b0;
+      account_cut = -1;
     endfunction
 
     function trk_channel model();
@@ -334,8 +378,10 @@ package trk_tb_pkg;
             first_want = want;
             have_first = 1'b1;
           end
-          if (want.beat0 == r.beat0 && want.beat1 == r.beat1)
+          if (want.beat0 == r.beat0 && want.beat1 == r.beat1) begin
+            reowe(cands[i], 1'b1);
             kept.push_back(cands[i]);
+          end
           continue;
         end
 
@@ -352,8 +398,10 @@ package trk_tb_pkg;
             first_want = want;
             have_first = 1'b1;
           end
-          if (want.beat0 == r.beat0 && want.beat1 == r.beat1)
+          if (want.beat0 == r.beat0 && want.beat1 == r.beat1) begin
+            reowe(option, 1'b0);
             kept.push_back(option);
+          end
           epochs = cands[i].epochs;
           while (cands[i].epochs == epochs && cands[i].next < r.arrival - RECORD_MARGIN)
             cands[i].step();
@@ -390,24 +438,6 @@ package trk_tb_pkg;
       end
     endfunction
 
-    // histories that still hold a record long after its epoch are dropped, since the record
-    // would have come out by now
-    function void prune(int now);
-      chan_cand kept[$];
-      if (cands.size() < 2 || events.size() > 0 || open_write || inbox.size() > 0 || lost)
-        return;
-      foreach (cands[i]) begin
-        void'(cands[i].run_to(now - END_MARGIN));
-        if (!(cands[i].m.dump_full && cands[i].held_epoch < now - END_MARGIN))
-          kept.push_back(cands[i]);
-      end
-      if (kept.size() == 0)
-        fail($sformatf("channel %0d.%0d: no record for the epoch at sample %0d", part, chan,
-                       cands[0].held_epoch));
-      else
-        cands = kept;
-    endfunction
-
     // first sample whose state before processing matches a snapshot record, or -1
     function int locate_mark(logic [63:0] beat0, logic [63:0] beat1, int lo, int hi);
       chan_cand walker;
@@ -432,26 +462,85 @@ package trk_tb_pkg;
       return -1;
     endfunction
 
-    // what must have come out by the end of a run
-    function void finish(int now);
+    // The records that each history would still hold at the cut of an account, at most one
+    // tracking and one snapshot record. Records of later epochs are judged as they come and owe
+    // nothing.
+    function bit owe(int cut);
+      service();
+      if (lost)
+        return 1'b1;
+      if (inbox.size() > 0 || open_write || (events.size() > 0 && !expand(cut)))
+        return lost;
+      account_cut = cut;
+      foreach (cands[i])
+        owe_at_cut(cands[i]);
+      return 1'b1;
+    endfunction
+
+    function void owe_at_cut(chan_cand h);
+      chan_cand ahead;
+      ahead = h.copy();
+      void'(ahead.run_to(account_cut));
+      h.owed_track = ahead.m.dump_full;
+      h.owed_snap = ahead.m.snap_pending;
+      h.owed_epoch = ahead.held_epoch;
+    endfunction
+
+    // A history that has just given up a record owes what it would still hold at the cut. That
+    // is more than nothing only where the record left before the cut and a later epoch came.
+    function void reowe(chan_cand h, bit snap);
+      if (snap)
+        h.owed_snap = 1'b0;
+      else
+        h.owed_track = 1'b0;
+      if (account_cut >= 0 && h.next < account_cut)
+        owe_at_cut(h);
+    endfunction
+
+    // records owed by the history that owes least
+    function int owed();
+      int least;
+      least = 2;
+      if (lost)
+        return 0;
+      foreach (cands[i])
+        if (int'(cands[i].owed_track) + int'(cands[i].owed_snap) < least)
+          least = int'(cands[i].owed_track) + int'(cands[i].owed_snap);
+      return least;
+    endfunction
+
+    function bit paid();
+      return lost || (inbox.size() == 0 && owed() == 0);
+    endfunction
+
+    // Histories that still owe a record after the account's bound are dropped. The others held
+    // nothing at the cut that is still to come, so they can run on to it.
+    function void close_account(int bound, int cut);
+      chan_cand kept[$];
+      account_cut = -1;
       service();
       if (inbox.size() > 0) begin
         fail($sformatf("channel %0d.%0d: %0d records could not be checked", part, chan,
                        inbox.size()));
         return;
       end
-      if (lost || events.size() > 0 || open_write)
+      if (lost)
         return;
-      prune(now);
       foreach (cands[i])
-        void'(cands[i].run_to(now - END_MARGIN));
-      if (cands.size() == 1) begin
-        if (cands[0].m.dump_full && cands[0].held_epoch < now - END_MARGIN)
-          fail($sformatf("channel %0d.%0d: no record for the epoch at sample %0d", part, chan,
-                         cands[0].held_epoch));
-        if (cands[0].m.snap_pending)
-          fail($sformatf("channel %0d.%0d: snapshot record missing", part, chan));
+        if (!cands[i].owed_track && !cands[i].owed_snap)
+          kept.push_back(cands[i]);
+      if (kept.size() > 0) begin
+        cands = kept;
+        foreach (cands[i])
+          void'(cands[i].run_to(cut));
+        return;
       end
+      if (cands[0].owed_track)
+        fail($sformatf("channel %0d.%0d: no record for the epoch at sample %0d within %0d cycles",
+                       part, chan, cands[0].owed_epoch, bound));
+      if (cands[0].owed_snap)
+        fail($sformatf("channel %0d.%0d: snapshot record missing after %0d cycles", part, chan,
+                       bound));
     endfunction
   endclass
 
