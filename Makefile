@@ -6,7 +6,7 @@ include flow/scan_views.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 LINT_FILES := sim/lint.vlt -f sim/kit_models.f $(trk_top_files)
 
-.PHONY: lint model function early check signoff own-checks check-chains check-chains-final
+.PHONY: lint model lanes function early check signoff own-checks check-chains check-chains-final
 
 lint:
 	verilator --lint-only -Wall --top-module trk_top $(LINT_FILES)
@@ -31,6 +31,10 @@ early: early-trk_part early-trk_top
 STAGE ?= final
 flow-%:
 	$(MAKE) --no-print-directory $(BUILD)/$*/$(STAGE)/$*.odb $(if $(filter final,$(STAGE)),$(BUILD)/$*/final/$*.gds)
+
+# the bench at every accepted LANES value, from copies of the partition's RTL
+lanes:
+	tb/run_lanes.sh
 
 test-scripts:
 	python3 -m unittest -q tests/scan/test_check_chains.py scripts/test_power_checks.py

@@ -67,10 +67,11 @@ The two stages of a synchronizer (``trk_sync``) stay together, the first
 stage ahead of the second, and a cut never falls behind a first stage. No
 chain ends on a first stage and no lockup latch follows one.
 
-The TAP's ``tdo`` flip-flop is clocked on the falling edge of ``tck``. It is
-placed between two rising-edge flip-flops of its own branch, behind the one
-nearest to it. There it holds the data for half a cycle, as a lockup latch
-does, and adds no shift cycle. It is kept away from both ends of a chain,
+The TAP's ``tdo`` flip-flop and its update stages (the instruction, and the
+memory test's mode and start toggle) are clocked on the falling edge of
+``tck``. Each is placed between two rising-edge flip-flops of its own
+branch, behind the one nearest to it. There it holds the data for half a
+cycle, as a lockup latch does, and adds no shift cycle. None is kept next to another, and each is kept away from both ends of a chain,
 where it would leave the tester half a cycle for ``scan_in`` or ``scan_out``.
 
 Lockup latches
@@ -152,8 +153,8 @@ structure of the STIL file (see Checks).
 Chains of the chip
 ~~~~~~~~~~~~~~~~~~
 
-The figures come from ``make scan-views`` on the final netlists of the
-signed-off layouts of both levels, built at commit 7270f84. Partition ``u_partk`` holds chains ``4 + 3k``
+The figures come from ``make scan-views`` on the final netlists of both
+levels as released (see runs/release.rst). Partition ``u_partk`` holds chains ``4 + 3k``
 to ``6 + 3k`` (``k`` = 0 to 3), and all four are alike. The last column counts
 the read data registers of the SRAMs (see Patterns).
 
@@ -162,8 +163,8 @@ chain  scan in      scan out      instance  flops  shift  flops by branch  locku
 =====  ===========  ============  ========  =====  =====  ===============  =======  ====
 0      scan_in[0]   scan_out[0]   top       718    718    clk 718          0        0
 1      scan_in[1]   scan_out[1]   top       719    719    clk 719          0        0
-2      scan_in[2]   scan_out[2]   top       719    719    clk 719          0        116
-3      scan_in[3]   scan_out[3]   top       719    718    clk 572,         2        268
+2      scan_in[2]   scan_out[2]   top       719    719    clk 719          0        101
+3      scan_in[3]   scan_out[3]   top       719    711    clk 572,         2        283
                                                           aclk 95,
                                                           tck 52
 4      scan_in[4]   scan_out[4]   u_part0   2,302  2,302  clk 2,302        0        64
@@ -183,8 +184,10 @@ chain  scan in      scan out      instance  flops  shift  flops by branch  locku
 That is 30,499 flip-flops, 2 lockup latches and 896 SRAM read registers. In
 chain 3 the ``clk`` flip-flops come first, then the lockup
 ``scan_lockup_3_0``, the ``aclk`` branch, the lockup ``scan_lockup_3_1`` and
-the ``tck`` branch, which holds the falling-edge ``u_tap.tdo`` flip-flop at
-position 671. The toggle flip-flop ``u_clk_rst.aclk_phase`` is position 38 of
+the ``tck`` branch, which holds the TAP's eight falling-edge flip-flops at
+positions 671 to 703 (``tdo``, the instruction, the memory test's mode and
+start toggle), each between two rising-edge ones, so that chain 3 shifts in
+711 cycles. The toggle flip-flop ``u_clk_rst.aclk_phase`` is position 31 of
 chain 2.
 
 Chain file

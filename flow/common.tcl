@@ -56,30 +56,49 @@ set_thread_count $::env(THREADS)
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set extraction_capacitance {slow 1.12 typ 1.0 fast 0.88}
 
-proc kit_cut_resistance {} {
+# resistance of every cut (ohm a cut) and routing layer (ohm a square) in
+# the kit's technology LEF
+proc kit_resistance {} {
     global kit
     set file [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
-    set cuts {}
+    set values {}
     set layer ""
-    set cut 0
+    set kind ""
     while {[gets $file line] >= 0} {
         regsub {#.*} $line {} line
         if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
             set layer $name
-            set cut 0
+            set kind ""
         } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
             set layer ""
-        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-            set cut 1
-        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
-            dict set cuts $layer $ohms
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+(CUT|ROUTING)\s*;} $line -> type]} {
+            set kind $type
+        } elseif {$layer ne "" && $kind eq "CUT" && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+            dict set values $layer $ohms
+        } elseif {$layer ne "" && $kind eq "ROUTING" && [regexp {^\s*RESISTANCE\s+RPERSQ\s+(\S+)\s*;} $line -> ohms]} {
+            dict set values $layer $ohms
         }
     }
     close $file
-    if {[dict size $cuts] == 0} {
-        error "extraction: no cut resistance in the kit's technology LEF"
+    if {[dict size $values] == 0} {
+        error "extraction: no resistance in the kit's technology LEF"
     }
-    return $cuts
+    return $values
+}
+
+# The database takes the kit's resistance of the named layer types (CUT,
+# ROUTING) in place of the estimate settings' values.
+proc use_kit_resistance {types} {
+    set tech [ord::get_db_tech]
+    dict for {name ohms} [kit_resistance] {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "extraction: layer $name of the kit's LEF is not in the database"
+        }
+        if {[$layer getType] in $types} {
+            $layer setResistance $ohms
+        }
+    }
 }
 
 # the rules with coupling and fringe capacitance scaled
@@ -102,14 +121,7 @@ proc scale_rules {source factor target} {
 # extract_kit CORNER FOLDER ?OPTIONS?: scaled rules are written into FOLDER
 proc extract_kit {corner folder args} {
     global extraction_rules extraction_capacitance
-    set tech [ord::get_db_tech]
-    dict for {name ohms} [kit_cut_resistance] {
-        set layer [$tech findLayer $name]
-        if {$layer eq "NULL"} {
-            error "extraction: cut layer $name of the kit's LEF is not in the database"
-        }
-        $layer setResistance $ohms
-    }
+    use_kit_resistance CUT
     set factor [dict get $extraction_capacitance $corner]
     set rules $extraction_rules
     if {$factor != 1.0} {

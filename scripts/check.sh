@@ -14,6 +14,7 @@ steps=(
   lint
   model
   test-scripts
+  lanes
   function-trk_part
   function-trk_top
   "flow-trk_part STAGE=final"

@@ -35,7 +35,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_kit typ [file dirname $out] -for_timing
     lappend facts "parasitics extracted"
 } else {
     estimate_parasitics -placement
@@ -130,6 +130,9 @@ if {$level eq "trk_top"} {
 # The block is fed only at its own supply pins: TopMetal1 straps of the
 # partition, TopMetal2 taps of the top. The analysis takes the pins as its
 # sources whenever the net has any, so a net without them is refused here.
+# The grid takes the kit's resistance of every metal and cut, as sign-off
+# does; the estimate settings give other values.
+use_kit_resistance {ROUTING CUT}
 set supply 1.2
 set pin_layer [dict get {trk_part TopMetal1 trk_top TopMetal2} $level]
 set_pdnsim_net_voltage -net VDD -voltage $supply
