@@ -50,9 +50,11 @@ OWN_CHECKS := check-floorplan check-chains-final check-shift equivalence foursta
 
 own-checks: $(OWN_CHECKS)
 
+# SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
 signoff: own-checks
-	signoff run signoff/trk_part.toml --out $(SIGNOFF_OUT)/trk_part
-	signoff run signoff/trk_top.toml --out $(SIGNOFF_OUT)/trk_top
+	signoff run signoff/trk_part.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/trk_part
+	signoff run signoff/trk_top.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/trk_top
 
 check-chains:
 	python3 scripts/check_chains.py --build $(BUILD) --stage place

@@ -121,8 +121,10 @@ clear of it while no wire fits between them and the notch. The top routes up to 
 grid has TopMetal1 straps in close pairs, one up each channel between
 partitions, and TopMetal2 lines that cross the partitions and join their
 TopMetal1 pins. The block's only supply pins are five TopMetal2 taps per rail
-on the south and west edges. TopMetal2 lines are 10 um wide and kept 10 um
-apart, twice what the kit's TM2.bR asks of lines over 5 um wide.
+on the south and west edges. TopMetal2 lines are 15 um wide at a pitch of
+50 um, a VDD and a VSS line in each, and kept 10 um apart, twice what the
+kit's TM2.bR asks of lines over 5 um wide. They cover 60% of the L, under
+the kit's global density limit of 70%.
 
 SRAM read budget
 ----------------

@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # TopMetal1 straps come in close pairs, one of which runs up the channel
 # between the partitions of each row and joins the north row's TopMetal2
-# lines to the rest. TopMetal2 pairs of 10 um lines keep 10 um between them,
+# lines to the rest. TopMetal2 pairs of wide lines keep 10 um between them,
 # over the 5 um that TM2.bR asks of wide lines running side by side.
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set channel_x [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] xMax]]

@@ -87,9 +87,11 @@ report_stage $stage [list block_antenna_diodes $diodes first_overflow_edges $fir
 # over it still have free tracks: one to four came and went in the
 # partition's routes, and the top kept 32 tracks on 21 edges, every one with
 # free tracks. More than 50 such tracks is taken as a floorplan to mend first.
+# Hold misses of a few tens of ps that three rounds leave go on to the ECO
+# stage, which mends them on the extracted wires.
 set setup [worst_of_scenes -max]
 set hold [worst_of_scenes -min]
-if {$overflow_tracks > 50 || $antennas > 0 || $setup < -0.1 || $hold < -0.02} {
+if {$overflow_tracks > 50 || $antennas > 0 || $setup < -0.1 || $hold < -0.05} {
     write_db $stage/$level.rejected.odb
     error "global route rejected: overflow of $overflow_tracks tracks, $antennas antenna violations, setup $setup, hold $hold"
 }

@@ -29,9 +29,14 @@ set strap_top_pair_spacing 8.0
 set strap_top_pair_inset 8.0
 set strap5_width 1.6
 set strap5_pitch 22.68
-set tm2_width 10.0
+# TopMetal2 carries the partitions' current from the taps. With the kit's
+# layer resistance the memory test of the partitions' SRAMs dropped 1.32%
+# at the top over lines of 10 um at a pitch of 60 um, and 0.77% over lines
+# of 15 um at 50 um (0.80% at 20 um and 60 um, but 67% of TopMetal2, near
+# the kit's global density limit of 70%).
+set tm2_width 15.0
 set tm2_spacing 10.0
-set tm2_pitch 60.0
+set tm2_pitch 50.0
 set tm2_wide_spacing 5.0
 set tap_length 20.0
 
