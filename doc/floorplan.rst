@@ -133,9 +133,20 @@ The 512x64 read at the slow corner takes 6.75 ns from the clock in the
 placed layouts, 7.09 ns with the 5% derate, so with 0.24 ns of uncertainty
 0.67 ns are left for wire and the register's setup. The read register sits in
 the SRAM wrapper, placed at the SRAM's pins, with nothing between. The clock
-tree clocks the SRAMs about 0.35 ns ahead of their registers at the slow
-corner, which adds to the read's margin and helps the SRAM's input hold (0.85
-to 0.99 ns at the slow corner).
+tree clocks the SRAMs ahead of their registers, which adds to the read's
+margin and helps the SRAM's input hold (0.85 to 0.99 ns at the slow corner).
+
+The window of that lead follows from the two margins. In the top routed at
+commit 2aa3b3d with the kit's extraction, the snapshot SRAMs led their own
+read registers by 0.32 to 0.34 ns at the slow corner and met read setup by
+0.03 ns (SRAMs 0 and 2) to 0.59 ns, so 0.30 ns is the least lead. The chip
+SRAMs led theirs by 0.28 to 0.29 ns, which their read paths, with 1.0 ns
+and more to spare, do not need. The SRAM inputs' hold at the fast corner,
+where the lead is about half the slow corner's, had 0.12 to 0.16 ns. A
+window of 0.30 to 0.45 ns for the top, tried on the same commit, routed to
+leads of 0.38 to 0.45 ns but left the read setup of snapshot SRAM 2 at
+-0.103 ns, as its registers stood further from its pins, so the top keeps
+0.30 to 0.35 ns and the partition 0.32 to 0.38 ns.
 
 Clocks
 ------

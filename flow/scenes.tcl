@@ -157,12 +157,12 @@ proc report_clocks {file} {
 # at the slow corner reach 0.9 ns. The extra uncertainty on their clock pins
 # lives only for the repair.
 proc repair_hold {} {
-    global stage hold_repair_options
+    global stage hold_repair_options hold_margin
     set srams [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ A*CLK"]
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
     set_clock_uncertainty -hold 0.15 $srams
-    repair_timing -hold -hold_margin 0.03 {*}$hold_repair_options
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     unset_clock_uncertainty -hold $srams
     set file [open $stage/hold_cells.txt a]
     foreach inst [[ord::get_db_block] getInsts] {

@@ -55,6 +55,12 @@ set cap_margin 10
 # unless told not to. At the top's global route that took 410 cells where 70
 # mend every miss, and the top's hold cells came to 2.0% of its cell area.
 set hold_pad_met_ends 0
+# The port budgets count from the mean clock arrival of the registers. Timed
+# flat, the partitions' registers pull that mean earlier than the top's own
+# registers, which sign-off and the flow take, and the sample inputs then
+# missed hold by 0.046 ns at the fast corner. The top's hold repair keeps
+# 0.1 ns in hand.
+set hold_margin 0.10
 
 # routing
 # Sign-off reads the slow corner with 12% more wire capacitance than the
