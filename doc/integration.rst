@@ -1,81 +1,160 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro ``trk_top`` with its GDS, LEF, Liberty
-per corner, netlist, SPEF and SDC per mode, built by ``make handoff``. This page
-gives what the chip needs to place, power, clock and test it.
+The block is delivered as a hard macro ``trk_top``, an L-shaped outline with
+the four partitions inside, built from a clean checkout by ``make handoff``.
+This page gives what the chip needs to place, power, clock, reset and test
+it. The figures come from the release run recorded in runs/release.rst.
 
-=======================================  ==========================================
-file under ``build/trk_top/``            content
-=======================================  ==========================================
-``final/trk_top.gds``                    layout, with the partitions and SRAMs merged
-``views/trk_top.lef``                    abstract; the L as outline and obstructions
-``views/trk_top_CORNER.lib``             timing model, each corner from a session of
-                                         its own (slow, typ, fast), with the clock
-                                         tree in the arcs
+Views
+-----
+
+=======================================  ==================================================
+file under ``build/trk_top/``            content and source
+=======================================  ==================================================
+``final/trk_top.gds``                    layout, the partitions and SRAMs merged from their
+                                         own GDS
+``views/trk_top.lef``                    abstract: the L as outline and obstructions, pins,
+                                         the TopMetal2 supply taps
+``views/trk_top_CORNER.lib``             timing model at slow, typ and fast, each corner in
+                                         a session of its own, from the final database with
+                                         that corner's extraction; the clock tree's delay is
+                                         in the arcs
 ``views/trk_top.v``                      netlist, the partitions as instances
-``views/trk_top.spef``                   parasitics, typical corner, nominal
-                                         extraction
-``views/trk_top_MODE.sdc``              constraints of each mode (func, shift,
-                                         capture, mbist), flat
-=======================================  ==========================================
+``views/trk_top_CORNER.spef``            parasitics at slow, typ and fast: the kit's
+                                         extraction rules, capacitance scaled by 1.12 at
+                                         slow and 0.88 at fast, the kit's via resistance
+``views/trk_top_MODE.sdc``               constraints of func, shift, capture and mbist, flat
+``views/trk_top.stil``                   scan chains and test procedures (IEEE 1450)
+``views/trk_top_chains.txt``             every cell of the 16 chains in order, with its
+                                         clock and edge
+``dft/trk_top.icl``                      the TAP and the memory test controller (IEEE 1687)
+``dft/trk_top_mbist.pdl``                the memory test as TAP operations (IEEE 1687)
+=======================================  ==================================================
 
-The partition's views are built the same way under ``build/trk_part/``.
+The last two are in the repository; the others are built. The partition's
+views are built the same way under ``build/trk_part/``, for a chip that
+would time or check the partitions flat. Figures that rest on the SRAMs'
+typical Liberty (power, static IR) are estimates: the kit gives the SRAMs'
+timing at all three corners but their power only as typical values.
 
-Outline
--------
+Outline and pins
+----------------
 
-The outline is an L: a rectangle with about 15% removed at its north-east
-corner for the RF front end and ADCs. The notch holds no cell, wire, pin or
-fill of the block on any layer, and the LEF states the L (its ``OVERLAP``
-layer and obstructions cover the L only). The sample inputs sit on the notch's
-two inner edges, close to the ADCs. AXI4-Lite, the dump stream, ``clk``,
-``rst_n``, ``irq`` and ``aclk_phase`` sit on the south edge, toward the SoC bus.
-The TAP and scan ports sit on the west edge.
+The bounding box is 3,449.28 x 2,876.58 um, with a notch of
+1,115.04 x 1,334.34 um (15.0%) taken from its north-east corner for the RF
+front end and ADCs: the notch's inner edges are x = 2,334.24 um and
+y = 1,542.24 um. The block holds no cell, wire, pin or fill in the notch on
+any layer, and its obstructions there start 0.21 um inside the notch, so
+the chip may use the notch on every layer up to that line. The LEF's
+outline and obstructions cover the L only.
+
+=====================================  ===============  ======================================
+ports                                  edge, layer      place (um)
+=====================================  ===============  ======================================
+``smp_valid``, ``smp_l1_i``,           notch, south     x = 2,434 to 2,594, at 20 um
+``smp_l1_q`` (E1)                      inner edge,
+                                       Metal2
+``smp_l5_i``, ``smp_l5_q`` (L5)        notch, west      y = 1,642 to 1,782, at 20 um
+                                       inner edge,
+                                       Metal3
+``s_axi_*``, ``clk``, ``rst_n``,       south, Metal2    x = 2,349 to 2,532, at 0.96 um
+``irq``, ``aclk_phase``, ``dump_*``
+``tap_*``, ``scan_*``                  west, Metal3     y = 1,331 to 1,546, the middle band
+``VDD``, ``VSS``                       south and west,  five taps a rail, 15 um wide
+                                       TopMetal2
+=====================================  ===============  ======================================
+
+The partitions block every layer up to TopMetal1, so the chip routes over
+the block only on TopMetal2 and above, and must keep clear of the block's
+own TopMetal2 grid (15 um lines at a pitch of 50 um, 10 um apart).
 
 Supply
 ------
 
-The block's only supply pins are five TopMetal2 taps per rail (``VDD`` and
-``VSS``) along the south and west edges. The chip's TopMetal2 power connects to
-them. The static drop limit of 2% per rail at 1.25 times the heavier load is
-1.6% at the measured load, shared between the levels: 1.2% for the top's grid
-and 0.4% for the partitions. The drop of the chip's grid up to the taps comes on
-top of it. The SRAMs' array supply ``VDDARRAY`` is joined to ``VDD`` in
-the block.
+The block's only supply pins are five TopMetal2 taps a rail (``VDD`` and
+``VSS``) on the south and west edges. The chip's TopMetal2 power joins them.
+The SRAMs' array supply ``VDDARRAY`` is joined to ``VDD`` inside the block.
+
+The specification's static drop limit is 2% a rail at 1.25 times the heavier
+of two loads, which is 1.6% at the measured load. The block shares it out as
+1.2% for the top's grid and 0.4% for the partitions' grids, measured from
+the taps. The release run's drops, and what the chip's own grid up to the
+taps may then take, are in the table below.
+
+=====================================  ==========  ==========  ===========
+load                                   top grid    partition   left to the
+                                                               chip, at
+                                                               1.25 times
+=====================================  ==========  ==========  ===========
+RELEASE_IR_ROWS
+=====================================  ==========  ==========  ===========
 
 Clocks and the AXI phase
 ------------------------
 
-``clk`` is the only clock that the chip must supply in functional mode, and
-``tap_tck`` the test clock. The AXI4-Lite interface runs on ``aclk``, which the
-block makes from ``clk`` by gating every second edge. The chip's AXI
-interconnect must run on a clock with the same edges: ``clk`` divided by two in
-phase with the block. The output ``aclk_phase`` is high in each ``clk`` cycle
-that ends on an ``aclk`` edge, so a bridge on ``clk`` can sample and drive the
-AXI ports in the right cycles, or a divider outside can be aligned to it. The
-AXI port budgets (7.2 ns in and out) are counted on ``aclk``.
+``clk`` (125 MHz) is the only clock that the chip must supply in functional
+mode, and ``tap_tck`` (up to 20 MHz, asynchronous to ``clk``) the test clock.
+The AXI4-Lite interface runs on ``aclk``, which the block makes from ``clk``
+by gating every second edge. The chip's AXI interconnect must run on a clock
+with the same edges: ``clk`` divided by two in phase with the block. The
+output ``aclk_phase`` is high in each ``clk`` cycle that ends on an ``aclk``
+edge, so a bridge on ``clk`` can sample and drive the AXI ports in the right
+cycles, or a divider outside can be aligned to it. The AXI port budgets
+(7.2 ns in and out) are counted on ``aclk``. The samples have 2.8 ns, and the
+dump stream 4.0 ns, of ``clk``. ``aclk_phase`` is valid 4.0 ns after the
+``clk`` edge.
 
 Resets
 ------
 
-``rst_n`` must be low for at least 8 ``clk`` cycles with ``clk`` running.
-``tap_trst_n`` must be low for at least 2 ``tck`` cycles with ``tck``
-running, or the TAP is reset by five ``tck`` cycles with ``tap_tms`` high.
-Either reset can be asserted alone.
+=================  ======================================  ==============================
+reset              least length                            what it resets
+=================  ======================================  ==============================
+``rst_n``          8 ``clk`` cycles with ``clk`` running   every flip-flop of the core and
+                                                           AXI logic, at both levels; a
+                                                           memory test stops
+``tap_trst_n``     2 ``tck`` cycles with ``tck`` running,  the TAP alone (Test-Logic-Reset,
+                   or five ``tck`` cycles with             ``IDCODE``); a running memory
+                   ``tap_tms`` high                        test goes on
+=================  ======================================  ==============================
+
+Both are asserted asynchronously and released through two-flop
+synchronizers. Either can be asserted alone and at any time. The first AXI
+transfer is accepted in the second ``aclk`` cycle after ``rst_n`` is
+released.
 
 Test
 ----
 
-The block's TAP is an IEEE 1149.1 TAP with a 4-bit instruction register. The
-chip TAP reaches it by daisy chain: connect ``tap_tdi`` to the previous TAP's
-TDO and ``tap_tdo`` to the next TAP's TDI, with ``tap_tck``, ``tap_tms`` and
-``tap_trst_n`` shared. Its instructions and data registers are in the
-interface description. The manufacturer field of ``IDCODE`` is zero and must be
-set for the chip.
+The port settings of each mode:
 
-Scan has 16 chains with ports ``scan_in[15:0]`` and ``scan_out[15:0]``,
-``scan_en`` and ``scan_mode``. Shift runs at up to 25 MHz on ``clk`` with
-``scan_mode`` and ``scan_en`` high; capture runs at 125 MHz with ``scan_mode``
-high and ``scan_en`` low. The chain definitions (chain, length, ports and the
-ordered cells) are written by the scan stitching step for each level.
+==========  ==============  ============  ========  ==========================================
+mode        ``scan_mode``   ``scan_en``   ``clk``   other
+==========  ==============  ============  ========  ==========================================
+functional  0               0             125 MHz   ``tap_tck`` up to 20 MHz
+memory      0               0             125 MHz   the test is started and read through the TAP
+test
+shift       1               1             25 MHz    ``tck`` is ``clk`` inside; ``aclk`` runs at
+                                                    ``clk``
+capture     1               0             125 MHz   ``aclk`` stays divided; ``rst_n`` high
+==========  ==============  ============  ========  ==========================================
+
+The block's TAP is an IEEE 1149.1 TAP with a 4-bit instruction register
+that captures ``0001``. The chip TAP reaches it by daisy chain: connect
+``tap_tdi`` to the previous TAP's TDO and ``tap_tdo`` to the next TAP's TDI,
+with ``tap_tck``, ``tap_tms`` and ``tap_trst_n`` shared. In the chain the
+block adds 4 bits to every instruction scan and 1 bit (``BYPASS``) to a data
+scan that addresses another TAP. Its instructions and registers are in the
+interface description (TAP), described in ``dft/trk_top.icl``, and the
+memory test is ``dft/trk_top_mbist.pdl``, which a chip test flow retargets
+through its own TAP. The manufacturer field of ``IDCODE`` is zero and must
+be set for the chip. The memory test of all 16 SRAMs in two groups takes
+about 10,600 ``clk`` cycles.
+
+Scan has 16 chains, three in each partition and four at the top, with ports
+``scan_in[15:0]`` and ``scan_out[15:0]``. The chains, their order, and the
+shift and capture procedures are in ``trk_top.stil`` and
+``trk_top_chains.txt``, and in a table in the scan chains document. A
+pattern must hold ``rst_n`` high through capture, and must not rely on SRAM
+contents, which are undefined in capture mode.

@@ -345,11 +345,15 @@ conflicts   16             0
 
 The design faults that earlier runs found no longer show at the ports. The
 memory test started by an Update-DR now runs through a ``tap_trst_n`` pulse
-4 ns and 12 ns after the rising edge that leaves Update-DR (``resets``).
+4 ns and 12 ns after the rising edge that leaves Update-DR (``resets``), and,
+since the TAP updates on the falling edge, through pulses after that edge
+(``tap_pdl``).
 ``CHIP`` reads 0 after reset in the event simulator (``axi``). The runs from
 a random start state pass, so every channel register is reset by an 8-cycle
 ``rst_n``. In ``resets`` the pulses 34 ns and 46 ns into Update-DR stopped
-the start in every run, which the reading under Open points allows.
+the start in every run while the TAP updated on the rising edge that leaves
+Update-DR; since it updates on the falling edge in Update-DR, 25 ns in, these
+tests run.
 
 The bench was also built against a copy of the RTL with the partition's
 ``LANES`` parameter set to 4 (outside the repository). There ``CAPS`` read
@@ -571,8 +575,9 @@ port while the stream is stopped                 departure points that the recor
 first bit of a TAP scan                          ``tap_tdo`` shows bit 0 of the captured register from the
                                                  falling edge after Capture-DR or Capture-IR (IEEE 1149.1)
 ``tap_trst_n`` while in Update-DR                a test may or may not start when the reset comes less than
-                                                 50 ns after the rising edge that enters Update-DR, and later
-                                                 it must start and complete
+                                                 50 ns after the rising edge that enters Update-DR in
+                                                 ``resets``; ``tap_pdl`` requires it to start once the reset
+                                                 comes after the falling edge in Update-DR
 first AXI transfer after ``rst_n``               no transfer is accepted while the synchronizer holds the
                                                  core, and one presented at the release completes, but
                                                  acceptance in the second ``aclk`` cycle is not required
@@ -580,6 +585,13 @@ first AXI transfer after ``rst_n``               no transfer is accepted while t
 
 Not covered
 -----------
+
+The edge on which an instruction takes effect cannot be seen at the ports:
+no instruction acts at the ports between the falling edge in Update-IR and
+the next rising edge, so ``tap_update_ir`` checks only that the instruction
+is in effect at the next capture. The TAP's unit bench
+(``tests/unit/trk_tap_tb.sv``) checks the edge inside the TAP, and fails on
+an update at the rising edge.
 
 The following is not exercised by the bench: addresses with bits 1:0 not zero,
 a ``CHIP_CMD`` block count of 33 to 63, a capture or pass running into a

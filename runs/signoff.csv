@@ -1,6 +1,8 @@
 name,figure,value
-trk_part,bench_cycles,62068
+trk_part,bench_cycles,62532
 trk_part,bench_mbist_cycles,11609
+trk_part,bench_mbist_pdl_all_cycles,5375
+trk_part,bench_mbist_pdl_cycles,10812
 trk_part,bench_replay_cycles,8192
 trk_part,cell_area_um2,696956
 trk_part,core_area_um2,1.43014e+06
@@ -9,7 +11,7 @@ trk_part,excepted_endpoints,0
 trk_part,exceptions,6
 trk_part,hold_slack_ns,0.043271
 trk_part,period_ns,8
-trk_part,power_mw,35.8952
+trk_part,power_mw,35.9081
 trk_part,setup_slack_ns,0.573425
 trk_part,synth_cells,27696
 trk_part,timed_endpoints,85076

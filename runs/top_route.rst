@@ -151,7 +151,7 @@ via stacks at the east column's entrance.
 Flat timing across both levels (the own script, with each level's extracted
 wires) then missed hold at four AXI outputs in shift mode by 0.012 ns. The
 port budgets count from the mean clock arrival at the registers; flat, the
-partitions' 110,000 registers set that mean, and the buffer ahead of each
+partitions' 27,624 flip-flops set that mean, and the buffer ahead of each
 partition's clock pin had moved them 0.08 ns later than the top's own. Hold
 repair that pads only misses (commit 020052f) had since cut the padding of
 the partitions' outputs to a few cells, so the buffer was taken out.
