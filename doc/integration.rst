@@ -79,16 +79,24 @@ The SRAMs' array supply ``VDDARRAY`` is joined to ``VDD`` inside the block.
 The specification's static drop limit is 2% a rail at 1.25 times the heavier
 of two loads, which is 1.6% at the measured load. The block shares it out as
 1.2% for the top's grid and 0.4% for the partitions' grids, measured from
-the taps. The release run's drops, and what the chip's own grid up to the
-taps may then take, are in the table below.
+the taps. The table gives the released layouts' drops, each the worse of
+the two rails, and what is left of the 2% for the chip's grid up to the
+taps once the sum of the two levels is taken 1.25 times. The workload is
+sign-off's (a replay pass during full tracking, from the testbench's
+activity); the others are the project's own IR check, and the memory test
+loads rest on the SRAMs' typical power, so they are estimates. The memory
+test of all 16 SRAMs at once drops 1.10% at the top and is not one of the
+specification's loads.
 
-=====================================  ==========  ==========  ===========
-load                                   top grid    partition   left to the
-                                                               chip, at
-                                                               1.25 times
-=====================================  ==========  ==========  ===========
-RELEASE_IR_ROWS
-=====================================  ==========  ==========  ===========
+=======================================  ==========  ==========  ===========
+load                                     top grid    partition   left to the
+                                                                 chip
+=======================================  ==========  ==========  ===========
+replay pass during tracking (sign-off)   0.601%      0.045%      1.19%
+scan shift at 25 MHz                     0.449%      0.027%      1.40%
+memory test, partition group             0.933%      0.207%      0.57%
+memory test, top group                   0.842%      0.066%      0.87%
+=======================================  ==========  ==========  ===========
 
 Clocks and the AXI phase
 ------------------------
@@ -149,8 +157,9 @@ scan that addresses another TAP. Its instructions and registers are in the
 interface description (TAP), described in ``dft/trk_top.icl``, and the
 memory test is ``dft/trk_top_mbist.pdl``, which a chip test flow retargets
 through its own TAP. The manufacturer field of ``IDCODE`` is zero and must
-be set for the chip. The memory test of all 16 SRAMs in two groups takes
-about 10,600 ``clk`` cycles.
+be set for the chip. The memory test of all 16 SRAMs in two groups took
+11,609 ``clk`` cycles in the testbench's ``mbist`` run on the final
+netlists.
 
 Scan has 16 chains, three in each partition and four at the top, with ports
 ``scan_in[15:0]`` and ``scan_out[15:0]``. The chains, their order, and the

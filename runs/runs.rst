@@ -29,4 +29,12 @@ edfcb51     trk_top   sign-off      -0.227     -0.227    +0.095     n/a         
 7270f84     trk_top   routed        +0.118     0         +0.052     47          0      8.43 (L)     top_route.rst
 aecd990     trk_part  sign-off      +0.573     0         +0.043     0           0      1.463 die    trk_part_signoff_3.rst
 ce06cbe     trk_top   sign-off      +0.130     0         +0.077     n/a         0      8.43 (L)     trk_top_signoff_1.rst
+fc8b420     trk_part  global route  +0.236     0         +0.047     2           n/a    1.463 die    area.rst (best of six)
+fc8b420     trk_top   global route  +0.130     n/a       +0.013     90          n/a    8.34 (L)     area.rst (10 um margin)
+2aa3b3d     trk_top   global route  +0.414     n/a       -0.034     19          n/a    8.43 (L)     trk_top_signoff_2.rst
+0c927b0     trk_top   routed        +0.027     0         +0.058     45          0      8.43 (L)     trk_top_signoff_2.rst
+0c927b0     trk_top   routed        -0.103     -0.103    +0.047     42          0      8.43 (L)     floorplan.rst (lead window)
+4a6aea3     trk_top   routed        +0.066     0         +0.048     10          0      8.43 (L)     trk_top_signoff_2.rst
+29301ef     trk_part  sign-off      +0.573     0         +0.043     0           0      1.463 die    signoff.csv
+6c90b7e     trk_top   routed        +0.114     0         +0.101     17          0      8.43 (L)     trk_top_signoff_2.rst
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
