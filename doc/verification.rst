@@ -591,7 +591,10 @@ no instruction acts at the ports between the falling edge in Update-IR and
 the next rising edge, so ``tap_update_ir`` checks only that the instruction
 is in effect at the next capture. The TAP's unit bench
 (``tests/unit/trk_tap_tb.sv``) checks the edge inside the TAP, and fails on
-an update at the rising edge.
+an update at the rising edge. Its run ``clocks`` fails at 605 to 637 ns: its
+check of the ``aclk`` edges does not allow for the gate opening while the
+core reset is asserted, which the specification (Resets) asks for. It stays
+in as a listed miss; the unit benches are run by hand, not in CI.
 
 The following is not exercised by the bench: addresses with bits 1:0 not zero,
 a ``CHIP_CMD`` block count of 33 to 63, a capture or pass running into a

@@ -13,78 +13,98 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![routed top level](runs/trk_top_routed.png) ![routed partition](runs/trk_part_routed.png)
 
-Both levels are routed to their GDS and **signed off**: the whole sign-off
-command gave SIGNOFF PASS for the partition (28 checks, commit aecd990) and
-for the top with the partition placed four times (30 checks, commit ce06cbe):
-testbench on RTL and both netlists, coverage, mutants, equivalence,
-crossings, timing in every mode at the slow, typical and fast corners, power,
-IR, grid, routing, antennas, DRC and LVS. The project's own checks pass on
-the same layouts. The one miss is the outline's area: the L is 8.43 mm2
-against 7.0 mm2, listed in [signoff/pending](signoff/pending). The RTL is
-frozen (see below).
+## Release 1.0
+
+The release run ([runs/release.rst](runs/release.rst), which names the
+release commit) builds both levels from a clean checkout with
+`make signoff`, which runs the project's own checks and the whole sign-off
+of each level, and then runs `signoff run --release` at each level.
+
+- The partition is **signed off**: SIGNOFF PASS, 29 checks.
+- The top is **not signed off**. Every check passes but the outline goal:
+  the L is 8.43 mm2 against the specification's 7.0 mm2 (bounding box
+  9,922,130 um2 against 8,235,300 um2), so the sign-off command gives
+  SIGNOFF OPEN, with that row in [signoff/pending](signoff/pending), and its
+  release bars fail on it.
+- The project's own checks all pass on the released layouts.
+
+The outline misses because four partitions of 1.463 mm2 at the
+specification's 62%, in two rows under an aspect of 1.2 and a 15% notch,
+give an L of about 5.8 times the partition. Three attempts (records in the
+code memory, logic area, the top's floorplan) are recorded in
+[runs/area.rst](runs/area.rst); none came near 7.0 mm2, which would need
+partitions of about 1.19 mm2.
 
 ## Targets and results
 
-Figures come from the runs recorded under [runs/](runs/), on the commit named.
-Sign-off figures are the sign-off command's, with its own extraction, at the
-slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C)
-for hold, with 5% derates and 240 ps / 50 ps of uncertainty.
+Sign-off figures come from the whole runs recorded in runs/signoff.csv
+(partition on commit 29301ef, top on 606e17e, same layouts as released),
+and the project's own checks' figures from the same layouts; the release
+run repeats them from a clean checkout. Sign-off figures are the sign-off command's, with its own
+extraction, at the slow corner (1.08 V, 125 C) for setup and the fast corner
+(1.32 V, -40 C) for hold, with 5% derates and 240 ps / 50 ps of uncertainty.
+Figures that rest on the SRAMs' typical-only power are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells, all levels | about 131,000 | 125,431 synthesized (4 x 27,696 + 14,647); 155,299 placed (4 x 33,750 + 20,299) | sign-off aecd990, ce06cbe |
-| LANES (2 to 5) | nearest 131,000 cells | 3 (48 channels) | [runs/sizing.rst](runs/sizing.rst), caab80b |
-| flip-flops | 8,700 per partition | 6,906 per partition, 2,875 at the top | chain check, 7270f84 |
-| die, bounding box | | 3,449.28 x 2,876.58 um; partition 1,131.84 x 1,292.76 um | floorplan, 986ee67 |
-| L area with SRAMs | 7.0 mm2 | 8.43 mm2 (**missed**, listed) | [runs/top_route.rst](runs/top_route.rst), 986ee67 |
-| outline aspect, notch | about 1.2, about 15% | 1.20, 15.0% | floorplan check, 7270f84 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [runs/trk_part_signoff_3.rst](runs/trk_part_signoff_3.rst), aecd990 |
-| partition setup / hold, every mode | 0 ns | +0.573 ns / +0.043 ns | partition sign-off, aecd990 |
-| partition utilization | 62% | 61.7% of the core less SRAMs (69.7% with them) | partition sign-off, aecd990 |
-| partition skew, clock slew | 0.8 ns, 150 ps | 0.134 ns, 62 ps | partition sign-off, aecd990 |
-| partition coverage, mutants | 90%, 85% / 70% | 99.7% lines, 99.1% branches; 93% / 95% | partition sign-off, aecd990 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | [runs/trk_top_signoff_1.rst](runs/trk_top_signoff_1.rst), ce06cbe |
-| top setup / hold, every mode | 0 ns | +0.130 ns slow / +0.077 ns fast | top sign-off, ce06cbe |
-| top DRC, LVS, antennas, router | clean | clean | top sign-off, ce06cbe |
-| top static IR at the workload | 1.2% | 0.89% (estimate: partitions by their recorded power) | top sign-off, ce06cbe |
-| top power at the workload | | 168 mW, partitions included | top sign-off, ce06cbe |
-| top skew, clock slew | 0.8 ns, 150 ps | 0.306 ns, 54 ps | top sign-off, ce06cbe |
-| top coverage, mutants | 90%, 85% / 70% | 99.9% lines, 99.6% branches; 87% / 95% | top sign-off, ce06cbe |
-| replay pass interval | 8,192 cycles | 8,192 | testbench workload, edfcb51 |
-| memory test, all 16 SRAMs | 40,000 cycles | 11,609 (RTL and both netlists) | testbench mbist, edfcb51 |
-| testbench runs | all pass | 11 of 11 on RTL and both netlists, 19 s on RTL | sign-off bench and gatesim, edfcb51 |
+| cells, all levels | about 131,000 | 125,422 synthesized (4 x 27,696 + 14,638); 155,465 placed (4 x 33,750 + 20,465) | sign-off 29301ef, 606e17e |
+| LANES (2 to 5) | nearest 131,000 cells | 3 (48 channels); the bench passes at 2, 3, 4 and 5 | [runs/sizing.rst](runs/sizing.rst); `tb/run_lanes.sh` |
+| flip-flops | 8,700 per partition | 6,906 per partition, 2,875 at the top | sign-off 29301ef, 606e17e |
+| L area with SRAMs | 7.0 mm2 | 8.43 mm2 (**missed**, listed) | [runs/area.rst](runs/area.rst) |
+| top bounding box (goal) | 8,235,300 um2 | 9,922,130 um2, 3,449.28 x 2,876.58 um (**missed**, listed) | top sign-off 606e17e |
+| partition outline (goal) | 1,463,300 um2 | 1,463,197 um2, 1,131.84 x 1,292.76 um | partition sign-off 29301ef |
+| outline aspect, notch | about 1.2, about 15% | 1.20, 15.0% | floorplan check |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition sign-off 29301ef |
+| partition setup / hold, every mode | 0 ns | +0.573 ns / +0.043 ns | partition sign-off 29301ef |
+| partition utilization | 62% | 61.7% of the core less SRAMs (69.7% with them) | partition sign-off 29301ef |
+| partition skew, clock slew, port skew | 0.8 ns, 150 ps | 0.134 ns, 62 ps, 0.069 ns | partition sign-off 29301ef |
+| partition coverage, mutants | 90%, 85% / 70% | 99.7% lines, 99.1% branches; 93% / 95% | partition sign-off 29301ef |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the outline goal fails | [runs/trk_top_signoff_2.rst](runs/trk_top_signoff_2.rst), 606e17e |
+| top setup / hold, every mode | 0 ns | +0.141 ns slow / +0.119 ns fast | top sign-off 606e17e |
+| top DRC, LVS, antennas, router | clean | clean | top sign-off 606e17e |
+| top static IR at the workload | 1.2% | 0.60% (estimate: partitions by their recorded power) | top sign-off 606e17e |
+| top power at the workload | | 168 mW, partitions included (estimate) | top sign-off 606e17e |
+| top skew, clock slew, port skew | 0.8 ns, 150 ps | 0.228 ns, 60 ps, 0.105 ns | top sign-off 606e17e |
+| top coverage, mutants | 90%, 85% / 70% | 99.9% lines, 99.6% branches; 87% / 95% | top sign-off 606e17e |
+| replay pass interval | 8,192 cycles | 8,192 | testbench workload |
+| memory test, all 16 SRAMs | 40,000 cycles | 11,609 (`mbist`); from the PDL 10,812 in two groups, 5,375 all at once (`tap_pdl`); RTL and both final netlists | sign-off bench and gatesim |
+| testbench runs | all pass | 12 of 12 on RTL and on both levels' netlists | sign-off bench and gatesim |
 | setup and hold uncertainty | 240 ps, 50 ps | in every SDC | constraints |
-| skew per domain, both levels flat | 0.8 ns | clk 0.351 ns slow, 0.139 ns fast, every mode | skew script, 7270f84 |
-| flat timing across the hierarchy | 0 ns | setup +0.118 ns, hold +0.053 ns (router's nominal extraction) | flat timing script, 7270f84 |
-| static IR at scan shift and memory test | 0.4% partition, 1.2% top | shift 0.05% / 0.51%; memory test groups 0.20% / 1.13% (estimates) | IR script, 7270f84 |
-| hold buffers | under 2% of cell area | 0.35% partition, 0.39% top | hold-buffer script, 7270f84 |
-| chains | 16, within 2%, at most 3,000 | 3 x 2,302 per partition and 4 x 718 to 719 at the top, 2 lockups | chain check, 7270f84 |
-| scan shift, final netlists | every chain | 3 and 16 chains shifted | shift simulation, 7270f84 |
-| TopMetal2 spacing (TM2.bR) | 5 um | 10 um, no violation | TopMetal2 script, 7270f84 |
+| skew per domain, both levels flat | 0.8 ns | clk 0.445 ns slow, 0.200 ns fast, every mode | skew script |
+| flat timing across the hierarchy | 0 ns | setup +0.114 ns, hold +0.021 ns; kit's extraction at each corner, every mode | flat timing script |
+| static IR, scan shift and memory test | 0.4% partition, 1.2% top | shift 0.03% / 0.45%; memory test groups 0.21% / 0.93% (estimates) | IR script, kit's layer resistance |
+| hold buffers | under 2% of cell area | 0.35% partition, 1.07% top | hold-buffer script |
+| chains | 16, within 2%, at most 3,000 | 3 x 2,302 per partition, 4 x 718 to 719 at the top, 2 lockups | chain check |
+| scan shift, final netlists | every chain | 3 and 16 chains, read from the chain file | shift simulation |
+| TopMetal2 spacing (TM2.bR) | 5 um | 10 um, no violation | TopMetal2 script |
 
-## Status
+## Open items and known weaknesses
 
-Open and known weaknesses:
+- The L is 8.43 mm2 against 7.0 mm2, and the top's bounding box
+  9,922,130 um2 against its goal of 8,235,300 um2, so the top is not signed
+  off ([signoff/pending](signoff/pending), [runs/area.rst](runs/area.rst)).
+- The top's power and IR figures rest on the partitions' recorded power and
+  the memory test loads on the SRAMs' typical power: estimates.
+- The STIL and ICL/PDL files were checked by the project's own readers and
+  by use in simulation (scan shift from the chain file, memory test from
+  the PDL's vectors), not by a commercial test tool; the capture procedures
+  were not simulated.
+- `tap_update_ir` cannot see at the ports which edge updates the
+  instruction; the TAP's unit bench checks it inside.
+- The TAP's unit bench run `clocks` fails (its `aclk` check does not allow
+  for the gate opening during the core reset); it stays in as a listed miss.
+- Mutant survivors and coverage holes are listed in
+  [doc/verification.rst](doc/verification.rst); the two SRAM fault models are
+  near copies of each other.
 
-- The L is 8.43 mm2 against the specification's 7.0 mm2. The four
-  partitions alone take 5.85 mm2, and an outline of aspect 1.2 with a 15%
-  notch that meets the middle band leaves the top about 2.6 mm2 for
-  1.45 mm2 of content ([doc/floorplan.rst](doc/floorplan.rst)).
-- Timing sign-off reads the partitions through their Liberty views; the
-  project's flat timing script covers both levels' wires at once, with the
-  router's nominal extraction, so its slack is an estimate against sign-off's
-  12% heavier slow-corner wires.
-- The SRAMs lead their registers by 0.29 to 0.37 ns at the slow corner; the
-  first snapshot pair is 0.01 ns short of the plan's 0.3 ns. Sign-off times
-  the SRAM paths with these leads.
-- The memory test's IR figures rest on the SRAMs' typical Liberty and the
-  top's on the partitions' recorded power, so they are estimates; a memory
-  test of all 16 SRAMs at once would drop 1.39% at the top, over its 1.2%,
-  which is why the engines run in two groups of eight.
-- The TAP updates on the rising edge that leaves Update-DR, not on the
-  falling edge of IEEE 1149.1; the testbench refuses LANES = 2; mutant
-  survivors and coverage holes are listed in
-  [doc/verification.rst](doc/verification.rst).
+## Hand-off
+
+`make handoff` builds each level's GDS, LEF, Liberty and SPEF per corner,
+netlist, SDC per mode, and the scan chain definitions (STIL and a chain
+file). The TAP and the memory test are described in IEEE 1687 ICL and PDL in
+[dft/](dft/). [doc/integration.rst](doc/integration.rst) gives what the chip
+needs: views, outline and pins, supply and its IR share, clocks, resets and
+the test modes.
 
 ## Building and testing
 
@@ -92,33 +112,36 @@ The test command, run by `.ci/run` on every landing, is
 
     make check
 
-It lints the RTL, runs the reference model's tests and the script tests, the
-sign-off command's design, bench, coverage and mutant checks at both levels,
-both levels' flows to their final stage, the floorplan and chain checks,
-early sign-off, equivalence, four-state simulation, skew, hold buffers and
-the hand-off views, and ends with a line `N passed, M failed`.
+It lints the RTL, runs the reference model's tests, the script tests and
+the bench at every `LANES` value, the sign-off command's design, bench,
+coverage and mutant checks at both levels, both levels' flows to their final
+stage, the floorplan and chain checks, early sign-off, equivalence,
+four-state simulation, skew, hold buffers and the hand-off views, and ends
+with a line `N passed, M failed`.
 
 `make signoff` first runs the project's own checks on the finished layouts
 of both levels (floorplan, chains, scan shift through every chain on the
-final netlists, equivalence, four-state simulation, skew per domain and mode,
-hold-buffer area, flat timing across the hierarchy, static IR at the scan
-shift and memory test loads, TopMetal2 spacing), then the whole sign-off of
-the partition and of the top. The memory test on the final netlists is the
-`mbist` run of the sign-off command's gate-level check. `make handoff` builds
-each level's GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode
-(see [doc/integration.rst](doc/integration.rst)). Build output goes to
-`build/`, best made a link to a folder under /var/cache.
+final netlists from the chain file, equivalence, four-state simulation, skew
+per domain and mode, hold-buffer area, flat timing across the hierarchy at
+every corner, static IR at the scan shift and memory test loads, TopMetal2
+spacing), then the whole sign-off of the partition and of the top
+(`SIGNOFF_OPTIONS=--record` writes their figures to runs/signoff.csv). The
+memory test on the final netlists is the `mbist` and `tap_pdl` runs of the
+sign-off command's gate-level check. Build output goes to `build/`, best
+made a link to a folder under /var/cache.
 
-The project needs the machine's `signoff` command (the project's sign-off), the
-IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout and OpenROAD, and the
-synthesis, layout, simulation and equivalence tools that
-[tools/README.rst](tools/README.rst) names with their versions and steps.
+The project needs the machine's `signoff` command (the project's sign-off),
+the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Python 3 and
+OpenROAD, and the synthesis, layout, simulation and equivalence
+tools that [tools/README.rst](tools/README.rst) names with their versions and
+steps.
 
 ## RTL freeze
 
-The RTL is frozen at commit ba9f968: its last change made the replay
-assertion wait for a clock edge in reset, which gate-level simulation asked
-for, and left both netlists unchanged. From here an RTL change needs a reason
+The RTL is frozen at commit 2aa3b3d. Its last change moved the TAP's update
+stages to the falling edge of `tck` in Update-IR and Update-DR, as IEEE
+1149.1 specifies, since the chip's TAP reaches this one by daisy chain; both
+levels were laid out again on it. From here an RTL change needs a reason
 from a report, a review or a failing test.
 
 ## Layout of the repository
@@ -128,10 +151,12 @@ from a report, a review or a failing test.
 | rtl/ | SystemVerilog RTL, one module a file |
 | model/ | reference model (SystemVerilog package) |
 | tb/ | self-checking top-level testbench |
-| tests/ | unit benches, model tests, scan and four-state tests |
+| tests/ | unit benches, model tests, scan and four-state tests, test inputs (tests/cases) |
+| dft/ | ICL of the TAP and its instruments, PDL of the memory test |
 | constraints/ | SDC per level and mode |
 | flow/ | layout scripts, one a stage, and their settings |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
+| scripts/ | chain, STIL, TAP-vector and check scripts |
 | signoff/ | sign-off configuration per level, locked limits, pending list |
-| doc/ | specification, interface, integration notes, design review |
+| doc/ | specification, interface, floorplan, scan chains, verification, integration notes, design review |
 | runs/ | run table, run records, layout pictures |
