@@ -60,5 +60,5 @@ check-chains:
 	python3 scripts/check_chains.py --build $(BUILD) --stage place
 	python3 -m unittest -q tests/scan/test_check_chains.py
 
-check-chains-final:
+check-chains-final: $(BUILD)/trk_part/final/trk_part.odb $(BUILD)/trk_top/final/trk_top.odb
 	python3 scripts/check_chains.py --build $(BUILD) --stage final
