@@ -51,8 +51,12 @@ OWN_CHECKS := check-floorplan check-chains-final check-shift equivalence foursta
 own-checks: $(OWN_CHECKS)
 
 # SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv.
+# The layouts and views are made first, in a make of their own, because the
+# power checks take the databases that stand when make reads its files.
 SIGNOFF_OPTIONS ?=
-signoff: own-checks
+signoff:
+	$(MAKE) --no-print-directory flow-trk_part flow-trk_top handoff
+	$(MAKE) --no-print-directory own-checks
 	signoff run signoff/trk_part.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/trk_part
 	signoff run signoff/trk_top.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/trk_top
 
