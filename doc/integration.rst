@@ -34,9 +34,10 @@ file under ``build/trk_top/``            content and source
 
 The last two are in the repository; the others are built. The partition's
 views are built the same way under ``build/trk_part/``, for a chip that
-would time or check the partitions flat. Figures that rest on the SRAMs'
-typical Liberty (power, static IR) are estimates: the kit gives the SRAMs'
-timing at all three corners but their power only as typical values.
+would time or check the partitions flat. Power and static IR figures are
+computed at the typical corner, the memory test loads from the SRAMs' mean
+read and write power, and the top's with the partitions' recorded power, so
+they are estimates.
 
 Outline and pins
 ----------------
@@ -83,8 +84,9 @@ the taps. The table gives the released layouts' drops, each the worse of
 the two rails, and what is left of the 2% for the chip's grid up to the
 taps once the sum of the two levels is taken 1.25 times. The workload is
 sign-off's (a replay pass during full tracking, from the testbench's
-activity); the others are the project's own IR check, and the memory test
-loads rest on the SRAMs' typical power, so they are estimates. The memory
+activity, 168 mW); the others are the project's own IR check (scan shift
+86 mW, the memory test groups 168 and 145 mW at the top). All rest on
+typical-corner power and are estimates. The memory
 test of all 16 SRAMs at once drops 1.10% at the top and is not one of the
 specification's loads.
 
@@ -128,7 +130,10 @@ reset              least length                            what it resets
 =================  ======================================  ==============================
 
 Both are asserted asynchronously and released through two-flop
-synchronizers. Either can be asserted alone and at any time. The first AXI
+synchronizers. Either can be asserted alone and at any time. With
+``scan_mode`` at 1, ``rst_n`` reaches every flip-flop directly, the TAP's
+included, and ``tap_tck`` and ``tap_trst_n`` are not used; the test
+procedures hold them at 0. The first AXI
 transfer is accepted in the second ``aclk`` cycle after ``rst_n`` is
 released.
 

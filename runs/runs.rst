@@ -37,4 +37,7 @@ fc8b420     trk_top   global route  +0.130     n/a       +0.013     90          
 4a6aea3     trk_top   routed        +0.066     0         +0.048     10          0      8.43 (L)     trk_top_signoff_2.rst
 29301ef     trk_part  sign-off      +0.573     0         +0.043     0           0      1.463 die    signoff.csv
 6c90b7e     trk_top   routed        +0.114     0         +0.101     17          0      8.43 (L)     trk_top_signoff_2.rst
+606e17e     trk_top   sign-off      +0.141     0         +0.119     n/a         0      8.43 (L)     trk_top_signoff_2.rst
+1dc6fb4     trk_part  release       +0.573     0         +0.043     n/a         0      1.463 die    release.rst
+1dc6fb4     trk_top   release       +0.141     0         +0.119     n/a         0      8.43 (L)     release.rst
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

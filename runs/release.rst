@@ -1,0 +1,99 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 1dc6fb4. It was cloned into an empty folder, with
+an empty build folder, and ``make signoff`` was run there once: it built
+both levels from synthesis to GDS and their hand-off views, ran the
+project's own checks, and then the whole sign-off of the partition and of
+the top. ``signoff run --release`` followed at each level in the same
+checkout. The layouts equal those recorded before (DEF and GDS of both
+levels byte for byte), so the figures equal those of runs/signoff.csv, which
+the record check confirmed at both levels. The release runs noted that the
+kit's extra DRC rules are not run for a release of over 10,000 cells.
+
+Verdicts
+--------
+
+==========  ======================================  =========================================
+level       make signoff (whole run)                ``signoff run --release``
+==========  ======================================  =========================================
+trk_part    SIGNOFF PASS, 29 checks                 SIGNOFF PASS, 29 checks
+trk_top     SIGNOFF OPEN, 29 checks pass, goals     SIGNOFF FAIL, 29 checks pass, goals fail
+            open                                    (nothing may be open in a release)
+==========  ======================================  =========================================
+
+The partition is signed off and released. The top is not: its bounding box
+misses the outline goal, the one item of signoff/pending that the sign-off
+command judges. The lock check is not applicable in a clone outside the
+project's workspace, which has no locked copy beside it; it passed in the
+workspace's runs of both levels (29301ef, 606e17e).
+
+::
+
+    trk_part, make signoff
+    PASS  slack        78 of 78 items passed, 140 s
+    PASS  gatesim      22 of 22 items passed, 291 s
+    PASS  ir           2 of 2 items passed, 401 s
+    PASS  mutants      2 of 2 items passed, 412 s
+    PASS  lvs          10 of 10 items passed, 470 s
+    PASS  drc          3 of 3 items passed, 1032 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS trk_part: 29 passed; not applicable: lock, frozen, rebuilt,
+    levels, faults
+
+    trk_top, make signoff
+    PASS  slack        87 of 87 items passed, 94 s
+    PASS  gatesim      24 of 24 items passed, 216 s
+    PASS  ir           2 of 2 items passed, 418 s
+    PASS  lvs          12 of 12 items passed, 552 s
+    PASS  mutants      2 of 2 items passed, 837 s
+    PASS  drc          3 of 3 items passed, 856 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+          fail die_area_um2: 9.9221e+06 (at most 8.2353e+06)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN trk_top (not signed off): 29 passed; open: goals
+
+    trk_top, signoff run --release
+    FAIL  goals        2 of 3 items passed, 0 s
+    SIGNOFF FAIL trk_top (not signed off): 29 passed; failed: goals
+
+Own checks
+----------
+
+All passed, in this order, on the layouts just built:
+
+=====================  ==================================================================
+check                  result
+=====================  ==================================================================
+floorplan              both levels pass (utilization, keep-outs, pin sides, macro
+                       orientation, layers)
+chains                 3 x 2,302 per partition, 4 x 718 to 719 at the top, 2 lockups,
+                       spread 0.00% and 0.14%
+STIL                   3 and 16 chains (6,906 and 30,491 cells), structure passes
+scan shift             3 and 16 chains of the final netlists, from the chain file
+equivalence            both routed netlists proved equal to the RTL
+four-state             715 and 597 checks, none unknown, RTL and netlists
+skew, flat             clk 0.445 ns slow, 0.200 ns fast, every mode (limit 0.8 ns)
+hold cells             0.35% and 1.07% of the cell area (limit 2%)
+flat timing            every mode at slow, typ and fast: setup +0.114 ns, hold +0.021 ns
+static IR              top 0.45% shift, 0.93% and 0.84% memory test groups; partition
+                       0.03% and 0.21% (estimates; shares 1.2% and 0.4%)
+TopMetal2 spacing      10 um, no violation of 5 um
+=====================  ==================================================================
+
+Open items
+----------
+
+==============================  ===================================================================
+item                            figure and cause
+==============================  ===================================================================
+``l_area``                      8.43 mm2 against 7.0 mm2: four partitions of 1.463 mm2 at 62% in
+                                two rows under an aspect of 1.2 and a 15% notch give an L of about
+                                5.8 times the partition (runs/area.rst)
+``trk_top:goals:die_area_um2``  9,922,130 um2 against 8,235,300 um2, the same cause
+==============================  ===================================================================
+
+The top is therefore not signed off; every other check of both levels
+passes.

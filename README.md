@@ -15,17 +15,20 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ## Release 1.0
 
-The release run ([runs/release.rst](runs/release.rst), which names the
-release commit) builds both levels from a clean checkout with
-`make signoff`, which runs the project's own checks and the whole sign-off
-of each level, and then runs `signoff run --release` at each level.
+Release 1.0 is commit 1dc6fb4. From a clean checkout with an empty build
+folder, `make signoff` built both levels to GDS and their views, ran the
+project's own checks and the whole sign-off of each level, and
+`signoff run --release` followed at each level
+([runs/release.rst](runs/release.rst)). The layouts are byte for byte those
+recorded in runs/signoff.csv.
 
-- The partition is **signed off**: SIGNOFF PASS, 29 checks.
-- The top is **not signed off**. Every check passes but the outline goal:
-  the L is 8.43 mm2 against the specification's 7.0 mm2 (bounding box
-  9,922,130 um2 against 8,235,300 um2), so the sign-off command gives
-  SIGNOFF OPEN, with that row in [signoff/pending](signoff/pending), and its
-  release bars fail on it.
+- The partition is **signed off**: SIGNOFF PASS, 29 checks, in the whole
+  run and in the release run.
+- The top is **not signed off**. Its 29 other checks pass, but the outline
+  goal fails: the L is 8.43 mm2 against the specification's 7.0 mm2
+  (bounding box 9,922,130 um2 against 8,235,300 um2). The whole run gives
+  SIGNOFF OPEN with that row in [signoff/pending](signoff/pending), and the
+  release run SIGNOFF FAIL, since nothing may be open in a release.
 - The project's own checks all pass on the released layouts.
 
 The outline misses because four partitions of 1.463 mm2 at the
@@ -43,7 +46,7 @@ and the project's own checks' figures from the same layouts; the release
 run repeats them from a clean checkout. Sign-off figures are the sign-off command's, with its own
 extraction, at the slow corner (1.08 V, 125 C) for setup and the fast corner
 (1.32 V, -40 C) for hold, with 5% derates and 240 ps / 50 ps of uncertainty.
-Figures that rest on the SRAMs' typical-only power are estimates.
+Power and IR figures rest on typical-corner models and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -83,8 +86,9 @@ Figures that rest on the SRAMs' typical-only power are estimates.
 - The L is 8.43 mm2 against 7.0 mm2, and the top's bounding box
   9,922,130 um2 against its goal of 8,235,300 um2, so the top is not signed
   off ([signoff/pending](signoff/pending), [runs/area.rst](runs/area.rst)).
-- The top's power and IR figures rest on the partitions' recorded power and
-  the memory test loads on the SRAMs' typical power: estimates.
+- The top's power and IR figures rest on the partitions' recorded power, and
+  the memory test loads on the SRAMs' mean read and write power at the
+  typical corner: estimates.
 - The STIL and ICL/PDL files were checked by the project's own readers and
   by use in simulation (scan shift from the chain file, memory test from
   the PDL's vectors), not by a commercial test tool; the capture procedures
