@@ -19,11 +19,12 @@ endif
 database = $(if $(filter unclear,$(call check_stage,$(1))),$(CHECKS)/unclear.odb,$(BUILD)/$(1)/$(call check_stage,$(1))/$(1).odb)
 timing_inputs = $(CHECKS)/timing/$(1)/$(call check_stage,$(1))
 
-# Extraction and timing take a fixed thread count. laypnr runs no more threads
-# than it has cores, so the count is that of the three cores of CHECK_CPUS.
-timing_threads := 3
+# Every check takes as many threads as CHECK_CPUS has cores. Extraction and
+# timing need a fixed count as well, to repeat exactly.
+check_threads := 3
+timing_threads := $(check_threads)
 
-check_env = CPUS=$(CHECK_CPUS) THREADS=$(THREADS) LANES=$(LANES) BUILD=$(BUILD) MODES="$(MODES)"
+check_env = CPUS=$(CHECK_CPUS) THREADS=$(check_threads) LANES=$(LANES) BUILD=$(BUILD) MODES="$(MODES)"
 
 .PHONY: equivalence fourstate check-skew check-hold-buffers check-flat-timing
 

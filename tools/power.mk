@@ -1,5 +1,6 @@
 POWER := $(BUILD)/power
 POWER_CPUS ?= 12-14
+power_threads := 3
 POWER_SECONDS ?= 1800
 POWER_LOADS := shift mbist_first mbist_second mbist_all
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -55,7 +56,7 @@ $(POWER)/$(1)/shift/files.f: $(power_netlists_$(1)) $(power_chains_$(1)) scripts
 $(POWER)/$(1)/shift/activity.saif: $(POWER)/$(1)/shift/files.f
 	rm -f $$@
 	timeout $(POWER_SECONDS) taskset -c $(POWER_CPUS) poppy sim -f $$< --top scan_shift_tb --seed 1 \
-		--threads $(THREADS) --two-state=random:1 $(power_modules_$(1)) --activity $$@.new \
+		--threads $(power_threads) --two-state=random:1 $(power_modules_$(1)) --activity $$@.new \
 		--activity-scope scan_shift_tb.dut --activity-from $(SHIFT_SETTLE) >$$(@D)/sim.log 2>&1
 	grep -q "^scan shift: [0-9]* chains passed" $$(@D)/sim.log
 	mv $$@.new $$@
@@ -66,7 +67,7 @@ $(POWER)/$(1)/$(2).rpt: $(POWER)/$(1)/database.sha flow/checks/ir_drop.tcl flow/
 		$(if $(filter shift,$(2)),$(POWER)/$(1)/shift/activity.saif) \
 		$(if $(filter trk_top,$(1)),$(POWER)/trk_part/$(2).rpt)
 	rm -f $$@
-	BUILD=$(BUILD) THREADS=$(THREADS) LEVEL=$(1) LOAD=$(2) DATABASE=$(power_database_$(1)) OUT=$$@ \
+	BUILD=$(BUILD) THREADS=$(power_threads) LEVEL=$(1) LOAD=$(2) DATABASE=$(power_database_$(1)) OUT=$$@ \
 		SAIF=$(POWER)/$(1)/shift/activity.saif PARTITION_RESULT=$(POWER)/trk_part/$(2).rpt \
 		timeout $(POWER_SECONDS) taskset -c $(POWER_CPUS) laypnr -exit flow/checks/ir_drop.tcl \
 		>$(POWER)/$(1)/$(2).log 2>&1

@@ -1,13 +1,14 @@
-# Every run is pinned to the cores in CPUS and takes THREADS threads.
+# Synthesis and drawing are pinned to the cores in CPUS, and synthesis takes
+# THREADS threads. A level's layout runs on its own cores, as many as it has
+# threads (flow/flow.mk).
 THREADS ?= 4
-CPUS ?= 8-11
+CPUS ?= 0-3
 
 SYNTHESIS := taskset -c $(CPUS) gatesyn tools/synth.tcl
-PLACE_ROUTE := taskset -c $(CPUS) laypnr -exit
 DRAW := QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit
 
 # $(call synthesize,LEVEL,SDC,FOLDER,FILES)
 synthesize = $(SYNTHESIS) $(1) $(LANES) $(3) $(2) $(THREADS) $(4) >$(3)/synth.log 2>&1
 
-# $(call place_route,SCRIPT,LOG)
-place_route = $(PLACE_ROUTE) $(1) >$(2) 2>&1
+# $(call place_route,LEVEL,SCRIPT,LOG)
+place_route = taskset -c $(layout_cpus_$(1)) laypnr -exit $(2) >$(3) 2>&1
