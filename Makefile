@@ -13,7 +13,7 @@ lint:
 
 model:
 	@mkdir -p $(BUILD)/model
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module trk_model_tb \
+	taskset -c $(CPUS) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module trk_model_tb \
 		-Mdir $(BUILD)/model/obj -f tests/model/trk_model.f >$(BUILD)/model/build.log 2>&1
 	$(BUILD)/model/obj/Vtrk_model_tb | tee $(BUILD)/model/run.log | tail -1
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/model/run.log

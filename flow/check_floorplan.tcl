@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/settings/$level.tcl
-source flow/settings/sizes.tcl
+source $::env(SIZES)
 read_libraries slow
 read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/$level/place/$level.odb"}]
 

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/settings/trk_top.tcl
-source flow/settings/sizes.tcl
+source $::env(SIZES)
 
 read_lefs
 read_libraries slow

@@ -1,9 +1,15 @@
 include tools/tools.mk
 
+# LANES = 3 is the released configuration; LANES = 2 builds the 32-channel
+# derivative in a folder and with sizes of its own.
 LANES ?= 3
+derivative := $(filter-out 3,$(LANES))
 layout_threads_trk_part := 4
 layout_threads_trk_top := 8
-BUILD ?= build
+layout_cpus_trk_part ?= 0-3
+layout_cpus_trk_top ?= 0-7
+BUILD ?= build$(if $(derivative),/lanes$(LANES))
+SIZES := flow/settings/sizes$(if $(derivative),_lanes$(LANES)).tcl
 LEVELS := trk_part trk_top
 CORNERS := slow typ fast
 
@@ -28,10 +34,11 @@ script_grid = flow/grid_$(subst trk_,,$(1)).tcl
 script_global_place = flow/global_place$(if $(filter trk_top,$(1)),_top).tcl
 script_scan_stitch = $(wildcard flow/scan_stitch.tcl)
 script_place = flow/place.tcl
-# Layouts repeat exactly only at a fixed thread count, so each level has its own.
-flow_env = BUILD=$(BUILD) LEVEL=$(1) SDC=constraints/$(1)_func.sdc THREADS=$(layout_threads_$(1))
+# Layouts repeat exactly only at a fixed thread count, so each level has its
+# own, and runs on as many cores.
+flow_env = BUILD=$(BUILD) SIZES=$(SIZES) LEVEL=$(1) SDC=constraints/$(1)_func.sdc THREADS=$(layout_threads_$(1))
 
-.PHONY: FORCE synth place views reports check-floorplan pictures sizes
+.PHONY: FORCE synth place views reports check-floorplan pictures sizes estimate
 FORCE:
 
 # A step runs again only when the content of its inputs changes: its stamp
@@ -54,13 +61,13 @@ $(BUILD)/$(1)/report/inputs.sha: FORCE $(BUILD)/$(1)/place/$(1).odb flow/common.
 	$$(call stamp,report)
 
 $(BUILD)/$(1)/report/placed_timing.rpt: $(BUILD)/$(1)/report/inputs.sha
-	$(call flow_env,$(1)) $$(call place_route,flow/report.tcl,$$(@D)/stage.log)
+	$(call flow_env,$(1)) $$(call place_route,$(1),flow/report.tcl,$$(@D)/stage.log)
 
-$(BUILD)/$(1)/check/passed: $(BUILD)/$(1)/place/$(1).odb flow/check_floorplan.tcl flow/settings/sizes.tcl \
+$(BUILD)/$(1)/check/passed: $(BUILD)/$(1)/place/$(1).odb flow/check_floorplan.tcl $(SIZES) \
 		flow/settings/$(1).tcl $($(1)_views)
 	@mkdir -p $$(@D)
 	rm -f $$@
-	$(call flow_env,$(1)) $$(call place_route,flow/check_floorplan.tcl,$$(@D)/check.log)
+	$(call flow_env,$(1)) $$(call place_route,$(1),flow/check_floorplan.tcl,$$(@D)/check.log)
 	touch $$@
 
 $(BUILD)/$(1)/picture/$(1).png: $(BUILD)/$(1)/place/$(1).odb flow/image.tcl
@@ -80,13 +87,13 @@ endef
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: FORCE \
 		$(BUILD)/$(1)/$(after_$(2))/$(1).$(if $(filter floorplan,$(2)),v,odb) \
-		flow/common.tcl flow/settings/$(1).tcl flow/settings/sizes.tcl $($(1)_constraints) \
+		flow/common.tcl flow/settings/$(1).tcl $(SIZES) $($(1)_constraints) \
 		$(call script_$(2),$(1)) $($(1)_views)
 	$$(call stamp,$(2))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 ifneq ($(call script_$(2),$(1)),)
-	$(call flow_env,$(1)) $$(call place_route,$(call script_$(2),$(1)),$$(@D)/stage.log)
+	$(call flow_env,$(1)) $$(call place_route,$(1),$(call script_$(2),$(1)),$$(@D)/stage.log)
 else
 	cp $(BUILD)/$(1)/$(after_$(2))/$(1).odb $(BUILD)/$(1)/$(after_$(2))/$(1).def $$(@D)/
 endif
@@ -101,11 +108,15 @@ $(foreach level,$(LEVELS),$(foreach stage,floorplan scan_swap grid global_place 
 $(BUILD)/trk_part/views/trk_part.lef: $(BUILD)/trk_part/views/trk_part_slow.lib
 
 # The top's abstract, cut back to the L (see flow/lef_outline.tcl).
-$(BUILD)/trk_top/views/trk_top.lef: $(BUILD)/trk_top/views/trk_top_slow.lib flow/lef_outline.tcl flow/settings/sizes.tcl
-	tclsh flow/lef_outline.tcl $(BUILD)/trk_top/views/trk_top_box.lef flow/settings/sizes.tcl >$@
+$(BUILD)/trk_top/views/trk_top.lef: $(BUILD)/trk_top/views/trk_top_slow.lib flow/lef_outline.tcl $(SIZES)
+	tclsh flow/lef_outline.tcl $(BUILD)/trk_top/views/trk_top_box.lef $(SIZES) >$@
 
 views: $(trk_top_views) $(BUILD)/trk_top/views/trk_top.lef
 
 # sizes from the synthesis areas of both levels; the result is committed
 sizes: $(BUILD)/trk_part/synth/trk_part.v $(BUILD)/trk_top/synth/trk_top.v
-	tclsh flow/size.tcl $(BUILD) >flow/settings/sizes.tcl
+	tclsh flow/size.tcl $(BUILD) >$(SIZES)
+
+# the outline from the partition's cells placed at global route
+estimate: $(BUILD)/trk_part/groute/trk_part.odb $(BUILD)/trk_top/synth/trk_top.v
+	tclsh flow/size.tcl $(BUILD) groute

@@ -63,7 +63,7 @@ define routed_view_rules
 $(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/$(1).odb flow/abstract.tcl flow/common.tcl \
 		$($(1)_constraints) $($(1)_views)
 	@mkdir -p $$(@D)
-	$(call flow_env,$(1)) CORNER=$(2) $$(call place_route,flow/abstract.tcl,$$(@D)/$(2).log)
+	$(call flow_env,$(1)) CORNER=$(2) $$(call place_route,$(1),flow/abstract.tcl,$$(@D)/$(2).log)
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call routed_view_rules,$(level),$(corner)))))
 
@@ -74,7 +74,7 @@ define handoff_rules
 $(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final/$(1).odb flow/handoff.tcl flow/common.tcl \
 		$(wildcard constraints/$(1)_*.sdc) constraints/trk_common.sdc $($(1)_views)
 	@mkdir -p $$(@D)
-	$(call flow_env,$(1)) MODE=$(2) $$(call place_route,flow/handoff.tcl,$$(@D)/$(2).log)
+	$(call flow_env,$(1)) MODE=$(2) $$(call place_route,$(1),flow/handoff.tcl,$$(@D)/$(2).log)
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES_ALL),$(eval $(call handoff_rules,$(level),$(mode)))))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).v \
