@@ -83,6 +83,21 @@ partitions of about 1.30 mm2 (0.58 mm2 of cells, 17% less) and 1.8 mm2 for
 the top. The three attempts to close this gap, and why each fell short, are
 recorded in runs/area.rst. The miss stays listed with its figure.
 
+Derivative at LANES = 2
+-----------------------
+
+A derivative of 32 channels (``LANES`` = 2) would shrink only the
+partitions. Its outline follows from the partition's cells placed at global
+route, at 62%, by ``flow/size.tcl`` with the stage named (``make LANES=2
+estimate``). The east column then keeps the widths that the routed top
+needed as floors: 316 um west of the snapshot SRAMs for the band's nets
+that turn south, 222 um west of the chip SRAMs for the south pins, and the
+band of 250 um. The strip alone holds the column at 1,115.5 um, the
+released width. With the partition measured at 0.522 mm2 of placed cells
+(25,792 cells), the L comes to 7.13 mm2 with a bounding box of
+8,390,148 um2 (est.), over both limits, so the derivative is not built.
+The estimate and what limits it are recorded in runs/derivative.rst.
+
 Partition
 ---------
 

@@ -1,4 +1,4 @@
-set build [lindex $argv 0]
+lassign $argv build placed_stage
 
 # Every flop is swapped for its scan twin after the floorplan, which adds a
 # sixth to the cells of a register-heavy level, so the flops count at their
@@ -39,12 +39,34 @@ set channel 0.030
 set gap 0.020
 set sram_halo 0.010
 
+# Routing floors of the east column, from the routed top: west of the
+# snapshot SRAMs a strip of 316 um where about 770 of the band's nets turn
+# south, and west of the chip SRAMs 222 um for the south pins (150 um
+# overflowed Metal2). The top's own halo is 15 um.
+set snapshot_width 0.78448
+set chip_width 0.41664
+set top_halo 0.015
+set strip 0.316
+set pin_span 0.222
+set column_floor [expr {max($snapshot_width + $top_halo + $strip, 2 * $chip_width + 3 * $top_halo + $pin_span)}]
+
 lassign [areas $build/trk_part/synth/cells.rpt] part_cells part_srams
 lassign [areas $build/trk_top/synth/cells.rpt] top_cells top_srams
 
 # partition: placed cells over the core less its SRAMs come to the utilization
 # once the tree and repairs have added their share
 set part_core [expr {$allowance * $part_cells / $utilization + $part_srams}]
+
+# With a stage named, the partition's cells are those that the stage placed,
+# and they take no allowance.
+set part_placed ""
+if {$placed_stage ne ""} {
+    set log [read [open $build/trk_part/$placed_stage/stage.log]]
+    set found [regexp -all -inline {Movable instances area: ([0-9.]+) um\^2} $log]
+    if {![llength $found]} { error "$build/trk_part/$placed_stage/stage.log: no placed area" }
+    set part_placed [expr {[lindex $found end] / 1e6}]
+    set part_core [expr {$part_placed / $utilization + $part_srams}]
+}
 
 # top content: its own cells at the same utilization, and its SRAMs with halos
 set snapshot [expr {0.78448 + 2 * $sram_halo}]
@@ -58,7 +80,7 @@ set top_content [expr {$allowance * $top_cells / $utilization + 4 * $snapshot * 
 # the notch reaches down to the foot of that row, and the middle band grows
 # until the band and the east block hold the top's content.
 proc outline {part_core band} {
-    global part_margin top_margin channel gap aspect notch_share
+    global part_margin top_margin channel gap aspect notch_share column_floor
     set low 0.3
     set high 3.0
     for {set i 0} {$i < 60} {incr i} {
@@ -69,7 +91,8 @@ proc outline {part_core band} {
         set width [expr {$aspect * $height}]
         set notch_h [expr {$top_margin + $h + $gap}]
         set notch_w [expr {$notch_share * $width * $height / $notch_h}]
-        set f [expr {$top_margin + 2 * $w + $channel + $gap + $notch_w - $width}]
+        set f [expr {max($top_margin + 2 * $w + $channel + $gap + $notch_w - $width, \
+            2 * $top_margin + 2 * $w + $channel + $column_floor - $width)}]
         if {$f > 0} { set low $h } else { set high $h }
     }
     list $w $h $width $height $notch_w $notch_h
@@ -99,7 +122,11 @@ set notch_x [expr {max([snap [expr {$width - $notch_w}] 0.48], $north_row + [sna
 set notch_y [snap [expr {$height - $notch_h}] 3.78]
 set notch_share [expr {($top_w - $notch_x) * ($top_h - $notch_y) / ($top_w * $top_h)}]
 
-puts "# made by flow/size.tcl from the synthesis areas, so rerun that rather than edit this"
+if {$part_placed eq ""} {
+    puts "# made by flow/size.tcl from the synthesis areas, so rerun that rather than edit this"
+} else {
+    puts "# made by flow/size.tcl from the partition's cells placed at $placed_stage, so rerun that rather than edit this"
+}
 puts [format "# trk_part: cells with scan flops %.3f mm2, SRAMs %.3f mm2, core %.3f mm2" $part_cells $part_srams $part_core]
 puts [format "# trk_top: cells with scan flops %.3f mm2, SRAMs %.3f mm2, content with halos %.3f mm2" \
     $top_cells $top_srams $top_content]
@@ -107,6 +134,22 @@ puts [format "# L: %.3f x %.3f mm less a notch of %.3f x %.3f mm (%.1f%%), %.2f 
     [expr {$top_w / 1e3}] [expr {$top_h / 1e3}] [expr {($top_w - $notch_x) / 1e3}] [expr {($top_h - $notch_y) / 1e3}] \
     [expr {100 * $notch_share}] [expr {($top_w * $top_h - ($top_w - $notch_x) * ($top_h - $notch_y)) / 1e6}] \
     [expr {($top_w * $top_h - ($top_w - $notch_x) * ($top_h - $notch_y)) / 1e6 - 7.0}]]
+
+# the east column and its floors, as the top's floorplan packs it
+if {$part_placed ne ""} {
+    set column [expr {$top_w - 2 * $margin_x - 2 * $part_w - [snap $channel 0.48]}]
+    set column_h [expr {$notch_y - 2 * $margin_y}]
+    set halo [expr {$top_halo * 1e3}]
+    set snapshot_stack [expr {2 * (2 * $halo + 2 * 191.34 + 60)}]
+    set chip_stack [expr {2 * $halo + 2 * 118.78 + 60}]
+    puts [format "# trk_part: %.3f mm2 of cells placed at %s, outline %.2f x %.2f um (%.3f mm2)" \
+        $part_placed $placed_stage $part_w $part_h [expr {$part_w * $part_h / 1e6}]]
+    puts [format "# east column %.2f x %.2f um: strip %.1f um (floor %.0f), south pin span %.1f um (floor %.0f), %.1f um between the SRAM groups" \
+        $column $column_h [expr {$column - $snapshot_width * 1e3 - $halo}] [expr {$strip * 1e3}] \
+        [expr {$column - 2 * $chip_width * 1e3 - 3 * $halo}] [expr {$pin_span * 1e3}] \
+        [expr {$column_h - $snapshot_stack - $chip_stack}]]
+    puts [format "# bounding box %.0f um2 (goal 8235300), aspect %.3f" [expr {$top_w * $top_h}] [expr {$top_w / $top_h}]]
+}
 puts [format "set part_width %.2f" $part_w]
 puts [format "set part_height %.2f" $part_h]
 puts [format "set top_width %.2f" $top_w]
