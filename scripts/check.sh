@@ -13,6 +13,7 @@ export CHECK_STAGE_trk_top=$top_stage
 steps=(
   lint
   model
+  unit
   test-scripts
   lanes
   function-trk_part

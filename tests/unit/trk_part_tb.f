@@ -1,3 +1,4 @@
+-f sim/kit_models.f
 model/trk_model_pkg.sv
 rtl/trk_sync.sv
 rtl/trk_clock_gate.sv

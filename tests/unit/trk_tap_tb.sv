@@ -353,8 +353,10 @@ module trk_tap_tb;
     end
   end
 
-  // aclk rises on a clk edge exactly when aclk_phase was high before it,
-  // or on every clk edge while scan_en is high
+  // aclk rises on a clk edge exactly when aclk_phase was high before it, or
+  // on every clk edge while scan_en is high or the core reset is asserted.
+  // The edge on which the synchronizer releases the reset is still one of the
+  // reset's, because the gate took its enable while rst_core_n was low.
   bit      clock_checks;
   realtime clk_rise_time;
   realtime aclk_rise_time;
@@ -379,9 +381,11 @@ module trk_tap_tb;
     logic phase_before;
     logic scan_en_before;
     logic out_of_reset;
+    logic edge_expected;
     phase_before   = aclk_phase;
     scan_en_before = scan_en;
     out_of_reset   = rst_core_n;
+    edge_expected  = phase_before || scan_en_before || !out_of_reset;
     if (clock_checks && out_of_reset && out_of_reset_last && phase_before === phase_last) begin
       errors++;
       $error("aclk_phase did not toggle");
@@ -389,10 +393,11 @@ module trk_tap_tb;
     phase_last        = phase_before;
     out_of_reset_last = out_of_reset;
     #1;
-    if (clock_checks && (aclk_rise_time == clk_rise_time) != (phase_before || scan_en_before)) begin
+    if (clock_checks && (aclk_rise_time == clk_rise_time) !== edge_expected) begin
       errors++;
-      $error("aclk edge %s with aclk_phase %b and scan_en %b",
-             aclk_rise_time == clk_rise_time ? "present" : "missing", phase_before, scan_en_before);
+      $error("aclk edge %s with aclk_phase %b, scan_en %b and rst_core_n %b",
+             aclk_rise_time == clk_rise_time ? "present" : "missing", phase_before, scan_en_before,
+             out_of_reset);
     end
   end
 
@@ -853,6 +858,21 @@ module trk_tap_tb;
     @(posedge clk);
     #0.1;
     check(aclk_phase === 1'b1, "aclk_phase not high in the second cycle after reset");
+
+    // core reset asserted while clk is low, in a cycle that ends without an
+    // aclk edge, so that only the reset can open the gate for the next edge
+    @(posedge clk);
+    #0.1;
+    if (aclk_phase) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    #1.5;
+    rst_n = 1'b0;
+    repeat (9) @(posedge clk);
+    #1.7;
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
     reset_release_check(1'b1);
     repeat (20) @(posedge clk);
     check(tck === tap_tck, "tck is not tap_tck");
