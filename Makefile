@@ -45,7 +45,7 @@ check:
 # The project's own checks on the finished layouts of both levels come first,
 # then the sign-off command at each level, the partition first. Each own check
 # stops the run where it fails.
-OWN_CHECKS := check-floorplan check-chains-final check-shift equivalence fourstate check-skew \
+OWN_CHECKS := check-floorplan check-chains-final check-shift check-capture equivalence fourstate check-skew \
 	check-hold-buffers check-flat-timing check-ir check-tm2
 
 own-checks: $(OWN_CHECKS)

@@ -384,5 +384,98 @@ the wrong direction, on a cell on two chains, and on a missing
 ``load_unload`` or ``test_setup``. It covers the part of IEEE 1450 that the
 generator writes, and no STIL reader of a test tool has read the files.
 
-Neither the simulation nor the checks see timing. Capture, fault coverage and
-test patterns are checked by none of them.
+Neither the simulations nor the checks see timing. Fault coverage and test
+patterns are checked by none of them.
+
+Capture simulation
+------------------
+
+``make check-capture`` runs the procedures of each level's STIL file on the
+final netlists that the shift simulation uses, and checks that a capture
+leaves in the chains what the netlist computes in one clock from the loaded
+state. ``scripts/capture_files.py`` first writes the bench's view of the level
+into ``build/capture/LEVEL/stil``. Every port of the netlist is connected to
+the bench, and the generator fails where a port and the STIL's signals differ
+in name or direction. Each ``ScanChain`` must match its chain in the chain
+file by ports, ``ScanLength``, the order of ``ScanCells`` and the places that
+its annotations give the lockup latches and falling-edge flip-flops. The
+masked cells are those that the annotations list as taking SRAM read data.
+``test_setup``, ``load_unload`` and ``capture`` are then written out as tasks
+of the bench, with one assignment or strobe for each event of the waveform
+table in force, so that periods, edges and pin settings are those of the file.
+A statement, event or data character that the generator cannot run makes it
+fail.
+
+The bench (``tests/scan/scan_capture_tb.sv``) draws a random bit for every
+rising-edge flip-flop of the chains and random data for the inputs, for two
+patterns. For each pattern it first makes a reference state. It sets the
+inputs as the table below gives, deposits the bits into every flip-flop of
+the chains, pulses ``clk`` once (4 ns low, then the rising edge) and reads
+every flip-flop. A falling-edge flip-flop is given the bit of the flip-flop
+after it, which it holds after a load. The reference takes these settings
+from the specification (section Scan) and not from the STIL file, so that a
+wrong procedure shows as a difference.
+
+===========================  ===============================================
+input                        reference value
+===========================  ===============================================
+``rst_n``, ``scan_mode``     1
+``scan_en``                  0
+``tap_tck``, ``tap_trst_n``  0 (top only)
+``scan_in``                  0
+every other input but clk    the pattern's data, which ``capture`` also
+                             applies to ``pi``
+===========================  ===============================================
+
+The bench then sets all inputs unknown and runs the STIL procedures in order:
+``test_setup``, then ``load_unload`` and ``capture`` for each pattern, and a
+last ``load_unload`` that unloads the second pattern. Every unloaded bit that
+is not masked is compared with the reference bit of its cell. The simulator
+runs in four states, so the SRAM contents start unknown. At the top
+``u_clk_rst.aclk_phase`` is loaded 1 in the first pattern and 0 in the
+second, so that the ``aclk`` registers are seen both capturing and holding.
+The run fails on a wrong bit, on an unknown reference bit of a cell that is
+not masked, on a chain with no bit compared, and when the capture changes no
+bit at all. It also prints, for each pattern and each clock that the chain
+annotations name, how many registers the capture changed.
+
+The figures are from the final netlists as released, with seed 1 on two
+threads. The masked bits are the SRAM read registers of the table of chains,
+for each of the two patterns. The run times are those of five runs, which
+varied with the load of the machine.
+
+========  ======  =============  ======  ==================  ============
+level     chains  bits compared  masked  changed by capture  run time
+========  ======  =============  ======  ==================  ============
+trk_part  3       13,556         256     506                 7 to 9 s
+trk_top   16      59,190         1,792   3,429               235 to 429 s
+========  ======  =============  ======  ==================  ============
+
+At the top the capture changed 2 of the 95 ``aclk`` registers in the pattern
+with ``aclk_phase`` loaded 1 and none in the pattern with it loaded 0.
+
+``make check-capture`` also runs two wrong copies of the partition's
+``capture`` procedure, which ``capture_files.py --wrong NAME`` writes into
+``build/capture/trk_part/NAME``. Each must fail on wrong bits, and a copy that
+fails to build or run does not count.
+
+====================  ===============================================  ================
+copy                  change to ``capture``                            wrong bits
+====================  ===============================================  ================
+``late_scan_en``      ``scan_en`` is 1 in the conditions and falls in  6,623 of 13,556
+                      a vector after the pulse
+``reset_in_capture``  ``rst_n`` is 0 in the conditions and rises in    6,564 of 13,556
+                      the vector that measures the outputs
+====================  ===============================================  ================
+
+The check compares each netlist with itself, so it tests the procedures, the
+chain view and the masks, and not the logic. It does not cover these:
+
+- ``launch_capture`` and ``launch_capture_aclk``, whose second and third
+  pulses would need the cells fed by the SRAM read registers masked as well,
+  and the STIL file does not list them
+- the outputs that ``capture`` measures, for which the bench has no expected
+  values (it counts the strobes)
+- the value that a falling-edge flip-flop captures, which no unload shows
+- the lockup latches, which are not deposited and feed only scan inputs
+- timing, since the netlists run without delays

@@ -10,6 +10,29 @@ sys.path.insert(0, BENCH)
 from run_shift import LIBERTY, SRAMS, chain_file, write_bench_chains  # noqa: E402
 
 
+def write_file_list(out, level, bench, netlists):
+    """Cell models and file list of a scan bench in OUT; returns what went wrong, or None."""
+    for path in netlists:
+        if not os.path.exists(path):
+            return f"no netlist {path}"
+
+    # cell models from the typical Liberty; the clock gate comes from the bench folder
+    cells = os.path.join(out, "cells.v")
+    with open(os.path.join(out, "cells.log"), "w") as log:
+        script = f"read_liberty -ignore_miss_func {LIBERTY}; write_verilog -noattr {cells}"
+        code = subprocess.run(["yosys", "-q", "-p", script], stdout=log, stderr=subprocess.STDOUT).returncode
+    if code != 0 or not os.path.exists(cells):
+        return "the cell models were not written"
+
+    defines = ["+define+FUNCTIONAL"]
+    if level == "trk_top":
+        defines.append("+define+SCAN_TOP")
+    sources = [bench, os.path.join(BENCH, "sg13g2_slgcp_1.v"), cells, *SRAMS, *map(os.path.abspath, netlists)]
+    with open(os.path.join(out, "files.f"), "w") as handle:
+        handle.write("\n".join([*defines, f"+incdir+{out}", *sources]) + "\n")
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Writes the file list of the scan shift bench for netlists written from a layout.",
@@ -31,27 +54,10 @@ def main():
         print(f"shift files: no chains: {error}")
         return 1
 
-    for path in args.netlist:
-        if not os.path.exists(path):
-            print(f"shift files: no netlist {path}")
-            return 1
-
-    # cell models from the typical Liberty; the clock gate comes from the bench folder
-    cells = os.path.join(out, "cells.v")
-    with open(os.path.join(out, "cells.log"), "w") as log:
-        script = f"read_liberty -ignore_miss_func {LIBERTY}; write_verilog -noattr {cells}"
-        code = subprocess.run(["yosys", "-q", "-p", script], stdout=log, stderr=subprocess.STDOUT).returncode
-    if code != 0 or not os.path.exists(cells):
-        print("shift files: the cell models were not written")
+    error = write_file_list(out, args.level, os.path.join(BENCH, "scan_shift_tb.sv"), args.netlist)
+    if error:
+        print(f"shift files: {error}")
         return 1
-
-    defines = ["+define+FUNCTIONAL"]
-    if args.level == "trk_top":
-        defines.append("+define+SCAN_TOP")
-    sources = [os.path.join(BENCH, "scan_shift_tb.sv"), os.path.join(BENCH, "sg13g2_slgcp_1.v"), cells,
-               *SRAMS, *map(os.path.abspath, args.netlist)]
-    with open(os.path.join(out, "files.f"), "w") as handle:
-        handle.write("\n".join([*defines, f"+incdir+{out}", *sources]) + "\n")
     print(f"shift files: {len(shifts)} chains, longest {max(shifts)} cycles, {out}/files.f")
     return 0
 
