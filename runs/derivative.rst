@@ -33,6 +33,9 @@ outline at 62%                  1,131.84 x 1,292.76    993.12 x 1,179.36 um,
                                 um, 1.463 mm2          1.171 mm2 (est.)
 ==============================  =====================  =====================
 
+The placed partition is drawn in runs/trk_part_lanes2_placed.png
+(``flow/image.tcl`` on the placed DEF, reduced to 300 pixels wide).
+
 The synthesized counts exclude the two SRAMs. The clock tree and repair
 added 6.4% to the placed cell area between placement and global route
 (0.490 to 0.522 mm2), against 4.3% at ``LANES`` = 3. The plan's 24,300
