@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${OUT:-$root/build/bench/lanes}
 seed=${1:-1}
 sizes="2 3 4 5"
+runs="lanes workload dr6"
 cd "$root" || exit 2
 
 # trk_top places trk_part without a parameter, so each size is built from a copy of the
@@ -48,12 +49,15 @@ for lanes in $sizes; do
 done
 [ "$broken" -eq 0 ] || exit 2
 
+# one process a size, which makes its runs in turn
 start=$(date +%s)
 pids=""
 for lanes in $sizes; do
   dir=$out/lanes$lanes
-  "$dir/obj/Vtrk_tb" +test=lanes +seed="$seed" +lanes="$lanes" +period_ns=8 \
-    > "$dir/lanes.log" 2>&1 &
+  for run in $runs; do
+    "$dir/obj/Vtrk_tb" +test="$run" +seed="$seed" +lanes="$lanes" +period_ns=8 \
+      > "$dir/$run.log" 2>&1
+  done &
   pids="$pids $!"
 done
 for pid in $pids; do
@@ -62,18 +66,22 @@ done
 echo "runs took $(($(date +%s) - start)) s"
 
 failed=0
+total=0
 for lanes in $sizes; do
-  log=$out/lanes$lanes/lanes.log
-  last=$(grep -v '^- ' "$log" | grep -v '^%Error' | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    verdict=pass
-  else
-    verdict=FAIL
-    failed=$((failed + 1))
-  fi
-  errors=$(grep -c '^ERROR' "$log")
-  records=$(grep '^summary' "$log" | sed 's/^summary: //')
-  printf 'lanes %s  %-4s  %4d errors  %s\n' "$lanes" "$verdict" "$errors" "$records"
+  for run in $runs; do
+    log=$out/lanes$lanes/$run.log
+    total=$((total + 1))
+    last=$(grep -v '^- ' "$log" | grep -v '^%Error' | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+      verdict=pass
+    else
+      verdict=FAIL
+      failed=$((failed + 1))
+    fi
+    errors=$(grep -c '^ERROR' "$log")
+    records=$(grep '^summary' "$log" | sed 's/^summary: //')
+    printf 'lanes %s  %-8s  %-4s  %4d errors  %s\n' "$lanes" "$run" "$verdict" "$errors" "$records"
+  done
 done
-echo "$(($(echo $sizes | wc -w) - failed)) passed, $failed failed"
+echo "$((total - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -784,9 +784,21 @@ module trk_tb;
     end
   end
 
-  // channel plans
-  int e1_channels[2] = '{0, 9};
-  int late_channels[4] = '{2, 3, 6, 10};
+  // channel plans of the workload, from the size
+  int e1_channels[2];
+  int late_channels[$];
+
+  // An even and an odd channel run E1, so that both code SRAMs of a partition, which hold the
+  // even and the odd channels, are read. Slots 2 and 3 of lane 0 and slot 2 of every other lane
+  // start late.
+  function automatic void plan_workload();
+    int coded_lanes;
+    coded_lanes = lanes < 4 ? lanes : 4;
+    e1_channels = '{0, 4 * coded_lanes - 3};
+    late_channels = '{2, 3};
+    for (int l = 1; l < lanes; l++)
+      late_channels.push_back(4 * l + 2);
+  endfunction
 
   function automatic bit is_late(int c);
     foreach (late_channels[k])
@@ -818,15 +830,16 @@ module trk_tb;
     return total > 32'hFFFF ? 32'hFFFF : total;
   endfunction
 
-  // whether a carrier phase read lies on the channel's path between two samples
-  function automatic bit phase_near(int p, int c, logic [27:0] value, int lo, int hi);
+  // whether a register read lies on the channel's path between two samples
+  function automatic bit read_near(int p, int c, logic [4:0] offset, logic [31:0] value, int lo,
+                                   int hi);
     chan_cand walker;
     walker = tracker(p, c).cands[0].copy();
     if (walker.next > lo)
       return 1'b0;
     void'(walker.run_to(lo, 1'b0));
     for (int s = lo; s <= hi && s < samples.size(); s++) begin
-      if (walker.m.carrier_phase == value)
+      if (walker.m.read_register(offset) == value)
         return 1'b1;
       walker.step();
     end
@@ -1202,15 +1215,6 @@ module trk_tb;
         finish_run();
       end
       size_channels(4 * lanes);
-    endtask
-
-    // some channel plans need more channels than two lanes give
-    task need_channel(input int highest, input string run);
-      if (highest < channels)
-        return;
-      fail($sformatf("%s places channel %0d, which a partition of %0d lanes lacks", run, highest,
-                     lanes));
-      finish_run();
     endtask
 
     task chan_write(input int p, input int c, input logic [4:0] offset,
@@ -1729,7 +1733,7 @@ module trk_tb;
 
     // The second pass ends into a stopped stream, behind tracking records of every lane, and a
     // third pass follows it back to back. Lane 0 records reach the stream first, so the round
-    // robin then offers lane 1 and lane 2 before the result that waits beside them, and the third
+    // robin then offers the other lanes before the result that waits beside them, and the third
     // pass ends while the second one's result still fills the holding register.
     task passes_into_stopped_stream(input int b, input int second_pass);
       trk_replay_start_t start;
@@ -1737,6 +1741,7 @@ module trk_tb;
       logic [31:0] value;
       int held_results;
       int waiting_records;
+      int lane_held[];
       foreach (late_channels[k])
         for (int p = 0; p < 4; p++) begin
           lead = second_pass + (late_channels[k] < 4 ? 900 : 1300) - samples.size();
@@ -1759,15 +1764,26 @@ module trk_tb;
       ready_mode = 0;
       wait_irq(IRQ_PASS_DONE, 12000, "second pass done");
       wait_cycles(40);
+
+      // the results wait beside late records of every lane
       held_results = 0;
       waiting_records = 0;
       for (int p = 0; p < 4; p++) begin
         reg_read(part_base(p) + REG_RPL_CTRL, value);
         held_results += value[1];
+        check(value[1], $sformatf("bench: partition %0d no longer holds the second pass's result",
+                                  p));
+        lane_held = new[lanes];
         foreach (late_channels[k]) begin
           reg_read(chan_addr(p, late_channels[k], REG_STATUS), value);
           waiting_records += value[1];
+          lane_held[late_channels[k] / 4] += value[1];
         end
+        check(lane_held[0] < 2, $sformatf("bench: no late record of lane 0 has left partition %0d",
+                                          p));
+        for (int l = 1; l < lanes; l++)
+          check(lane_held[l] > 0,
+                $sformatf("bench: no late record of lane %0d waits in partition %0d", l, p));
       end
       $display("note: %0d results and %0d tracking records of the late channels wait in the stopped stream",
                held_results, waiting_records);
@@ -1786,7 +1802,7 @@ module trk_tb;
       logic [27:0] rate;
       watchdog_cycles = 90000;
       start_run();
-      need_channel(10, "workload");
+      plan_workload();
       program_key();
 
       // L5 channels first, since they need no code memory; the late ones start in the second pass
@@ -2482,20 +2498,22 @@ module trk_tb;
       watchdog_cycles = 60000;
       ready_mode = 2;
       start_run();
-      need_channel(8, "dr6");
       watchdog_cycles = 30000 + 3000 * channels;
       program_key();
+
+      // the last lane and the channel before it start late, and E1 runs on channel 0 and on the
+      // odd channel two below them, one in each code SRAM
       late = channels - 5;
       for (int p = 0; p < 4; p++)
         for (int c = 0; c < late; c++)
-          if (c == 0 || c == 5)
+          if (c == 0 || c == late - 2)
             e1_near_epoch(p, c, e1_fast_rate(), random_range(24, 64), 1500);
           else
             chan_near_epoch(p, c, l5_fast_rate(), random_range(24, 64));
       wait_settled(4000);
 
-      // the last five channels reach their first epoch in the memory test, two of them after a
-      // chip of constant samples that drives their accumulators to a limit
+      // the late channels reach their first epoch in the memory test, but for two whose chip of
+      // constant samples drives their accumulators to a limit, which ends after the test
       for (int p = 0; p < 4; p++)
         for (int c = late; c < channels; c++)
           if (c > late || p < 2)
@@ -2544,8 +2562,8 @@ module trk_tb;
       chip_check(2, 1, random_below(128));
       chip_check(2, 1, random_below(128));
       for (int p = 0; p < 4; p++) begin
-        e1_near_epoch(p, 7, e1_fast_rate(), random_range(24, 64), 600);
-        chan_near_epoch(p, 8, l5_fast_rate(), random_range(24, 64));
+        e1_near_epoch(p, late, e1_fast_rate(), random_range(24, 64), 600);
+        chan_near_epoch(p, late + 1, l5_fast_rate(), random_range(24, 64));
       end
       wait_settled(4000);
       window_rounds();
@@ -2988,7 +3006,7 @@ module trk_tb;
       // a running channel: reads see a state near the read, state writes are ignored
       for (int p = 0; p < 4; p++) begin
         reg_read(chan_addr(p, 1, REG_CARR_PHASE), value);
-        check(phase_near(p, 1, value[27:0], ar_sample - 6, r_sample + 2) && value[31:28] == 0,
+        check(read_near(p, 1, REG_CARR_PHASE, value, ar_sample - 6, r_sample + 2),
               $sformatf("CARR_PHASE of running channel %0d.1 reads %08h, no state near the read",
                         p, value));
         chan_write(p, 1, REG_CARR_PHASE, random32());
@@ -2996,6 +3014,23 @@ module trk_tb;
         chan_write(p, 1, REG_CHIP, random32());
         chan_write(p, 1, REG_LFSR, random32());
         chan_write(p, 0, REG_CHIP, random32());
+      end
+
+      // The snapshot records show the ignored phase and chip writes, but not the code generator,
+      // so it is read back once the model has passed the writes. The generator loads only in a
+      // cycle that steps the channel to a new chip, so it is written several times, in both
+      // aclk cycles of a sample.
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 8; k++) begin
+          chan_write(p, 1, REG_LFSR, random32());
+          wait_cycles(2 * (k % 2));
+        end
+      wait_cycles(64);
+      for (int p = 0; p < 4; p++) begin
+        reg_read(chan_addr(p, 1, REG_LFSR), value);
+        check(read_near(p, 1, REG_LFSR, value, ar_sample - 6, r_sample + 2),
+              $sformatf("LFSR of running channel %0d.1 reads %08h after an ignored write", p,
+                        value));
       end
 
       // bus reads of the code memory against the lanes' reads
