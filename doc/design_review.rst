@@ -267,3 +267,79 @@ record of the area attempts (runs/area.rst).
        write enable cannot be tested.
      - high
      - Against full scan; not allowed.
+
+Review of a resizing proposal
+-----------------------------
+
+After release 1.0, setting ``LANES`` by the placed cell count (about
+117,700 placed cells at ``LANES`` = 2 against 155,465 at 3) was proposed.
+A reviewer who had no part in it was given the requirements, the plan and
+the released records, and worked cases through it. The proposal was
+withdrawn: ``LANES`` stays 3, and a derivative at ``LANES`` = 2 is offered
+only if its estimate fits the outline. The estimate did not fit, so the
+derivative was not built (runs/derivative.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - ruling
+     - covered by
+   * - RZ-1
+     - At ``LANES`` = 2 the bench runs ``workload`` and ``dr6`` place
+       channels up to 10 and 8 and fail, while ``workload`` alone prints
+       ``FIGURE replay_cycles``, gives the power activity and catches one
+       of the top's 26 mutants.
+     - high
+     - Both runs are planned for 4 x ``LANES`` channels within the same
+       twelve runs, and coverage and mutants are measured at both sizes.
+     - Both runs place their channels by lane and slot; ``tb/run_lanes.sh``
+       passes ``lanes``, ``workload`` and ``dr6`` at ``LANES`` = 2 to 5 in
+       ``make check``. At ``LANES`` = 3 the sign-off command's function
+       groups keep release 1.0's figures. On a copy at ``LANES`` = 2 the
+       partition passes them, and the top misses its mutant bar with 25 of
+       30 against 26 (Verification, Results), a miss of the
+       derivative, which was not built.
+   * - RZ-2
+     - The rule L = 5.8 P holds only while the east column exceeds the top's
+       content. At a partition of 1.15 mm2 the content sets the L at about
+       6.85 to 6.9 mm2, and a partition 4% over its estimate reaches
+       7.0 mm2.
+     - medium
+     - The derivative's outline is estimated from the measured partition,
+       with the east column holding the top's content.
+     - ``make LANES=2 estimate`` on the partition laid out to global route:
+       0.522 mm2 of placed cells, 2% over the plan's partition, L 7.13 mm2
+       (runs/derivative.rst).
+   * - RZ-3
+     - The narrower east column leaves too little of the strip where about
+       770 band nets turn south (316 um routed), between the SRAM groups,
+       and for the 191 south pins (222 um); a column at the routed width
+       gives an L of about 7.04 mm2 and a box of 8.28 mm2.
+     - high
+     - The estimate keeps the routed strip and pin span as floors, or a
+       repacked SRAM stack replaces them, before any layout.
+     - ``flow/size.tcl`` holds the floors and reports the strip, pin span
+       and room between the SRAM groups; the estimate with them is 7.13 mm2
+       and 8,390,148 um2, no repacked stack replaced them, and the
+       derivative was not built. The floorplan check judges a built outline.
+   * - RZ-4
+     - Two lanes come near 131,000 placed cells only because a lane is
+       about 1.7 times its estimate, so the change gives up 16 channels to
+       meet an estimate and the outline, which the plan forbids.
+     - high
+     - Upheld. ``LANES`` stays 3 as counted at the first synthesis; the
+       planned size is corrected to the measured one.
+     - ``rtl/trk_part.sv`` keeps ``LANES`` = 3, and ``make signoff`` of
+       release 1.1 rebuilt the released layouts byte for byte
+       (runs/release.rst).
+   * - RZ-5
+     - The adoption test, "nearer 131,000 than 155,465", accepts any total
+       under 143,232 and names no stage for the count.
+     - medium
+     - Withdrawn with the proposal. Counts name their stage.
+     - The derivative's record counts cells at synthesis, placement and
+       global route, each named, with fill cells left out.

@@ -59,17 +59,21 @@ bits 3:0. The channel loops, the channel models, the record tables, the
 channel addresses and every expectation that depends on the size then use
 4 x ``LANES`` channels a partition. ``CAPS`` must show 4 partitions and
 16 x ``LANES`` channels with its reserved bits zero, and ``LANES`` must be 2
-to 5. Any other value ends the run with ``BENCH FAIL``. ``workload`` and
-``dr6`` place channels up to 10 and 8 and end with ``BENCH FAIL`` and that
-reason at 2 lanes. Channels 16 and up have no code memory, so the bench
-gives them no code and plans them on L5 only.
+to 5. Any other value ends the run with ``BENCH FAIL``. Channels 16 and up
+have no code memory, so the bench gives them no code and plans them on L5
+only. ``workload`` and ``dr6`` place their channels by lane and slot
+(Runs), so that their plans keep their purpose at every size. Both track E1
+on an even and an odd channel, whose codes the design keeps in different
+code SRAMs (Open points).
 
 The ``lanes`` run is a short directed test for any size: tracking with an
 epoch in each lane, a snapshot record from every channel, and a replay pass.
 ``tb/run_lanes.sh`` builds the bench at ``LANES`` = 2, 3, 4 and 5 (from
 copies of the partition's RTL with the parameter's default changed, since
-the top places the partitions without an override) and runs it at each;
-``+lanes=N`` fails the run if ``CAPS`` gives another size.
+the top places the partitions without an override) and makes ``lanes``,
+``workload`` and ``dr6`` at each, with seed 1 or the seed given. It prints a
+line a run and fails when a build or a run fails. ``+lanes=N`` fails the run
+if ``CAPS`` gives another size.
 
 Since the size comes from the design, the ``axi`` run checks it against the
 map: partition ``CAPS`` must give the same size, and the offset of the first
@@ -161,21 +165,26 @@ the specification, or of the interface description where marked.
 ==========  ==============================================================  ========================================
 run         content                                                         sections
 ==========  ==============================================================  ========================================
-workload    every channel tracking (0 and 9 on E1, the rest on L5) from     Channel processing, Snapshots, Chip
-            near an epoch, the E1 channels loaded and started while a       regeneration, Replay passes, Dump
-            capture runs, code memory reads against lane reads, chip        stream, interface Dump records and
-            commands for both halves of every partition, two passes of one  Requests that meet
-            buffer back to back while chips are made and read and a second
-            capture runs, and ``FIGURE replay_cycles`` from
-            ``RPL_INTERVAL``. Channels 2, 3, 6 and 10 of each partition
-            start in the second pass, and a third pass follows it back to
-            back. The stream stops from 800 samples into the second pass
-            until after the third ends, so that the second pass's results
-            wait beside tracking records of all three lanes, those of lane
-            0 having reached the stream first, and the third pass ends
-            with the holding registers still full. The third pass starts
-            with ``p0`` a multiple of 32 and a chip advance at its first
-            sample, so that the chip words move on at once
+workload    every channel tracking from near an epoch, E1 on channel 0 and  Channel processing, Snapshots, Chip
+            on slot 1 of the last lane with code memory (5 at               regeneration, Replay passes, Dump
+            ``LANES`` = 2, 9 at 3, 13 at 4 and 5), so that both code SRAMs  stream, interface Dump records and
+            are read, and the rest on L5, the E1 channels loaded and        Requests that meet
+            started while a capture runs, code memory reads against lane
+            reads, chip commands for both halves of every partition, two
+            passes of one buffer back to back while chips are made and
+            read and a second capture runs, and ``FIGURE replay_cycles``
+            from ``RPL_INTERVAL``. Slots 2 and 3 of lane 0 and slot 2 of
+            every other lane (2, 3, 6 and 10 at ``LANES`` = 3) start in
+            the second pass, and a third pass follows it back to back. The
+            stream stops from 800 samples into the second pass until after
+            the third ends, so that the second pass's results wait beside
+            tracking records of every lane, those of lane 0 having reached
+            the stream first, and the third pass ends with the holding
+            registers still full. The run fails unless every partition
+            then holds its result, has passed a late record of lane 0 to
+            the stream and holds one of every other lane. The third pass
+            starts with ``p0`` a multiple of 32 and a chip advance at its
+            first sample, so that the chip words move on at once
 mbist       IDCODE after reset, instruction capture ``0001``, BYPASS for    Memory test, interface TAP
             an unlisted instruction and for ``1111``, ``MBIST_STAT``
             before a test, a mode 0 test and its length, ``tap_tdo`` low
@@ -216,14 +225,18 @@ dr4         the epochs of every channel of one partition in one sample      Dump
             clearing
 dr6         a memory test started through the TAP while every channel       Memory test, Resets, Channel processing
             tracks and the stream stalls at random, with L5 records
-            checked through it (the last five channels of each partition
-            have their first epoch in the test), constant samples that
-            drive two L5 channels to both limits of their accumulators,
-            ``rst_n`` in a second test, then code memory, chip memory and
-            tracking again, and the code window of every channel in four
-            rounds at one chip index, where ``c[n+2]`` of round ``k`` is
-            bit ``k`` of the channel number, so that a refresh that
-            reaches another channel shows in some round
+            checked through it (the last lane and the channel before it,
+            channels 4 x ``LANES`` - 5 and up, have their first epoch in
+            the test, but for the two that saturate, and E1 runs before it
+            on channel 0 and on channel 4 x ``LANES`` - 7, one in each
+            code SRAM), constant samples that drive two L5 channels to
+            both limits of their accumulators, ``rst_n`` in a second test,
+            then code memory, chip memory and tracking again (E1 on
+            channel 4 x ``LANES`` - 5 and L5 on the next), and the code
+            window of every channel with code memory in four rounds at one
+            chip index, where ``c[n+2]`` of round ``k`` is bit ``k`` of
+            the channel number, so that a refresh that reaches another
+            channel shows in some round
 axi         reset value, write mask and read-back of every register of the  interface AXI4-Lite, Top registers and
             map (reset values of every channel, masks of every channel      Partition registers
             of partition 0 and of one channel in each other partition),
@@ -234,9 +247,11 @@ axi         reset value, write mask and read-back of every register of the  inte
             a read presented together, 200 transfers back to back with
             random delays
 conflicts   reads of a running channel, ignored state writes to running     interface Requests that meet
-            channels, rate changes of running channels placed by the
-            snapshot records, code memory reads against lane reads, a
-            capture refused while one runs
+            channels, eight more ``LFSR`` writes to channel 1 of each
+            partition in both ``aclk`` cycles of a sample with ``LFSR``
+            read back after them, rate changes of running channels placed
+            by the snapshot records, code memory reads against lane reads,
+            a capture refused while one runs
 scan        ``scan_mode`` at 1 with ``scan_en`` at 0: ``aclk_phase`` after  Resets, Clocks, Scan, interface TAP
             each release of ``rst_n``, ``ID``, IDCODE and BYPASS with the
             TAP on ``clk``, tracking in every lane, ``rst_n`` in the
@@ -256,8 +271,9 @@ tap_pdl     the memory test as the TAP vectors retargeted from the PDL      Memo
             ``tap_update_dr`` and ``tap_update_ir``
 lanes       at the size that the build gives (``+lanes=N`` checks it):      Channel processing, Snapshots, Replay
             tracking with an epoch in every lane, a snapshot record from    passes, Sizing
-            every channel and a replay pass; run at ``LANES`` = 2 to 5 by
-            ``tb/run_lanes.sh``, outside the sign-off command's runs
+            every channel and a replay pass. ``tb/run_lanes.sh`` makes it
+            at ``LANES`` = 2 to 5, outside the sign-off command's runs,
+            together with ``workload`` and ``dr6``
 ==========  ==============================================================  ========================================
 
 Running
@@ -360,6 +376,61 @@ The bench was also built against a copy of the RTL with the partition's
 ``0x00044004``, and all eight runs passed with seed 1 in Verilator, in
 40.4 s together. At four lanes the runs therefore need about 40 s.
 
+With the plans of ``workload`` and ``dr6`` taken from ``LANES``,
+``tb/run_lanes.sh`` (seed 1) passed its twelve runs with no error. The table
+gives the cycles of each run and the late records of ``workload`` still in
+their holding registers after the second pass. It took about 2 minutes on six
+cores, 111 s of builds and 33 s of runs.
+
+=====  ======  ========  ======  ============
+LANES  lanes   workload  dr6     late records
+=====  ======  ========  ======  ============
+2      47,280  60,836    43,996  7 of 12
+3      51,984  62,532    52,016  11 of 16
+4      52,764  64,384    60,042  15 of 20
+5      53,536  66,204    63,122  19 of 24
+=====  ======  ========  ======  ============
+
+At every size all four results of the second pass were held, lane 0 of
+partition 0 had passed both of its late records to the stream and that of
+each other partition one, and every other lane still held its own. At
+``LANES`` = 3 both runs make the same bus transfers with the same random
+numbers as before, so their records and cycles did not change, and
+``workload`` has 16 more checks, those of the stopped stream. The first
+table's 62,068 and 50,688 cycles for these runs came from an earlier bench.
+In ``dr6`` at ``LANES`` = 2 and 5, read from a copy of the bench that printed
+the arrival of every record, the first records of 18 of the 20 late channels
+arrived during the memory test. Those of the two saturating channels followed
+it, since the chip before their epoch lasts 3,400 samples.
+
+The sign-off command's function groups (lock, design description, bench,
+coverage and mutants) passed at both levels on this bench at ``LANES`` = 3,
+with the figures of release 1.0:
+
+=========  =======  ========  ============  ================  ============
+level      lines    branches  mutants, all  mutants, control  bench cycles
+=========  =======  ========  ============  ================  ============
+partition  99.73%   99.08%    28 of 30      19 of 20          62,532
+top        99.875%  99.566%   26 of 30      19 of 20          62,532
+=========  =======  ========  ============  ================  ============
+
+``FIGURE replay_cycles`` was 8,192. Both levels drew the same mutants as in
+the release runs, none changed its verdict, and the mutant that only
+``workload`` catches at the top, the result taken with lane records in
+partition 3, was caught.
+
+The same groups were run on a copy of the project with the partition's
+``LANES`` default at 2 (bench cycles 60,836). The partition passed with
+99.73% of lines, 99.08% of branches and 28 of 30 and 19 of 20 mutants. The
+top passed coverage with 99.875% and 99.566% but failed its mutant check
+with 25 of 30 against the bar of 26 (19 of 20 in the control draw). Three of
+its five survivors are those of ``quiet_count``, ``mid_dump_full`` and
+``wipe_i`` in the table below. The other two are open: bit 1 of a constant
+of the accumulator limit in lane 1 of partition 0, the release run's fourth
+survivor at ``LANES`` = 3 as well, and the ``LFSR`` write condition of lane 0
+of partition 1 held true, which the ``LFSR`` writes of ``conflicts`` to
+channel 1 did not reveal.
+
 The sizing checks were seen to fail on bad input. With bit 8 of the ``CAPS``
 value flipped in a copy of the bench, ``mbist`` ended at once with
 ``CAPS reads 00043103, which gives no size of 3 to 5 lanes and 4
@@ -461,7 +532,29 @@ reset bypass inverted in scan mode                    scan       ``aclk_phase is
 core reset synchronizer left out                      conflicts  ``aclk_phase is 1 after clk edge 1 from the release``
 lane 0 taking the code bits of lane 2                 dr6        ``CHIP of channel 0.0 standing at chip 3083 reads
                                                                  00080c0b, expected 00000c0b``
+``LFSR`` written while its channel runs               conflicts  ``LFSR of running channel 0.1 reads 05721965 after an
+                                                                 ignored write``
+result-held bit of ``RPL_CTRL`` reading 0             workload   ``bench: partition 0 no longer holds the second pass's
+                                                                 result``
+holding-full bit of channel ``STATUS`` reading 1      workload   ``bench: no late record of lane 0 has left partition 0``
+chips from code SRAM 1 inverted                       workload   tracking record of channel 0.5 differs from the model
+lane 0 taking the code bits of lane 1                 dr6        ``CHIP of channel 0.0 standing at chip 1034 reads
+                                                                 0008040a, expected 0000040a``
 ====================================================  =========  ==========================================================
+
+With ``LFSR`` writes taken while the channel runs, ``conflicts`` failed in
+all four partitions with seeds 1 and 2 at ``LANES`` = 2 and 3. With a single
+``LFSR`` write a channel it had failed in two of them, since in that copy the
+write reaches the code generator only in a cycle that steps the channel to a
+new chip.
+
+The last four rows were run on builds at ``LANES`` = 2, where ``workload``
+and ``dr6`` could not run before their plans followed the size. A copy of
+the bench that started late channels in lane 0 only failed ``workload``
+there with ``bench: no late record of lane 1 waits in partition 0``.
+``tb/run_lanes.sh``, run on the copy of the RTL with lane 0 taking the code
+bits of lane 1, failed ``dr6`` at all four sizes with 16 errors each, passed
+the other eight runs and exited with 1.
 
 The sign-off command also reported that the project's open item on these
 mutants no longer fails, so that row is due to be removed.
@@ -543,6 +636,129 @@ The check was seen to fail on three bad inputs, each in a scratch copy: a
 hold uncertainty of 0.15 ns (hold -0.054 ns at the fast corner), a missing
 partition SPEF, and an SDC without clocks, which left no path constrained.
 
+Unit benches
+------------
+
+Six blocks have testbenches of their own in ``tests/unit``, each with a file
+list of the same name. They drive the block at its ports, and some also read
+its internal state. Each bench ends on a pass line of its own.
+
+================  ============  =============================================================
+bench             runs          content
+================  ============  =============================================================
+trk_aes_tb        ``+seed=1``   the AES core against a reference cipher, the vectors of
+                                FIPS-197 (Appendices B and C.1, with the round trace of C.1)
+                                and SP 800-38A (F.5.1) and every S-box input, then the chip
+                                regenerator with its chip SRAMs: random chip commands, ``CTR``
+                                written as a block starts, replay and bus reads, and the SRAM
+                                test ports
+trk_lane_tb       one           a lane with its code memory against the reference model: code
+                                load and read-back, epochs, records, the snapshot mark,
+                                restarts near an epoch, rate and phase writes while running,
+                                saturation, drops and overruns
+trk_march_tb      ``pass``,     the March C- engines on a 512x64 and a 256x32 wrapper: test
+                  ``stuck0``,   length (5,128 and 2,568 cycles), the handover rule at the macro
+                  ``stuck1``,   pins, functional access around a test, a reset and a restart
+                  ``address``   within a test, and a stuck bit at 0, at 1 and an address fault,
+                                each of which the engines must find
+trk_part_tb       one           the partition against the reference model: its registers, code
+                                memory, tracking beside replay passes, a start write at an
+                                announcement, late announcements, results waiting on a stopped
+                                stream, drops, and the memory test with a stuck read bit
+trk_tap_tb        ``tap``,      the TAP against a stub (every state, BYPASS, IDCODE,
+                  ``system``,   ``MBIST_CTRL``, the update edges, pin resets), the TAP with the
+                  ``clocks``    memory test controller and all 16 SRAMs (every mode, a stuck
+                                bit in each SRAM, resets during a test), and the clock and
+                                reset unit (``aclk``, ``tck``, both reset synchronizers, scan
+                                mode)
+trk_top_smoke_tb  one           the top: identification, error answers, a capture and two
+                                passes back to back, checked on the replay path, the chip
+                                reads, the announcements and the dump stream
+================  ============  =============================================================
+
+``make unit`` builds every bench with Verilator 5.046 and makes every run there,
+then runs each again in the event simulator, which compiles in the same step
+and simulates in four states. It runs on the cores in ``UNIT_CPUS`` (4-5 by
+default) with ``UNIT_THREADS`` threads (2), writes to ``build/unit`` and ends
+with an ``N passed, M failed`` line. A run passes only on exit status 0 with
+its bench's pass line and without a failure line (``BENCH FAIL``, a ``FAIL``
+line, a nonzero failed count, a watchdog or an error line of either
+simulator). A build error, a crash or a time-out (900 s a build, 300 s a run)
+fails it. ``make unit`` is a step of ``make check``, after ``model``. From an
+empty build folder it took 212 s, of which 195 s went to the Verilator
+builds, and 15 s with the builds in place. Every run passed in both
+simulators.
+
+The ``clocks`` run looks at every rising edge of ``clk``. An ``aclk`` edge
+must come with it exactly when, just before that edge, ``aclk_phase`` was
+high, ``scan_en`` was high or the core reset (``rst_core_n``) was asserted.
+The last case is required by the specification (Resets): ``aclk`` runs at the
+``clk`` rate while the core reset is asserted, so that every register sees
+clock edges in reset. It includes the edge on which the synchronizer releases
+the reset, because the gate takes its enable before that edge. The run
+asserts ``rst_n`` once in the high half of a ``clk`` cycle and once in the low
+half of a cycle that ends without an ``aclk`` edge, where only the reset can
+open the gate for the next edge. The check used to allow no ``aclk`` edge in
+reset, so the run failed at 605 to 637 ns on the RTL and passed with a gate
+that stays closed in reset.
+
+Every ``make unit`` also runs ``clocks`` in the event simulator against three
+copies of the clock and reset unit (``rtl/trk_clk_rst.sv``), each with one
+change that ``tests/unit/run_unit.sh`` makes in the build folder. Each run
+must fail with an ``aclk`` edge error. The target fails where such a run
+passes or fails for another reason, and where the change no longer applies to
+the RTL. The table gives the result of the check before and after it
+allowed for the reset.
+
+==========================  ============  =================================================================
+change                      check before  first error now
+==========================  ============  =================================================================
+none                        5 errors      passes
+gate closed in reset        passes        ``aclk edge missing with aclk_phase 0, scan_en 0 and rst_core_n 0``
+                                          at 605 ns
+gate released early         4 errors      the same at 637 ns, the edge that releases the reset
+test enable tied high       64 errors     ``aclk edge present with aclk_phase 0, scan_en 0 and rst_core_n 1``
+                                          at 437 ns
+==========================  ============  =================================================================
+
+The gate closed in reset takes its enable from ``aclk_phase`` alone. The gate
+released early opens in reset from the synchronizer's first stage, so that it
+closes one edge before the release. With the test enable tied high, ``aclk``
+runs at the ``clk`` rate.
+
+The target itself was seen to fail on bad input, in copies of its script.
+With the check of before, the gate closed in reset gave ``fault closed not
+caught by the clocks run``. A change whose edit no longer matched the RTL
+failed its row, a limit of 1 s ended five runs as time-outs, a missing
+source file failed the Verilator build of ``trk_march_tb`` and each of its
+runs, and a forced ``aclk`` (``+inject=aclk``) failed the ``clocks`` run with
+``aclk edge present``.
+
+The benches' own bad-input runs are not part of ``make unit``. Run by hand in
+the event simulator, each failed: ``trk_march_tb +test=handover`` (a
+functional access while the test holds the SRAM), ``trk_aes_tb +corrupt``
+(21,611 failed checks), ``trk_lane_tb +wrong_code`` (7 failed checks) and
+``trk_tap_tb +test=clocks`` with ``+inject=tdo``, ``aclk`` and ``reset``. The
+first two also failed in Verilator.
+
+Scan capture
+------------
+
+The capture check (``make check-capture``) runs the STIL file's
+``test_setup``, ``load_unload`` and ``capture`` on the final netlists of both
+levels and compares every unloaded bit with the state that the same netlist
+reaches in one clock from the loaded state deposited into its flip-flops
+(Scan chains, section Capture simulation). Only the SRAM read registers that
+the STIL file lists are masked. On the released netlists it compared 13,556
+bits in the partition and 59,190 at the top, over two patterns, with none
+wrong. It was seen to fail on two wrong copies of the partition's procedure,
+which the target runs each time and requires to fail. With ``scan_en``
+falling after the capture pulse, 6,623 bits were wrong on all three chains,
+and with ``rst_n`` low until the vector before the pulse, 6,564. Run by hand,
+the first copy also failed all 16 chains of the top with one pattern (14,497
+of 29,595 bits wrong), and a partition STIL without the SRAM annotation of
+chain 0 failed that chain on 128 unknown reference bits.
+
 Open points
 -----------
 
@@ -563,6 +779,9 @@ holes in the top window (0x000 to 0x0FF)         answer ``SLVERR``, as other off
 E1 ``CHIP`` bit 19 (``c[n+2]``)                  follows the code memory once written, so it is left out of
                                                  the read-back check, and reads 0 after reset as the register
                                                  table gives
+code SRAM that holds a channel's code            code SRAM 0 holds the even channels and code SRAM 1 the
+                                                 odd ones, as the design builds the code memory, so
+                                                 ``workload`` and ``dr6`` run E1 on one channel of each
 ``STATUS`` bit 1 with no capture running         not checked
 ``STATUS`` bits 2 and 3 while that buffer is     not checked until the capture is done
 captured
@@ -571,7 +790,12 @@ a pass command while a start register is not     the pass waits, queued, until e
 loaded                                           loaded
 records between the holding registers and the    any number may wait, so drops are checked against the
 port while the stream is stopped                 departure points that the records allow, and the
-                                                 result-held bits only against each other
+                                                 result-held bits only against each other. The plan of
+                                                 ``workload`` takes the depth of the design's stream,
+                                                 which one or two late records of lane 0 in each
+                                                 partition pass into, and the run fails with a
+                                                 ``bench:`` message where its results and late records
+                                                 do not wait as planned
 first bit of a TAP scan                          ``tap_tdo`` shows bit 0 of the captured register from the
                                                  falling edge after Capture-DR or Capture-IR (IEEE 1149.1)
 ``tap_trst_n`` while in Update-DR                a test may or may not start when the reset comes less than
@@ -591,24 +815,23 @@ no instruction acts at the ports between the falling edge in Update-IR and
 the next rising edge, so ``tap_update_ir`` checks only that the instruction
 is in effect at the next capture. The TAP's unit bench
 (``tests/unit/trk_tap_tb.sv``) checks the edge inside the TAP, and fails on
-an update at the rising edge. Its run ``clocks`` fails at 605 to 637 ns: its
-check of the ``aclk`` edges does not allow for the gate opening while the
-core reset is asserted, which the specification (Resets) asks for. It stays
-in as a listed miss; the unit benches are run by hand, not in CI.
+an update at the rising edge. It runs in ``make unit`` with the other unit
+benches.
 
 The following is not exercised by the bench: addresses with bits 1:0 not zero,
 a ``CHIP_CMD`` block count of 33 to 63, a capture or pass running into a
 memory test, the start register written exactly around a pass's first sample,
 a code phase of a replay pass that runs past chip 4,095 of the half, channels
-16 and up (built only at ``LANES`` = 5) beyond the ``lanes`` run, in
-particular their code window, ``scan_en`` and the scan chains, ``tap_trst_n`` while ``scan_mode``
+16 and up (built only at ``LANES`` = 5) beyond the L5 tracking of
+``lanes``, ``workload`` and ``dr6`` in ``tb/run_lanes.sh``, in particular
+their code window, ``scan_en`` and the scan chains, ``tap_trst_n`` while ``scan_mode``
 is 1, and a memory fault in one SRAM alone. A random start state of the design
 is run only with ``RANDOM_START``, not in the runs that the sign-off command
 makes. The result-held bits and the start rule with a full holding register
 depend on how many records the design lets wait downstream of the holding
 registers. In ``workload`` the second pass's results stay in their holding
-registers behind the tracking records, so the third pass ends on full holding
-registers, but a pass whose announcement waits for a full holding register has
+registers behind the tracking records, as the run checks, so the third pass
+ends on full holding registers, but a pass whose announcement waits for a full holding register has
 not been seen. A bus access to the code memory during a memory test is not
 made either. The rule on ``A_BIST_EN`` and the SRAM enables is left to the
 assertions of the SRAM wrappers, since the bench sees only the ports.
