@@ -1,3 +1,118 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 8b0940b. It was cloned into an empty folder beside the
+project's workspace, so that the lock check applied, with an empty build
+folder, and ``make SIGNOFF_OPTIONS=--release signoff`` was run there once
+(40 minutes). It built both levels from synthesis to GDS and their hand-off
+views, ran the project's own checks, and then the whole sign-off of the
+partition and of the top with the release bars (``signoff run --release``).
+The layouts equal those of release 1.0, DEF and GDS of both levels byte for
+byte (partition DEF 53faf2a2, GDS 46fdca14; top DEF 5c80a497, GDS
+996563ce), so the figures equal those of runs/signoff.csv, which the record
+check confirmed at both levels. In the same checkout, ``make LANES=2
+estimate`` laid the derivative's partition out to global route and gave the
+estimate of runs/derivative.rst again, figure for figure (L 7.13 mm2,
+bounding box 8,390,148 um2).
+
+Verdicts
+--------
+
+==========  ==========================  ======================================  ===================
+level       configuration               ``signoff run --release``               derivative
+                                                                                (``LANES`` = 2)
+==========  ==========================  ======================================  ===================
+trk_part    ``LANES`` = 3, 48 channels  SIGNOFF PASS, 30 checks                 not built
+trk_top     ``LANES`` = 3, 48 channels  SIGNOFF FAIL, 30 checks pass, goals     not built
+                                        fail (nothing may be open in a
+                                        release)
+==========  ==========================  ======================================  ===================
+
+The partition is signed off and released. The top is not: its bounding box
+misses the outline goal, the one item of signoff/pending that the sign-off
+command judges. The derivative was estimated at an L of 7.13 mm2, over the
+specification's 7.0 mm2, and was not built, so neither of its levels has a
+verdict. The lock check passed at both levels.
+
+::
+
+    trk_part, make SIGNOFF_OPTIONS=--release signoff
+    PASS  gatesim      22 of 22 items passed, 313 s
+    PASS  power        3 of 3 items passed, 379 s
+    PASS  mutants      2 of 2 items passed, 432 s
+    PASS  ir           2 of 2 items passed, 443 s
+    PASS  lvs          10 of 10 items passed, 504 s
+    PASS  drc          3 of 3 items passed, 535 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS trk_part: 30 passed; not applicable: frozen, rebuilt, levels,
+    faults
+
+    trk_top, make SIGNOFF_OPTIONS=--release signoff
+    PASS  gatesim      24 of 24 items passed, 201 s
+    PASS  drc          3 of 3 items passed, 522 s
+    PASS  lvs          12 of 12 items passed, 534 s
+    PASS  mutants      2 of 2 items passed, 852 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        2 of 3 items passed, 0 s
+          fail die_area_um2: 9.9221e+06 (at most 8.2353e+06)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL trk_top (not signed off): 30 passed; failed: goals;
+    not applicable: frozen, rebuilt, faults
+
+The kit's extra DRC rules are not run for a release of over 10,000 cells,
+and density was not checked by the DRC check, as the run noted.
+
+Own checks
+----------
+
+All passed, in this order, on the layouts just built:
+
+=====================  ==================================================================
+check                  result
+=====================  ==================================================================
+floorplan              both levels pass
+chains                 3 x 2,302 per partition, 4 x 718 to 719 at the top, 2 lockups,
+                       spread 0.00% and 0.14%
+STIL                   3 and 16 chains (6,906 and 30,491 cells), structure passes
+scan shift             3 and 16 chains of the final netlists, from the chain file
+scan capture           13,556 and 59,190 bits equal to the deposited state's capture,
+                       256 and 1,792 SRAM read-data bits masked; scan_en a vector late and
+                       a reset in capture each fail all 3 chains of the partition
+equivalence            both routed netlists proved equal to the RTL
+four-state             715 and 597 checks, none unknown, RTL and netlists
+skew, flat             clk 0.445 ns slow, 0.200 ns fast, every mode (limit 0.8 ns)
+hold cells             0.35% and 1.07% of the cell area (limit 2%)
+flat timing            every mode at slow, typ and fast: setup +0.114 ns, hold +0.021 ns
+static IR              top 0.45% shift, 0.93% and 0.84% memory test groups; partition
+                       0.03% and 0.21% (estimates; shares 1.2% and 0.4%)
+TopMetal2 spacing      10 um, no violation of 5 um
+=====================  ==================================================================
+
+What changed since release 1.0
+------------------------------
+
+No layout, RTL or constraint changed. The bench plans ``workload`` and
+``dr6`` by lane and slot, so that they pass at ``LANES`` = 2 to 5, with the
+same transfers and figures at 3 (bench cycles 62,532). The TAP's unit bench
+checks ``aclk`` as the specification's Resets section asks, and every unit
+bench runs in ``make check``. The STIL's capture procedure is simulated on
+both final netlists. Each run is pinned to as many cores as it has threads.
+``make LANES=2 estimate`` gives the derivative's outline.
+
+Open items
+----------
+
+==============================  ===================================================================
+item                            figure and cause
+==============================  ===================================================================
+``l_area``                      8.43 mm2 against 7.0 mm2: four partitions of 1.463 mm2 at 62% in
+                                two rows under an aspect of 1.2 and a 15% notch give an L of about
+                                5.8 times the partition (runs/area.rst); the 32-channel derivative
+                                is estimated at 7.13 mm2 (runs/derivative.rst)
+``trk_top:goals:die_area_um2``  9,922,130 um2 against 8,235,300 um2, the same cause
+==============================  ===================================================================
+
 Release 1.0
 ===========
 
