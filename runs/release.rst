@@ -13,7 +13,9 @@ byte (partition DEF 53faf2a2, GDS 46fdca14; top DEF 5c80a497, GDS
 check confirmed at both levels. In the same checkout, ``make LANES=2
 estimate`` laid the derivative's partition out to global route and gave the
 estimate of runs/derivative.rst again, figure for figure (L 7.13 mm2,
-bounding box 8,390,148 um2).
+bounding box 8,390,148 um2). A run of ``.ci/run`` on another clean clone
+of 8b0940b, with an empty home folder, passed its 21 steps in 1,751 s and
+streamed the same GDS of both levels.
 
 Verdicts
 --------
