@@ -83,10 +83,9 @@ proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
-proc place_pair {lower upper x y height} {
-    global sram_channel
+proc place_pair {lower upper x y height channel} {
     place_macro -macro_name $lower -location [list $x $y] -orientation MX -exact
-    place_macro -macro_name $upper -location [list $x [expr {$y + $height + $sram_channel}]] -orientation R0 -exact
+    place_macro -macro_name $upper -location [list $x [expr {$y + $height + $channel}]] -orientation R0 -exact
 }
 set core_right [ord::dbu_to_microns [$core_box xMax]]
 set y [expr {$notch_y - $m}]
@@ -94,8 +93,8 @@ set y [expr {$notch_y - $m}]
 lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] sram_w sram_h
 set snapshots [lsort [lmap inst [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] {get_full_name $inst}]]
 foreach {lower upper} $snapshots {
-    set y [expr {$y - $sram_halo - 2 * $sram_h - $sram_channel}]
-    place_pair $lower $upper [expr {$core_right - $sram_w}] $y $sram_h
+    set y [expr {$y - $sram_halo - 2 * $sram_h - $snapshot_channel}]
+    place_pair $lower $upper [expr {$core_right - $sram_w}] $y $sram_h $snapshot_channel
     set y [expr {$y - $sram_halo}]
 }
 
@@ -105,7 +104,7 @@ set chip_y [expr {$core_bottom + $sram_halo}]
 set x $core_right
 foreach {lower upper} $chips {
     set x [expr {$x - $sram_w}]
-    place_pair $lower $upper $x $chip_y $sram_h
+    place_pair $lower $upper $x $chip_y $sram_h $sram_channel
     set x [expr {$x - 2 * $sram_halo}]
 }
 set chips_west [expr {$x + $sram_halo}]
@@ -145,6 +144,14 @@ set upper_snapshot [$block findInst [lindex $snapshots 1]]
 set upper_box [$upper_snapshot getBBox]
 create_blockage -region [list $part1_east [expr {[ord::dbu_to_microns [$upper_box yMin]] - $sram_halo - $corner_drop}] \
     [expr {[ord::dbu_to_microns [$upper_box xMin]] - $sram_halo}] [expr {$notch_y - $m}]]
+
+# The core also reaches north of the mouth, between the north row and the
+# notch. Cells there (the TAP, band registers) drew their nets up through
+# the mouth, whose vertical edges overflowed by 600 tracks in the first
+# 32-channel global route, so that pocket holds no cell either.
+if {$notch_x - $m > $part1_east} {
+    create_blockage -region [list $part1_east [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$top_height - $m}]]
+}
 
 # east block fence
 # Left free, the register file and the chip generator moved between the band
@@ -224,14 +231,19 @@ spread_pins $l5 Metal3 [expr {$notch_x - 0.36}] [expr {$notch_y + 100}] 0 20
 # The partitions block every layer up to TopMetal1, so the south pins stay
 # under the east block, west of the chip SRAMs, and the west pins at the
 # mouth of the middle band. The south pins are spread evenly over that span,
-# AXI to the west and dump to the east. Left to the pin placer they bunched
-# into its western 150 um, and the routes down to them overflowed Metal2 in a
-# column of the same width.
+# AXI to the west and dump to the east, on Metal2 and Metal4 in turn. Left to
+# the pin placer they bunched into its western 150 um, and the routes down to
+# them overflowed Metal2 in a column of the same width. Each pin sits on the
+# nearest track of the cells' grid.
 set south [lmap p [get_ports {s_axi_* clk rst_n aclk_phase irq dump_*}] {get_full_name $p}]
 set east_from [expr {$part1_east + $sram_halo}]
-set south_pitch [expr {floor(($chips_west - $east_from) / [llength $south] / 0.48) * 0.48}]
-set south_from [expr {ceil(($east_from + $chips_west - ([llength $south] - 1) * $south_pitch) / 2 / 0.48) * 0.48}]
-spread_pins $south Metal2 $south_from 0.36 $south_pitch 0
+set south_pitch [expr {($chips_west - $east_from) / [llength $south]}]
+set i 0
+foreach port $south {
+    set x [expr {round(($east_from + ($i + 0.5) * $south_pitch) / 0.48) * 0.48}]
+    place_pin -pin_name $port -layer [lindex $south_layers [expr {$i % [llength $south_layers]}]] -location [list $x 0.36]
+    incr i
+}
 set west [get_ports {tap_* scan_*}]
 set_io_pin_constraint -region left:$band_from-$band_to -pin_names $west
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

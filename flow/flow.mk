@@ -10,6 +10,7 @@ layout_cpus_trk_part ?= 0-3
 layout_cpus_trk_top ?= 0-7
 BUILD ?= build$(if $(derivative),/lanes$(LANES))
 SIZES := flow/settings/sizes$(if $(derivative),_lanes$(LANES)).tcl
+CUTS := flow/settings/cuts$(if $(derivative),_lanes$(LANES)).tcl
 LEVELS := trk_part trk_top
 CORNERS := slow typ fast
 
@@ -38,7 +39,7 @@ script_place = flow/place.tcl
 # own, and runs on as many cores.
 flow_env = BUILD=$(BUILD) SIZES=$(SIZES) LEVEL=$(1) SDC=constraints/$(1)_func.sdc THREADS=$(layout_threads_$(1))
 
-.PHONY: FORCE synth place views reports check-floorplan pictures sizes estimate
+.PHONY: FORCE synth place views reports check-floorplan pictures sizes estimate cuts
 FORCE:
 
 # A step runs again only when the content of its inputs changes: its stamp
@@ -114,9 +115,20 @@ $(BUILD)/trk_top/views/trk_top.lef: $(BUILD)/trk_top/views/trk_top_slow.lib flow
 views: $(trk_top_views) $(BUILD)/trk_top/views/trk_top.lef
 
 # sizes from the synthesis areas of both levels; the result is committed
-sizes: $(BUILD)/trk_part/synth/trk_part.v $(BUILD)/trk_top/synth/trk_top.v
-	tclsh flow/size.tcl $(BUILD) >$(SIZES)
+# The partition of LANES = 3 keeps its released outline, so that it rebuilds
+# byte for byte, and the L follows the band around it.
+pinned_outline_3 := 1131.84 1292.76
+sizes: $(BUILD)/trk_part/synth/trk_part.v $(BUILD)/trk_top/synth/trk_top.v $(CUTS)
+	CUTS=$(CUTS) PART_OUTLINE="$(pinned_outline_$(LANES))" tclsh flow/size.tcl $(BUILD) >$(SIZES)
 
-# the outline from the partition's cells placed at global route
-estimate: $(BUILD)/trk_part/groute/trk_part.odb $(BUILD)/trk_top/synth/trk_top.v
-	tclsh flow/size.tcl $(BUILD) groute
+# the outline from the partition's cells placed at global route, written to
+# the sizes; the result is committed
+estimate: $(BUILD)/trk_part/groute/trk_part.odb $(BUILD)/trk_top/synth/trk_top.v $(CUTS)
+	CUTS=$(CUTS) tclsh flow/size.tcl $(BUILD) groute >$(SIZES).new
+	mv $(SIZES).new $(SIZES)
+	cat $(SIZES)
+
+# nets across the band and down the east column of the placed top; the
+# result is committed and sizes the band
+cuts: $(BUILD)/trk_top/place/trk_top.odb flow/cut_count.tcl
+	$(call flow_env,trk_top) LANES=$(LANES) CUTS_OUT=$(CUTS) $(call place_route,trk_top,flow/cut_count.tcl,$(BUILD)/trk_top/place/cuts.log)

@@ -112,10 +112,23 @@ foreach box [concat [boxes_of VDD TopMetal1] [boxes_of VSS TopMetal1]] {
 set straps [lsort -integer -unique $straps]
 set width [expr {round($tm2_width * $dbu)}]
 set gap [expr {round($tm2_wide_spacing * $dbu)}]
+# A stub stands in the nearest space between straps that holds it and the
+# cut with room to spare. The straps come in close pairs, and a stub centred
+# between the two of a pair covered one of them, whose via to the cut line
+# then shorted the stub.
+set room [expr {$width + 2 * $gap + round($strap_top_width * $dbu)}]
 foreach {net share} {VSS 0.74 VDD 0.78 VSS 0.88 VDD 0.92} {
     set want [expr {round($share * $top_width * $dbu)}]
-    set i [lsearch -integer -bisect $straps $want]
-    set x [expr {([lindex $straps $i] + [lindex $straps $i+1]) / 2 - $width / 2}]
+    set best ""
+    for {set i 0} {$i < [llength $straps] - 1} {incr i} {
+        set left [lindex $straps $i]
+        set right [lindex $straps $i+1]
+        if {$right - $left < $room} continue
+        set middle [expr {($left + $right) / 2}]
+        if {$best eq "" || abs($middle - $want) < abs($best - $want)} { set best $middle }
+    }
+    if {$best eq ""} { error "no space between the TopMetal1 straps holds a supply stub" }
+    set x [expr {$best - $width / 2}]
     set top [expr {$net eq "VDD" ? [$lowest_vdd yMax] : [$lowest_vss yMax]}]
     set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
     odb::dbSBox_create $swire $tm2 $x 0 [expr {$x + $width}] $top STRIPE

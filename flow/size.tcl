@@ -39,19 +39,40 @@ set channel 0.030
 set gap 0.020
 set sram_halo 0.010
 
-# Routing floors of the east column, from the routed top: west of the
-# snapshot SRAMs a strip of 316 um where about 770 of the band's nets turn
-# south, and west of the chip SRAMs 222 um for the south pins (150 um
-# overflowed Metal2). The top's own halo is 15 um.
+# Routing room of the band and the east column, from the nets counted across
+# them on a placed top (flow/cut_count.tcl, CUTS). The routed top of release
+# 1.0 carried 803 nets across a band of 250 um, and 745 down a strip of
+# 316 um west of the snapshot SRAMs, so a net takes 0.32 um of band and
+# 0.424 um of strip. Its 191 south pins routed at 1.16 um apart (150 um for
+# all overflowed). The pins' routes share the span's vertical tracks with the
+# strip's, on every layer, so the span keeps that pitch however the pins'
+# layers alternate: at 0.70 um on Metal2 and Metal4 in turn, the first
+# global route of the 32-channel top overflowed by 664 tracks above them.
+# The top's own halo is 15 um.
 set snapshot_width 0.78448
 set chip_width 0.41664
 set top_halo 0.015
-set strip 0.316
-set pin_span 0.222
+set band_pitch 0.00032
+set strip_pitch 0.000424
+set pin_pitch 0.00116
+source $::env(CUTS)
+set band_floor [expr {ceil($band_cut * $band_pitch * 100) / 100.0}]
+set strip [expr {$column_cut * $strip_pitch}]
+set pin_span [expr {$south_pins * $pin_pitch}]
 set column_floor [expr {max($snapshot_width + $top_halo + $strip, 2 * $chip_width + 3 * $top_halo + $pin_span)}]
 
 lassign [areas $build/trk_part/synth/cells.rpt] part_cells part_srams
 lassign [areas $build/trk_top/synth/cells.rpt] top_cells top_srams
+
+# The top's own logic (the band's pipeline registers) and the merge trees
+# stand in the band, so the east column holds the rest of the top's cells.
+set report [read [open $build/trk_top/synth/cells.rpt]]
+set band_logic 0.0
+foreach {line area} [regexp -all -inline {Chip area for module '\\(?:trk_top|trk_rec_merge\S*|trk_rd_merge\S*)': ([0-9.]+)} $report] {
+    set band_logic [expr {$band_logic + $area / 1e6}]
+}
+set total_logic [lindex [regexp -inline {=== design hierarchy ===\s+\d+\s+([0-9.]+) cells} $report] 1]
+set east_cells [expr {$top_cells * (1 - $band_logic / ($total_logic / 1e6 - $top_srams))}]
 
 # partition: placed cells over the core less its SRAMs come to the utilization
 # once the tree and repairs have added their share
@@ -68,17 +89,20 @@ if {$placed_stage ne ""} {
     set part_core [expr {$part_placed / $utilization + $part_srams}]
 }
 
-# top content: its own cells at the same utilization, and its SRAMs with halos
-set snapshot [expr {0.78448 + 2 * $sram_halo}]
-set snapshot_height [expr {0.19134 + 2 * $sram_halo}]
-set chip [expr {0.41664 + 2 * $sram_halo}]
-set chip_height [expr {0.11878 + 2 * $sram_halo}]
-set top_content [expr {$allowance * $top_cells / $utilization + 4 * $snapshot * $snapshot_height \
+# top content: its own cells at the same utilization, and its SRAMs with the
+# top's halos
+set snapshot [expr {0.78448 + 2 * $top_halo}]
+set snapshot_height [expr {0.19134 + 2 * $top_halo}]
+set chip [expr {0.41664 + 2 * $top_halo}]
+set chip_height [expr {0.11878 + 2 * $top_halo}]
+set top_content [expr {$allowance * $east_cells / $utilization + 4 * $snapshot * $snapshot_height \
     + 4 * $chip * $chip_height}]
 
 # L outline: the north row of partitions fills the width west of the notch,
 # the notch reaches down to the foot of that row, and the middle band grows
-# until the band and the east block hold the top's content.
+# until the east column holds the top's content. The band is left to the
+# routes: counted as room, it took the east units that the column could not
+# hold, and their own buses doubled the nets across it (498 to 762).
 proc outline {part_core band} {
     global part_margin top_margin channel gap aspect notch_share column_floor
     set low 0.3
@@ -98,14 +122,32 @@ proc outline {part_core band} {
     list $w $h $width $height $notch_w $notch_h
 }
 
-# The band carries every partition's signals east to west on Metal3 and
-# Metal5 (about 650 tracks at 0.42 um with the routing reserves), so it
-# starts at 250 um.
-for {set band 0.250} {$band < 2.0} {set band [expr {$band + 0.010}]} {
-    lassign [outline $part_core $band] w h width height notch_w notch_h
+# With the partition's outline pinned (PART_OUTLINE, in um), the L is the
+# narrowest that holds the north row, the notch's share and the column's
+# floor, and the aspect follows.
+proc pinned_outline {w h band} {
+    global top_margin channel gap notch_share column_floor
+    set height [expr {2 * $top_margin + 2 * $h + $band}]
+    set notch_h [expr {$top_margin + $h + $gap}]
+    set width [expr {max(($top_margin + 2 * $w + $channel + $gap) / (1 - $notch_share * $height / $notch_h), \
+        2 * $top_margin + 2 * $w + $channel + $column_floor)}]
+    set notch_w [expr {$notch_share * $width * $height / $notch_h}]
+    list $w $h $width $height $notch_w $notch_h
+}
+set pinned {}
+if {[info exists ::env(PART_OUTLINE)]} {
+    set pinned [lmap v $::env(PART_OUTLINE) {expr {$v / 1000.0}}]
+}
+
+# The band starts at the room its widest cut needs.
+for {set band $band_floor} {$band < 2.0} {set band [expr {$band + 0.010}]} {
+    if {$pinned ne ""} {
+        lassign [pinned_outline {*}$pinned $band] w h width height notch_w notch_h
+    } else {
+        lassign [outline $part_core $band] w h width height notch_w notch_h
+    }
     set east [expr {($width - 2 * $top_margin - 2 * $w - $channel) * ($height - $notch_h - $top_margin)}]
-    set room [expr {$east + (2 * $w + $channel) * $band}]
-    if {$room >= $top_content} break
+    if {$east >= $top_content} break
 }
 
 # rounded to the placement grid, sites of 0.48 um and rows of 3.78 um, with
@@ -122,28 +164,36 @@ set notch_x [expr {max([snap [expr {$width - $notch_w}] 0.48], $north_row + [sna
 set notch_y [snap [expr {$height - $notch_h}] 3.78]
 set notch_share [expr {($top_w - $notch_x) * ($top_h - $notch_y) / ($top_w * $top_h)}]
 
-if {$part_placed eq ""} {
+if {$pinned ne ""} {
+    puts "# made by flow/size.tcl around the pinned partition outline, so rerun that rather than edit this"
+} elseif {$part_placed eq ""} {
     puts "# made by flow/size.tcl from the synthesis areas, so rerun that rather than edit this"
 } else {
     puts "# made by flow/size.tcl from the partition's cells placed at $placed_stage, so rerun that rather than edit this"
 }
 puts [format "# trk_part: cells with scan flops %.3f mm2, SRAMs %.3f mm2, core %.3f mm2" $part_cells $part_srams $part_core]
-puts [format "# trk_top: cells with scan flops %.3f mm2, SRAMs %.3f mm2, content with halos %.3f mm2" \
-    $top_cells $top_srams $top_content]
+puts [format "# trk_top: cells with scan flops %.3f mm2 (%.3f mm2 in the east column), SRAMs %.3f mm2, column content with halos %.3f mm2" \
+    $top_cells $east_cells $top_srams $top_content]
 puts [format "# L: %.3f x %.3f mm less a notch of %.3f x %.3f mm (%.1f%%), %.2f mm2 (%+.2f mm2 against 7.0)" \
     [expr {$top_w / 1e3}] [expr {$top_h / 1e3}] [expr {($top_w - $notch_x) / 1e3}] [expr {($top_h - $notch_y) / 1e3}] \
     [expr {100 * $notch_share}] [expr {($top_w * $top_h - ($top_w - $notch_x) * ($top_h - $notch_y)) / 1e6}] \
     [expr {($top_w * $top_h - ($top_w - $notch_x) * ($top_h - $notch_y)) / 1e6 - 7.0}]]
 
 # the east column and its floors, as the top's floorplan packs it
-if {$part_placed ne ""} {
+puts [format "# band %.0f um: widest cut %d nets (floor %.0f um); column cut %d nets; %d south pins" \
+    [expr {$band * 1e3}] $band_cut [expr {$band_floor * 1e3}] $column_cut $south_pins]
+if {$part_placed ne "" || $pinned ne ""} {
     set column [expr {$top_w - 2 * $margin_x - 2 * $part_w - [snap $channel 0.48]}]
     set column_h [expr {$notch_y - 2 * $margin_y}]
     set halo [expr {$top_halo * 1e3}]
-    set snapshot_stack [expr {2 * (2 * $halo + 2 * 191.34 + 60)}]
+    set snapshot_stack [expr {2 * (2 * $halo + 2 * 191.34 + 80)}]
     set chip_stack [expr {2 * $halo + 2 * 118.78 + 60}]
-    puts [format "# trk_part: %.3f mm2 of cells placed at %s, outline %.2f x %.2f um (%.3f mm2)" \
-        $part_placed $placed_stage $part_w $part_h [expr {$part_w * $part_h / 1e6}]]
+    if {$pinned ne ""} {
+        puts [format "# trk_part: outline pinned at %.2f x %.2f um (%.3f mm2)" $part_w $part_h [expr {$part_w * $part_h / 1e6}]]
+    } else {
+        puts [format "# trk_part: %.3f mm2 of cells placed at %s, outline %.2f x %.2f um (%.3f mm2)" \
+            $part_placed $placed_stage $part_w $part_h [expr {$part_w * $part_h / 1e6}]]
+    }
     puts [format "# east column %.2f x %.2f um: strip %.1f um (floor %.0f), south pin span %.1f um (floor %.0f), %.1f um between the SRAM groups" \
         $column $column_h [expr {$column - $snapshot_width * 1e3 - $halo}] [expr {$strip * 1e3}] \
         [expr {$column - 2 * $chip_width * 1e3 - 3 * $halo}] [expr {$pin_span * 1e3}] \

@@ -5,6 +5,12 @@ set channel 30.0
 # TopMetal1 strap could reach them.
 set sram_halo 15.0
 set sram_channel 60.0
+# The snapshot pairs' channel also holds the wrappers' 64-bit read and
+# write registers of both SRAMs, and the buffers of nets that pass. At 60 um
+# it held three quarters of its free rows and more, and in the 32-channel top
+# read registers spilled to an SRAM's far edge, 270 um from its pins, and
+# missed setup.
+set snapshot_channel 80.0
 # the band's pins end 180 um short of its east end
 set mouth_length 160.0
 # The keep-out in the east column's corner reaches this far below the first
@@ -15,8 +21,12 @@ set corner_drop 120.0
 set notch_clearance 0.21
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
+set south_layers {Metal2 Metal4}
 # units held in the east block
-set east_units {u_axi u_regs u_snapshot u_chip_gen u_dump u_mbist}
+# The TAP is held there too, beside the memory test it starts: left in the
+# band, its own nets and those to the memory test ran along the band, where
+# only its five pins need to.
+set east_units {u_axi u_regs u_snapshot u_chip_gen u_dump u_mbist u_tap}
 
 # grid
 set rail_width 0.44
