@@ -80,7 +80,7 @@ coarse_cells: true
 clock: $clocks
 control_rule: $control_rule
 constants: {scan_en: 0, scan_mode: 0}
-hints: ['$(realpath "$root/build/$level/synth/stages")']
+hints: ['$(realpath "$root/${BUILD:-build}/$level/synth/stages")']
 threads: $threads
 budget_wall_s: $budget
 report_json: report.json
