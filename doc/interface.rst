@@ -66,12 +66,19 @@ beat   bits     content
 =====  =======  ============================================================
 
 A beat is held, unchanged, while ``dump_valid`` is high and ``dump_ready`` low.
+Records of one channel and kind keep their order, and a record's two beats
+are never separated. After ``dump_ready`` falls, at most five beats of
+partition 0 or 2 and four of partition 1 or 3 still leave their holding
+registers, eleven in all (the specification, Dump stream).
 
 AXI4-Lite
 ---------
 
 The slave runs on ``aclk`` and takes one transfer at a time. When a write
 (address and data) and a read are both waiting, the write is served first.
+An access to a partition's window waits for the partition's answer, which
+reaches the top one ``clk`` cycle later from partitions 0 and 2 than from
+partitions 1 and 3 (the specification, Register accesses).
 Responses are ``OKAY`` (0) and ``SLVERR`` (2). ``SLVERR`` is returned, and the
 write ignored, for an address outside the map and for a write whose
 ``s_axi_wstrb`` is not all ones. A write to a read-only register is ignored and

@@ -1,5 +1,10 @@
+// the 32-channel configuration is built with TRK_LANES set to 2
 module trk_part #(
+`ifdef TRK_LANES
+  parameter int LANES = `TRK_LANES
+`else
   parameter int LANES = 3
+`endif
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -62,9 +62,9 @@ module trk_regs (
   output logic         cfg_we,
   output logic [11:0]  cfg_addr,
   output logic [31:0]  cfg_wdata,
-  input  logic [3:0]   cfg_ack,
-  input  logic [3:0]   cfg_err,
-  input  logic [127:0] cfg_rdata
+  input  logic         cfg_ack,
+  input  logic         cfg_err,
+  input  logic [31:0]  cfg_rdata
 );
 
   localparam logic [31:0] ID_VALUE = 32'h54524B01;
@@ -111,7 +111,6 @@ module trk_regs (
   logic [1:0]  part_index;
   logic [5:0]  offset;
   logic        caps_read;
-  logic [1:0]  cfg_part;
   logic        top_write;
   logic        known;
   logic [31:0] read_value;
@@ -187,8 +186,10 @@ module trk_regs (
     endcase
   end
 
-  // CAPS is read from partition 0 so that it follows the partition's build
-  assign part_rdata = cfg_rdata[32*cfg_part +: 32];
+  // CAPS is read from partition 0 so that it follows the partition's build.
+  // The partitions' answers come merged in the middle band, and only the
+  // partition that was asked answers.
+  assign part_rdata = cfg_rdata;
   assign caps_value = {12'd0, 4'd4, 1'b0, part_rdata[12:8], 2'b00, 4'd0, part_rdata[3:0]};
 
   // access sequencer
@@ -199,7 +200,6 @@ module trk_regs (
       host_rdata <= '0;
       host_err   <= 1'b0;
       caps_read  <= 1'b0;
-      cfg_part   <= '0;
       cfg_req    <= '0;
     end else begin
       cfg_req <= '0;
@@ -217,14 +217,12 @@ module trk_regs (
           if (top_space && offset == REG_CAPS && !host_we) begin
             state     <= CFG_WAIT;
             caps_read <= 1'b1;
-            cfg_part  <= 2'd0;
             cfg_req   <= 4'b0001;
           end else if (top_space && known) begin
             state      <= (host_we && offset == REG_CHIP_RADDR) ? CHIP_WAIT : RESPOND;
             host_rdata <= host_we ? 32'd0 : read_value;
           end else if (part_space) begin
             state    <= CFG_WAIT;
-            cfg_part <= part_index;
             cfg_req  <= 4'b0001 << part_index;
           end else begin
             state    <= RESPOND;
@@ -233,10 +231,10 @@ module trk_regs (
         end
 
         CFG_WAIT: begin
-          if (cfg_ack[cfg_part]) begin
+          if (cfg_ack) begin
             state      <= RESPOND;
             host_rdata <= caps_read ? caps_value : part_rdata;
-            host_err   <= ~caps_read & cfg_err[cfg_part];
+            host_err   <= ~caps_read & cfg_err;
           end
         end
 

@@ -182,6 +182,9 @@ module trk_top (
   logic [3:0]   mid_cfg_ack;
   logic [3:0]   mid_cfg_err;
   logic [127:0] mid_cfg_rdata;
+  logic         rd_cfg_ack;
+  logic         rd_cfg_err;
+  logic [31:0]  rd_cfg_rdata;
   logic [3:0]   mid_sts_snap_pending;
   logic [3:0]   mid_sts_rpl_ready;
   logic [3:0]   mid_sts_overrun;
@@ -245,9 +248,9 @@ module trk_top (
     .cfg_we          (cfg_we),
     .cfg_addr        (cfg_addr),
     .cfg_wdata       (cfg_wdata),
-    .cfg_ack         (mid_cfg_ack),
-    .cfg_err         (mid_cfg_err),
-    .cfg_rdata       (mid_cfg_rdata)
+    .cfg_ack         (rd_cfg_ack),
+    .cfg_err         (rd_cfg_err),
+    .cfg_rdata       (rd_cfg_rdata)
   );
 
   // snapshots and replay
@@ -374,15 +377,18 @@ module trk_top (
   logic [255:0] mid_dump_data;
   logic [3:0]   mid_dump_last;
   logic [3:0]   dump_take;
+  logic         rec_valid;
+  logic [63:0]  rec_data;
+  logic         rec_last;
+  logic         rec_take;
 
   trk_dump u_dump (
     .clk           (clk),
     .rst_n         (rst_core_n),
-    .in_valid      (mid_dump_full),
-    .in_data       (mid_dump_data),
-    .in_last       (mid_dump_last),
-    .in_take       (dump_take),
-    .record_buffer (record_buffer),
+    .in_valid      (rec_valid),
+    .in_data       (rec_data),
+    .in_last       (rec_last),
+    .in_take       (rec_take),
     .result_taken  (result_taken),
     .dump_valid    (dump_valid),
     .dump_ready    (dump_ready),
@@ -460,6 +466,8 @@ module trk_top (
   logic        mid_mbist_start [4];
   logic [3:0]  mid_snap_offered;
   logic [3:0]  mid_snap_held;
+  logic [3:0]  mid_dump_inside;
+  logic [3:0]  mid_dump_first;
 
   logic        part_chip_req [4];
   logic [7:0]  part_chip_addr [4];
@@ -564,11 +572,28 @@ module trk_top (
     // a register and it moves one beat every second cycle at most
     assign part_dump_ready[k] = ~mid_dump_full[k];
 
+    // A record gets its partition field, and a snapshot record its buffer
+    // bit, on its first beat as it enters this register. From here to the
+    // output every stage that holds the first beat of a snapshot record keeps
+    // the capture's records pending, so the buffer cannot change under it.
+    logic [63:0] part_beat;
+    always_comb begin
+      part_beat = part_dump_data[k];
+      if (!mid_dump_inside[k]) begin
+        part_beat[61:60] = 2'(k);
+        if (part_dump_data[k][63:62] == 2'd2) begin
+          part_beat[54] = record_buffer;
+        end
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         mid_dump_full[k]          <= 1'b0;
         mid_dump_data[64*k +: 64] <= '0;
         mid_dump_last[k]          <= 1'b0;
+        mid_dump_first[k]         <= 1'b0;
+        mid_dump_inside[k]        <= 1'b0;
         mid_snap_offered[k]       <= 1'b0;
       end else begin
         mid_snap_offered[k] <= part_dump_valid[k] & (part_dump_data[k][63:62] == 2'd2);
@@ -578,13 +603,16 @@ module trk_top (
           end
         end else if (part_dump_valid[k]) begin
           mid_dump_full[k]          <= 1'b1;
-          mid_dump_data[64*k +: 64] <= part_dump_data[k];
+          mid_dump_data[64*k +: 64] <= part_beat;
           mid_dump_last[k]          <= part_dump_last[k];
+          mid_dump_first[k]         <= ~mid_dump_inside[k];
+          mid_dump_inside[k]        <= ~part_dump_last[k];
         end
       end
     end
 
-    assign mid_snap_held[k] = mid_dump_full[k] & (mid_dump_data[64*k+62 +: 2] == 2'd2);
+    assign mid_snap_held[k] = mid_dump_full[k] & mid_dump_first[k] &
+                              (mid_dump_data[64*k+62 +: 2] == 2'd2);
 
     // status and memory test
     always_ff @(posedge clk or negedge rst_core_n) begin
@@ -607,7 +635,79 @@ module trk_top (
 
   end
 
-  assign snap_records_busy = |{mid_snap_offered, mid_snap_held};
+  // merge trees
+  // The west partitions' streams and read answers merge in the band beside
+  // their pins, and the west result merges with the east partitions' own
+  // beside theirs, so that one record stream and one read answer run the
+  // band's east half into the east block.
+  logic [3:0]  mid_snap_busy;
+  logic        west_valid;
+  logic [63:0] west_data;
+  logic        west_last;
+  logic        west_take;
+  logic        west_busy;
+  logic [1:0]  west_in_take;
+  logic [2:0]  east_in_take;
+  logic        west_ack;
+  logic        west_err;
+  logic [31:0] west_rdata;
+
+  assign mid_snap_busy = mid_snap_offered | mid_snap_held;
+
+  trk_rec_merge #(.N(2)) u_rec_west (
+    .clk       (clk),
+    .rst_n     (rst_core_n),
+    .in_valid  ({mid_dump_full[2], mid_dump_full[0]}),
+    .in_data   ({mid_dump_data[128 +: 64], mid_dump_data[0 +: 64]}),
+    .in_last   ({mid_dump_last[2], mid_dump_last[0]}),
+    .in_take   (west_in_take),
+    .in_busy   ({mid_snap_busy[2], mid_snap_busy[0]}),
+    .out_valid (west_valid),
+    .out_data  (west_data),
+    .out_last  (west_last),
+    .out_take  (west_take),
+    .out_busy  (west_busy)
+  );
+
+  trk_rec_merge #(.N(3)) u_rec_east (
+    .clk       (clk),
+    .rst_n     (rst_core_n),
+    .in_valid  ({mid_dump_full[3], mid_dump_full[1], west_valid}),
+    .in_data   ({mid_dump_data[192 +: 64], mid_dump_data[64 +: 64], west_data}),
+    .in_last   ({mid_dump_last[3], mid_dump_last[1], west_last}),
+    .in_take   (east_in_take),
+    .in_busy   ({mid_snap_busy[3], mid_snap_busy[1], west_busy}),
+    .out_valid (rec_valid),
+    .out_data  (rec_data),
+    .out_last  (rec_last),
+    .out_take  (rec_take),
+    .out_busy  (snap_records_busy)
+  );
+
+  assign west_take = east_in_take[0];
+  assign dump_take = {east_in_take[2], west_in_take[1], east_in_take[1], west_in_take[0]};
+
+  trk_rd_merge #(.N(2)) u_rd_west (
+    .clk       (clk),
+    .rst_n     (rst_core_n),
+    .in_ack    ({mid_cfg_ack[2], mid_cfg_ack[0]}),
+    .in_err    ({mid_cfg_err[2], mid_cfg_err[0]}),
+    .in_rdata  ({mid_cfg_rdata[64 +: 32], mid_cfg_rdata[0 +: 32]}),
+    .out_ack   (west_ack),
+    .out_err   (west_err),
+    .out_rdata (west_rdata)
+  );
+
+  trk_rd_merge #(.N(3)) u_rd_east (
+    .clk       (clk),
+    .rst_n     (rst_core_n),
+    .in_ack    ({mid_cfg_ack[3], mid_cfg_ack[1], west_ack}),
+    .in_err    ({mid_cfg_err[3], mid_cfg_err[1], west_err}),
+    .in_rdata  ({mid_cfg_rdata[96 +: 32], mid_cfg_rdata[32 +: 32], west_rdata}),
+    .out_ack   (rd_cfg_ack),
+    .out_err   (rd_cfg_err),
+    .out_rdata (rd_cfg_rdata)
+  );
 
   // partitions
   trk_part u_part0 (

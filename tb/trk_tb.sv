@@ -183,6 +183,16 @@ module trk_tb;
   int snapshot_records = 0;
   int replay_records = 0;
 
+  // tracking records of each channel, and the sums of its latest one at the upper and at the lower
+  // limit, EI in bit 0 to LQ in bit 5
+  int track_arrivals[];
+  bit [5:0] high_sums[];
+  bit [5:0] low_sums[];
+
+  // first beats of the snapshot records as they arrive, and the count of them that stops the stream
+  logic [63:0] snap_heads[$];
+  int stop_after_snapshots = -1;
+
   logic [127:0] key_mirror;
   logic [95:0] nonce_mirror;
   logic [31:0] ctr_mirror;
@@ -211,6 +221,9 @@ module trk_tb;
     channels = count;
     trackers = new[4 * count];
     e1_first_chip = new[4 * count];
+    track_arrivals = new[4 * count];
+    high_sums = new[4 * count];
+    low_sums = new[4 * count];
     for (int b = 0; b < 2; b++) begin
       snap_record0[b] = new[4 * count];
       snap_record1[b] = new[4 * count];
@@ -296,6 +309,7 @@ module trk_tb;
     int c;
     int b;
     int found;
+    logic [17:0] sum;
     trk_record_t want;
     kind = int'(beat0[63:62]);
     p = int'(beat0[61:60]);
@@ -313,13 +327,23 @@ module trk_tb;
           if (beat0[18 * k +: 18] == 18'h20000 || beat1[18 * k +: 18] == 18'h20000)
             saturated_low++;
         end
-        if (c >= channels)
+        if (c >= channels) begin
           fail($sformatf("tracking record of channel %0d: %s", c, record_text(beat0, beat1)));
-        else
+        end else begin
+          track_arrivals[channel_index(p, c)]++;
+          for (int k = 0; k < 6; k++) begin
+            sum = k < 3 ? beat0[18 * (2 - k) +: 18] : beat1[18 * (5 - k) +: 18];
+            high_sums[channel_index(p, c)][k] = sum == 18'h1FFFF;
+            low_sums[channel_index(p, c)][k] = sum == 18'h20000;
+          end
           tracker(p, c).receive(beat0, beat1, samples.size());
+        end
       end
       2: begin
         snapshot_records++;
+        snap_heads.push_back(beat0);
+        if (snap_heads.size() == stop_after_snapshots)
+          ready_mode = 0;
         if (beat0[53:28] != 0 || beat1[63:42] != 0)
           fail($sformatf("snapshot record with reserved bits set: %s", record_text(beat0, beat1)));
         if (c >= channels) begin
@@ -832,14 +856,14 @@ module trk_tb;
 
   // whether a register read lies on the channel's path between two samples
   function automatic bit read_near(int p, int c, logic [4:0] offset, logic [31:0] value, int lo,
-                                   int hi);
+                                   int hi, logic [31:0] mask = '1);
     chan_cand walker;
     walker = tracker(p, c).cands[0].copy();
     if (walker.next > lo)
       return 1'b0;
     void'(walker.run_to(lo, 1'b0));
     for (int s = lo; s <= hi && s < samples.size(); s++) begin
-      if (walker.m.read_register(offset) == value)
+      if ((walker.m.read_register(offset) & mask) == (value & mask))
         return 1'b1;
       walker.step();
     end
@@ -1742,6 +1766,11 @@ module trk_tb;
       int held_results;
       int waiting_records;
       int lane_held[];
+      int part_held;
+      int part_left;
+      int most_left;
+      int left_total;
+      int most_total;
       foreach (late_channels[k])
         for (int p = 0; p < 4; p++) begin
           lead = second_pass + (late_channels[k] < 4 ? 900 : 1300) - samples.size();
@@ -1765,32 +1794,150 @@ module trk_tb;
       wait_irq(IRQ_PASS_DONE, 12000, "second pass done");
       wait_cycles(40);
 
-      // the results wait beside late records of every lane
+      // The results wait beside late records of every lane. Into a stopped stream at most three
+      // records leave the holding registers of partition 0 or 2, two those of partition 1 or 3,
+      // and seven in all (the specification, Dump stream).
       held_results = 0;
       waiting_records = 0;
+      left_total = 0;
       for (int p = 0; p < 4; p++) begin
         reg_read(part_base(p) + REG_RPL_CTRL, value);
         held_results += value[1];
         check(value[1], $sformatf("bench: partition %0d no longer holds the second pass's result",
                                   p));
         lane_held = new[lanes];
+        part_held = 0;
         foreach (late_channels[k]) begin
           reg_read(chan_addr(p, late_channels[k], REG_STATUS), value);
-          waiting_records += value[1];
+          part_held += value[1];
           lane_held[late_channels[k] / 4] += value[1];
         end
+        waiting_records += part_held;
+        part_left = late_channels.size() - part_held;
+        left_total += part_left;
+        most_left = p % 2 == 0 ? 3 : 2;
+        check(part_left <= most_left,
+              $sformatf("%0d late records of partition %0d left their holding registers into a stopped stream, at most %0d can",
+                        part_left, p, most_left));
         check(lane_held[0] < 2, $sformatf("bench: no late record of lane 0 has left partition %0d",
                                           p));
         for (int l = 1; l < lanes; l++)
           check(lane_held[l] > 0,
                 $sformatf("bench: no late record of lane %0d waits in partition %0d", l, p));
       end
+      most_total = 7;
+      check(left_total <= most_total,
+            $sformatf("%0d late records left their holding registers into a stopped stream, at most %0d can",
+                      left_total, most_total));
       $display("note: %0d results and %0d tracking records of the late channels wait in the stopped stream",
                held_results, waiting_records);
       wait_irq(IRQ_PASS_STARTED, 2000, "third pass started");
       wait_irq(IRQ_PASS_DONE, 12000, "third pass done");
       wait_cycles(40);
       ready_mode = 1;
+    endtask
+
+    // snapshot records that arrived since the log was cleared: every channel once, with buffer b
+    task held_records_check(input int b, input string which);
+      int seen[];
+      int p;
+      int c;
+      seen = new[4 * channels];
+      foreach (snap_heads[k]) begin
+        p = int'(snap_heads[k][61:60]);
+        c = int'(snap_heads[k][59:55]);
+        check(snap_heads[k][54] == logic'(b),
+              $sformatf("held records: snapshot record %0d of %s (channel %0d.%0d) carries buffer %0d, not %0d",
+                        k, which, p, c, snap_heads[k][54], b));
+        if (c < channels)
+          seen[channel_index(p, c)]++;
+      end
+      foreach (seen[i])
+        check(seen[i] == 1, $sformatf("held records: %0d snapshot records of channel %0d.%0d in %s",
+                                      seen[i], i / channels, i % channels, which));
+      check(snap_heads.size() == 4 * channels,
+            $sformatf("held records: %0d snapshot records in %s, expected %0d", snap_heads.size(),
+                      which, 4 * channels));
+    endtask
+
+    // The stream stops while the last two snapshot records of a capture cross the merge tree, and
+    // stays stopped past the capture's end. Partitions 1 and 3 take two of the last stage's three
+    // turns, so the last records come from partitions 0 and 2 and wait in the merge stages, beyond
+    // their band registers. A capture must then be refused, and the records must leave with the
+    // buffer bit of their own capture.
+    task capture_behind_held_records();
+      int first;
+      int next;
+      int total;
+      int pending;
+      int in_flight;
+      longint unsigned start;
+      logic [31:0] value;
+      logic [31:0] next_time;
+      total = 4 * channels;
+
+      // no tracking record moves and no epoch falls in the stall
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < channels; c++)
+          chan_write(p, c, REG_CFG, {3'b0, tracker(p, c).model().xb_init, 14'b0,
+                                     tracker(p, c).model().band, 1'b0});
+      account("before the capture behind held records");
+      release_buffer(0, 1'b0, "release of buffer 0");
+      release_buffer(1, 1'b0, "release of buffer 1");
+      reg_read(A_SNAP_TIME1, next_time);
+
+      snap_heads = {};
+      stop_after_snapshots = total - 2;
+      capture(first);
+      check(first == 0, "bench: held records: capture with both buffers free not in buffer 0");
+      start = cycle;
+      while (ready_mode != 0 && cycle - start < 2000)
+        @(negedge clk);
+      stop_after_snapshots = -1;
+      check(ready_mode == 0, $sformatf("bench: held records: only %0d of %0d snapshot records arrived",
+                                       snap_heads.size(), total));
+      capture_wait(first);
+
+      // records still in their partitions' record registers are not in flight
+      pending = 0;
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < channels; c++) begin
+          reg_read(chan_addr(p, c, REG_STATUS), value);
+          pending += value[2];
+        end
+      in_flight = total - snap_heads.size() - pending;
+      $display("note: %0d snapshot records of buffer %0d in flight between the partitions and the port, %0d in the partitions, at the capture command",
+               in_flight, first, pending);
+      check(in_flight > 0, "bench: held records: no snapshot record in flight at the capture command");
+      reg_expect(A_STATUS, 32'h14, "held records: STATUS with records in flight", 32'h1D);
+
+      irq_poll();
+      irq_seen[IRQ_REFUSED] = 1'b0;
+      irq_seen[IRQ_CAPTURE_DONE] = 1'b0;
+      reg_write(A_SNAP_CMD, 32'd1);
+      wait_cycles(16);
+      irq_poll();
+      check(irq_seen[IRQ_REFUSED],
+            $sformatf("held records: capture with %0d snapshot records in flight not refused",
+                      in_flight));
+      irq_seen[IRQ_REFUSED] = 1'b0;
+      reg_expect(A_STATUS, 32'h14, "held records: STATUS after the refused capture", 32'h1D);
+      reg_expect(A_SNAP_TIME1, next_time, "held records: SNAP_TIME1 after the refused capture");
+
+      // every record leaves with buffer 0, and a capture after them takes buffer 1
+      ready_mode = 1;
+      wait_cycles(200);
+      held_records_check(first, "the held capture");
+      check(!irq_seen[IRQ_CAPTURE_DONE], "held records: capture done after a refused capture");
+      reg_expect(A_STATUS, 32'h04, "held records: STATUS after the records left", 32'h1D);
+      snap_heads = {};
+      capture(next);
+      check(next == 1, "bench: held records: capture after the held records not in buffer 1");
+      irq_poll();
+      check(!irq_seen[IRQ_REFUSED], "held records: capture after the held records left refused");
+      irq_seen[IRQ_REFUSED] = 1'b0;
+      reg_expect(A_STATUS, 32'h05, "held records: STATUS with a capture into buffer 1", 32'h05);
+      held_records_check(next, "the capture after them");
     endtask
 
     // every channel tracking, a capture, chips and three passes back to back
@@ -1800,7 +1947,7 @@ module trk_tb;
       int first_pass;
       logic [31:0] value;
       logic [27:0] rate;
-      watchdog_cycles = 90000;
+      watchdog_cycles = 140000;
       start_run();
       plan_workload();
       program_key();
@@ -1857,6 +2004,8 @@ module trk_tb;
       $display("FIGURE replay_cycles %0d", value[15:0]);
       for (int p = 0; p < 4; p++)
         repeat (4) chip_check(p, 1, random_below(128));
+      capture_wait(b1);
+      capture_behind_held_records();
     endtask
 
     // the TAP, IDCODE and the memory test of two groups in turn
@@ -2377,6 +2526,9 @@ module trk_tb;
       int least;
       int most;
       int b;
+      int p;
+      int probe;
+      int watched_parts[2];
       watchdog_cycles = 160000;
       start_run();
       rate = 28'h1F0_0000;
@@ -2386,16 +2538,21 @@ module trk_tb;
       lag = new[channels];
       xb = new[channels];
 
-      // partition 1 measures when each enable of a burst takes effect
+      // Partition 2 measures when each enable of a burst takes effect. Its accesses cross two
+      // merge stages of the read return as those of partition 0 do, so every write of its burst
+      // takes as long.
+      probe = 2;
+      watched_parts = '{0, probe};
       for (int c = 0; c < channels; c++) begin
         xb[c] = 13'(random32());
         near_epoch_start(1'b1, rate, lead, L5_CHIPS, chip, phase);
-        chan_setup(1, c, 1'b1, 28'(random32()), rate, 28'(random32()), phase, chip, xb[c], 1'b0);
+        chan_setup(probe, c, 1'b1, 28'(random32()), rate, 28'(random32()), phase, chip, xb[c],
+                   1'b0);
       end
-      enable_burst(1);
+      enable_burst(probe);
       wait_settled(6000);
       for (int c = 0; c < channels; c++)
-        lag[c] = tracker(1, c).cands[0].chosen[$] - tracker(1, 0).cands[0].chosen[$];
+        lag[c] = tracker(probe, c).cands[0].chosen[$] - tracker(probe, 0).cands[0].chosen[$];
 
       // partition 0 gives each channel the head start its enable lags by
       for (int c = 0; c < channels; c++) begin
@@ -2416,7 +2573,7 @@ module trk_tb;
 
       // only the E1 channel of partition 0 runs through the stall
       for (int c = 0; c < channels; c++) begin
-        chan_write(1, c, REG_CFG, {3'b0, xb[c], 14'b0, 1'b1, 1'b0});
+        chan_write(probe, c, REG_CFG, {3'b0, xb[c], 14'b0, 1'b1, 1'b0});
         if (c >= 1)
           chan_write(0, c, REG_CFG, {3'b0, xb[c], 14'b0, 1'b1, 1'b0});
       end
@@ -2428,7 +2585,8 @@ module trk_tb;
       stall_start = cycle;
       while (cycle - stall_start < 126000)
         @(negedge clk);
-      for (int p = 0; p < 2; p++) begin
+      foreach (watched_parts[k]) begin
+        p = watched_parts[k];
         for (int c = 0; c < channels; c++) begin
           ahead = projected(p, c);
           reg_read(chan_addr(p, c, REG_STATUS), value);
@@ -2449,7 +2607,8 @@ module trk_tb;
 
       // the held records leave with the overrun bit
       account("after the stall");
-      for (int p = 0; p < 2; p++) begin
+      foreach (watched_parts[k]) begin
+        p = watched_parts[k];
         lo_drops = 0;
         hi_drops = 0;
         for (int c = 0; c < channels; c++) begin
@@ -2488,6 +2647,12 @@ module trk_tb;
                                    tracker(p, c).model().band, 1'b1});
     endtask
 
+    // Slots 2 and 3 of lane 1 in partitions 0 and 1 drive the I and the Q sums of their lane to the
+    // upper limit in partition 0 and to the lower one in partition 1.
+    function automatic bit lane_limit_channel(int p, int c);
+      return p < 2 && (c == 6 || c == 7);
+    endfunction
+
     // a memory test in full tracking, then rst_n in a memory test
     task test_dr6();
       logic [63:0] value;
@@ -2495,6 +2660,13 @@ module trk_tb;
       longint unsigned started;
       longint unsigned done_cycle;
       int late;
+      int limit_part[$];
+      int limit_chan[$];
+      bit limit_low[$];
+      bit limit_q[$];
+      int arrivals[$];
+      int index;
+      bit all_in;
       watchdog_cycles = 60000;
       ready_mode = 2;
       start_run();
@@ -2506,20 +2678,29 @@ module trk_tb;
       late = channels - 5;
       for (int p = 0; p < 4; p++)
         for (int c = 0; c < late; c++)
-          if (c == 0 || c == late - 2)
+          if (lane_limit_channel(p, c))
+            continue;
+          else if (c == 0 || c == late - 2)
             e1_near_epoch(p, c, e1_fast_rate(), random_range(24, 64), 1500);
           else
             chan_near_epoch(p, c, l5_fast_rate(), random_range(24, 64));
       wait_settled(4000);
 
-      // the late channels reach their first epoch in the memory test, but for two whose chip of
-      // constant samples drives their accumulators to a limit, which ends after the test
+      // The late channels reach their first epoch in the memory test, but for those whose chip of
+      // constant samples drives their accumulators to a limit, which ends after the test: channel
+      // late of partitions 2 (upper) and 3 (lower), and the four of lane 1 above.
       for (int p = 0; p < 4; p++)
         for (int c = late; c < channels; c++)
-          if (c > late || p < 2)
+          if ((c > late || p < 2) && !lane_limit_channel(p, c))
             chan_near_epoch(p, c, l5_fast_rate(), random_range(1500, 2200));
-      saturating_channel(2, late, 1'b0);
-      saturating_channel(3, late, 1'b1);
+      limit_part = '{2, 3, 0, 0, 1, 1};
+      limit_chan = '{late, late, 6, 7, 6, 7};
+      limit_low = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1};
+      limit_q = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+      foreach (limit_part[k]) begin
+        arrivals.push_back(track_arrivals[channel_index(limit_part[k], limit_chan[k])]);
+        saturating_channel(limit_part[k], limit_chan[k], limit_low[k], limit_q[k]);
+      end
       wait_samples_until(samples.size() + 150);
       sample_constant = 16'h7777;
       sample_constant_mode = 1'b1;
@@ -2534,12 +2715,25 @@ module trk_tb;
       mbist_poll(20000, status, done_cycle);
       mbist_expect_pass(status, "memory test in full tracking");
       $display("note: memory test in full tracking took %0d cycles", done_cycle - started);
-      while ((saturated_high == 0 || saturated_low == 0) && cycle - started < 20000)
+      do begin
         @(negedge clk);
+        all_in = 1'b1;
+        foreach (limit_part[k])
+          if (track_arrivals[channel_index(limit_part[k], limit_chan[k])] == arrivals[k])
+            all_in = 1'b0;
+      end while (!all_in && cycle - started < 20000);
       sample_constant_mode = 1'b0;
       check(saturated_high > 0 && saturated_low > 0,
             $sformatf("bench: %0d records reached the upper and %0d the lower limit",
                       saturated_high, saturated_low));
+      foreach (limit_part[k]) begin
+        index = channel_index(limit_part[k], limit_chan[k]);
+        check(high_sums[index] == (limit_low[k] ? 6'b0 : limit_q[k] ? 6'b101010 : 6'b010101)
+              && low_sums[index] == (!limit_low[k] ? 6'b0 : limit_q[k] ? 6'b101010 : 6'b010101),
+              $sformatf("bench: channel %0d.%0d has sums %06b at the upper and %06b at the lower limit, expected the %s sums at the %s",
+                        limit_part[k], limit_chan[k], high_sums[index], low_sums[index],
+                        limit_q[k] ? "Q" : "I", limit_low[k] ? "lower" : "upper"));
+      end
 
       // rst_n stops a second test
       mbist_start(0, started);
@@ -2569,22 +2763,28 @@ module trk_tb;
       window_rounds();
     endtask
 
-    // an L5 channel whose chip before the epoch lasts 3,400 samples, so that a chip of level 45
-    // passes the limit; the chip is 1 when negative is set
-    task saturating_channel(input int p, input int c, input bit negative);
+    // An L5 channel whose chip before the epoch lasts 3,400 samples, so that a chip of level 45
+    // passes the limit. The chip and its neighbours, which the early and late sums take, are 1
+    // when negative is set. The carrier stands at index 0, where the I sums take 45 a sample, or
+    // at index 6, where the Q sums do.
+    task saturating_channel(input int p, input int c, input bit negative, input bit quadrature);
       logic [27:0] slow;
       logic [27:0] phase;
       logic [12:0] xb;
       logic [12:0] xa_end;
       logic [12:0] xb_end;
       logic last_chip;
+      logic before_last;
       slow = 28'(32'h1000_0000 / 3400);
       phase = 28'(29'h1000_0000 - 29'd100 * 29'(slow));
       do begin
         xb = 13'(random32());
+        l5_state(xb, L5_CHIPS - 1, xa_end, xb_end, before_last);
         l5_state(xb, 0, xa_end, xb_end, last_chip);
-      end while (last_chip != negative);
-      chan_setup(p, c, 1'b1, 28'h0, slow, 28'h0, phase, 10228, xb, 1'b1);
+      end while (before_last != negative || last_chip != negative
+                 || (xa_end[12] ^ xb_end[12]) != negative);
+      chan_setup(p, c, 1'b1, 28'h0, slow, quadrature ? 28'hC00_0000 : 28'h0, phase, 10228, xb,
+                 1'b1);
     endtask
 
     // the register map seen from the bus
@@ -2631,6 +2831,28 @@ module trk_tb;
                  $sformatf("E1 CHIP of channel %0d.%0d after writing ones", p, c), 32'hFFF7_FFFF);
       for (int r = 1; r < 7; r++)
         chan_write(p, c, 5'(4 * r), 32'h0);
+    endtask
+
+    // On a disabled L5 channel a CHIP write leaves the code generator as it was, and an LFSR write
+    // the chip count. Each write carries the complement of the other register's bits, so that a
+    // load of the wrong fields shows in every bit.
+    task chip_and_lfsr_apart(input int p, input int c);
+      logic [31:0] lfsr;
+      logic [31:0] chip;
+      lfsr = random32() & 32'h1FFF_1FFF;
+      chip = {15'b0, 1'(random32()), 2'b0, 1'(random32()), ~lfsr[12:0]};
+      chan_write(p, c, REG_CFG, 32'h2);
+      chan_write(p, c, REG_LFSR, lfsr);
+      chan_write(p, c, REG_CHIP, chip);
+      reg_expect(chan_addr(p, c, REG_LFSR), lfsr,
+                 $sformatf("LFSR of channel %0d.%0d after a CHIP write", p, c));
+      lfsr = {3'b0, 13'(random32()), 3'b0, ~chip[12:0]};
+      chan_write(p, c, REG_LFSR, lfsr);
+      reg_expect(chan_addr(p, c, REG_CHIP), chip,
+                 $sformatf("CHIP of channel %0d.%0d after an LFSR write", p, c));
+      reg_expect(chan_addr(p, c, REG_LFSR), lfsr,
+                 $sformatf("LFSR of channel %0d.%0d after a second LFSR write", p, c));
+      chan_write(p, c, REG_CFG, 32'h0);
     endtask
 
     // a write and a read presented on the same aclk edge
@@ -2790,6 +3012,10 @@ module trk_tb;
         else
           channel_masks(p, random_below(channels));
       end
+
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < channels; c++)
+          chip_and_lfsr_apart(p, c);
 
       // code memory through the bus, with the address wrapping
       reg_write(part_base(2) + REG_CODE_ADDR, 32'd1022);
@@ -2994,13 +3220,19 @@ module trk_tb;
     task test_conflicts();
       int b;
       logic [31:0] value;
+      logic [27:0] rate;
       watchdog_cycles = 40000;
       start_run();
-      for (int p = 0; p < 4; p++) begin
-        e1_near_epoch(p, 0, e1_fast_rate(), random_range(24, 64), 300);
-        chan_near_epoch(p, 1, l5_fast_rate(), random_range(24, 64));
-        chan_near_epoch(p, 2, l5_fast_rate(), random_range(24, 64));
-      end
+
+      // lane 0 runs E1 in its even slots and L5 in its odd ones
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < 4; c++)
+          if (c % 2 == 0) begin
+            rate = e1_fast_rate();
+            e1_near_epoch(p, c, rate, random_range(24, 64), chips_until(rate, samples.size() + 4000));
+          end else begin
+            chan_near_epoch(p, c, l5_fast_rate(), random_range(24, 64));
+          end
       wait_settled(4000);
 
       // a running channel: reads see a state near the read, state writes are ignored
@@ -3032,6 +3264,7 @@ module trk_tb;
               $sformatf("LFSR of running channel %0d.1 reads %08h after an ignored write", p,
                         value));
       end
+      lfsr_writes_in_every_slot();
 
       // bus reads of the code memory against the lanes' reads
       for (int p = 0; p < 4; p++)
@@ -3039,12 +3272,51 @@ module trk_tb;
 
       // rates of a running channel change from its next sample, seen in the snapshot records
       for (int p = 0; p < 4; p++) begin
-        chan_write(p, 2, REG_CARR_RATE, random32());
-        chan_write(p, 2, REG_CODE_RATE, {4'b0, l5_fast_rate()});
+        chan_write(p, 3, REG_CARR_RATE, random32());
+        chan_write(p, 3, REG_CODE_RATE, {4'b0, l5_fast_rate()});
       end
       capture(b);
       command(A_SNAP_CMD, 32'h1, 1'b1, "capture while a capture runs");
       wait_cycles(1200);
+    endtask
+
+    // LFSR writes to the running channels of lane 0 must be ignored. A running channel loads its
+    // chip state only in the cycle of its step with a chip advance or of its E1 code refresh, and
+    // bus writes land in even cycles, where only the odd slots step and only the even slots take
+    // their refresh. So the odd slots run L5, which advances at every second step near the
+    // largest rate, the even slots E1, and every channel takes writes at the eight even offsets
+    // of the 16-cycle refresh period. An E1 channel is written the complement of its chip window
+    // and read back at once, since its chips move out within two advances; bit 19 refreshes from
+    // the code memory in the meantime.
+    task lfsr_writes_in_every_slot();
+      logic [31:0] value;
+      logic [31:0] data;
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < 4; c++) begin
+          for (int k = 0; k < 8; k++) begin
+            to_negedge();
+            while (cycle % 16 != 2 * k)
+              @(negedge clk);
+            data = random32();
+            if (c % 2 == 0) begin
+              value = projected(p, c).m.read_register(REG_CHIP);
+              data[2:0] = ~value[19:17];
+            end
+            chan_write(p, c, REG_LFSR, data);
+            if (c % 2 == 0) begin
+              reg_read(chan_addr(p, c, REG_CHIP), value);
+              check(read_near(p, c, REG_CHIP, value, ar_sample - 6, r_sample + 2, 32'hFFF7_FFFF),
+                    $sformatf("CHIP of running E1 channel %0d.%0d reads %08h after an LFSR write of %08h",
+                              p, c, value, data));
+            end
+          end
+          if (c % 2 == 1) begin
+            reg_read(chan_addr(p, c, REG_LFSR), value);
+            check(read_near(p, c, REG_LFSR, value, ar_sample - 6, r_sample + 2),
+                  $sformatf("LFSR of running channel %0d.%0d reads %08h after LFSR writes", p, c,
+                            value));
+          end
+        end
     endtask
 
     // a short run for any size: one channel in every lane of every partition, E1 in the even
