@@ -4,6 +4,21 @@ include flow/scan_views.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 SIGNOFF_OUT := $(BUILD)/signoff
+
+# Each configuration is judged by the same sign-off files on its own build.
+# Other than at LANES = 3, the design descriptions carry the define that
+# selects the configuration (scripts/variant_design.py).
+variant_designs := $(if $(derivative),$(BUILD)/designs/trk_part.json $(BUILD)/designs/trk_top.json)
+signoff_vars = -D variant=lanes$(LANES) -D build=$(BUILD) \
+	$(if $(derivative),-D design=$(BUILD)/designs/$(1).json)
+
+$(BUILD)/designs/trk_part.json: designs/trk_part.json scripts/variant_design.py
+	@mkdir -p $(@D)
+	python3 scripts/variant_design.py $< --lanes $(LANES) --out $@
+
+$(BUILD)/designs/trk_top.json: design.json scripts/variant_design.py
+	@mkdir -p $(@D)
+	python3 scripts/variant_design.py $< --lanes $(LANES) --out $@
 LINT_FILES := sim/lint.vlt -f sim/kit_models.f $(trk_top_files)
 
 .PHONY: lint model lanes function early check signoff own-checks check-chains check-chains-final
@@ -18,11 +33,12 @@ model:
 	$(BUILD)/model/obj/Vtrk_model_tb | tee $(BUILD)/model/run.log | tail -1
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/model/run.log
 
-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$*_function
+function-%: $(variant_designs)
+	signoff run signoff/$*.toml $(call signoff_vars,$*) --only lock,design,bench,coverage,mutants \
+		--out $(SIGNOFF_OUT)/$*_function
 
-early-%:
-	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(SIGNOFF_OUT)/$*_early
+early-%: $(variant_designs)
+	signoff run signoff/$*.toml $(call signoff_vars,$*) --early $(BUILD)/$*/place/$*.def --out $(SIGNOFF_OUT)/$*_early
 
 function: function-trk_part function-trk_top
 early: early-trk_part early-trk_top
@@ -57,8 +73,9 @@ SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) --no-print-directory flow-trk_part flow-trk_top handoff
 	$(MAKE) --no-print-directory own-checks
-	signoff run signoff/trk_part.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/trk_part
-	signoff run signoff/trk_top.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/trk_top
+	$(MAKE) --no-print-directory $(variant_designs)
+	signoff run signoff/trk_part.toml $(call signoff_vars,trk_part) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/trk_part
+	signoff run signoff/trk_top.toml $(call signoff_vars,trk_top) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/trk_top
 
 check-chains:
 	python3 scripts/check_chains.py --build $(BUILD) --stage place

@@ -1,10 +1,11 @@
 include = "signoff/trk_part.limits.toml"
-design = "designs/trk_part.json"
+name = "trk_part-$variant"
+design = "$design"
 
 [files]
-synth = "build/trk_part/synth/trk_part.v"
-def = "build/trk_part/final/trk_part.def"
-gds = "build/trk_part/final/trk_part.gds"
+synth = "$build/trk_part/synth/trk_part.v"
+def = "$build/trk_part/final/trk_part.def"
+gds = "$build/trk_part/final/trk_part.gds"
 
 [[mode]]
 name = "func"
@@ -71,3 +72,10 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in scan mode the partition's bypass hands every reset to the tester, which drives rst_n as a test input, so no synchronizer is wanted there"
+
+# The configuration of LANES = 3 by default; make's signoff sets these for
+# the others, whose design descriptions add the define that selects them.
+[vars]
+variant = "lanes3"
+build = "build"
+design = "designs/trk_part.json"

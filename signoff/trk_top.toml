@@ -1,10 +1,11 @@
 include = "signoff/trk_top.limits.toml"
-design = "design.json"
+name = "trk_top-$variant"
+design = "$design"
 
 [files]
-synth = "build/trk_top/synth/trk_top.v"
-def = "build/trk_top/final/trk_top.def"
-gds = "build/trk_top/final/trk_top.gds"
+synth = "$build/trk_top/synth/trk_top.v"
+def = "$build/trk_top/final/trk_top.def"
+gds = "$build/trk_top/final/trk_top.gds"
 
 [[mode]]
 name = "func"
@@ -34,9 +35,10 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_b
 
 [[macro]]
 name = "trk_part"
-lef = "build/trk_part/views/trk_part.lef"
-gds = "build/trk_part/final/trk_part.gds"
-lib = { slow = "build/trk_part/views/trk_part_slow.lib", typical = "build/trk_part/views/trk_part_typ.lib", fast = "build/trk_part/views/trk_part_fast.lib" }
+lef = "$build/trk_part/views/trk_part.lef"
+gds = "$build/trk_part/final/trk_part.gds"
+report = "$build/signoff/trk_part/report.json"
+lib = { slow = "$build/trk_part/views/trk_part_slow.lib", typical = "$build/trk_part/views/trk_part_typ.lib", fast = "$build/trk_part/views/trk_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -162,3 +164,17 @@ reason = "the 3-bit state register is reset to IDLE and loaded only with the fiv
 module = "trk_regs"
 text = ["default: begin"]
 reason = "the 3-bit state register is reset to IDLE and loaded only with the five codes of its enum, so no input reaches codes 5 to 7 and the default arm"
+
+# A merge tree that tags a snapshot record's buffer bit at its last stage, and
+# lets only the band registers keep the capture's records pending, must fail
+# the workload's capture behind records held in a stopped stream.
+[[fault]]
+patch = "tests/cases/tag_at_last_stage.patch"
+fails = "bench"
+
+# The configuration of LANES = 3 by default; make's signoff sets these for
+# the others, whose design descriptions add the define that selects them.
+[vars]
+variant = "lanes3"
+build = "build"
+design = "design.json"
