@@ -343,3 +343,58 @@ derivative was not built (runs/derivative.rst).
      - Withdrawn with the proposal. Counts name their stage.
      - The derivative's record counts cells at synthesis, placement and
        global route, each named, with fill cells left out.
+
+Review of the band's merge trees
+--------------------------------
+
+Turning the record stream and the register read return into merge trees in
+the middle band, and building the 32-channel configuration within the L on
+the narrower band, was reviewed as a plan before the work. The review gave
+three cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BT-1
+     - A snapshot record that waits untagged in a merge stage while
+       ``dump_ready`` is low for 1 ms lets records-pending clear, a new
+       capture take the other buffer, and the stalled record leave with the
+       new buffer bit.
+     - high
+     - The partition field and the buffer bit are set when a record enters
+       its partition's band register, and every stage that holds the first
+       beat of a snapshot record keeps the capture's records pending
+       (Specification, Dump stream).
+     - ``workload`` stops the stream with the last two snapshot records in
+       the merge stages and checks the refused capture and every record's
+       buffer bit, at ``LANES`` = 2 to 5 (``tb/run_lanes.sh``); a tree that
+       tags at its last stage fails it (``tests/cases/tag_at_last_stage.patch``,
+       in ``tb/run_lanes.sh`` and as a sign-off fault of the top).
+   * - BT-2
+     - With the last stage at the band's mouth the widest cut carries about
+       572 nets, not 470, since the west stream runs beside the east
+       partitions' own, which needs about 185 um of band.
+     - medium
+     - The second stage merges the west stream with ``u_part1`` and
+       ``u_part3`` beside the east partitions' pins. The band is sized from
+       the widest cut counted on the placed top at 0.32 um a net.
+     - ``make cuts`` counted 618 nets across the band of the 32-channel
+       top and 541 at ``LANES`` = 3, widest between the east partitions;
+       bands of 200 and 180 um. The 32-channel global route had 1 track
+       over (runs/band_trees.rst).
+   * - BT-3
+     - ``flow/size.tcl`` derives the partition's height from the band, so a
+       narrower band would move the released partition (1,111.8 x
+       1,314.1 um at 160 um).
+     - medium
+     - The partition of ``LANES`` = 3 keeps its outline (``make sizes``
+       pins it), and the L's aspect follows.
+     - The partition of ``LANES`` = 3 rebuilt byte for byte (DEF 53faf2a2,
+       GDS 46fdca14) on the new flow; its L is 8.20 mm2 at an aspect of
+       1.223.

@@ -4,11 +4,12 @@ Floorplan and clocking
 The floorplan follows the data flow. Samples enter at the notch, next to the
 ADCs, and are broadcast through the middle band to the four partitions. The
 replay stream leaves the snapshot SRAMs in the east block and takes the same
-way. The dump streams and the configuration bus run between the band and the
-register file and dump output at the south end of the east block, toward the
-SoC bus. The TAP and the scan ports sit at the west end of the band. The
-memory test controller, whose march engines drive the eight top SRAMs, stands
-in the east block beside them.
+way. The partitions' record streams and read answers merge in the band, in
+two stages beside the partitions' pins, and one stream and one answer run on
+to the dump output and the register file at the south end of the east block,
+toward the SoC bus. The TAP and the scan ports have their pins at the west
+end of the band. The TAP and the memory test controller, whose march engines
+drive the eight top SRAMs, stand in the east block beside them.
 
 Outline
 -------
@@ -21,7 +22,9 @@ band. The two partitions of a row are 30 um apart. The east block is the
 column east of both rows below the notch, and the notch reaches down to the
 foot of the north row, so the band meets the notch's west inner edge.
 
-The sizes are derived from the synthesis areas by ``flow/size.tcl``:
+The sizes are derived by ``flow/size.tcl`` from the synthesis areas and from
+the nets counted across the band and down the east column on a placed top
+(``make cuts``, ``flow/cut_count.tcl``):
 
 =====================================  ===========================================
 size                                   rule
@@ -34,15 +37,49 @@ partition outline                      core and a 6 um margin; its height and wi
 bounding box                           width 1.2 x height
 notch                                  15% of the bounding box, from the top edge
                                        down to the foot of the north row
-middle band                            at least 250 um, grown until band and east
-                                       block hold the top's SRAMs with halos and its
+middle band                            0.32 um for each net of the widest cut across
+                                       it, grown until the east column holds the
+                                       top's SRAMs with halos and its east units'
                                        cells at 62%
+east column                            at least the snapshot SRAMs, a 15 um halo
+                                       and 0.424 um for each net of the widest cut
+                                       down the strip west of them; at least the two
+                                       chip SRAM pairs, three halos and 1.16 um for
+                                       each of the 191 south pins
 =====================================  ===========================================
 
-At ``LANES`` = 3, with a band of at least 250 um (the partitions' signals
-need about 650 east-west tracks there), this gives a partition of
-1,131.84 x 1,292.76 um and an outline of 3,449.28 x 2,876.58 um less a notch
-of 1,115.04 x 1,334.34 um: 8.43 mm2 against the specification's 7.0 mm2.
+The room a net takes is that of the routed top of release 1.0, counted the
+same way on its placement: 803 nets across a band of 250 um, 745 down a strip
+of 316 um, and 191 south pins that routed 222 um apart on Metal2 and
+overflowed at 150 um. The pins now alternate between Metal2 and Metal4, but
+their routes share the span's vertical tracks with the strip's on every
+layer, and a span of 133 um overflowed by 664 tracks (runs/band_trees.rst),
+so the pitch stands. The east units' cells are held to the column alone,
+because where the band counted as room they spread into it and doubled the
+nets across it.
+
+At ``LANES`` = 2 the partition is sized from its cells placed at global
+route (``make LANES=2 estimate``), and at ``LANES`` = 3 it keeps its released
+outline, so that it rebuilds byte for byte, and the L's aspect follows:
+
+==========================  =====================  =====================
+figure                      ``LANES`` = 3          ``LANES`` = 2
+==========================  =====================  =====================
+widest cut, band (nets)     541                    618
+widest cut, column (nets)   426                    480
+band (um)                   180                    200
+partition (um)              1,131.84 x 1,292.76    980.64 x 1,186.92
+L (um)                      3,433.92 x 2,808.54    3,130.56 x 2,611.98
+notch (um)                  1,084.32 x 1,334.34    1,000.32 x 1,224.72
+east column (um)            1,099.68 x 1,428.84    1,098.72 x 1,341.90
+L area                      8.20 mm2               6.95 mm2
+bounding box                9,644,302 um2          8,176,960 um2
+aspect                      1.223                  1.199
+==========================  =====================  =====================
+
+Both columns are set by the south pins' floor. The 32-channel L meets the
+specification's 7.0 mm2 and its bounding box goal of 8,235,300 um2; the
+48-channel L does not.
 
 Area budget
 -----------
@@ -69,12 +106,11 @@ The outline's shape adds more. With the partitions in two rows of two, an
 aspect of 1.2 and a notch of 15% that reaches down to the foot of the north
 row, the bounding box follows from the partition alone. For a partition of
 area P at the best aspect, and the band and margins above, the L comes to
-about 5.8 P, whatever the top holds (P = 1.463 mm2 gives 8.47 mm2 by this
-rule, and the layout 8.43 mm2). The east column under the notch is then
-1.7 mm2, for 1.45 mm2 of top content with halos at 62%. A band of 200 um in
-place of 250 saves 0.25 mm2 of L, but the routed top needs 774 tracks across
-the band at its east end (361 on Metal3, 419 on Metal5, in the top routed at
-commit 7270f84), which 200 um cannot give at the routing reserves.
+about 5.8 P, whatever the top holds (P = 1.463 mm2 gave 8.43 mm2 in release
+1.0 with a band of 250 um). The band was that wide because every partition's
+record stream and read answer ran its whole length, 774 tracks at its east
+end in the top routed at commit 7270f84. With the merge trees the band needs
+180 um at ``LANES`` = 3, and the L comes to 8.20 mm2.
 
 To reach 7.0 mm2 in this arrangement, a partition must come to 1.19 mm2,
 that is about 0.50 mm2 of placed cells at 62%, 28% less than today. With an
@@ -83,20 +119,18 @@ partitions of about 1.30 mm2 (0.58 mm2 of cells, 17% less) and 1.8 mm2 for
 the top. The three attempts to close this gap, and why each fell short, are
 recorded in runs/area.rst. The miss stays listed with its figure.
 
-Derivative at LANES = 2
------------------------
+The 32-channel configuration
+----------------------------
 
-A derivative of 32 channels (``LANES`` = 2) would shrink only the
-partitions. Its outline follows from the partition's cells placed at global
-route, at 62%, by ``flow/size.tcl`` with the stage named (``make LANES=2
-estimate``). The east column then keeps the widths that the routed top
-needed as floors: 316 um west of the snapshot SRAMs for the band's nets
-that turn south, 222 um west of the chip SRAMs for the south pins, and the
-band of 250 um. The strip alone holds the column at 1,115.5 um, the
-released width. With the partition measured at 0.522 mm2 of placed cells
-(25,792 cells), the L comes to 7.13 mm2 with a bounding box of
-8,390,148 um2 (est.), over both limits, so the derivative is not built.
-The estimate and what limits it are recorded in runs/derivative.rst.
+The configuration of ``LANES`` = 2 shrinks only the partitions. Its outline
+follows from the partition's cells placed at global route, at 62%, by
+``flow/size.tcl`` with the stage named (``make LANES=2 estimate``), which
+writes ``flow/settings/sizes_lanes2.tcl``. The estimate was made once the
+outline had settled (runs/band_trees.rst): laid out again in its own
+outline, the partition's placed cells move by about 1%, so a second
+estimate would move the outline by a site or two. Before the trees, with
+the released band and strip as floors, the same estimate gave 7.13 mm2
+(runs/derivative.rst).
 
 Partition
 ---------
@@ -115,22 +149,25 @@ Top
 
 The snapshot SRAMs stand in facing pairs under the notch, close to the sample
 pins and the band, and the chip SRAMs in facing pairs on the south edge. Each
-pair shares a 60 um channel for its pins and read registers, because every
-SRAM output is registered at the SRAM's pins. The band's last 160 um before
-the east column and the column's corner beside the first snapshot pair are
-kept free of cells: every partition's signals turn there into the east block,
-and the chip generator and register file, placed there, added their own
-buses to the crossing. These units, with the AXI slave, the snapshot writer,
-the dump output and the memory test controller, are fenced in the east block
-during global placement, together with the gates that synthesis names at the
-top but that only serve them. Without the fence they moved between the band
-and the east block on small changes of the netlist. The fence ends before
-repair, because the legalizer moves every cell that is not a member out of a
-fence. The band keeps the partitions' pipeline registers and the sample input.
-Every signal between the partitions and the east block crosses the band's
-east end, about 730 nets, so the top holds back only a quarter of its Metal3
-tracks for pin access, against half in the partition. The south pins are
-spread evenly west of the chip SRAMs. The notch's obstruction starts 0.21 um inside the notch, the least
+pair shares a channel for its pins and read registers, because every SRAM
+output is registered at the SRAM's pins: 80 um for the snapshot pairs, whose
+wrappers hold 64-bit registers and which the passing buffers share, and
+60 um for the chip pairs. The band's last 160 um before the east column, the
+column's corner beside the first snapshot pair and the core north of the
+band's mouth, between the north row and the notch, are kept free of cells:
+every signal between the partitions and the east block turns there, and
+cells placed there (the chip generator, the register file, the TAP) added
+their own nets to the crossing. These units, with the AXI slave, the
+snapshot writer, the dump output, the memory test controller and the TAP, are
+fenced in the east block during global placement, together with the gates
+that synthesis names at the top but that only serve them. Without the fence
+they moved between the band and the east block on small changes of the
+netlist. The fence ends before repair, because the legalizer moves every
+cell that is not a member out of a fence. The band keeps the partitions'
+pipeline registers, the merge stages and the sample input. The top holds
+back only a quarter of its Metal3 tracks for pin access, against half in the
+partition. The south pins are spread evenly west of the chip SRAMs, on
+Metal2 and Metal4 in turn. The notch's obstruction starts 0.21 um inside the notch, the least
 Metal2 and Metal3 spacing, so that the sample pins on its inner edges are
 clear of it while no wire fits between them and the notch. The top routes up to TopMetal1. Its
 grid has TopMetal1 straps in close pairs, one up each channel between

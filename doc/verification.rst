@@ -71,9 +71,13 @@ epoch in each lane, a snapshot record from every channel, and a replay pass.
 ``tb/run_lanes.sh`` builds the bench at ``LANES`` = 2, 3, 4 and 5 (from
 copies of the partition's RTL with the parameter's default changed, since
 the top places the partitions without an override) and makes ``lanes``,
-``workload`` and ``dr6`` at each, with seed 1 or the seed given. It prints a
-line a run and fails when a build or a run fails. ``+lanes=N`` fails the run
-if ``CAPS`` gives another size.
+``workload`` and ``dr6`` at each, with seed 1 or the seed given. It also
+builds a copy of the RTL with ``tests/cases/tag_at_last_stage.patch`` applied,
+a merge tree that tags the buffer bit at its last stage and lets only the
+band registers keep a capture's records pending, and passes only if
+``workload`` fails on it with an error of its held-records case as the first
+error. It prints a line a run and fails when a build or a run fails.
+``+lanes=N`` fails the run if ``CAPS`` gives another size.
 
 Since the size comes from the design, the ``axi`` run checks it against the
 map: partition ``CAPS`` must give the same size, and the offset of the first
@@ -184,7 +188,20 @@ workload    every channel tracking from near an epoch, E1 on channel 0 and  Chan
             then holds its result, has passed a late record of lane 0 to
             the stream and holds one of every other lane. The third pass
             starts with ``p0`` a multiple of 32 and a chip advance at its
-            first sample, so that the chip words move on at once
+            first sample, so that the chip words move on at once. A
+            record leaves its holding register as its first beat enters
+            the partition's output register, so at most three records of
+            partition 0 or 2, two of 1 or 3 and seven in all may have left
+            into the stopped stream (Dump stream). At the end every
+            channel is disabled, both buffers released and a capture made,
+            and the stream stops once all but the last two snapshot
+            records have arrived, whose first beats then wait in the merge
+            stages (partitions 0 and 2 drain last). A capture command must
+            be refused (``REFUSED``, records pending, ``SNAP_TIME1``
+            unchanged, no capture), every record must then arrive once with
+            buffer 0 and its own partition field, and a capture after them
+            must be taken into buffer 1 with all its records tagged so.
+            The run fails if no record was in flight at the command
 mbist       IDCODE after reset, instruction capture ``0001``, BYPASS for    Memory test, interface TAP
             an unlisted instruction and for ``1111``, ``MBIST_STAT``
             before a test, a mode 0 test and its length, ``tap_tdo`` low
@@ -218,7 +235,9 @@ dr1         two captures before either is replayed (the second with         Snap
             command, bus reads and a randomly stalling stream run, with a
             write in the cycle the reset ends
 dr4         the epochs of every channel of one partition in one sample      Dump holding registers, interface Dump
-            with the stream running and no record lost, then the stream     records and Partition registers
+            (the enable lags measured on partition 2, whose accesses take   records and Partition registers
+            as long as those of partition 0) with the stream running and
+            no record lost, then the stream
             stopped for 126,000 cycles behind the records of a capture,
             with channel ``STATUS``, ``DROPS``, the overrun bit of each
             record, ``STATUS`` bit 8, the overrun interrupt and its
@@ -230,7 +249,10 @@ dr6         a memory test started through the TAP while every channel       Memo
             the test, but for the two that saturate, and E1 runs before it
             on channel 0 and on channel 4 x ``LANES`` - 7, one in each
             code SRAM), constant samples that drive two L5 channels to
-            both limits of their accumulators, ``rst_n`` in a second test,
+            both limits of their accumulators, and slots 2 and 3 of lane 1
+            of partitions 0 and 1 to the upper and the lower limit, with
+            codes whose early, prompt and late sums all reach it and a
+            check that exactly those three sums do, ``rst_n`` in a second test,
             then code memory, chip memory and tracking again (E1 on
             channel 4 x ``LANES`` - 5 and L5 on the next), and the code
             window of every channel with code memory in four rounds at one
@@ -245,11 +267,16 @@ axi         reset value, write mask and read-back of every register of the  inte
             unmapped addresses (the first past the last channel among
             them) and for partial strobes, the ``irq`` output, a write and
             a read presented together, 200 transfers back to back with
-            random delays
+            random delays, and on every channel set as disabled L5 a
+            ``CHIP`` write that must leave ``LFSR`` unchanged and an
+            ``LFSR`` write that must leave ``CHIP`` unchanged
 conflicts   reads of a running channel, ignored state writes to running     interface Requests that meet
             channels, eight more ``LFSR`` writes to channel 1 of each
             partition in both ``aclk`` cycles of a sample with ``LFSR``
-            read back after them, rate changes of running channels placed
+            read back after them, ``LFSR`` writes to every running channel
+            of lane 0 (E1 in slots 0 and 2, L5 in 1 and 3) at eight even
+            offsets of the 16-cycle refresh, each read back through
+            ``CHIP`` or ``LFSR``, rate changes of running channels placed
             by the snapshot records, code memory reads against lane reads,
             a capture refused while one runs
 scan        ``scan_mode`` at 1 with ``scan_en`` at 0: ``aclk_phase`` after  Resets, Clocks, Scan, interface TAP
@@ -419,13 +446,14 @@ the release runs, none changed its verdict, and the mutant that only
 ``workload`` catches at the top, the result taken with lane records in
 partition 3, was caught.
 
-The same groups were run on a copy of the project with the partition's
-``LANES`` default at 2 (bench cycles 60,836). The partition passed with
+Before the merge trees, the same groups were run on a copy of the project
+with the partition's ``LANES`` default at 2 (bench cycles 60,836). The partition passed with
 99.73% of lines, 99.08% of branches and 28 of 30 and 19 of 20 mutants. The
 top passed coverage with 99.875% and 99.566% but failed its mutant check
 with 25 of 30 against the bar of 26 (19 of 20 in the control draw). Three of
 its five survivors are those of ``quiet_count``, ``mid_dump_full`` and
-``wipe_i`` in the table below. The other two are open: bit 1 of a constant
+``wipe_i`` in the table below. The other two were open then (Merge trees in
+the band, below): bit 1 of a constant
 of the accumulator limit in lane 1 of partition 0, the release run's fourth
 survivor at ``LANES`` = 3 as well, and the ``LFSR`` write condition of lane 0
 of partition 1 held true, which the ``LFSR`` writes of ``conflicts`` to
@@ -453,6 +481,68 @@ not advance (chip words) and a drop without its overrun bit (channel
 caught by the check that every code word visited was written. These runs
 were made with the bench at 16 channels a partition and have not been
 repeated since.
+
+Merge trees in the band
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL with the merge trees (commit d12926d), ``tb/run_bench.sh``
+(seed 1) passed its twelve runs, and the sign-off entries of seed 2 and
+``tap_pdl`` passed as well:
+
+==========  ========  ==========  ========
+run         cycles    run         cycles
+==========  ========  ==========  ========
+workload    107,258   axi         32,136
+mbist       24,295    conflicts   13,174
+resets      42,444    scan        5,169
+dr1         93,261    mbist_pdl   18,151
+dr4         137,382   tap_pdl     53,132
+dr6         54,470    (seed 2)    axi 32,002, conflicts 13,302
+==========  ========  ==========  ========
+
+``tb/run_lanes.sh`` passed 13 of 13. ``workload`` took 104,662, 107,258,
+110,010 and 112,730 cycles at ``LANES`` = 2 to 5, with 7 of 12, 11 of 16,
+14 of 20 and 19 of 24 late records still waiting, two snapshot records in
+flight at the refused capture at every size, and ``FIGURE replay_cycles``
+8,192. On the tree that tags at its last stage the same run failed first
+with ``held records: STATUS with records in flight (0008) reads 00000004,
+expected 00000014``, then on the capture that was not refused and on 49
+records that carried buffer 1, not 0 (``BENCH FAIL: 249 errors``). Every new
+check was seen to fail once on a bad input: that tree, a stream stopped after
+all records had arrived (none in flight), tightened bounds of the stopped
+stream, and copies of the RTL with the ``LFSR`` write condition forced true
+in one slot, a ``CHIP`` write that loads ``xa``, and the upper accumulator
+limit changed to 0x1FFFD and 0x3FFFF.
+
+The sign-off command's function groups (``--only bench,coverage,mutants``)
+passed on a copy at each size, each on its own build:
+
+==================  ========  ========  ============  ================  ==========
+level, ``LANES``    lines     branches  mutants, all  mutants, control  simulation
+==================  ========  ========  ============  ================  ==========
+top, 2              99.877%   99.573%   26 of 30      19 of 20          14.7 s
+top, 3              99.877%   99.573%   26 of 30      19 of 20          24.5 s
+partition, 2        99.730%   99.080%   28 of 30      19 of 20          16.7 s
+partition, 3        99.730%   99.080%   28 of 30      19 of 20          25.7 s
+==================  ========  ========  ============  ================  ==========
+
+At ``LANES`` = 2 the top's draw had caught 24 of 30 before ``dr6``, ``axi``
+and ``conflicts`` gained the checks above; the accumulator-limit mutant is
+now caught by ``dr6`` and the ``LFSR`` write condition by ``axi``. Its
+survivors are bit 4 of ``quiet_count``, ``code_chan[3]`` of a lane-1 match
+in partition 3 stuck at 0, ``wipe_i`` and ``mid_dump_full`` never reset, and
+in the control draw ``settled`` of a chip SRAM wrapper. At ``LANES`` = 3 the
+draw holds neither of those two; its survivors are ``u_rec_west.locked``
+stuck at 0 where it forms ``first`` (which changes only second beats, whose
+kind bits are zero), ``quiet_count``, ``code_chan[3]``, ``wipe_i`` and
+``settled``. The partition's survivors are ``u_code_mem.frame`` never
+reset, lane 1's ``rec_flag`` stuck at 0 in the record header and, in the
+control draw, the inverted ``STATUS``-write match of lane 1.
+
+The new held-records case depends on the round robin making partitions 0 and
+2 the last to drain; were that to change, it fails with its own message
+rather than passing. A capture is refused for 64 cycles after the last
+record has passed the second stage, which the specification now states.
 
 Mutants
 -------

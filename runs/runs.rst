@@ -43,4 +43,13 @@ fc8b420     trk_top   global route  +0.130     n/a       +0.013     90          
 a8372fc     trk_part  global route  +0.591     0         +0.066     4           n/a    1.171 (est.) derivative.rst (LANES = 2)
 8b0940b     trk_part  release       +0.573     0         +0.043     n/a         0      1.463 die    release.rst (1.1)
 8b0940b     trk_top   release       +0.141     0         +0.119     n/a         0      8.43 (L)     release.rst (1.1)
+1976344     trk_top   global route  -0.720     n/a       +0.108     664         n/a    6.81 (est.)  band_trees.rst (LANES 2, B)
+1976344     trk_top   global route  +0.072     n/a       +0.060     639         n/a    6.89 (est.)  band_trees.rst (LANES 2, C)
+1976344     trk_top   global route  +0.082     n/a       +0.028     4,066       n/a    6.89 (est.)  band_trees.rst (LANES 2, D)
+1976344     trk_top   global route  -0.128     n/a       +0.104     19          n/a    6.95 (est.)  band_trees.rst (LANES 2, E)
+1976344     trk_top   global route  +0.712     n/a       +0.053     1           n/a    6.95 (L)     band_trees.rst (LANES 2, F)
+1976344     trk_part  routed        +0.375     0         +0.057     n/a         0      1.164 die    band_trees.rst (LANES 2)
+1976344     trk_top   routed        +0.628     0         +0.081     1           0      6.95 (L)     band_trees.rst (LANES 2)
+1976344     trk_part  routed        +0.570     0         +0.046     n/a         0      1.463 die    band_trees.rst (LANES 3, as released)
+1976344     trk_top   routed        +0.200     0         +0.111     10          0      8.20 (L)     band_trees.rst (LANES 3)
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
