@@ -4,7 +4,7 @@ Integration notes
 The block is delivered as a hard macro ``trk_top``, an L-shaped outline with
 the four partitions inside, built from a clean checkout by ``make handoff``.
 This page gives what the chip needs to place, power, clock, reset and test
-it. The figures come from the release run recorded in runs/release.rst.
+it. The figures come from the release runs recorded in runs/release.rst (Release 2.0).
 
 Views
 -----
@@ -42,29 +42,43 @@ they are estimates.
 Outline and pins
 ----------------
 
-The bounding box is 3,449.28 x 2,876.58 um, with a notch of
-1,115.04 x 1,334.34 um (15.0%) taken from its north-east corner for the RF
-front end and ADCs: the notch's inner edges are x = 2,334.24 um and
-y = 1,542.24 um. The block holds no cell, wire, pin or fill in the notch on
-any layer, and its obstructions there start 0.21 um inside the notch, so
-the chip may use the notch on every layer up to that line. The LEF's
-outline and obstructions cover the L only.
+Both configurations are L-shaped, with a notch of 15% taken from the
+north-east corner for the RF front end and ADCs. The 32-channel views are
+built the same way under ``build/lanes2/``.
 
-=====================================  ===============  ======================================
-ports                                  edge, layer      place (um)
-=====================================  ===============  ======================================
-``smp_valid``, ``smp_l1_i``,           notch, south     x = 2,434 to 2,594, at 20 um
-``smp_l1_q`` (E1)                      inner edge,
+=========================  =======================  =======================
+figure                     48 channels              32 channels
+=========================  =======================  =======================
+bounding box (um)          3,433.92 x 2,808.54      3,130.56 x 2,611.98
+notch (um)                 1,084.32 x 1,334.34      1,000.32 x 1,224.72
+notch inner edges (um)     x = 2,349.60,            x = 2,130.24,
+                           y = 1,474.20             y = 1,387.26
+L area                     8.20 mm2                 6.95 mm2
+=========================  =======================  =======================
+
+The block holds no cell, wire, pin or fill in the notch on any layer, and
+its obstructions there start 0.21 um inside the notch, so the chip may use
+the notch on every layer up to that line. The LEF's outline and
+obstructions cover the L only.
+
+=====================================  ===============  ========================  ========================
+ports                                  edge, layer      48 channels (um)          32 channels (um)
+=====================================  ===============  ========================  ========================
+``smp_valid``, ``smp_l1_i``,           notch, south     x = 2,450 to 2,610,       x = 2,230 to 2,390,
+``smp_l1_q`` (E1)                      inner edge,      at 20                     at 20
                                        Metal2
-``smp_l5_i``, ``smp_l5_q`` (L5)        notch, west      y = 1,642 to 1,782, at 20 um
-                                       inner edge,
+``smp_l5_i``, ``smp_l5_q`` (L5)        notch, west      y = 1,574 to 1,714,       y = 1,487 to 1,627,
+                                       inner edge,      at 20                     at 20
                                        Metal3
-``s_axi_*``, ``clk``, ``rst_n``,       south, Metal2    x = 2,349 to 2,532, at 0.96 um
-``irq``, ``aclk_phase``, ``dump_*``
-``tap_*``, ``scan_*``                  west, Metal3     y = 1,331 to 1,546, the middle band
-``VDD``, ``VSS``                       south and west,  five taps a rail, 15 um wide
-                                       TopMetal2
-=====================================  ===============  ======================================
+``s_axi_*``, ``clk``, ``rst_n``,       south, Metal2    x = 2,329 to 2,535        x = 2,027 to 2,232
+``irq``, ``aclk_phase``, ``dump_*``    and Metal4 in
+                                       turn, about
+                                       1.08 apart
+``tap_*``, ``scan_*``                  west, Metal3     y = 1,331 to 1,478, the   y = 1,225 to 1,387
+                                                        middle band
+``VDD``, ``VSS``                       south and west,  five taps a rail, 15 um   the same
+                                       TopMetal2        wide
+=====================================  ===============  ========================  ========================
 
 The partitions block every layer up to TopMetal1, so the chip routes over
 the block only on TopMetal2 and above, and must keep clear of the block's
@@ -80,25 +94,24 @@ The SRAMs' array supply ``VDDARRAY`` is joined to ``VDD`` inside the block.
 The specification's static drop limit is 2% a rail at 1.25 times the heavier
 of two loads, which is 1.6% at the measured load. The block shares it out as
 1.2% for the top's grid and 0.4% for the partitions' grids, measured from
-the taps. The table gives the released layouts' drops, each the worse of
-the two rails, and what is left of the 2% for the chip's grid up to the
+the taps. The table gives the drops of both configurations, each the worse
+of the two rails, and what is left of the 2% for the chip's grid up to the
 taps once the sum of the two levels is taken 1.25 times. The workload is
 sign-off's (a replay pass during full tracking, from the testbench's
-activity, 168 mW); the others are the project's own IR check (scan shift
-86 mW, the memory test groups 168 and 145 mW at the top). All rest on
-typical-corner power and are estimates. The memory
-test of all 16 SRAMs at once drops 1.10% at the top and is not one of the
-specification's loads.
+activity: 165 mW with 48 channels, 129 mW with 32); the others are the
+project's own IR check (scan shift 86 and 68 mW, the memory test groups 169
+and 147 mW, and 156 and 133 mW, at the top). All rest on typical-corner
+power and are estimates. The memory test of all 16 SRAMs at once is not one
+of the specification's loads (1.08% and 0.95% at the top).
 
-=======================================  ==========  ==========  ===========
-load                                     top grid    partition   left to the
-                                                                 chip
-=======================================  ==========  ==========  ===========
-replay pass during tracking (sign-off)   0.601%      0.045%      1.19%
-scan shift at 25 MHz                     0.449%      0.027%      1.40%
-memory test, partition group             0.933%      0.207%      0.57%
-memory test, top group                   0.842%      0.066%      0.87%
-=======================================  ==========  ==========  ===========
+=======================================  =====================================  =====================================
+load                                     48 channels: top, partition, left      32 channels: top, partition, left
+=======================================  =====================================  =====================================
+replay pass during tracking (sign-off)   0.704%, 0.042%, 1.07%                  0.496%, 0.035%, 1.34%
+scan shift at 25 MHz                     0.448%, 0.027%, 1.41%                  0.323%, 0.023%, 1.57%
+memory test, partition group             0.933%, 0.207%, 0.57%                  0.800%, 0.207%, 0.74%
+memory test, top group                   0.842%, 0.066%, 0.86%                  0.717%, 0.051%, 1.04%
+=======================================  =====================================  =====================================
 
 Clocks and the AXI phase
 ------------------------

@@ -52,4 +52,8 @@ a8372fc     trk_part  global route  +0.591     0         +0.066     4           
 1976344     trk_top   routed        +0.628     0         +0.081     1           0      6.95 (L)     band_trees.rst (LANES 2)
 1976344     trk_part  routed        +0.570     0         +0.046     n/a         0      1.463 die    band_trees.rst (LANES 3, as released)
 1976344     trk_top   routed        +0.200     0         +0.111     10          0      8.20 (L)     band_trees.rst (LANES 3)
+d14431f     trk_part  sign-off      +0.573     0         +0.043     n/a         0      1.463 die    signoff_2_0.rst (LANES 3)
+d14431f     trk_top   sign-off      +0.331     0         +0.116     n/a         0      8.20 (L)     signoff_2_0.rst (LANES 3)
+11f3617     trk_part  sign-off      +0.512     0         +0.041     n/a         0      1.164 die    signoff_2_0.rst (LANES 2)
+11f3617     trk_top   sign-off      +0.699     0         +0.091     n/a         0      6.95 (L)     signoff_2_0.rst (LANES 2)
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

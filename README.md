@@ -11,112 +11,123 @@ stream, the AXI4-Lite registers and the TAP with the memory test. The
 specification is in [doc/specification.rst](doc/specification.rst) and the
 ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed top level](runs/trk_top_routed.png) ![routed partition](runs/trk_part_routed.png) ![partition at LANES = 2, placed](runs/trk_part_lanes2_placed.png)
+![48-channel top, routed](runs/trk_top_routed.png) ![32-channel top, routed](runs/trk_top_lanes2_routed.png) ![48-channel partition, routed](runs/trk_part_routed.png) ![32-channel partition, routed](runs/trk_part_lanes2_routed.png)
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 is commit 8b0940b. From a clean checkout with an empty build
-folder, `make SIGNOFF_OPTIONS=--release signoff` built both levels to GDS
-and their views, ran the project's own checks, and then ran the sign-off
-command with its release bars at each level
-([runs/release.rst](runs/release.rst), Release 1.1). The layouts are byte
-for byte those of release 1.0.
+Release 2.0 builds two configurations from the same
+RTL and the same top: the 48-channel array (`LANES` = 3, the default) and a
+32-channel array (`LANES` = 2, `make LANES=2 ...`) that fits the
+specification's 7.0 mm2 L. The partitions' record streams and register read
+answers now merge in two stages in the middle band, so that one stream and
+one answer run its east half, and the band is sized from the nets counted
+across it ([runs/band_trees.rst](runs/band_trees.rst)). The verdicts below
+are those of the whole sign-off runs in the workspace that recorded
+runs/signoff.csv; the release runs from a clean checkout are recorded in
+[runs/release.rst](runs/release.rst).
 
-| | released configuration | derivative |
+| | 48 channels | 32 channels |
 |---|---|---|
-| `LANES`, channels | 3, 48 channels | 2, 32 channels |
-| cells, synthesized | 125,422 (4 x 27,696 + 14,638) | partition 20,502; top as released |
-| cells, placed (final layout; derivative at global route) | 155,465 (4 x 33,750 + 20,465) | partition 25,792; top not laid out |
-| flip-flops | 6,906 per partition, 2,875 at the top | 5,042 per partition, 2,875 at the top |
-| L, bounding box | 8.43 mm2, 9,922,130 um2 (3,449.28 x 2,876.58 um) | 7.13 mm2, 8,390,148 um2 (3,170.88 x 2,646.00 um), estimate |
-| partition | **signed off**: SIGNOFF PASS, 30 checks, release run | not built |
-| top | **not signed off**: SIGNOFF FAIL in the release run, 30 checks pass, the outline goal fails | not built |
+| `LANES`, channels | 3, 48 | 2, 32 |
+| cells, synthesized | 126,158 (4 x 27,696 + 15,374) | 97,382 (4 x 20,502 + 15,374) |
+| cells, placed (final layout) | 156,039 (4 x 33,750 + 21,039) | 122,364 (4 x 25,345 + 20,984) |
+| flip-flops | 6,906 per partition, 3,087 at the top | 5,042 per partition, 3,087 at the top |
+| L, bounding box | 8.20 mm2, 9,644,302 um2 (3,433.92 x 2,808.54 um) | 6.95 mm2, 8,176,960 um2 (3,130.56 x 2,611.98 um) |
+| aspect, notch | 1.223, 15.0% | 1.199, 15.0% |
+| partition | **signed off**: SIGNOFF PASS, 29 checks | **signed off**: SIGNOFF PASS, 29 checks |
+| top | **not signed off**: every check but the outline goal passes (listed) | **signed off**: SIGNOFF PASS, 31 checks |
+| layout | ![48-channel top](runs/trk_top_routed.png) | ![32-channel top](runs/trk_top_lanes2_routed.png) |
 
-- The released configuration's partition is **signed off**. Its top is
-  **not**: every check passes but the outline goal, the L being 8.43 mm2
-  against the specification's 7.0 mm2 (bounding box 9,922,130 um2 against
-  8,235,300 um2), listed in [signoff/pending](signoff/pending). In a
-  release nothing may be open, so the top's release run fails on it.
-- The 32-channel derivative was estimated and **not built**. Its partition
-  was laid out to global route at `LANES` = 2 (0.522 mm2 of placed cells),
-  and with the routing room that the released top needed (316 um for the
-  band's nets beside the snapshot SRAMs, 222 um for the south pins) its L
-  comes to 7.13 mm2 and its box to 8,390,148 um2, over both limits
-  ([runs/derivative.rst](runs/derivative.rst)). It was not laid out further
-  or signed off.
-- The project's own checks all pass on the released layouts, among them a
-  new simulation of the STIL's capture procedure on both final netlists.
+- The 32-channel configuration is **signed off** at both levels, within the
+  specification's L: 6.95 mm2 and a bounding box of 8,176,960 um2 against
+  7.0 mm2 and 8,235,300 um2. Every own check passes on its layouts.
+- The 48-channel partition is **signed off**; its layout is byte for byte
+  that of release 1.0 (DEF 53faf2a2, GDS 46fdca14). The 48-channel top is
+  **not**: every check passes but the outline goal, its L being 8.20 mm2
+  and its box 9,644,302 um2, listed in [signoff/pending](signoff/pending)
+  for that configuration. Every own check passes on its layouts.
 
-The outline misses because four partitions of 1.463 mm2 at the
-specification's 62%, in two rows under an aspect of 1.2 and a 15% notch,
-give an L of about 5.8 times the partition. Three attempts (records in the
-code memory, logic area, the top's floorplan) are recorded in
-[runs/area.rst](runs/area.rst); none came near 7.0 mm2, which would need
-partitions of about 1.19 mm2. The derivative shows that even a third fewer
-channels leave the L about 2% over, since the top's east column cannot narrow.
+Release 1.1 (commit 8b0940b) is rebuilt from its own commit; its layouts
+differ from 2.0's at the top, whose band and floorplan changed, and equal
+them in the 48-channel partition.
 
-Changes since release 1.0 (commit 1dc6fb4), none of which moves a layout:
+Changes since release 1.1:
 
-- `workload` and `dr6` place their channels by lane and slot, so that they
-  pass at `LANES` = 2 to 5; `make check` runs them, with `lanes`, at each
-  size.
-- The TAP's unit bench checks `aclk` as the specification's Resets section
-  asks, and `make unit` runs every unit bench in `make check`.
-- `make check-capture` simulates the STIL's capture procedure on both final
-  netlists; `make signoff` runs it.
-- Every run is pinned to as many cores as it has threads.
-- `make LANES=2 estimate` gives the derivative's outline.
+- The record stream and the read return are merge trees in the band
+  (`rtl/trk_rec_merge.sv`, `rtl/trk_rd_merge.sv`). A record gets its
+  partition field and buffer bit as it enters its band register, and every
+  stage holding a snapshot record's first beat keeps the capture's records
+  pending. Reads of partitions 0 and 2 take one `clk` cycle more than of 1
+  and 3 (specification, Dump stream and Register accesses).
+- `make cuts` counts the nets across the band and down the east column of a
+  placed top, and `flow/size.tcl` sizes both from the counts; the
+  48-channel partition keeps its outline, byte for byte.
+- The top's floorplan keeps the pocket north of the band's mouth free,
+  holds the TAP in the east block, gives the snapshot pairs an 80 um
+  channel, alternates the south pins on Metal2 and Metal4 and places the
+  south supply stubs clear of the TopMetal1 strap pairs.
+- The bench refuses a capture behind records held in the merge stages and
+  checks every buffer bit; a tree that tags at its last stage fails it in
+  `make check` and in the top's sign-off. New checks in `dr6`, `axi` and
+  `conflicts` catch the mutants that survived at `LANES` = 2.
+- The sign-off files take the configuration as variables; `make LANES=2
+  signoff` judges the 32-channel build by the same locked limits.
 
 ## Targets and results
 
-The figures are those of the released configuration. Sign-off figures come
-from the whole runs recorded in runs/signoff.csv (partition on commit
-29301ef, top on 606e17e, the same layouts as released), and the project's
-own checks' figures from the same layouts; the release runs of 1.0 and 1.1
-repeat them from a clean checkout. Sign-off figures are the sign-off command's, with its own
-extraction, at the slow corner (1.08 V, 125 C) for setup and the fast corner
-(1.32 V, -40 C) for hold, with 5% derates and 240 ps / 50 ps of uncertainty.
-Power and IR figures rest on typical-corner models and are estimates.
+Sign-off figures come from the whole runs recorded in runs/signoff.csv
+(made in the workspace with `SIGNOFF_OPTIONS=--record` on commits d14431f
+and 11f3617, whose builds equal this release's; excerpts in
+[runs/signoff_2_0.rst](runs/signoff_2_0.rst)), and the project's own
+checks' figures from the same layouts. Sign-off figures are the sign-off
+command's, with its own extraction, at the slow corner (1.08 V, 125 C) for
+setup and the fast corner (1.32 V, -40 C) for hold, with 5% derates and
+240 ps / 50 ps of uncertainty. Power and IR figures rest on typical-corner
+models and are estimates.
 
-| target | limit | measured | run, commit |
+| target | limit | 48 channels (`LANES` = 3) | 32 channels (`LANES` = 2) |
 |---|---|---|---|
-| cells, all levels | about 131,000 | 125,422 synthesized (4 x 27,696 + 14,638); 155,465 placed (4 x 33,750 + 20,465) | sign-off 29301ef, 606e17e |
-| LANES (2 to 5) | nearest 131,000 cells | 3 (48 channels); `lanes`, `workload` and `dr6` pass at 2, 3, 4 and 5 | [runs/sizing.rst](runs/sizing.rst); `tb/run_lanes.sh` |
-| flip-flops | 8,700 per partition | 6,906 per partition, 2,875 at the top | sign-off 29301ef, 606e17e |
-| L area with SRAMs | 7.0 mm2 | 8.43 mm2 (**missed**, listed) | [runs/area.rst](runs/area.rst) |
-| top bounding box (goal) | 8,235,300 um2 | 9,922,130 um2, 3,449.28 x 2,876.58 um (**missed**, listed) | top sign-off 606e17e |
-| partition outline (goal) | 1,463,300 um2 | 1,463,197 um2, 1,131.84 x 1,292.76 um | partition sign-off 29301ef |
-| outline aspect, notch | about 1.2, about 15% | 1.20, 15.0% | floorplan check |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the lock check in the release run of 1.1 | partition sign-off 29301ef; release 8b0940b |
-| partition setup / hold, every mode | 0 ns | +0.573 ns / +0.043 ns | partition sign-off 29301ef |
-| partition utilization | 62% | 61.7% of the core less SRAMs (69.7% with them) | partition sign-off 29301ef |
-| partition skew, clock slew, port skew | 0.8 ns, 150 ps | 0.134 ns, 62 ps, 0.069 ns | partition sign-off 29301ef |
-| partition coverage, mutants | 90%, 85% / 70% | 99.7% lines, 99.1% branches; 93% / 95% | partition sign-off 29301ef |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the outline goal fails; in the release run of 1.1, SIGNOFF FAIL with 30 passing | [runs/trk_top_signoff_2.rst](runs/trk_top_signoff_2.rst), 606e17e; release 8b0940b |
-| top setup / hold, every mode | 0 ns | +0.141 ns slow / +0.119 ns fast | top sign-off 606e17e |
-| top DRC, LVS, antennas, router | clean | clean | top sign-off 606e17e |
-| top static IR at the workload | 1.2% | 0.60% (estimate: partitions by their recorded power) | top sign-off 606e17e |
-| top power at the workload | | 168 mW, partitions included (estimate) | top sign-off 606e17e |
-| top skew, clock slew, port skew | 0.8 ns, 150 ps | 0.228 ns, 60 ps, 0.105 ns | top sign-off 606e17e |
-| top coverage, mutants | 90%, 85% / 70% | 99.9% lines, 99.6% branches; 87% / 95% | top sign-off 606e17e |
-| replay pass interval | 8,192 cycles | 8,192 | testbench workload |
-| memory test, all 16 SRAMs | 40,000 cycles | 11,609 (`mbist`); from the PDL 10,812 in two groups, 5,375 all at once (`tap_pdl`); RTL and both final netlists | sign-off bench and gatesim |
-| testbench runs | all pass | 12 of 12 on RTL and on both levels' netlists | sign-off bench and gatesim |
-| setup and hold uncertainty | 240 ps, 50 ps | in every SDC | constraints |
-| skew per domain, both levels flat | 0.8 ns | clk 0.445 ns slow, 0.200 ns fast, every mode | skew script |
-| flat timing across the hierarchy | 0 ns | setup +0.114 ns, hold +0.021 ns; kit's extraction at each corner, every mode | flat timing script |
-| static IR, scan shift and memory test | 0.4% partition, 1.2% top | shift 0.03% / 0.45%; memory test groups 0.21% / 0.93% (estimates) | IR script, kit's layer resistance |
-| hold buffers | under 2% of cell area | 0.35% partition, 1.07% top | hold-buffer script |
-| chains | 16, within 2%, at most 3,000 | 3 x 2,302 per partition, 4 x 718 to 719 at the top, 2 lockups | chain check |
-| scan shift, final netlists | every chain | 3 and 16 chains, read from the chain file | shift simulation |
-| scan capture, final netlists | every unloaded bit | 13,556 and 59,190 bits equal to one capture from the deposited state (256 and 1,792 SRAM read-data bits masked) | capture simulation |
-| TopMetal2 spacing (TM2.bR) | 5 um | 10 um, no violation | TopMetal2 script |
+| cells, all levels | about 131,000 | 126,158 synthesized; 156,039 placed | 97,382 synthesized; 122,364 placed |
+| LANES (2 to 5) | nearest 131,000 cells | 3, as counted at the first synthesis ([runs/sizing.rst](runs/sizing.rst)) | 2, a configuration within the L |
+| flip-flops | 8,700 per partition | 6,906 per partition, 3,087 at the top | 5,042 per partition, 3,087 at the top |
+| L area with SRAMs | 7.0 mm2 | 8.20 mm2 (**missed**, listed) | 6.95 mm2 |
+| top bounding box (goal) | 8,235,300 um2 | 9,644,302 um2 (**missed**, listed) | 8,176,960 um2 |
+| outline aspect, notch | about 1.2, about 15% | 1.223, 15.0% | 1.199, 15.0% |
+| partition outline | | 1,131.84 x 1,292.76 um, as released | 980.64 x 1,186.92 um |
+| partition utilization | 62% | 61.7% of the core less SRAMs | 61.5% |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| partition setup / hold | 0 ns | +0.573 / +0.043 ns | +0.512 / +0.041 ns |
+| partition skew, clock slew, port skew | 0.8 ns, 150 ps | 0.134 ns, 62 ps, 0.069 ns | 0.124 ns, 67 ps, 0.086 ns |
+| partition coverage, mutants | 90%, 85% / 70% | 99.7% / 99.1%; 93% / 95% | 99.7% / 99.1%; 93% / 95% |
+| top sign-off | SIGNOFF PASS | every check but the outline goal passes (listed) | SIGNOFF PASS, 31 checks |
+| top setup / hold | 0 ns | +0.331 / +0.116 ns | +0.699 / +0.091 ns |
+| top skew, clock slew, port skew | 0.8 ns, 150 ps | 0.245 ns, 57 ps, 0.146 ns | 0.188 ns, 59 ps, 0.107 ns |
+| top coverage, mutants | 90%, 85% / 70% | 99.9% / 99.6%; 87% / 95% | 99.9% / 99.6%; 87% / 95% |
+| top power, static IR at the workload | 1.2% | 165 mW, 0.70% (estimates) | 129 mW, 0.50% (estimates) |
+| top DRC, LVS, antennas, router | clean | clean | clean |
+| replay pass interval | 8,192 cycles | 8,192 | 8,192 |
+| memory test, all 16 SRAMs | 40,000 cycles | 11,615 (`mbist`); from the PDL 10,812 in two groups, 5,375 all at once; RTL and both final netlists | the same |
+| testbench runs | all pass, at most 12 | 12 of 12 on RTL and on both levels' final netlists | 12 of 12 |
+| flat timing across the hierarchy | 0 ns | +0.200 / +0.052 ns, every corner and mode | +0.566 / +0.042 ns |
+| skew per domain, both levels flat | 0.8 ns | 0.470 ns slow, 0.196 ns fast | 0.427 ns slow, 0.157 ns fast |
+| static IR, scan shift and memory test | 0.4% partition, 1.2% top | top 0.45% shift, 0.93% / 0.84% groups; partition 0.03% / 0.21% (estimates) | top 0.32% shift, 0.80% / 0.72% groups; partition 0.02% / 0.21% |
+| hold buffers | under 2% of cell area | 0.35% partition, 1.33% top | 0.56% partition, 0.91% top |
+| chains | 16, within 2%, at most 3,000 | 3 x 2,302 per partition, 4 x 771 to 772 at the top, 2 lockups | 3 x 1,680 to 1,681 per partition, the same top |
+| scan shift and capture, final netlists | every chain, every unloaded bit | 3 and 16 chains; 13,556 and 59,614 bits equal (256 and 1,792 masked) | 3 and 16 chains; 9,828 and 44,702 bits equal |
+| equivalence, four-state | proved | both levels proved equal to their RTL; four-state runs pass | the same |
+| TopMetal2 spacing (TM2.bR) | 5 um | 10 um | 10 um |
 
 ## Open items and known weaknesses
 
-- The L is 8.43 mm2 against 7.0 mm2, and the top's bounding box
-  9,922,130 um2 against its goal of 8,235,300 um2, so the top is not signed
-  off ([signoff/pending](signoff/pending), [runs/area.rst](runs/area.rst)).
+- The 48-channel L is 8.20 mm2 against 7.0 mm2, and its bounding box
+  9,644,302 um2 against the goal of 8,235,300 um2, listed for that
+  configuration alone ([signoff/pending](signoff/pending)): its partitions
+  of 1.463 mm2 at 62% set the L, and the trees' narrower band saved
+  0.23 mm2 of it. In a release nothing may be open, so the 48-channel top's
+  release run fails on the goal.
+- The band is sized from the widest cut of one placement of each
+  configuration; the count moved between 498 and 762 nets with the placement
+  at `LANES` = 2 ([runs/band_trees.rst](runs/band_trees.rst)).
 - The top's power and IR figures rest on the partitions' recorded power, and
   the memory test loads on the SRAMs' mean read and write power at the
   typical corner: estimates.
@@ -127,10 +138,9 @@ Power and IR figures rest on typical-corner models and are estimates.
   procedures were not simulated, and outputs are not compared in capture.
 - `tap_update_ir` cannot see at the ports which edge updates the
   instruction; the TAP's unit bench checks it inside.
-- The derivative at `LANES` = 2 was not built. On a copy at that size the
-  top's mutant check caught 25 of 30 against its bar of 26; the partition's
-  function checks passed.
-- Mutant survivors and coverage holes are listed in
+- The bench's case of a capture behind held records relies on the round
+  robin draining partitions 0 and 2 last; it fails with its own message if
+  that changes. Mutant survivors and coverage holes are listed in
   [doc/verification.rst](doc/verification.rst); the two SRAM fault models are
   near copies of each other.
 
@@ -138,7 +148,9 @@ Power and IR figures rest on typical-corner models and are estimates.
 
 `make handoff` builds each level's GDS, LEF, Liberty and SPEF per corner,
 netlist, SDC per mode, and the scan chain definitions (STIL and a chain
-file). The TAP and the memory test are described in IEEE 1687 ICL and PDL in
+file), under `build/` for the 48-channel configuration and, with `make
+LANES=2 handoff`, under `build/lanes2` for the 32-channel one. The TAP and the
+memory test are described in IEEE 1687 ICL and PDL in
 [dft/](dft/). [doc/integration.rst](doc/integration.rst) gives what the chip
 needs: views, outline and pins, supply and its IR share, clocks, resets and
 the test modes.
@@ -151,7 +163,8 @@ The test command, run by `.ci/run` on every landing, is
 
 It lints the RTL, runs the reference model's tests, the unit benches, the
 script tests, the bench runs `lanes`, `workload` and `dr6` at every `LANES`
-value, the sign-off command's design, bench,
+value and the faulty merge tree that `workload` must catch, the sign-off
+command's design, bench,
 coverage and mutant checks at both levels, both levels' flows to their final
 stage, the floorplan and chain checks, early sign-off, equivalence,
 four-state simulation, skew, hold buffers and the hand-off views, and ends
@@ -167,22 +180,25 @@ spacing), then the whole sign-off of the partition and of the top
 (`SIGNOFF_OPTIONS=--record` writes their figures to runs/signoff.csv, and
 `SIGNOFF_OPTIONS=--release` applies the release bars). The
 memory test on the final netlists is the `mbist` and `tap_pdl` runs of the
-sign-off command's gate-level check. Build output goes to `build/`, best
-made a link to a folder under /var/cache.
+sign-off command's gate-level check. `make LANES=2 signoff` does the same
+for the 32-channel configuration, under `build/lanes2`, and `make check`
+judges the 48-channel one. Build output goes to `build/`, best made a link
+to a folder under /var/cache.
 
 The project needs the machine's `signoff` command (the project's sign-off),
-the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Python 3 and
-OpenROAD, and the synthesis, layout, simulation and equivalence
+the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Python 3,
+OpenROAD and `patch`, and the synthesis, layout, simulation and equivalence
 tools that [tools/README.rst](tools/README.rst) names with their versions and
 steps.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2aa3b3d. Its last change moved the TAP's update
-stages to the falling edge of `tck` in Update-IR and Update-DR, as IEEE
-1149.1 specifies, since the chip's TAP reaches this one by daisy chain; both
-levels were laid out again on it. From here an RTL change needs a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit 2aa3b3d. It changed after the freeze once, for
+the merge trees of the band (commit d12926d), which the review of that plan
+asked for (doc/design_review.rst, BT-1 to BT-3); the partition's RTL is
+unchanged but for the define that selects the 32-channel configuration.
+From here an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Layout of the repository
 
