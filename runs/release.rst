@@ -1,3 +1,138 @@
+Release 2.0
+===========
+
+Release 2.0 is commit dcaf652. It builds two configurations: 48 channels
+(``LANES`` = 3, the default) and 32 channels (``LANES`` = 2). The project was
+cloned at commit 11f3617 into an empty folder beside the workspace, so that
+the lock check applied, with an empty build folder, and moved to dcaf652,
+which changes only records and documents, before the sign-off runs. In that
+checkout both configurations' layouts, hand-off views and own checks were
+made side by side on their own cores (``make flow-trk_part flow-trk_top
+handoff own-checks``, and the same with ``LANES=2``), and then ``make
+SIGNOFF_OPTIONS=--release signoff`` ran once for each configuration in turn,
+the 32-channel one first: its own checks again, then ``signoff run
+--release`` of the partition and of the top. The layouts equal the
+workspace's, DEF and GDS of every level byte for byte:
+
+==============  ===================  ===================
+level           48 channels          32 channels
+==============  ===================  ===================
+partition       DEF 53faf2a2,        DEF 5ffd8e37,
+                GDS 46fdca14         GDS d36af33c
+top             DEF d57c998e,        DEF 83ddaef2,
+                GDS de42edcb         GDS 931d42f2
+==============  ===================  ===================
+
+The 48-channel partition's layout is release 1.0's, byte for byte.
+
+Verdicts
+--------
+
+==========  ======================================  ======================================
+level       48 channels (``LANES`` = 3)             32 channels (``LANES`` = 2)
+==========  ======================================  ======================================
+trk_part    SIGNOFF PASS, 30 checks                 SIGNOFF PASS, 30 checks
+trk_top     SIGNOFF FAIL, 31 checks pass, goals     SIGNOFF PASS, 32 checks
+                                        fail (nothing may be open in a
+                                        release)
+==========  ======================================  ======================================
+
+The 32-channel configuration is signed off at both levels, within the
+specification's L (6.95 mm2, bounding box 8,176,960 um2 against the goal of
+8,235,300 um2). Lock, record, levels and the planted fault of the merge tree
+passed with the rest::
+
+    trk_part-lanes2, make LANES=2 SIGNOFF_OPTIONS=--release signoff
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      22 of 22 items passed, 254 s
+    PASS  mutants      2 of 2 items passed, 350 s
+    PASS  lvs          10 of 10 items passed, 396 s
+    PASS  drc          3 of 3 items passed, 408 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS trk_part-lanes2: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+    trk_top-lanes2, make LANES=2 SIGNOFF_OPTIONS=--release signoff
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 224 s
+    PASS  drc          3 of 3 items passed, 604 s
+    PASS  lvs          12 of 12 items passed, 613 s
+    PASS  mutants      2 of 2 items passed, 778 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 97 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS trk_top-lanes2: 32 passed; not applicable: frozen, rebuilt
+
+The 48-channel partition is signed off. Its top passes every check but the
+outline goal, the one item of signoff/pending that the sign-off command
+judges there, and a release allows nothing open, so its release run fails
+on it::
+
+    trk_part-lanes3, make SIGNOFF_OPTIONS=--release signoff
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      22 of 22 items passed, 391 s
+    PASS  mutants      2 of 2 items passed, 524 s
+    PASS  lvs          10 of 10 items passed, 558 s
+    PASS  drc          3 of 3 items passed, 600 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS trk_part-lanes3: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+    trk_top-lanes3, make SIGNOFF_OPTIONS=--release signoff
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 257 s
+    PASS  drc          3 of 3 items passed, 668 s
+    PASS  lvs          12 of 12 items passed, 672 s
+    PASS  mutants      2 of 2 items passed, 854 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        2 of 3 items passed, 0 s
+          fail die_area_um2: 9.6443e+06 (at most 8.2353e+06)
+    PASS  faults       1 of 1 items passed, 97 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL trk_top-lanes3 (not signed off): 31 passed; failed: goals;
+    not applicable: frozen, rebuilt
+
+The record check passed at every level and size: the release runs gave the
+figures of the workspace runs in runs/signoff.csv. The kit's extra DRC rules
+are not run for a release of over 10,000 cells, and density was not checked
+by the DRC check, as the runs noted. The 32-channel run took 30 minutes and
+the 48-channel one 36, after the layouts and own checks (about 30 minutes
+side by side).
+
+Own checks
+----------
+
+All passed in both configurations, on the layouts just built:
+
+=====================  ======================================  ======================================
+check                  48 channels                             32 channels
+=====================  ======================================  ======================================
+floorplan              both levels pass; aspect 1.223,         both levels pass; aspect 1.199,
+                       L 8.20 mm2 (noted)                      L 6.95 mm2
+chains                 3 x 2,302 per partition, 4 x 771 to     3 x 1,680 to 1,681 per partition,
+                       772 at the top, 2 lockups               the same top
+scan shift             3 and 16 chains of the final netlists   3 and 16 chains
+scan capture           13,556 and 59,614 bits equal (256 and   9,828 and 44,702 bits equal (256 and
+                       1,792 masked); two faulty procedures    1,792 masked); the same faults fail
+                       fail every partition chain
+equivalence            both levels proved equal to their RTL   the same
+four-state             RTL and netlists of both levels pass    the same
+skew, flat             clk 0.470 ns slow, 0.196 ns fast        0.427 ns slow, 0.157 ns fast
+hold cells             0.35% partition, 1.33% top              0.56% partition, 0.91% top
+flat timing            +0.200 / +0.052 ns, every corner and    +0.566 / +0.042 ns
+                       mode
+static IR (estimates)  top 0.45% shift, 0.93% and 0.84% for    top 0.32%, 0.80% and 0.72%;
+                       the memory test groups; partition       partition 0.02% and 0.21%
+                       0.03% and 0.21%
+TopMetal2 spacing      no violation of 5 um                    no violation
+=====================  ======================================  ======================================
+
+Release 1.1 (commit 8b0940b) is rebuilt from its own commit, as recorded
+below; it holds the star-wired band and the 48-channel configuration alone.
+
 Release 1.1
 ===========
 

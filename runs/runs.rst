@@ -56,4 +56,8 @@ d14431f     trk_part  sign-off      +0.573     0         +0.043     n/a         
 d14431f     trk_top   sign-off      +0.331     0         +0.116     n/a         0      8.20 (L)     signoff_2_0.rst (LANES 3)
 11f3617     trk_part  sign-off      +0.512     0         +0.041     n/a         0      1.164 die    signoff_2_0.rst (LANES 2)
 11f3617     trk_top   sign-off      +0.699     0         +0.091     n/a         0      6.95 (L)     signoff_2_0.rst (LANES 2)
+dcaf652     trk_part  release       +0.573     0         +0.043     n/a         0      1.463 die    release.rst (2.0, LANES 3)
+dcaf652     trk_top   release       +0.331     0         +0.116     n/a         0      8.20 (L)     release.rst (2.0, LANES 3)
+dcaf652     trk_part  release       +0.512     0         +0.041     n/a         0      1.164 die    release.rst (2.0, LANES 2)
+dcaf652     trk_top   release       +0.699     0         +0.091     n/a         0      6.95 (L)     release.rst (2.0, LANES 2)
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

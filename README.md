@@ -15,16 +15,17 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ## Release 2.0
 
-Release 2.0 builds two configurations from the same
+Release 2.0 is commit dcaf652. It builds two configurations from the same
 RTL and the same top: the 48-channel array (`LANES` = 3, the default) and a
 32-channel array (`LANES` = 2, `make LANES=2 ...`) that fits the
 specification's 7.0 mm2 L. The partitions' record streams and register read
 answers now merge in two stages in the middle band, so that one stream and
 one answer run its east half, and the band is sized from the nets counted
-across it ([runs/band_trees.rst](runs/band_trees.rst)). The verdicts below
-are those of the whole sign-off runs in the workspace that recorded
-runs/signoff.csv; the release runs from a clean checkout are recorded in
-[runs/release.rst](runs/release.rst).
+across it ([runs/band_trees.rst](runs/band_trees.rst)). From a clean
+checkout beside the workspace, `make SIGNOFF_OPTIONS=--release signoff` ran
+once for each configuration ([runs/release.rst](runs/release.rst), Release
+2.0); the layouts equal the workspace's byte for byte, and the record check
+passed at every level.
 
 | | 48 channels | 32 channels |
 |---|---|---|
@@ -34,18 +35,21 @@ runs/signoff.csv; the release runs from a clean checkout are recorded in
 | flip-flops | 6,906 per partition, 3,087 at the top | 5,042 per partition, 3,087 at the top |
 | L, bounding box | 8.20 mm2, 9,644,302 um2 (3,433.92 x 2,808.54 um) | 6.95 mm2, 8,176,960 um2 (3,130.56 x 2,611.98 um) |
 | aspect, notch | 1.223, 15.0% | 1.199, 15.0% |
-| partition | **signed off**: SIGNOFF PASS, 29 checks | **signed off**: SIGNOFF PASS, 29 checks |
-| top | **not signed off**: every check but the outline goal passes (listed) | **signed off**: SIGNOFF PASS, 31 checks |
+| partition | **signed off**: SIGNOFF PASS, 30 checks, release run | **signed off**: SIGNOFF PASS, 30 checks, release run |
+| top | **not signed off**: SIGNOFF FAIL in the release run, 31 checks pass, the outline goal fails | **signed off**: SIGNOFF PASS, 32 checks, release run |
 | layout | ![48-channel top](runs/trk_top_routed.png) | ![32-channel top](runs/trk_top_lanes2_routed.png) |
 
-- The 32-channel configuration is **signed off** at both levels, within the
+- The 32-channel configuration is **signed off** at both levels in the
+  release run, with lock, record, levels and the planted merge-tree fault
+  passing, within the
   specification's L: 6.95 mm2 and a bounding box of 8,176,960 um2 against
   7.0 mm2 and 8,235,300 um2. Every own check passes on its layouts.
 - The 48-channel partition is **signed off**; its layout is byte for byte
   that of release 1.0 (DEF 53faf2a2, GDS 46fdca14). The 48-channel top is
   **not**: every check passes but the outline goal, its L being 8.20 mm2
   and its box 9,644,302 um2, listed in [signoff/pending](signoff/pending)
-  for that configuration. Every own check passes on its layouts.
+  for that configuration; a release allows nothing open, so its release run
+  fails on it. Every own check passes on its layouts.
 
 Release 1.1 (commit 8b0940b) is rebuilt from its own commit; its layouts
 differ from 2.0's at the top, whose band and floorplan changed, and equal
@@ -95,11 +99,11 @@ models and are estimates.
 | outline aspect, notch | about 1.2, about 15% | 1.223, 15.0% | 1.199, 15.0% |
 | partition outline | | 1,131.84 x 1,292.76 um, as released | 980.64 x 1,186.92 um |
 | partition utilization | 62% | 61.7% of the core less SRAMs | 61.5% |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release run) | SIGNOFF PASS, 30 checks (release run) |
 | partition setup / hold | 0 ns | +0.573 / +0.043 ns | +0.512 / +0.041 ns |
 | partition skew, clock slew, port skew | 0.8 ns, 150 ps | 0.134 ns, 62 ps, 0.069 ns | 0.124 ns, 67 ps, 0.086 ns |
 | partition coverage, mutants | 90%, 85% / 70% | 99.7% / 99.1%; 93% / 95% | 99.7% / 99.1%; 93% / 95% |
-| top sign-off | SIGNOFF PASS | every check but the outline goal passes (listed) | SIGNOFF PASS, 31 checks |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (release run): 31 checks pass, the outline goal fails (listed) | SIGNOFF PASS, 32 checks (release run) |
 | top setup / hold | 0 ns | +0.331 / +0.116 ns | +0.699 / +0.091 ns |
 | top skew, clock slew, port skew | 0.8 ns, 150 ps | 0.245 ns, 57 ps, 0.146 ns | 0.188 ns, 59 ps, 0.107 ns |
 | top coverage, mutants | 90%, 85% / 70% | 99.9% / 99.6%; 87% / 95% | 99.9% / 99.6%; 87% / 95% |
