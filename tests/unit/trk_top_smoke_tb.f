@@ -19,6 +19,8 @@ rtl/trk_smp_in.sv
 rtl/trk_snapshot.sv
 rtl/trk_aes.sv
 rtl/trk_chip_gen.sv
+rtl/trk_rec_merge.sv
+rtl/trk_rd_merge.sv
 rtl/trk_dump.sv
 rtl/trk_axi.sv
 rtl/trk_regs.sv
