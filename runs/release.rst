@@ -130,6 +130,15 @@ static IR (estimates)  top 0.45% shift, 0.93% and 0.84% for    top 0.32%, 0.80% 
 TopMetal2 spacing      no violation of 5 um                    no violation
 =====================  ======================================  ======================================
 
+A dry run of the landing check's steps on another clean clone, with an
+empty home folder, then found the top's unit bench unable to build on the
+release commit: its file list lacked the two merge stages. Commit d4af6ed adds
+them, and ``make unit`` passes 25 of 25; no layout, view or sign-off input
+changes. The other steps of that dry run (lint, model, script tests,
+``lanes`` in 172 s, the function groups of the partition in 197 s and of the
+top in 435 s, early sign-off and the chain check) passed; the flows, views
+and own checks are those of the release runs above.
+
 Release 1.1 (commit 8b0940b) is rebuilt from its own commit, as recorded
 below; it holds the star-wired band and the 48-channel configuration alone.
 
