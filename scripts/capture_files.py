@@ -16,17 +16,42 @@ from shift_files import write_file_list  # noqa: E402
 REFERENCE = {"rst_n": 1, "scan_mode": 1, "scan_en": 0, "tap_tck": 0, "tap_trst_n": 0}
 CLOCK = "clk"
 
-# Wrong copies of the capture procedure, each a list of (pattern, replacement)
-# that must match exactly once inside the procedure.
+# The capture procedures of each level and their clk pulses at 125 MHz, as the
+# specification gives them (section Scan and Scan chains, Procedures); the
+# reference pulses clk this many times.
+PULSES = {"capture": 1, "launch_capture": 2, "launch_capture_aclk": 3}
+PROCEDURES = {"trk_part": ["capture", "launch_capture"],
+              "trk_top": ["capture", "launch_capture", "launch_capture_aclk"]}
+
+# Wrong copies of a procedure: the procedure that each changes, and a list of
+# (pattern, replacement) that must match exactly once inside it. A copy named
+# for the bench (no procedure) changes the bench's expected values instead.
 WRONG = {
-    "late_scan_en": [
+    "late_scan_en": ("capture", [
         (r'(C \{[^}]*"scan_en" = )0;', r"\g<1>1;"),
         (r'(\n( *)V \{ "clk" = P;[^\n]*)', r'\1\n\2V { "scan_en" = 0; }'),
-    ],
-    "reset_in_capture": [
+    ]),
+    "reset_in_capture": ("capture", [
         (r'(C \{[^}]*"rst_n" = )1;', r"\g<1>0;"),
         (r'V \{ "all_outputs" = ', 'V { "rst_n" = 1; "all_outputs" = '),
-    ],
+    ]),
+    # the launch pulse alone: the second pulse's vector is left out
+    "launch_second_pulse_dropped": ("launch_capture", [
+        (r'(V \{ "clk" = P;[^\n]*\n)( *)V \{ "clk" = P; \}\n', r"\1"),
+    ]),
+    # scan_en held high through the launch pulse and lowered with the second
+    "launch_late_scan_en": ("launch_capture", [
+        (r'(C \{[^}]*"scan_en" = )0;', r"\g<1>1;"),
+        (r'(\n *V \{ "clk" = P;[^\n]*\n *V \{ )("clk" = P; \})', r'\1"scan_en" = 0; \2'),
+    ]),
+    # one output's expected value inverted in the bench's reference
+    "wrong_expected_output": (None, []),
+    # the bench takes aclk_phase as loaded with the other value when it judges the aclk registers
+    "aclk_phase_inverted": (None, []),
+    # the first SRAM read register left out of the STIL's list (the whole file is changed)
+    "sram_note_short": ("", [
+        (r"(cells that take SRAM read data in capture: )\d+ ", r"\g<1>"),
+    ]),
 }
 
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*;")
@@ -60,19 +85,28 @@ def netlist_ports(path, module):
 
 
 def wrong_copy(source, target, fault):
+    procedure, changes = WRONG[fault]
     with open(source) as handle:
         text = handle.read()
-    start = text.find('"capture" {', text.find("\nProcedures {"))
+    if procedure == "":
+        for pattern, replacement in changes:
+            text, count = re.subn(pattern, replacement, text, count=1)
+            if count != 1:
+                raise CaptureError(f"{fault}: {pattern} matched nowhere in {source}")
+        with open(target, "w") as handle:
+            handle.write(text)
+        return
+    start = text.find(f'"{procedure}" {{', text.find("\nProcedures {"))
     end = text.find("\n    }\n", start)
     if start < 0 or end < 0:
-        raise CaptureError(f"{source}: no capture procedure to change")
-    block = text[start:end]
-    for pattern, replacement in WRONG[fault]:
+        raise CaptureError(f"{source}: no {procedure} procedure to change")
+    block = text[start:end + 1]
+    for pattern, replacement in changes:
         block, count = re.subn(pattern, replacement, block, count=2)
         if count != 1:
-            raise CaptureError(f"{fault}: {pattern} matched {count} times in the capture procedure")
+            raise CaptureError(f"{fault}: {pattern} matched {count} times in the {procedure} procedure")
     with open(target, "w") as handle:
-        handle.write(text[:start] + block + text[end:])
+        handle.write(text[:start] + block + text[end + 1:])
 
 
 class Stil:
@@ -242,7 +276,9 @@ class Writer:
             raise CaptureError(f"{name}: expected value {character} on output {signal}")
         if signal in self.unload_chain and shifting:
             return f"unload_bit({self.unload_chain[signal]}, cycle, port_out[{self.outputs[signal]}]);"
-        return "outputs_measured++;"
+        if shifting:
+            raise CaptureError(f"{name}: output {signal} strobed in Shift, where only scan outputs are")
+        return f"strobe_output({self.outputs[signal]});"
 
     def procedure(self, name, statements, table=None, state=None, shifting=False, indent="    "):
         state = {} if state is None else state
@@ -271,6 +307,52 @@ class Writer:
         self.procedure(name, statements)
         self.lines.append("endtask")
         self.lines.append("")
+
+
+MACRO = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+
+
+def macro_outputs(level, netlists):
+    """Hierarchical names of the A_DOUT pins of every SRAM under LEVEL, through the instances of
+    the other netlists' modules (the partition at the top)."""
+    macros, instances = {}, {}
+    for path in netlists:
+        module = None
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^\s*module\s+(\w+)", line)
+                if match:
+                    module = match.group(1)
+                    macros.setdefault(module, [])
+                    instances.setdefault(module, [])
+                    continue
+                if module is None:
+                    continue
+                match = MACRO.match(line)
+                if match:
+                    macros[module].append(match.group(2))
+                    continue
+                match = INSTANCE.match(line)
+                if match:
+                    instances[module].append((match.group(1), match.group(2)))
+    if level not in macros:
+        raise CaptureError(f"no module {level} in the netlists")
+
+    def part(name):
+        # an escaped name ends at a space
+        return f"{name} " if name.startswith("\\") else name
+
+    def walk(module, prefix, depth):
+        if depth > 4:
+            raise CaptureError(f"instances nest too deep under {module}")
+        found = [f"{prefix}{part(name)}.A_DOUT" for name in macros[module]]
+        for kind, name in instances[module]:
+            if kind in macros:
+                found += walk(kind, f"{prefix}{part(name)}.", depth + 1)
+        return found
+
+    return walk(level, "dut.", 0)
 
 
 def svh_array(name, values):
@@ -380,39 +462,80 @@ def write_bench(args, out, stil_path):
                   for index in range(len(inputs))]
     cycles = max(chain["length"] for chain in stil.chains)
     writer = Writer(stil, inputs, outputs, load_chain, unload_chain, cycles)
-    for name in ("test_setup", "load_unload", "capture"):
+    for name in ("test_setup", "load_unload"):
         if name not in stil.procedures:
             raise CaptureError(f"the STIL has no {name}")
         writer.task(name, stil.procedures[name])
 
+    # every capture procedure of the level, and no other, each run on its own patterns
+    level_procedures = PROCEDURES[args.level]
+    others = sorted(set(stil.procedures) - {"test_setup", "load_unload"} - set(level_procedures))
+    if others:
+        raise CaptureError(f"the STIL has procedures that the specification does not give: {others}")
+    for name in level_procedures:
+        if name not in stil.procedures:
+            raise CaptureError(f"the STIL has no {name}")
+    procedures = args.procedure or level_procedures
+    for name in procedures:
+        if name not in level_procedures:
+            raise CaptureError(f"{name} is no capture procedure of {args.level}")
+        writer.task(name, stil.procedures[name])
+    pattern_procedure = [index for index in range(len(procedures)) for _ in range(args.patterns)]
+
+    # every SRAM output is unknown in the reference, as the pattern generator treats them
+    macros = macro_outputs(args.level, args.netlist)
+    if not macros:
+        raise CaptureError("no SRAM in the netlists")
+    wrong_output = 0 if args.wrong == "wrong_expected_output" else -1
+    if args.wrong == "aclk_phase_inverted" and alternate < 0:
+        raise CaptureError("aclk_phase_inverted needs --alternate")
+
     with open(os.path.join(out, "scan_capture.svh"), "w") as handle:
         handle.write(f"localparam int INPUTS = {len(inputs)};\n")
         handle.write(f"localparam int OUTPUTS = {len(outputs)};\n")
-        handle.write(f"localparam int PATTERNS = {args.patterns};\n")
+        handle.write(f"localparam int PATTERNS = {len(pattern_procedure)};\n")
         handle.write(f"localparam int LOAD_CYCLES = {cycles};\n")
         handle.write(f"localparam int CLOCK = {inputs[CLOCK]};\n")
         handle.write(f"localparam int ALTERNATE = {alternate};\n")
+        handle.write(f"localparam int WRONG_OUTPUT = {wrong_output};\n")
+        handle.write(f"localparam bit ACLK_INVERTED = {int(args.wrong == 'aclk_phase_inverted')};\n")
+        handle.write(f"localparam int PROCEDURES = {len(procedures)};\n")
+        names = ", ".join(f'"{name}"' for name in procedures)
+        handle.write(f"localparam string PROCEDURE_NAME [PROCEDURES] = '{{{names}}};\n")
+        handle.write(svh_array("PROCEDURE_PULSES", [PULSES[name] for name in procedures]))
+        handle.write(f"localparam int MAX_PULSES = {max(PULSES[name] for name in procedures)};\n")
+        handle.write(svh_array("PATTERN_PROCEDURE", pattern_procedure))
         handle.write(svh_array("REFERENCE_PORT", reference_ports))
         handle.write(svh_array("REFERENCE_VALUE", reference_values))
         handle.write(svh_array("DATA_PORT", data_ports))
         handle.write(svh_array("CELL_KIND", kinds))
-        handle.write(svh_array("CELL_MASK", masks))
+        handle.write(svh_array("CELL_SRAM", masks))
         handle.write(svh_array("CELL_HOLDS", holds))
         handle.write(svh_array("CELL_CLOCK", clock_of_cell))
         names = ", ".join(f'"{name}"' for name in clocks)
         handle.write(f"localparam int CLOCKS = {len(clocks)};\nlocalparam string CLOCK_NAME [CLOCKS] = '{{{names}}};\n")
         handle.write(svh_array("STAGE_CELL", stage_cells))
         handle.write(svh_array("STAGE_BASE", stage_base))
+        output_names = [name for name, _ in sorted(outputs.items(), key=lambda item: item[1])]
+        handle.write(f"localparam string OUTPUT_NAME [OUTPUTS] = '{{\n  " +
+                     ",\n  ".join(f'"{name}"' for name in output_names) + "};\n")
         handle.write(f"logic [INPUTS-1:0] port_in;\nwire [OUTPUTS-1:0] port_out;\n")
         handle.write(f"{args.level} dut (\n" + ",\n".join(connections) + ");\n")
     with open(os.path.join(out, "scan_procedures.svh"), "w") as handle:
         handle.write("task automatic deposit(int pattern);\n" + "\n".join(deposits) + "\nendtask\n\n")
+        handle.write("task automatic sram_outputs_unknown();\n" +
+                     "".join(f"  force {macro} = 'x;\n" for macro in macros) + "endtask\n\n")
+        handle.write("task automatic sram_outputs_free();\n" +
+                     "".join(f"  release {macro};\n" for macro in macros) + "endtask\n\n")
         handle.write("\n".join(writer.lines) + "\n")
+        handle.write("task automatic run_procedure(int index);\n  case (index)\n" +
+                     "".join(f"    {index}: {name}();\n" for index, name in enumerate(procedures)) +
+                     '    default: $fatal(1, "no procedure %0d", index);\n  endcase\nendtask\n')
 
     error = write_file_list(out, args.level, os.path.join(BENCH, "scan_capture_tb.sv"), args.netlist)
     if error:
         raise CaptureError(error)
-    return len(chains), sum(masks), len(deposits) // 2
+    return len(chains), sum(masks), len(deposits) // 2, procedures, len(macros)
 
 
 def main():
@@ -428,8 +551,11 @@ def main():
     parser.add_argument("--netlist", action="append", required=True,
                         help="netlist of the level, and of the partition for the top")
     parser.add_argument("--wrong", choices=sorted(WRONG),
-                        help="run a wrong copy of the capture procedure, written to OUT")
-    parser.add_argument("--patterns", type=int, default=2, help="patterns loaded, captured and unloaded")
+                        help="run a wrong copy of a procedure, written to OUT, or wrong expected values")
+    parser.add_argument("--procedure", action="append", choices=sorted(PULSES),
+                        help="run only this capture procedure (repeatable); by default every one of the level")
+    parser.add_argument("--patterns", type=int, default=2,
+                        help="patterns loaded, captured and unloaded for each procedure")
     parser.add_argument("--alternate", help="cell loaded 1 in even patterns and 0 in odd ones")
     parser.add_argument("--out", required=True, help="folder for the bench files")
     args = parser.parse_args()
@@ -438,16 +564,17 @@ def main():
     os.makedirs(out, exist_ok=True)
     stil = args.stil or os.path.join(args.build, args.level, "views", f"{args.level}.stil")
     try:
-        if args.wrong:
+        if args.wrong and WRONG[args.wrong][0] is not None:
             copy = os.path.join(out, f"{args.level}.stil")
             wrong_copy(stil, copy, args.wrong)
             stil = copy
-        chains, masked, flops = write_bench(args, out, stil)
+        chains, masked, flops, procedures, macros = write_bench(args, out, stil)
     except (OSError, ValueError, KeyError, IndexError, AttributeError, Fault, CaptureError) as error:
         print(f"capture files: {error}")
         return 1
-    print(f"capture files: {chains} chains, {flops} flops deposited, {masked} masked, from {stil}, "
-          f"{out}/files.f")
+    print(f"capture files: {chains} chains, {flops} flops deposited, {masked} SRAM read registers listed, "
+          f"{macros} SRAM outputs unknown in the reference, procedures {' '.join(procedures)}, "
+          f"{args.patterns} patterns each, from {stil}, {out}/files.f")
     return 0
 
 

@@ -7,10 +7,13 @@ module scan_capture_tb;
 
   bit   loaded [PATTERNS+1][CELLS];
   bit   data [PATTERNS+1][INPUTS];
+  logic state [PATTERNS][MAX_PULSES+1][CELLS];
   logic expected [PATTERNS][CELLS];
   logic unloaded [PATTERNS][CELLS];
+  logic reference_out [PATTERNS][OUTPUTS];
+  logic measured_out [PATTERNS][OUTPUTS];
+  bit   strobed [PATTERNS][OUTPUTS];
   int   pattern;
-  int   outputs_measured;
 
   // A falling-edge flop holds the bit of the rising-edge cell after it once
   // a load ends, since clk rests high.
@@ -31,34 +34,60 @@ module scan_capture_tb;
       unloaded[pattern - 1][STAGE_CELL[STAGE_BASE[chain] + SHIFT[chain] - 1 - cycle]] = value;
   endtask
 
+  // an output strobe of a capture procedure, outside Shift
+  task automatic strobe_output(int index);
+    if (pattern >= PATTERNS) $fatal(1, "scan capture: output strobe after the last pattern");
+    measured_out[pattern][index] = port_out[index];
+    strobed[pattern][index] = 1'b1;
+  endtask
+
   `include "scan_procedures.svh"
 
-  // one capture clock from a deposited state, with the settings of the
-  // specification rather than those of the STIL
+  // The pattern's clk pulses at 125 MHz from a deposited state, with the
+  // settings of the specification rather than those of the STIL, and with
+  // every SRAM output unknown. The outputs are read where the procedures
+  // strobe them, after the inputs and before the first pulse, and every cell
+  // after each pulse.
   task automatic reference(int p);
+    int pulses = PROCEDURE_PULSES[PATTERN_PROCEDURE[p]];
+    sram_outputs_unknown();
     for (int k = 0; k < INPUTS; k++) port_in[k] = DATA_PORT[k] ? data[p][k] : 1'b0;
     for (int k = 0; k < $size(REFERENCE_PORT); k++) port_in[REFERENCE_PORT[k]] = REFERENCE_VALUE[k];
     port_in[CLOCK] = 1'b1;
     #8ns;
     deposit(p);
     #8ns;
-    port_in[CLOCK] = 1'b0;
-    #4ns;
-    port_in[CLOCK] = 1'b1;
-    #4ns;
-    for (int i = 0; i < CELLS; i++) expected[p][i] = cell_value[i];
+    for (int k = 0; k < OUTPUTS; k++) reference_out[p][k] = port_out[k];
+    for (int i = 0; i < CELLS; i++) state[p][0][i] = cell_value[i];
+    for (int n = 1; n <= MAX_PULSES; n++) begin
+      if (n <= pulses) begin
+        port_in[CLOCK] = 1'b0;
+        #4ns;
+        port_in[CLOCK] = 1'b1;
+        #4ns;
+      end
+      for (int i = 0; i < CELLS; i++) state[p][n][i] = cell_value[i];
+    end
+    for (int i = 0; i < CELLS; i++) expected[p][i] = state[p][pulses][i];
+    sram_outputs_free();
   endtask
 
   int compared [CHAINS];
   int masked [CHAINS];
   int wrong [CHAINS];
-  int unknown [CHAINS];
-  int changed [CHAINS];
   int first_wrong [CHAINS];
+  int changed [CHAINS];
+  int proc_compared [PROCEDURES];
+  int proc_masked [PROCEDURES];
+  int proc_changed [PROCEDURES];
+  int proc_wrong [PROCEDURES];
+  int proc_unlisted [PROCEDURES];
+  int out_strobed [PROCEDURES];
+  int out_wrong [PROCEDURES];
+  int out_unknown [PROCEDURES];
   int failed;
-  int total_compared;
-  int total_masked;
-  int total_changed;
+  int aclk;
+  int toggle;
 
   initial begin
     for (int p = 0; p <= PATTERNS; p++) begin
@@ -69,82 +98,148 @@ module scan_capture_tb;
 
     // reference states
     for (int p = 0; p < PATTERNS; p++) reference(p);
+    if (WRONG_OUTPUT >= 0) reference_out[0][WRONG_OUTPUT] = ~reference_out[0][WRONG_OUTPUT];
 
     // the STIL's procedures, from unknown inputs
     port_in = 'x;
-    outputs_measured = 0;
+    for (int p = 0; p < PATTERNS; p++)
+      for (int k = 0; k < OUTPUTS; k++) strobed[p][k] = 1'b0;
     test_setup();
     for (pattern = 0; pattern <= PATTERNS; pattern++) begin
       load_unload();
-      if (pattern < PATTERNS) capture();
+      if (pattern < PATTERNS) run_procedure(PATTERN_PROCEDURE[pattern]);
     end
 
-    // compare
+    // unloaded bits against the reference; a cell unknown there is masked
     for (int c = 0; c < CHAINS; c++) begin
       compared[c] = 0;
       masked[c] = 0;
       wrong[c] = 0;
-      unknown[c] = 0;
       changed[c] = 0;
       first_wrong[c] = -1;
     end
+    for (int r = 0; r < PROCEDURES; r++) begin
+      proc_compared[r] = 0;
+      proc_masked[r] = 0;
+      proc_changed[r] = 0;
+      proc_wrong[r] = 0;
+      proc_unlisted[r] = 0;
+      out_strobed[r] = 0;
+      out_wrong[r] = 0;
+      out_unknown[r] = 0;
+    end
     for (int p = 0; p < PATTERNS; p++) begin
+      automatic int r = PATTERN_PROCEDURE[p];
       for (int i = 0; i < CELLS; i++) begin
         if (CELL_KIND[i] != 0) continue;
-        if (CELL_MASK[i]) begin
+        if ($isunknown(expected[p][i])) begin
           masked[CELL_CHAIN[i]]++;
+          proc_masked[r]++;
+          // after one pulse only the SRAM read registers that the STIL lists may be unknown
+          if (PROCEDURE_PULSES[r] == 1 && !CELL_SRAM[i]) begin
+            proc_unlisted[r]++;
+            if (proc_unlisted[r] <= 5)
+              $display("pattern %0d (%s): chain %0d scan cell %0d unknown after one pulse, not listed as an SRAM read register",
+                       p, PROCEDURE_NAME[r], CELL_CHAIN[i], CELL_STAGE[i] - 1);
+          end
           continue;
         end
         compared[CELL_CHAIN[i]]++;
-        if ($isunknown(expected[p][i])) begin
-          unknown[CELL_CHAIN[i]]++;
-        end else if (unloaded[p][i] !== expected[p][i]) begin
+        proc_compared[r]++;
+        if (unloaded[p][i] !== expected[p][i]) begin
           wrong[CELL_CHAIN[i]]++;
+          proc_wrong[r]++;
           if (first_wrong[CELL_CHAIN[i]] < 0) first_wrong[CELL_CHAIN[i]] = CELL_STAGE[i] - 1;
         end
-        if (expected[p][i] !== loaded[p][i]) changed[CELL_CHAIN[i]]++;
-      end
-    end
-
-    // registers that the capture changed, by the clock that the STIL gives them
-    for (int p = 0; p < PATTERNS; p++) begin
-      for (int k = 0; k < CLOCKS; k++) begin
-        int registers;
-        int moved;
-        registers = 0;
-        moved = 0;
-        for (int i = 0; i < CELLS; i++) begin
-          if (CELL_CLOCK[i] != k || CELL_MASK[i]) continue;
-          registers++;
-          if (expected[p][i] !== loaded[p][i]) moved++;
+        if (expected[p][i] !== loaded[p][i]) begin
+          changed[CELL_CHAIN[i]]++;
+          proc_changed[r]++;
         end
-        $display("pattern %0d: %0d of %0d registers on %s changed by the capture%s", p, moved, registers,
-                 CLOCK_NAME[k], ALTERNATE >= 0 ? $sformatf(", toggle flop loaded %0d", loaded[p][ALTERNATE]) : "");
+      end
+      // outputs strobed by the procedure against the reference's at the same point
+      for (int k = 0; k < OUTPUTS; k++) begin
+        if (!strobed[p][k]) continue;
+        out_strobed[r]++;
+        if ($isunknown(reference_out[p][k])) begin
+          out_unknown[r]++;
+          if (out_unknown[r] <= 5)
+            $display("pattern %0d (%s): output %s has no expected value", p, PROCEDURE_NAME[r], OUTPUT_NAME[k]);
+        end else if (measured_out[p][k] !== reference_out[p][k]) begin
+          out_wrong[r]++;
+          if (out_wrong[r] <= 5)
+            $display("pattern %0d (%s): output %s strobed %b, expected %b", p, PROCEDURE_NAME[r], OUTPUT_NAME[k],
+                     measured_out[p][k], reference_out[p][k]);
+        end
       end
     end
 
     failed = 0;
-    total_compared = 0;
-    total_masked = 0;
-    total_changed = 0;
+
+    // registers that each pulse changed, by the clock that the STIL gives them
+    aclk = -1;
+    for (int k = 0; k < CLOCKS; k++)
+      if (CLOCK_NAME[k].substr(0, 3) == "aclk") aclk = k;
+    for (int p = 0; p < PATTERNS; p++) begin
+      automatic int r = PATTERN_PROCEDURE[p];
+      toggle = ALTERNATE >= 0 ? loaded[p][ALTERNATE] ^ ACLK_INVERTED : -1;
+      for (int n = 1; n <= PROCEDURE_PULSES[r]; n++) begin
+        for (int k = 0; k < CLOCKS; k++) begin
+          int registers;
+          int moved;
+          registers = 0;
+          moved = 0;
+          for (int i = 0; i < CELLS; i++) begin
+            if (CELL_CLOCK[i] != k || CELL_KIND[i] != 0) continue;
+            if ($isunknown(state[p][n][i]) || $isunknown(state[p][n-1][i])) continue;
+            registers++;
+            if (state[p][n][i] !== state[p][n-1][i]) moved++;
+          end
+          $display("pattern %0d (%s%s): pulse %0d changed %0d of %0d known registers on %s", p, PROCEDURE_NAME[r],
+                   toggle >= 0 ? $sformatf(", aclk_phase loaded %0d", toggle) : "", n, moved, registers,
+                   CLOCK_NAME[k]);
+          // aclk pulses where aclk_phase was 1 before the edge: pulses 1 and 3 from a load of 1,
+          // pulse 2 from a load of 0; it holds at every other pulse
+          if (k == aclk && toggle >= 0) begin
+            if ((n % 2 == 1) != (toggle == 1)) begin
+              if (moved != 0) begin
+                $display("pattern %0d (%s): aclk registers changed at pulse %0d, where aclk holds", p,
+                         PROCEDURE_NAME[r], n);
+                failed++;
+              end
+            end else if (PROCEDURE_NAME[r] == "launch_capture_aclk" && moved == 0) begin
+              $display("pattern %0d (%s): no aclk register changed at pulse %0d, which launches or captures",
+                       p, PROCEDURE_NAME[r], n);
+              failed++;
+            end
+          end
+        end
+      end
+    end
+
     for (int c = 0; c < CHAINS; c++) begin
       $write("chain %0d: scan_out[%0d], %0d patterns, %0d bits compared, %0d masked, %0d wrong%s, ",
              c, SCAN_OUT[c], PATTERNS, compared[c], masked[c], wrong[c],
              wrong[c] > 0 ? $sformatf(" (first at scan cell %0d)", first_wrong[c]) : "");
-      $display("%0d unknown in the reference, %0d changed by the capture", unknown[c], changed[c]);
-      if (wrong[c] > 0 || unknown[c] > 0 || compared[c] == 0) failed++;
-      total_compared += compared[c];
-      total_masked += masked[c];
-      total_changed += changed[c];
+      $display("%0d changed by the capture", changed[c]);
+      if (wrong[c] > 0 || compared[c] == 0) failed++;
     end
-    $display("scan capture: %0d bits compared, %0d masked, %0d changed by the capture, %0d output strobes %s",
-             total_compared, total_masked, total_changed, outputs_measured, "not compared");
-    if (total_changed == 0) $fatal(1, "scan capture: the capture changed no bit");
+    for (int r = 0; r < PROCEDURES; r++) begin
+      $display("procedure %s (%0d pulses): %0d bits compared, %0d masked, %0d changed, %0d wrong; %0d output strobes compared, %0d wrong, %0d without an expected value",
+               PROCEDURE_NAME[r], PROCEDURE_PULSES[r], proc_compared[r], proc_masked[r], proc_changed[r],
+               proc_wrong[r], out_strobed[r], out_wrong[r], out_unknown[r]);
+      if (proc_changed[r] == 0) $display("procedure %s changed no bit", PROCEDURE_NAME[r]);
+      if (proc_unlisted[r] > 0)
+        $display("procedure %s: %0d unknown cells that the STIL does not list", PROCEDURE_NAME[r], proc_unlisted[r]);
+      if (out_strobed[r] == 0) $display("procedure %s strobed no output", PROCEDURE_NAME[r]);
+      if (proc_changed[r] == 0 || proc_unlisted[r] > 0 || proc_wrong[r] > 0 || out_strobed[r] == 0 ||
+          out_wrong[r] > 0 || out_unknown[r] > 0)
+        failed++;
+    end
     if (failed > 0) begin
-      $display("scan capture: %0d of %0d chains failed", failed, CHAINS);
+      $display("scan capture: %0d failures", failed);
       $fatal(1, "scan capture failed");
     end
-    $display("scan capture: %0d chains passed", CHAINS);
+    $display("scan capture: %0d chains and %0d procedures passed", CHAINS, PROCEDURES);
     $finish;
   end
 
