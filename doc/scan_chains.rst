@@ -390,31 +390,45 @@ patterns are checked by none of them.
 Capture simulation
 ------------------
 
-``make check-capture`` runs the procedures of each level's STIL file on the
-final netlists that the shift simulation uses, and checks that a capture
-leaves in the chains what the netlist computes in one clock from the loaded
-state. ``scripts/capture_files.py`` first writes the bench's view of the level
-into ``build/capture/LEVEL/stil``. Every port of the netlist is connected to
-the bench, and the generator fails where a port and the STIL's signals differ
-in name or direction. Each ``ScanChain`` must match its chain in the chain
-file by ports, ``ScanLength``, the order of ``ScanCells`` and the places that
-its annotations give the lockup latches and falling-edge flip-flops. The
-masked cells are those that the annotations list as taking SRAM read data.
-``test_setup``, ``load_unload`` and ``capture`` are then written out as tasks
-of the bench, with one assignment or strobe for each event of the waveform
-table in force, so that periods, edges and pin settings are those of the file.
-A statement, event or data character that the generator cannot run makes it
-fail.
+``make check-capture`` runs every capture procedure of each level's STIL
+file, every pulse of it, on the final netlists that the shift simulation
+uses, and checks that each leaves in the chains what the netlist computes
+from the loaded state and that every output it strobes has the value that
+the netlist gives there. ``make signoff`` runs it among the own checks, at
+each size on its own build (``make LANES=2 check-capture`` for the
+32-channel one). It is not part of ``make check``, the landing check: that
+took 1,605 s before this check, and the top's run alone takes 7 to 12
+minutes.
+
+``scripts/capture_files.py`` first writes the bench's view of the level into
+``build/capture/LEVEL/stil``, from the chain file and STIL file that ``make
+handoff`` builds. Every port of the netlist is connected to the bench, and
+the generator fails where a port and the STIL's signals differ in name or
+direction. Each ``ScanChain`` must match its chain in the chain file by ports,
+``ScanLength``, the order of ``ScanCells`` and the places that its
+annotations give the lockup latches and falling-edge flip-flops. The STIL
+must hold exactly the capture procedures that the table of Procedures gives
+the level (``capture`` and ``launch_capture`` in the partition, and
+``launch_capture_aclk`` as well at the top). ``test_setup``, ``load_unload``
+and each capture procedure are then written out as tasks of the bench, with
+one assignment or strobe for each event of the waveform table in force, so
+that periods, edges, pulses and pin settings are those of the file. A
+statement, event or data character that the generator cannot run makes it
+fail, and so does an output strobe inside ``Shift`` other than ``so``.
 
 The bench (``tests/scan/scan_capture_tb.sv``) draws a random bit for every
 rising-edge flip-flop of the chains and random data for the inputs, for two
-patterns. For each pattern it first makes a reference state. It sets the
-inputs as the table below gives, deposits the bits into every flip-flop of
-the chains, pulses ``clk`` once (4 ns low, then the rising edge) and reads
-every flip-flop. A falling-edge flip-flop is given the bit of the flip-flop
-after it, which it holds after a load. The reference takes these settings
-from the specification (section Scan) and not from the STIL file, so that a
-wrong procedure shows as a difference.
+patterns a procedure. For each pattern it first makes a reference state from
+the specification rather than from the STIL file, so that a wrong procedure
+shows as a difference. It sets the inputs as the table below gives, holds
+every SRAM output unknown (``force`` on each macro's ``A_DOUT``), as the
+pattern generator treats the SRAMs (Patterns), deposits the bits into every
+flip-flop of the chains, and reads every output where the procedures strobe
+them, after the inputs and before the first pulse. It then pulses ``clk`` at
+125 MHz (4 ns low, then the rising edge) as many times as the table of
+Procedures gives the pattern's procedure, and reads every flip-flop after
+each pulse. A falling-edge flip-flop is given the bit of the flip-flop after
+it, which it holds after a load.
 
 ===========================  ===============================================
 input                        reference value
@@ -423,59 +437,111 @@ input                        reference value
 ``scan_en``                  0
 ``tap_tck``, ``tap_trst_n``  0 (top only)
 ``scan_in``                  0
-every other input but clk    the pattern's data, which ``capture`` also
-                             applies to ``pi``
+every other input but clk    the pattern's data, which each capture
+                             procedure also applies to ``pi``
+SRAM outputs                 unknown
 ===========================  ===============================================
 
 The bench then sets all inputs unknown and runs the STIL procedures in order:
-``test_setup``, then ``load_unload`` and ``capture`` for each pattern, and a
-last ``load_unload`` that unloads the second pattern. Every unloaded bit that
-is not masked is compared with the reference bit of its cell. The simulator
-runs in four states, so the SRAM contents start unknown. At the top
-``u_clk_rst.aclk_phase`` is loaded 1 in the first pattern and 0 in the
-second, so that the ``aclk`` registers are seen both capturing and holding.
-The run fails on a wrong bit, on an unknown reference bit of a cell that is
-not masked, on a chain with no bit compared, and when the capture changes no
-bit at all. It also prints, for each pattern and each clock that the chain
-annotations name, how many registers the capture changed.
+``test_setup``, then for each pattern ``load_unload`` and its procedure, and a
+last ``load_unload`` that unloads the last pattern; the procedures take their
+patterns in the order of the table. The SRAMs run as the kit's models in this
+run. Every unloaded bit of a rising-edge flip-flop is compared with the
+reference's bit after the last pulse. A cell that is unknown in the
+reference (the SRAM read registers, and after a second pulse what they feed)
+is masked, pattern by pattern, and counted per procedure. After one pulse the
+unknown cells must be among those that the STIL's annotations list as taking
+SRAM read data, so the list that the STIL gives the pattern generator is
+checked too. Every output strobed in a capture procedure is compared with the
+reference's value at the same point. At the top ``u_clk_rst.aclk_phase`` is
+loaded 1 in the first pattern of each procedure and 0 in the second, and the
+bench counts, per pulse, the ``aclk`` registers that changed: at a pulse where
+``aclk_phase`` was 0 before the edge (pulse 2 from a load of 1, pulses 1 and 3
+from a load of 0) no ``aclk`` register may change, and in
+``launch_capture_aclk`` every pulse that ``aclk`` follows must change some
+(from a load of 1 the launching pulse 1 and the capturing pulse 3). The run fails on a wrong bit, a wrong
+output, an output with no expected value, an unknown cell after one pulse
+that the STIL does not list, a chain with no bit compared, a procedure that
+changes no bit, a procedure that strobes no output, and on either ``aclk``
+rule.
 
-The figures are from the final netlists as released, with seed 1 on two
-threads. The masked bits are the SRAM read registers of the table of chains,
-for each of the two patterns. The run times are those of five runs, which
-varied with the load of the machine.
+The figures are from ``make check-capture`` and ``make LANES=2
+check-capture`` at commit 2e6a0b5, on final netlists whose layouts are
+release 2.0's byte for byte, with seed 1 on four threads; runs/release.rst
+(Release 2.1) gives the release runs' figures. Output strobes are counted
+once a pattern: 118 partition and 126 top outputs, two patterns a
+procedure.
 
-========  ======  =============  ======  ==================  ============
-level     chains  bits compared  masked  changed by capture  run time
-========  ======  =============  ======  ==================  ============
-trk_part  3       13,556         256     506                 7 to 9 s
-trk_top   16      59,190         1,792   3,429               235 to 429 s
-========  ======  =============  ======  ==================  ============
+========  =====  =======================  ======  =============  ======  ========  =======
+level     size   procedure                pulses  bits compared  masked  changed   outputs
+========  =====  =======================  ======  =============  ======  ========  =======
+trk_part  48     ``capture``              1       13,556         256     506       236
+trk_part  48     ``launch_capture``       2       13,555         257     950       236
+trk_top   48     ``capture``              1       59,614         1,792   3,962     252
+trk_top   48     ``launch_capture``       2       59,319         2,087   4,790     252
+trk_top   48     ``launch_capture_aclk``  3       59,178         2,228   6,333     252
+trk_part  32     ``capture``              1       9,828          256     399       236
+trk_part  32     ``launch_capture``       2       9,827          257     956       236
+trk_top   32     ``capture``              1       44,702         1,792   3,552     252
+trk_top   32     ``launch_capture``       2       44,441         2,053   4,472     252
+trk_top   32     ``launch_capture_aclk``  3       44,337         2,157   5,431     252
+========  =====  =======================  ======  =============  ======  ========  =======
 
-At the top the capture changed 2 of the 95 ``aclk`` registers in the pattern
-with ``aclk_phase`` loaded 1 and none in the pattern with it loaded 0.
+No bit and no output was wrong, and no output lacked an expected value. The
+runs took 8 and 6 s for the partition and 725 and 410 s for the top at 48 and
+32 channels. ``aclk`` registers changed, of the 95, per pulse:
 
-``make check-capture`` also runs two wrong copies of the partition's
-``capture`` procedure, which ``capture_files.py --wrong NAME`` writes into
-``build/capture/trk_part/NAME``. Each must fail on wrong bits, and a copy that
-fails to build or run does not count.
+============================  ==========  ==========  ==========
+procedure, ``aclk_phase``     pulse 1     pulse 2     pulse 3
+loaded                        (48, 32)    (48, 32)    (48, 32)
+============================  ==========  ==========  ==========
+``capture``, 1                0, 2
+``capture``, 0                0, 0
+``launch_capture``, 1         2, 2        0, 0
+``launch_capture``, 0         0, 0        3, 1
+``launch_capture_aclk``, 1    4, 3        0, 0        2, 2
+``launch_capture_aclk``, 0    0, 0        3, 3        0, 0
+============================  ==========  ==========  ==========
 
-====================  ===============================================  ================
-copy                  change to ``capture``                            wrong bits
-====================  ===============================================  ================
-``late_scan_en``      ``scan_en`` is 1 in the conditions and falls in  6,623 of 13,556
-                      a vector after the pulse
-``reset_in_capture``  ``rst_n`` is 0 in the conditions and rises in    6,564 of 13,556
-                      the vector that measures the outputs
-====================  ===============================================  ================
+``make check-capture`` also runs wrong inputs, each on the one procedure that
+it concerns, which ``capture_files.py --wrong NAME`` writes into
+``build/capture/LEVEL/NAME``. Each must fail with the line that its rule in
+``tools/capture.mk`` names; a copy that fails to build or run, or fails
+otherwise, does not count.
+
+===============================  ========  ===========================================  ==========================
+wrong input                      level     change                                       failure
+===============================  ========  ===========================================  ==========================
+``late_scan_en``                 trk_part  ``capture``: ``scan_en`` 1 in the            6,623 of 13,556 bits
+                                           conditions, falling in a vector after the
+                                           pulse
+``reset_in_capture``             trk_part  ``capture``: ``rst_n`` 0 in the conditions,  6,564 bits, 115 outputs
+                                           rising in the vector that strobes outputs
+``launch_second_pulse_dropped``  trk_part  ``launch_capture``: its second pulse's       480 of 13,555 bits
+                                           vector left out
+``launch_late_scan_en``          trk_part  ``launch_capture``: ``scan_en`` held 1       6,609 of 13,555 bits
+                                           through the launch pulse and lowered in the
+                                           second pulse's vector
+``wrong_expected_output``        trk_part  the bench's expected value of one output     1 of 236 outputs
+                                           inverted
+``sram_note_short``              trk_part  the first SRAM read register left out of     2 unlisted unknown cells
+                                           the STIL's list of chain 0
+``aclk_phase_inverted``          trk_top   the bench takes ``aclk_phase`` as loaded     2 holding pulses with
+                                           with the other value                         changes, 3 ``aclk``
+                                                                                        pulses without
+===============================  ========  ===========================================  ==========================
 
 The check compares each netlist with itself, so it tests the procedures, the
-chain view and the masks, and not the logic. It does not cover these:
+chain view, the STIL's list of SRAM read registers and the masks, and not the
+logic. It does not cover these:
 
-- ``launch_capture`` and ``launch_capture_aclk``, whose second and third
-  pulses would need the cells fed by the SRAM read registers masked as well,
-  and the STIL file does not list them
-- the outputs that ``capture`` measures, for which the bench has no expected
-  values (it counts the strobes)
-- the value that a falling-edge flip-flop captures, which no unload shows
-- the lockup latches, which are not deposited and feed only scan inputs
-- timing, since the netlists run without delays
+- the value that a falling-edge flip-flop captures, which no unload shows,
+  and the lockup latches, which are not deposited and feed only scan inputs
+- timing, since the netlists run without delays, so the 125 MHz pulses are
+  judged only by the sign-off command's capture-mode timing
+- the masks of a real pattern set: the bench masks what four-state
+  simulation leaves unknown with every SRAM output unknown, which is the
+  pattern generator's model (Patterns) but is pessimistic where logic would
+  decide an unknown input; with two random patterns a procedure, the count
+  of masked cells is that of these patterns only
+- faults: no pattern generator or fault simulator has read the files

@@ -198,9 +198,10 @@ workload    every channel tracking from near an epoch, E1 on channel 0 and  Chan
             records have arrived, whose first beats then wait in the merge
             stages (partitions 0 and 2 drain last). A capture command must
             be refused (``REFUSED``, records pending, ``SNAP_TIME1``
-            unchanged, no capture), every record must then arrive once with
-            buffer 0 and its own partition field, and a capture after them
-            must be taken into buffer 1 with all its records tagged so.
+            unchanged, no capture), every record must then arrive once
+            with buffer 0 and its own partition field, and a capture after
+            them must be taken into buffer 1 with all its records tagged
+            so.
             The run fails if no record was in flight at the command
 mbist       IDCODE after reset, instruction capture ``0001``, BYPASS for    Memory test, interface TAP
             an unlisted instruction and for ``1111``, ``MBIST_STAT``
@@ -252,8 +253,8 @@ dr6         a memory test started through the TAP while every channel       Memo
             both limits of their accumulators, and slots 2 and 3 of lane 1
             of partitions 0 and 1 to the upper and the lower limit, with
             codes whose early, prompt and late sums all reach it and a
-            check that exactly those three sums do, ``rst_n`` in a second test,
-            then code memory, chip memory and tracking again (E1 on
+            check that exactly those three sums do, ``rst_n`` in a second
+            test, then code memory, chip memory and tracking again (E1 on
             channel 4 x ``LANES`` - 5 and L5 on the next), and the code
             window of every channel with code memory in four rounds at one
             chip index, where ``c[n+2]`` of round ``k`` is bit ``k`` of
@@ -563,8 +564,9 @@ result in partition 3 (``workload``), a March engine that never compared in
 partition 0 and a lost fail bit of partition 3 in the TAP (``mbist``), and an
 inverted reset bypass in scan mode (``scan``). The four survivors of the
 first draw change no port under inputs that the specification allows, as far
-as the reasoning below goes, and the one of the control draw was not analysed
-in full. None was proved equivalent by the sign-off command.
+as the reasoning below goes, and the one of the control draw changes a port
+only in a value that the specification leaves undefined (Survivors worked
+through). None was proved equivalent by the sign-off command.
 
 ==============================================  ===========================================================
 survivor                                        reason
@@ -580,10 +582,10 @@ the code channel stuck at 0                     code fetch at ``LANES`` = 3
 ``wipe_i`` of a lane without its reset          the register is loaded from the sample in every cycle and read
                                                 only with ``slot_valid``, which is reset and rises only after
                                                 a sample has passed it
-control: ``settled`` stuck at 0 in the          ``A_BIST_EN`` then follows the request one cycle sooner,
-handover of chip SRAM 1                         with both enables still low around the change. Whether a
-                                                functional request can fall in the cycle this frees was not
-                                                analysed
+control: ``settled`` stuck at 0 in the          worked through below (Survivors worked through): the
+handover of chip SRAM 1                         change reaches a port only as the result of an access made
+                                                during a memory test, which the specification leaves
+                                                undefined
 ==============================================  ===========================================================
 
 The near relatives of these that do reach the ports are caught. In copies of
@@ -595,11 +597,93 @@ Another draw of the same check (``--seed 2``) caught 26 of 30 and 19 of 20
 with this bench, where the bench without the Test-Logic-Reset, TAP reset
 release and first-sample checks had caught 25 and 17. Its survivors are a
 code memory bus issue outside the wait state and a read enable held with the
-writes of one chip SRAM, neither analysed, bit 26 of the sample counter
+writes of one chip SRAM, both worked through below, bit 26 of the sample counter
 (2^26 samples), a lane 2 code refresh taken without its valid, which differs
 only during a memory test, and a March step in the final read element, which
 writes ones to every second word there in place of reading it, in an SRAM
 whose contents the test loses anyway.
+
+Survivors worked through
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three survivors had been left without an analysis: ``settled`` of chip
+SRAM 1 in the control draw, and in the ``--seed 2`` draw mutants 8 and 11.
+The ``--seed 2`` draw was run again on the present RTL and bench
+(``--only lock,design,bench,mutants --seed 2`` at ``LANES`` = 3): it passed
+its bars, and its survivors were these two, bit 26 of the sample counter, the
+lane 2 code refresh and the March step named above. Each case was worked
+through from the RTL (``rtl/trk_sram_256x32.sv``, ``rtl/trk_code_mem.sv``,
+``rtl/trk_chip_gen.sv``, ``rtl/trk_march.sv``, ``rtl/trk_mbist.sv``), the
+kit's SRAM model and the specification (Memory test), by hand; no simulation
+or proof was run on the mutants beyond the sign-off command's own. Each
+reaches a port only through the result of an SRAM access made during a memory
+test, which the specification (Memory test) leaves undefined: every
+functional access made between the start of a test and its ``done`` has an
+undefined result, and every word is undefined after a test until it is
+written after the test has ended. No test can catch them without expecting
+more than the specification promises, so they stay survivors. That sentence
+of the specification was made precise for this analysis; before, it said that
+accesses are held off during the test and that contents are lost, which the
+RTL does not keep to the letter: a chip SRAM's engine ends about 2,560 cycles
+before the top group does, and its functional port works again from then on.
+
+``settled`` stuck at 0 in the handover of chip SRAM 1 (control draw):
+``A_BIST_EN`` then follows ``bist_mode`` one ``clk`` edge after it changes,
+where the wrapper waits two. Counting edges from the one that changes
+``bist_mode``, the wrapper moves ``A_BIST_EN`` on edge 2, and the mutant on
+edge 1; in both, ``A_MEN`` and ``A_BIST_MEN`` are low on that edge and the
+next, so the datasheet's rule holds (on entry ``bist_mode`` itself holds
+``A_MEN`` low, and ``bist_active`` is low; on exit the engine's request fell
+with ``bist_mode``). On entry ``bist_active`` rises one edge sooner, so the
+engine of chip SRAM 1 runs the same March C- one cycle earlier and ends one
+cycle earlier. Its fail bit is the same, and the group's ``done`` does not
+move, since all eight top engines start on the same pulse and the snapshot
+SRAMs' engines (5,120 cycles) outlast it by about 2,560 cycles in every mode
+that tests the top SRAMs. On exit the functional port takes requests from
+edge 3 on, where the wrapper takes them from edge 4. A functional request
+(a replay read, a chip write or a bus read of partition 1's chip words) can
+fall in that one cycle, and then the mutant makes an access that the wrapper
+drops: a write stores its word, and a read returns the word rather than the
+output that the macro holds from the engine's last read. Both lie inside the
+test, before its ``done``, so their results are undefined. A reset cannot
+reach the difference: ``rst_n`` lows of at least 8 cycles (specification,
+Resets) leave both settled before any requester leaves reset.
+
+Mutant 8 of ``--seed 2``, ``bus_state == BUS_WAIT`` stuck at 1 in
+``bus_issue`` of partition 3's code memory: the code SRAM that the last bus
+request named is then accessed in every odd cycle outside a test, with the
+address, write enable and data of that request. In the wait state it issues
+as the RTL does; in the other states it repeats the last access. A
+repeated write stores the same word at the same address, and only a bus write
+writes a code SRAM outside a test, so the contents do not change; a repeated
+read changes the macro's output only in odd cycles, and the wrapper's read
+register is read by the part registers only with ``bus_done`` and by the
+fetch path only in even cycles, from the value that the macro held in the odd
+cycle before, which is that of the fetch or of the bus access that the wrapper
+itself issued. The one change that can be seen is after a memory test: the
+last bus write before the test is written once more as soon as the code
+SRAM's engine has ended and its wrapper has settled, which is inside the test
+(the partition group ends before the top group in mode 0, and before the
+snapshot engines in mode 3), in a word that is undefined until the host
+writes it after the test.
+
+Mutant 11 of ``--seed 2``, ``~we`` stuck at 1 in chip SRAM 3's read enable:
+the macro model then takes a functional write with ``A_REN`` high as a
+write-through, and its output holds the written word until the next access,
+where the wrapper leaves it at the last read. The wrapper registers the
+output in every cycle, and each reader takes the register exactly two cycles
+after its own request: the replay read path through ``replay_stage2_q`` into
+``replay_data_q``, whose value the partition's replay takes only with
+``chip_valid``, and the bus read through ``read_stage2_q`` into
+``read_data_q``. A read requested in cycle ``c`` is made on the edge that
+ends it, so the macro's output holds the read word through cycle ``c + 1``
+and the register holds it in cycle ``c + 2``, when the reader takes it; a
+write in cycle ``c + 1`` changes the output only from the edge that ends that
+cycle. The written word therefore reaches the register only in cycles whose
+access two cycles before was the write itself or none, and no reader takes the
+register then. A reader would see another word only where its own read was
+dropped, which outside the handover of a test never happens (``settled`` is
+1 and both test enables are 0); inside a test the result is undefined.
 
 Each check added with these runs was seen to fail once, in a copy of the RTL
 with one change:
@@ -834,20 +918,36 @@ first two also failed in Verilator.
 Scan capture
 ------------
 
-The capture check (``make check-capture``) runs the STIL file's
-``test_setup``, ``load_unload`` and ``capture`` on the final netlists of both
-levels and compares every unloaded bit with the state that the same netlist
-reaches in one clock from the loaded state deposited into its flip-flops
-(Scan chains, section Capture simulation). Only the SRAM read registers that
-the STIL file lists are masked. On the released netlists it compared 13,556
-bits in the partition and 59,190 at the top, over two patterns, with none
-wrong. It was seen to fail on two wrong copies of the partition's procedure,
-which the target runs each time and requires to fail. With ``scan_en``
-falling after the capture pulse, 6,623 bits were wrong on all three chains,
-and with ``rst_n`` low until the vector before the pulse, 6,564. Run by hand,
-the first copy also failed all 16 chains of the top with one pattern (14,497
-of 29,595 bits wrong), and a partition STIL without the SRAM annotation of
-chain 0 failed that chain on 128 unknown reference bits.
+The capture check (``make check-capture``) runs every capture procedure of
+the STIL file, every pulse of it (``capture`` with one, ``launch_capture``
+with two and, at the top, ``launch_capture_aclk`` with three), on the final
+netlists of both levels at both sizes, and compares every unloaded bit with
+the state that the same netlist reaches from the loaded state deposited into
+its flip-flops, pulsed as the specification gives the procedure, with every
+SRAM output held unknown. It also compares every output that the procedures
+strobe with the reference's value at the same point (Scan chains, section
+Capture simulation). Cells that the reference leaves unknown are masked and
+counted per procedure, and after one pulse they must be among the SRAM read
+registers that the STIL file lists. At the top the ``aclk`` registers must
+hold at each pulse that ``aclk`` skips and change at each one that it takes
+in ``launch_capture_aclk``. On the final netlists of both sizes (commit
+2e6a0b5, layouts of release 2.0), two patterns a procedure, no bit and no
+output was wrong; the figures per procedure, level and size are in that
+section, 256 to 2,228 cells masked a procedure.
+
+Each new comparison was seen to fail on a bad input, and ``make
+check-capture`` runs these each time and requires each to fail with its own
+line: ``launch_capture`` with its second pulse left out (480 of 13,555 bits
+wrong), with ``scan_en`` lowered only in the second pulse's vector (6,609
+wrong), the bench's expected value of one output inverted (1 of 236 outputs
+wrong), the first SRAM read register left out of the STIL's list (2 unknown
+cells not listed) and, at the top, ``aclk_phase`` taken as loaded with the
+other value (2 holding pulses with changes, 3 ``aclk`` pulses without). The
+earlier copies of ``capture`` still fail: ``scan_en`` falling after the pulse
+(6,623 of 13,556 bits) and ``rst_n`` low until the strobe vector (6,564 bits
+and 115 outputs). Still not covered: the values that falling-edge
+flip-flops capture, the lockup latches, timing, the masks of a real pattern
+set, and fault coverage.
 
 Open points
 -----------

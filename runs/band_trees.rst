@@ -50,18 +50,18 @@ Each trial laid the 32-channel partition out again in the estimated outline
 (to its views) and the top to global route, whose stage refuses more than
 50 tracks over or setup below -0.1 ns.
 
-=====  ===================================  =======  ==========  ==========  ==========
-trial  outline change                       L (est.) overflow    setup (ns)  hold (ns)
-=====  ===================================  =======  ==========  ==========  ==========
-A      south pins on two layers (111 um),   6.60     placed      n/a         n/a
-       band counted as room                          only
-B      east units in the column alone       6.81     664         -0.720      +0.108
-C      south pin span at 1.16 um a pin      6.89     639         +0.072      +0.060
-D      pocket north of the mouth kept free  6.89     4,066       +0.082      +0.028
-E      band from 618 nets, TAP in the       6.95     19          -0.128      +0.104
+=====  ===================================  ========  ==========  ==========  ==========
+trial  outline change                       L (est.)  overflow    setup (ns)  hold (ns)
+=====  ===================================  ========  ==========  ==========  ==========
+A      south pins on two layers (111 um),    6.60     placed      n/a         n/a
+       band counted as room                           only
+B      east units in the column alone        6.81     664         -0.720      +0.108
+C      south pin span at 1.16 um a pin       6.89     639         +0.072      +0.060
+D      pocket north of the mouth kept free   6.89     4,066       +0.082      +0.028
+E      band from 618 nets, TAP in the        6.95     19          -0.128      +0.104
        east block
-F      snapshot pairs' channel 80 um        6.95     1           +0.712      +0.053
-=====  ===================================  =======  ==========  ==========  ==========
+F      snapshot pairs' channel 80 um         6.95     1           +0.712      +0.053
+=====  ===================================  ========  ==========  ==========  ==========
 
 A. The east column held its units at 77.7% of the free rows, so they spilled
    into the band (132 cells of the chip generator, 65 of the output stage)

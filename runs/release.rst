@@ -33,8 +33,8 @@ level       48 channels (``LANES`` = 3)             32 channels (``LANES`` = 2)
 ==========  ======================================  ======================================
 trk_part    SIGNOFF PASS, 30 checks                 SIGNOFF PASS, 30 checks
 trk_top     SIGNOFF FAIL, 31 checks pass, goals     SIGNOFF PASS, 32 checks
-                                        fail (nothing may be open in a
-                                        release)
+            fail (nothing may be open in a
+            release)
 ==========  ======================================  ======================================
 
 The 32-channel configuration is signed off at both levels, within the

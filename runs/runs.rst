@@ -40,7 +40,7 @@ fc8b420     trk_top   global route  +0.130     n/a       +0.013     90          
 606e17e     trk_top   sign-off      +0.141     0         +0.119     n/a         0      8.43 (L)     trk_top_signoff_2.rst
 1dc6fb4     trk_part  release       +0.573     0         +0.043     n/a         0      1.463 die    release.rst
 1dc6fb4     trk_top   release       +0.141     0         +0.119     n/a         0      8.43 (L)     release.rst
-a8372fc     trk_part  global route  +0.591     0         +0.066     4           n/a    1.171 (est.) derivative.rst (LANES = 2)
+a8372fc     trk_part  global route  +0.591     0         +0.066     4           n/a    1.171 est.   derivative.rst (LANES = 2)
 8b0940b     trk_part  release       +0.573     0         +0.043     n/a         0      1.463 die    release.rst (1.1)
 8b0940b     trk_top   release       +0.141     0         +0.119     n/a         0      8.43 (L)     release.rst (1.1)
 1976344     trk_top   global route  -0.720     n/a       +0.108     664         n/a    6.81 (est.)  band_trees.rst (LANES 2, B)
