@@ -396,9 +396,9 @@ uses, and checks that each leaves in the chains what the netlist computes
 from the loaded state and that every output it strobes has the value that
 the netlist gives there. ``make signoff`` runs it among the own checks, at
 each size on its own build (``make LANES=2 check-capture`` for the
-32-channel one). It is not part of ``make check``, the landing check: that
-took 1,605 s before this check, and the top's run alone takes 7 to 12
-minutes.
+32-channel one). It is not part of ``make check``, the landing check, which
+took 1,835 s without it on the release commit of 2.1 (runs/release.rst), so
+that the top's run of 7 to 12 minutes would take it past 30 minutes.
 
 ``scripts/capture_files.py`` first writes the bench's view of the level into
 ``build/capture/LEVEL/stil``, from the chain file and STIL file that ``make

@@ -1,3 +1,178 @@
+Release 2.1
+===========
+
+Release 2.1 is commit 4714488. It changes no RTL, constraint or layout
+script: the capture check runs every capture procedure of the STIL file, the
+three survivors that had not been analysed are worked through, and the
+specification's Memory test states the results of accesses made during a
+test. Release 2.0's commit dcaf652 fails ``make check`` (its unit step, see
+Release 2.0 below), and 2.1 supersedes it.
+
+Landing check
+-------------
+
+``.ci/run`` ran whole on a clean clone of commit 4714488 beside the
+workspace, with the empty home folder and new build folder under /var/cache
+that it makes itself, and passed: 21 passed, 0 failed, in 1,835 s (exit 0).
+It shared the machine with the release builds below.
+
+===========================  =====  ===========================  =====  ===========================  =====
+step                         s      step                         s      step                         s
+===========================  =====  ===========================  =====  ===========================  =====
+lint                         5      flow-trk_part                225    equivalence-trk_top          8
+model                        12     flow-trk_top                 171    fourstate                    2
+unit                         259    check-floorplan              2      check-skew-trk_part          22
+test-scripts                 11     check-chains                 10     check-skew-trk_top           118
+lanes                        164    early-trk_part               45     check-hold-buffers-trk_part  3
+function-trk_part            208    early-trk_top                27     check-hold-buffers-trk_top   2
+function-trk_top             479    equivalence-trk_part         22     handoff                      36
+===========================  =====  ===========================  =====  ===========================  =====
+
+Its layouts of the 48-channel configuration equal release 2.0's (DEF
+53faf2a2 and GDS 46fdca14 of the partition, DEF d57c998e and GDS de42edcb of
+the top).
+
+Release runs
+------------
+
+The project was cloned at commit 4714488 into an empty folder beside the
+workspace, so that the lock check applied, with an empty build folder. Both
+configurations' layouts and hand-off views were made there (``make
+flow-trk_part flow-trk_top handoff``, and the same with ``LANES=2``, on
+their own cores), then both configurations' own checks side by side, and then
+``make SIGNOFF_OPTIONS=--release signoff`` ran once for each configuration in
+turn, the 32-channel one first. Every layout equals release 2.0's, DEF and
+GDS of every level byte for byte:
+
+==============  ===================  ===================
+level           48 channels          32 channels
+==============  ===================  ===================
+partition       DEF 53faf2a2,        DEF 5ffd8e37,
+                GDS 46fdca14         GDS d36af33c
+top             DEF d57c998e,        DEF 83ddaef2,
+                GDS de42edcb         GDS 931d42f2
+==============  ===================  ===================
+
+==========  ======================================  ======================================
+level       48 channels (``LANES`` = 3)             32 channels (``LANES`` = 2)
+==========  ======================================  ======================================
+trk_part    SIGNOFF PASS, 30 checks                 SIGNOFF PASS, 30 checks
+trk_top     SIGNOFF FAIL, 31 checks pass, goals     SIGNOFF PASS, 32 checks
+            fail (nothing may be open in a
+            release)
+==========  ======================================  ======================================
+
+The verdicts are release 2.0's. The 32-channel configuration is signed off
+at both levels, within the specification's L (6.95 mm2, bounding box
+8,176,960 um2 against the goal of 8,235,300 um2). The 48-channel partition
+is signed off; its top passes every check but the outline goal
+(9,644,302 um2 against 8,235,300 um2, the box of the 8.20 mm2 L), the one
+item of signoff/pending that the sign-off command judges there, and a
+release allows nothing open, so its release run fails on it. The 48-channel
+run took 1,946 s::
+
+    trk_part-lanes3, make SIGNOFF_OPTIONS=--release signoff
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      22 of 22 items passed, 395 s
+    PASS  mutants      2 of 2 items passed, 542 s
+    PASS  lvs          10 of 10 items passed, 577 s
+    PASS  drc          3 of 3 items passed, 607 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS trk_part-lanes3: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+    trk_top-lanes3, make SIGNOFF_OPTIONS=--release signoff
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 268 s
+    PASS  lvs          12 of 12 items passed, 725 s
+    PASS  drc          3 of 3 items passed, 727 s
+    PASS  mutants      2 of 2 items passed, 906 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        2 of 3 items passed, 0 s
+          fail die_area_um2: 9.6443e+06 (at most 8.2353e+06)
+    PASS  faults       1 of 1 items passed, 109 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL trk_top-lanes3 (not signed off): 31 passed; failed: goals;
+    not applicable: frozen, rebuilt
+
+The 32-channel run, with its own checks up to date from the run before it,
+took 1,394 s::
+
+    trk_part-lanes2, make LANES=2 SIGNOFF_OPTIONS=--release signoff
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      22 of 22 items passed, 254 s
+    PASS  mutants      2 of 2 items passed, 371 s
+    PASS  lvs          10 of 10 items passed, 428 s
+    PASS  drc          3 of 3 items passed, 431 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS trk_part-lanes2: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+    trk_top-lanes2, make LANES=2 SIGNOFF_OPTIONS=--release signoff
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 204 s
+    PASS  lvs          12 of 12 items passed, 570 s
+    PASS  drc          3 of 3 items passed, 570 s
+    PASS  mutants      2 of 2 items passed, 642 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 88 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS trk_top-lanes2: 32 passed; not applicable: frozen, rebuilt
+
+The record check passed at every level and size that ran it: the figures
+equal the rows of runs/signoff.csv that release 2.0's layouts wrote. At the
+default seed the mutant check gave, on each configuration's own build, 28 of
+30 and 19 of 20 at the partition and 26 of 30 and 19 of 20 at the top, the
+figures of release 2.0; the whole excerpts are in runs/signoff_2_1.rst.
+
+Own checks
+----------
+
+Every own check passed in both configurations on the release clone's
+layouts, with the figures of release 2.0 (floorplan, chains, scan shift,
+equivalence, four-state, skew per domain, hold cells, flat timing at every
+corner and mode, static IR, TopMetal2 spacing; Release 2.0 below gives
+them). The capture check now runs every procedure:
+
+========  =====  =======================  ======  =============  ======  ========  =======
+level     size   procedure                pulses  bits compared  masked  changed   outputs
+========  =====  =======================  ======  =============  ======  ========  =======
+trk_part  48     ``capture``              1       13,556         256     506       236
+trk_part  48     ``launch_capture``       2       13,555         257     950       236
+trk_top   48     ``capture``              1       59,614         1,792   3,962     252
+trk_top   48     ``launch_capture``       2       59,319         2,087   4,790     252
+trk_top   48     ``launch_capture_aclk``  3       59,178         2,228   6,333     252
+trk_part  32     ``capture``              1       9,828          256     399       236
+trk_part  32     ``launch_capture``       2       9,827          257     956       236
+trk_top   32     ``capture``              1       44,702         1,792   3,552     252
+trk_top   32     ``launch_capture``       2       44,441         2,053   4,472     252
+trk_top   32     ``launch_capture_aclk``  3       44,337         2,157   5,431     252
+========  =====  =======================  ======  =============  ======  ========  =======
+
+No unloaded bit and no strobed output was wrong, and every output had an
+expected value; these are the figures of the workspace runs in Scan chains
+(Capture simulation). The top runs took 698 s and 442 s, the partition runs
+16 s and 6 s. ``aclk`` registers changed, of 95, at pulses 1, 2 and 3 of
+``launch_capture_aclk``: 4, 0 and 2 (48 channels) and 3, 0 and 2 (32) with
+``aclk_phase`` loaded 1, and 0, 3 and 0 at both sizes with it loaded 0. The
+wrong inputs failed as required:
+
+===============================  =================================  =================================
+wrong input                      48 channels                        32 channels
+===============================  =================================  =================================
+``late_scan_en``                 6,623 of 13,556 bits wrong         4,819 of 9,828 bits wrong
+``reset_in_capture``             6,564 bits, 115 outputs wrong      4,699 bits, 113 outputs wrong
+``launch_second_pulse_dropped``  480 of 13,555 bits wrong           372 of 9,827 bits wrong
+``launch_late_scan_en``          6,609 of 13,555 bits wrong         4,789 of 9,827 bits wrong
+``wrong_expected_output``        1 of 236 outputs wrong             1 of 236 outputs wrong
+``sram_note_short``              2 unlisted unknown cells           2 unlisted unknown cells
+``aclk_phase_inverted`` (top)    2 holding pulses with changes,     3 holding pulses with changes,
+                                 3 ``aclk`` pulses without          3 ``aclk`` pulses without
+===============================  =================================  =================================
+
 Release 2.0
 ===========
 

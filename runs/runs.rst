@@ -60,4 +60,8 @@ dcaf652     trk_part  release       +0.573     0         +0.043     n/a         
 dcaf652     trk_top   release       +0.331     0         +0.116     n/a         0      8.20 (L)     release.rst (2.0, LANES 3)
 dcaf652     trk_part  release       +0.512     0         +0.041     n/a         0      1.164 die    release.rst (2.0, LANES 2)
 dcaf652     trk_top   release       +0.699     0         +0.091     n/a         0      6.95 (L)     release.rst (2.0, LANES 2)
+4714488     trk_part  release       +0.573     0         +0.043     n/a         0      1.463 die    release.rst (2.1, LANES 3)
+4714488     trk_top   release       +0.331     0         +0.116     n/a         0      8.20 (L)     release.rst (2.1, LANES 3)
+4714488     trk_part  release       +0.512     0         +0.041     n/a         0      1.164 die    release.rst (2.1, LANES 2)
+4714488     trk_top   release       +0.699     0         +0.091     n/a         0      6.95 (L)     release.rst (2.1, LANES 2)
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

@@ -13,19 +13,18 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![48-channel top, routed](runs/trk_top_routed.png) ![32-channel top, routed](runs/trk_top_lanes2_routed.png) ![48-channel partition, routed](runs/trk_part_routed.png) ![32-channel partition, routed](runs/trk_part_lanes2_routed.png)
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit dcaf652. It builds two configurations from the same
-RTL and the same top: the 48-channel array (`LANES` = 3, the default) and a
-32-channel array (`LANES` = 2, `make LANES=2 ...`) that fits the
-specification's 7.0 mm2 L. The partitions' record streams and register read
-answers now merge in two stages in the middle band, so that one stream and
-one answer run its east half, and the band is sized from the nets counted
-across it ([runs/band_trees.rst](runs/band_trees.rst)). From a clean
-checkout beside the workspace, `make SIGNOFF_OPTIONS=--release signoff` ran
-once for each configuration ([runs/release.rst](runs/release.rst), Release
-2.0); the layouts equal the workspace's byte for byte, and the record check
-passed at every level.
+Release 2.1 is commit 4714488, and supersedes release 2.0 (commit dcaf652),
+on which `make check` fails: the top's unit bench could not build there,
+since its file list lacked the two merge stages (mended in d4af6ed,
+[runs/release.rst](runs/release.rst)). On commit 4714488 `.ci/run`, the
+landing check, passed whole on a clean checkout with an empty HOME: 21 of 21
+steps in 1,835 s. The release runs were made on that same commit, from a
+clean checkout beside the workspace with an empty build folder, `make
+SIGNOFF_OPTIONS=--release signoff` once for each configuration
+([runs/release.rst](runs/release.rst), Release 2.1). No RTL, constraint or
+layout script changed, and every layout is release 2.0's byte for byte.
 
 | | 48 channels | 32 channels |
 |---|---|---|
@@ -41,49 +40,52 @@ passed at every level.
 
 - The 32-channel configuration is **signed off** at both levels in the
   release run, with lock, record, levels and the planted merge-tree fault
-  passing, within the
-  specification's L: 6.95 mm2 and a bounding box of 8,176,960 um2 against
-  7.0 mm2 and 8,235,300 um2. Every own check passes on its layouts.
+  passing, within the specification's L: 6.95 mm2 and a bounding box of
+  8,176,960 um2 against 7.0 mm2 and 8,235,300 um2.
 - The 48-channel partition is **signed off**; its layout is byte for byte
   that of release 1.0 (DEF 53faf2a2, GDS 46fdca14). The 48-channel top is
   **not**: every check passes but the outline goal, its L being 8.20 mm2
   and its box 9,644,302 um2, listed in [signoff/pending](signoff/pending)
   for that configuration; a release allows nothing open, so its release run
-  fails on it. Every own check passes on its layouts.
+  fails on it.
+- Every own check passes on both configurations' layouts, the capture check
+  among them: every procedure and pulse, no unloaded bit and no strobed
+  output wrong, and each of its seven wrong inputs fails it.
 
-Release 1.1 (commit 8b0940b) is rebuilt from its own commit; its layouts
-differ from 2.0's at the top, whose band and floorplan changed, and equal
-them in the 48-channel partition.
+Changes since release 2.0:
 
-Changes since release 1.1:
+- The capture check (`make check-capture`, and in `make signoff`) runs every
+  capture procedure of the STIL file, every pulse, on both levels' final
+  netlists at both sizes: `capture`, `launch_capture` and, at the top,
+  `launch_capture_aclk`. Its reference pulses as the specification gives
+  each procedure with every SRAM output unknown, masks what it leaves
+  unknown, and compares every strobed output as well; after one pulse the
+  unknown cells must be among those that the STIL lists, and at the top the `aclk`
+  registers must hold at the pulses that `aclk` skips and change at each one
+  that `launch_capture_aclk` gives it. Seven wrong inputs must each fail it
+  ([doc/scan_chains.rst](doc/scan_chains.rst), Capture simulation). No
+  procedure and no netlist was found wrong.
+- The three mutant survivors that had not been analysed (`settled` in chip
+  SRAM 1's handover, and in the `--seed 2` draw a code memory bus issue
+  outside the wait state and a read enable held with chip SRAM 3's writes)
+  are worked through in [doc/verification.rst](doc/verification.rst)
+  (Survivors worked through): each reaches a port only through an SRAM
+  access made during a memory test, whose result the specification leaves
+  undefined, so they stay survivors. The specification's Memory test now
+  says so precisely.
+- Malformed tables in four documents mended.
 
-- The record stream and the read return are merge trees in the band
-  (`rtl/trk_rec_merge.sv`, `rtl/trk_rd_merge.sv`). A record gets its
-  partition field and buffer bit as it enters its band register, and every
-  stage holding a snapshot record's first beat keeps the capture's records
-  pending. Reads of partitions 0 and 2 take one `clk` cycle more than of 1
-  and 3 (specification, Dump stream and Register accesses).
-- `make cuts` counts the nets across the band and down the east column of a
-  placed top, and `flow/size.tcl` sizes both from the counts; the
-  48-channel partition keeps its outline, byte for byte.
-- The top's floorplan keeps the pocket north of the band's mouth free,
-  holds the TAP in the east block, gives the snapshot pairs an 80 um
-  channel, alternates the south pins on Metal2 and Metal4 and places the
-  south supply stubs clear of the TopMetal1 strap pairs.
-- The bench refuses a capture behind records held in the merge stages and
-  checks every buffer bit; a tree that tags at its last stage fails it in
-  `make check` and in the top's sign-off. New checks in `dr6`, `axi` and
-  `conflicts` catch the mutants that survived at `LANES` = 2.
-- The sign-off files take the configuration as variables; `make LANES=2
-  signoff` judges the 32-channel build by the same locked limits.
+Release 2.0 brought the merge trees in the band and the 32-channel
+configuration; its record and that of earlier releases are in
+[runs/release.rst](runs/release.rst).
 
 ## Targets and results
 
-Sign-off figures come from the whole runs recorded in runs/signoff.csv
-(made in the workspace with `SIGNOFF_OPTIONS=--record` on commits d14431f
-and 11f3617, whose builds equal this release's; excerpts in
-[runs/signoff_2_0.rst](runs/signoff_2_0.rst)), and the project's own
-checks' figures from the same layouts. Sign-off figures are the sign-off
+Sign-off figures come from the 2.1 release runs on commit 4714488
+(excerpts in [runs/signoff_2_1.rst](runs/signoff_2_1.rst)), whose record
+check found them equal to the rows of runs/signoff.csv that release 2.0's
+identical layouts wrote, and the project's own checks' figures from the same
+runs' layouts. Sign-off figures are the sign-off
 command's, with its own extraction, at the slow corner (1.08 V, 125 C) for
 setup and the fast corner (1.32 V, -40 C) for hold, with 5% derates and
 240 ps / 50 ps of uncertainty. Power and IR figures rest on typical-corner
@@ -117,7 +119,8 @@ models and are estimates.
 | static IR, scan shift and memory test | 0.4% partition, 1.2% top | top 0.45% shift, 0.93% / 0.84% groups; partition 0.03% / 0.21% (estimates) | top 0.32% shift, 0.80% / 0.72% groups; partition 0.02% / 0.21% |
 | hold buffers | under 2% of cell area | 0.35% partition, 1.33% top | 0.56% partition, 0.91% top |
 | chains | 16, within 2%, at most 3,000 | 3 x 2,302 per partition, 4 x 771 to 772 at the top, 2 lockups | 3 x 1,680 to 1,681 per partition, the same top |
-| scan shift and capture, final netlists | every chain, every unloaded bit | 3 and 16 chains; 13,556 and 59,614 bits equal (256 and 1,792 masked) | 3 and 16 chains; 9,828 and 44,702 bits equal |
+| scan shift, final netlists | every chain | 3 and 16 chains | 3 and 16 chains |
+| scan capture, final netlists | every procedure and pulse, every unloaded bit and strobed output | partition 2 procedures, 27,111 bits equal (513 masked), 472 output strobes equal; top 3 procedures, 178,111 bits (6,107 masked), 756 strobes | partition 19,655 bits (513 masked), 472 strobes; top 133,480 bits (6,002 masked), 756 strobes |
 | equivalence, four-state | proved | both levels proved equal to their RTL; four-state runs pass | the same |
 | TopMetal2 spacing (TM2.bR) | 5 um | 10 um | 10 um |
 
@@ -136,15 +139,22 @@ models and are estimates.
   the memory test loads on the SRAMs' mean read and write power at the
   typical corner: estimates.
 - The STIL and ICL/PDL files were checked by the project's own readers and
-  by use in simulation (scan shift from the chain file, one capture pulse
-  from the STIL's procedure, memory test from the PDL's vectors), not by a
-  commercial test tool. The second and third pulses of the STIL's launch
-  procedures were not simulated, and outputs are not compared in capture.
+  by use in simulation (scan shift from the chain file, every capture
+  procedure and pulse from the STIL with its outputs compared, memory test
+  from the PDL's vectors), not by a commercial test tool. The capture check
+  masks what four-state simulation leaves unknown with every SRAM output
+  unknown, over two random patterns a procedure, and sees neither timing nor
+  what a falling-edge flip-flop captures; no fault coverage was measured.
+- Mutant survivors are listed in [doc/verification.rst](doc/verification.rst)
+  with the reasoning given for each where it was done: at the default seed 2
+  of 30 and 1 of 20 at the partition and 4 and 1 at the top, at each size.
+  None was proved equivalent; the three worked through for 2.1 reach a port
+  only through a result that the specification leaves undefined.
 - `tap_update_ir` cannot see at the ports which edge updates the
   instruction; the TAP's unit bench checks it inside.
 - The bench's case of a capture behind held records relies on the round
   robin draining partitions 0 and 2 last; it fails with its own message if
-  that changes. Mutant survivors and coverage holes are listed in
+  that changes. Coverage holes are listed in
   [doc/verification.rst](doc/verification.rst); the two SRAM fault models are
   near copies of each other.
 
@@ -176,8 +186,9 @@ with a line `N passed, M failed`.
 
 `make signoff` first runs the project's own checks on the finished layouts
 of both levels (floorplan, chains, scan shift through every chain on the
-final netlists from the chain file, the STIL's capture on the final
-netlists, equivalence, four-state simulation, skew
+final netlists from the chain file, every capture procedure of the STIL,
+every pulse, on the final netlists with the strobed outputs compared,
+equivalence, four-state simulation, skew
 per domain and mode, hold-buffer area, flat timing across the hierarchy at
 every corner, static IR at the scan shift and memory test loads, TopMetal2
 spacing), then the whole sign-off of the partition and of the top
@@ -186,8 +197,10 @@ spacing), then the whole sign-off of the partition and of the top
 memory test on the final netlists is the `mbist` and `tap_pdl` runs of the
 sign-off command's gate-level check. `make LANES=2 signoff` does the same
 for the 32-channel configuration, under `build/lanes2`, and `make check`
-judges the 48-channel one. Build output goes to `build/`, best made a link
-to a folder under /var/cache.
+judges the 48-channel one. The capture check is not part of `make check`:
+the landing check took 1,835 s without it on commit 4714488, and its top
+run takes 7 to 12 minutes; `make check-capture` runs it alone. Build output
+goes to `build/`, best made a link to a folder under /var/cache.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Python 3,
