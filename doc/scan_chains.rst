@@ -531,6 +531,16 @@ wrong input                      level     change                               
                                                                                         pulses without
 ===============================  ========  ===========================================  ==========================
 
+The guards of the run were each seen to fail once, by hand, in copies of the
+bench outside the repository run on the partition's files (commit
+dc38ac9): with one expected output made unknown the run failed on
+``output cfg_ack has no expected value``; with a reference of no pulse it
+failed on ``procedure capture changed no bit`` and ``procedure
+launch_capture changed no bit`` (and on the bits that the pulses did
+change); with every reference bit of chain 0 made unknown it failed on chain
+0 with no bit compared (and on the unknown cells that the STIL does not
+list). These runs are not part of ``make check-capture``.
+
 The check compares each netlist with itself, so it tests the procedures, the
 chain view, the STIL's list of SRAM read registers and the masks, and not the
 logic. It does not cover these:
