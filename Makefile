@@ -1,6 +1,7 @@
 include flow/flow.mk
 -include flow/route.mk
 include flow/scan_views.mk
+include flow/revision_b.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 SIGNOFF_OUT := $(BUILD)/signoff

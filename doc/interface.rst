@@ -47,6 +47,8 @@ scan_in, scan_out      i/o  16     clk          chains 0 to 3 at the top, 4 to 1
 
 Samples have no flow control. A sample is taken in every cycle in which
 ``smp_valid`` is high, and ``smp_valid`` must be high exactly one cycle in four.
+Revision B reports a stream that breaks this rule (Specification, Sample
+framing monitor).
 
 Dump records
 ------------
@@ -82,7 +84,9 @@ partitions 1 and 3 (the specification, Register accesses).
 Responses are ``OKAY`` (0) and ``SLVERR`` (2). ``SLVERR`` is returned, and the
 write ignored, for an address outside the map and for a write whose
 ``s_axi_wstrb`` is not all ones. A write to a read-only register is ignored and
-answered ``OKAY``. Reserved bits read as zero.
+answered ``OKAY``. Reserved bits read as zero and must be written as zero,
+since a later revision may give them a meaning (bit 6 of ``IRQ_ENABLE`` in
+revision B).
 
 =================  ======================
 address            content
@@ -100,14 +104,16 @@ Top registers
 ============  =====  ====  =======  ===========================================================
 register      addr   type  reset    fields
 ============  =====  ====  =======  ===========================================================
-ID            0x000  RO             0x54524B01
+ID            0x000  RO             0x54524B01 (revision A), 0x54524B02 (revision B)
 CAPS          0x004  RO             3:0 ``LANES``; 15:8 channels (16 x ``LANES``); 19:16 partitions (4)
 STATUS        0x008  RO             0 capture active; 1 buffer being captured; 2 buffer 0 held;
                                     3 buffer 1 held; 4 records pending; 5 pass active; 6 pass
                                     queued; 7 chip command busy; 8 any channel overrun; 9 any
                                     replay result held
 IRQ_STATUS    0x00C  W1C   0        0 capture done; 1 pass started; 2 pass done (last sample
-                                    read); 3 chip command done; 4 command refused; 5 overrun
+                                    read); 3 chip command done; 4 command refused; 5 overrun;
+                                    6 sample framing error (revision B, Specification, Sample
+                                    framing monitor)
 IRQ_ENABLE    0x010  RW    0        as ``IRQ_STATUS``
 SMP_COUNT     0x014  RO    0        samples taken at the pins since reset, modulo 2^32
 SNAP_CMD      0x020  WO             0 capture; 8 release buffer 0; 9 release buffer 1

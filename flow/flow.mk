@@ -8,14 +8,24 @@ layout_threads_trk_part := 4
 layout_threads_trk_top := 8
 layout_cpus_trk_part ?= 0-3
 layout_cpus_trk_top ?= 0-7
-BUILD ?= build$(if $(derivative),/lanes$(LANES))
+# Revision B of the top is an ECO on revision A's routed top (eco/). It is
+# built with REVISION=B in a folder inside revision A's, whose partition and
+# routed top it reads and never rebuilds.
+REVISION ?= A
+revision_b := $(filter B,$(REVISION))
+FROZEN_BUILD ?= build$(if $(derivative),/lanes$(LANES))
+BUILD ?= $(FROZEN_BUILD)$(if $(revision_b),/revision_b)
+built_levels := $(if $(revision_b),trk_top,trk_part trk_top)
 SIZES := flow/settings/sizes$(if $(derivative),_lanes$(LANES)).tcl
 CUTS := flow/settings/cuts$(if $(derivative),_lanes$(LANES)).tcl
 LEVELS := trk_part trk_top
 CORNERS := slow typ fast
 
 trk_part_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/trk_part.json"))["files"]))')
-trk_top_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# revision B's sources are the patched copy of revision A's
+source_root := $(if $(revision_b),$(BUILD)/source/)
+trk_top_files = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + name for name in \
+	json.load(open(sys.argv[1]))["files"]))' $(source_root)design.json "$(source_root)")
 trk_part_constraints := constraints/trk_common.sdc constraints/trk_part_func.sdc constraints/trk_part_ports.sdc
 trk_top_constraints := constraints/trk_common.sdc constraints/trk_top_func.sdc constraints/trk_top_ports.sdc \
 	constraints/trk_top_async.sdc constraints/trk_top_tck.sdc
@@ -50,6 +60,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Revision B has no placement of its own: its floorplan is checked on the
+# finished layout.
+floorplan_stage := $(if $(revision_b),final,place)
+
 define level_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE tools/synth.tcl $$($(1)_files) $($(1)_constraints)
 	$$(call stamp,LANES=$(LANES))
@@ -64,11 +78,11 @@ $(BUILD)/$(1)/report/inputs.sha: FORCE $(BUILD)/$(1)/place/$(1).odb flow/common.
 $(BUILD)/$(1)/report/placed_timing.rpt: $(BUILD)/$(1)/report/inputs.sha
 	$(call flow_env,$(1)) $$(call place_route,$(1),flow/report.tcl,$$(@D)/stage.log)
 
-$(BUILD)/$(1)/check/passed: $(BUILD)/$(1)/place/$(1).odb flow/check_floorplan.tcl $(SIZES) \
+$(BUILD)/$(1)/check/passed: $(BUILD)/$(1)/$(floorplan_stage)/$(1).odb flow/check_floorplan.tcl $(SIZES) \
 		flow/settings/$(1).tcl $($(1)_views)
 	@mkdir -p $$(@D)
 	rm -f $$@
-	$(call flow_env,$(1)) $$(call place_route,$(1),flow/check_floorplan.tcl,$$(@D)/check.log)
+	$(call flow_env,$(1)) CHECK_DB=$$< $$(call place_route,$(1),flow/check_floorplan.tcl,$$(@D)/check.log)
 	touch $$@
 
 $(BUILD)/$(1)/picture/$(1).png: $(BUILD)/$(1)/place/$(1).odb flow/image.tcl
@@ -101,8 +115,8 @@ endif
 endef
 
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,floorplan scan_swap grid global_place scan_stitch place, \
+$(foreach level,$(built_levels),$(eval $(call level_rules,$(level))))
+$(foreach level,$(if $(revision_b),,$(LEVELS)),$(foreach stage,floorplan scan_swap grid global_place scan_stitch place, \
 	$(eval $(call stage_rules,$(level),$(stage)))))
 
 # The abstract is written in the session of the slow corner.

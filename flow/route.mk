@@ -1,16 +1,22 @@
 # stage order after placement
+# Revision B starts from revision A's routed top and adds its own ECO
+# (flow/revision_b.mk).
+ifeq ($(revision_b),)
 ROUTE_STAGES := tree cts groute route eco final
 after_tree := place
 after_cts := tree
 after_groute := cts
 after_route := groute
 after_eco := route
-after_final := eco
 script_tree = flow/tree.tcl
 script_cts = flow/cts.tcl
 script_groute = flow/groute.tcl
 script_route = flow/route.tcl
 script_eco = flow/eco.tcl
+else
+ROUTE_STAGES := final
+endif
+after_final := eco
 script_final = flow/final.tcl
 
 # options of the tool at hand, read by flow/scenes.tcl
@@ -52,10 +58,10 @@ layout: $(BUILD)/$(1)/final/$(1).gds
 layout-pictures: $(BUILD)/$(1)/final/$(1).png
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES), \
+$(foreach level,$(built_levels),$(foreach stage,$(ROUTE_STAGES), \
 	$(eval $(call stage_rules,$(level),$(stage))) \
 	$(eval $(call route_inputs,$(level),$(stage)))))
-$(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
+$(foreach level,$(built_levels),$(eval $(call finish_rules,$(level))))
 
 # Each level's views come from its finished layout, one corner per session;
 # the partition's are what the top is built with.
@@ -65,7 +71,7 @@ $(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/$(1).odb flow/abstract.tc
 	@mkdir -p $$(@D)
 	$(call flow_env,$(1)) CORNER=$(2) $$(call place_route,$(1),flow/abstract.tcl,$$(@D)/$(2).log)
 endef
-$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call routed_view_rules,$(level),$(corner)))))
+$(foreach level,$(built_levels),$(foreach corner,$(CORNERS),$(eval $(call routed_view_rules,$(level),$(corner)))))
 
 # constraints of every mode, flat; the functional session also writes the
 # netlist and the parasitics
@@ -76,8 +82,8 @@ $(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final/$(1).odb flow/handoff.tcl
 	@mkdir -p $$(@D)
 	$(call flow_env,$(1)) MODE=$(2) $$(call place_route,$(1),flow/handoff.tcl,$$(@D)/$(2).log)
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(MODES_ALL),$(eval $(call handoff_rules,$(level),$(mode)))))
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).v \
+$(foreach level,$(built_levels),$(foreach mode,$(MODES_ALL),$(eval $(call handoff_rules,$(level),$(mode)))))
+$(foreach level,$(built_levels),$(eval $(BUILD)/$(level)/views/$(level).v \
 	$(foreach corner,$(CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).spef): $(BUILD)/$(level)/views/$(level)_func.sdc))
 
 # The hand-off of a level: GDS, LEF, Liberty at each corner, netlist,
@@ -89,4 +95,4 @@ handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).lef \
 .PHONY: handoff
 handoff-%:
 	$(MAKE) --no-print-directory $(call handoff_files,$*)
-handoff: handoff-trk_part handoff-trk_top
+handoff: $(addprefix handoff-,$(built_levels))

@@ -20,6 +20,6 @@ $(call scan_view_files,$(1)) &: $(scan_view_inputs_$(1)) scripts/scan_views.py s
 
 scan-views: $(call scan_view_files,$(1))
 endef
-$(foreach level,$(LEVELS),$(eval $(call scan_view_rules,$(level))))
+$(foreach level,$(built_levels),$(eval $(call scan_view_rules,$(level))))
 
 handoff_files += $(call scan_view_files,$(1))
