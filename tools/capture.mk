@@ -82,6 +82,14 @@ endef
 $(foreach level,trk_part trk_top,$(eval $(call capture_level_rules,$(level))))
 $(foreach wrong,$(CAPTURE_WRONG),$(eval $(call capture_wrong_rules,$(wrong))))
 
+# every capture procedure of one level's STIL on its netlists
+define capture_level_target
+.PHONY: check-capture-$(1)
+check-capture-$(1): $(CAPTURE)/$(1)/stil/summary.txt
+	sed 's/^/  /' $$<
+endef
+$(foreach level,trk_part trk_top,$(eval $(call capture_level_target,$(level))))
+
 # every capture procedure of the STIL on both levels' netlists, and the wrong copies
 check-capture: $(CAPTURE)/trk_part/stil/summary.txt $(CAPTURE)/trk_top/stil/summary.txt \
 		$(foreach wrong,$(CAPTURE_WRONG),$(CAPTURE)/$(call capture_level,$(wrong))/$(wrong)/summary.txt)

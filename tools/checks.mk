@@ -51,7 +51,7 @@ $(CHECKS)/hold/$(1)/%.cells: $(BUILD)/$(1)/%/$(1).odb flow/checks/cells.tcl
 
 # hold repair first runs after placement
 check-hold-buffers-$(1): $(CHECKS)/hold/$(1)/place.cells $(CHECKS)/hold/$(1)/$(call check_stage,$(1)).cells
-	python3 scripts/check_hold_buffers.py --report $(CHECKS)/hold/$(1)/hold_buffers.rpt \
+	python3 scripts/check_hold_buffers.py --report $(CHECKS)/hold/$(1)/hold_buffers.rpt $(HOLD_BUFFER_OPTIONS) \
 		$(CHECKS)/hold/$(1)/place.cells $(CHECKS)/hold/$(1)/$(call check_stage,$(1)).cells
 endef
 

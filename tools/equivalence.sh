@@ -28,6 +28,17 @@ fi
 # scan outputs are compared in neither design
 python3 scripts/remove_ports.py "$work/in/layout.v" "$work/in/netlist.v" --module "$level" scan_out
 
+# An ECO's layout keeps the structure of the earlier synthesis in its
+# unchanged logic, which the hints of the new synthesis do not follow, and
+# the search found no relation in 30 minutes. With SYNTHESIZED_NETLIST
+# naming the new synthesized netlist, that netlist is proved against the
+# RTL, and then the layout against that netlist, without hints.
+candidate=in/netlist.v
+if [[ -n ${SYNTHESIZED_NETLIST:-} ]]; then
+    python3 scripts/remove_ports.py "$SYNTHESIZED_NETLIST" "$work/in/synthesis.v" --module "$level" scan_out
+    candidate=in/synthesis.v
+fi
+
 libraries=(
     "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
     "$platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
@@ -35,8 +46,9 @@ libraries=(
 )
 # The resets are held for the specification's shortest reset of 8 cycles.
 # Without them a changed gate was seen to end undecided, not as a difference.
+# TOP_DESIGN names another top's design description (revision B's).
 if [[ $level == trk_top ]]; then
-    design=design.json
+    design=${TOP_DESIGN:-design.json}
     clocks="['clk', 'tap_tck']"
     resets="{rst_n: 0, tap_trst_n: 0}"
     # with two clocks the pulse rule is off, so glitches and the tck crossings go unjudged
@@ -68,7 +80,7 @@ fi
 cat >"$work/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
+  - ['$candidate', 'in/reference.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]
@@ -87,14 +99,33 @@ report_json: report.json
 log_file: equivalence.log
 JOB
 
+# verdict STATUS WHAT AGAINST
+verdict() {
+    case $1 in
+        0) echo "equivalence: $2 proved equal to $3" ;;
+        1) echo "equivalence: $2 differs from $3 (report.json)" ;;
+        2) echo "equivalence: $2 undecided against $3, which fails" ;;
+        *) echo "equivalence: the checker could not run on $2 (exit $1)" ;;
+    esac
+}
+
 cd "$work"
 status=0
 taskset -c "$cpus" eqcheck --config job.yaml >run.log 2>&1 || status=$?
 tail -5 run.log
-case $status in
-    0) echo "equivalence: $level proved equal to its RTL" ;;
-    1) echo "equivalence: $level differs from its RTL (report.json)" ;;
-    2) echo "equivalence: $level undecided, which fails" ;;
-    *) echo "equivalence: the checker could not run on $level (exit $status)" ;;
-esac
+if [[ -z ${SYNTHESIZED_NETLIST:-} ]]; then
+    verdict $status "$level" "its RTL"
+    exit $status
+fi
+verdict $status "$level's synthesized netlist" "its RTL"
+[[ $status -eq 0 ]] || exit $status
+
+mkdir -p layout/in
+cp in/synthesis.v in/netlist.v in/reference.v.boxes layout/in/
+sed -e "s|'$candidate'|'in/netlist.v'|" -e "s|'in/reference.v',|'in/synthesis.v',|" \
+    -e '/^golden_x:/d' -e '/^hints:/d' job.yaml >layout/job.yaml
+cd layout
+taskset -c "$cpus" eqcheck --config job.yaml >run.log 2>&1 || status=$?
+tail -5 run.log
+verdict $status "$level's layout" "its synthesized netlist"
 exit $status

@@ -22,7 +22,8 @@ mkdir -p "$out"
 } >"$out/files.f"
 
 if [[ $view == rtl ]]; then
-    design=$([[ $level == trk_top ]] && echo design.json || echo "designs/$level.json")
+    # TOP_DESIGN names another top's design description (revision B's)
+    design=$([[ $level == trk_top ]] && echo "${TOP_DESIGN:-design.json}" || echo "designs/$level.json")
     python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design" >>"$out/files.f"
 else
     # the top's netlist holds the partition as a black box, filled by the partition's own netlist
