@@ -67,16 +67,40 @@ OWN_CHECKS := check-floorplan check-chains-final check-shift check-capture equiv
 
 own-checks: $(OWN_CHECKS)
 
+# Revision B of the top is checked in its own folder, the partition and
+# the whole-hierarchy checks through its links to revision A's layouts.
+revision_b_make = $(MAKE) --no-print-directory REVISION=B FROZEN_BUILD=$(BUILD) BUILD=$(BUILD)/revision_b
+OWN_CHECKS_REVISION_B := check-floorplan check-chains-final check-shift check-capture-trk_top equivalence-trk_top \
+	fourstate-trk_top check-skew-trk_top check-hold-buffers-trk_top check-flat-timing check-ir check-tm2
+
+.PHONY: revision-b handoff-revision-b own-checks-revision-b
+revision-b:
+	$(MAKE) --no-print-directory flow-trk_part flow-trk_top revision-b-source
+	$(revision_b_make) flow-trk_top
+
+handoff-revision-b: revision-b
+	$(revision_b_make) handoff
+
+own-checks-revision-b: revision-b
+	$(revision_b_make) $(OWN_CHECKS_REVISION_B)
+
 # SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv.
 # The layouts and views are made first, in a make of their own, because the
 # power checks take the databases that stand when make reads its files.
+# Every level is signed off, revision B's top too, whatever the one before
+# gave, and the run fails if any did.
 SIGNOFF_OPTIONS ?=
+signoff_run = signoff run signoff/$(1).toml $(2) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) || failed="$$failed $(1)";
 signoff:
 	$(MAKE) --no-print-directory flow-trk_part flow-trk_top handoff
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks own-checks-revision-b
 	$(MAKE) --no-print-directory $(variant_designs)
-	signoff run signoff/trk_part.toml $(call signoff_vars,trk_part) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/trk_part
-	signoff run signoff/trk_top.toml $(call signoff_vars,trk_top) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/trk_top
+	failed=""; \
+	$(call signoff_run,trk_part,$(call signoff_vars,trk_part)) \
+	$(call signoff_run,trk_top,$(call signoff_vars,trk_top)) \
+	$(call signoff_run,trk_top_revision_b,-D variant=lanes$(LANES) -D build=$(BUILD) \
+		-D design=$(BUILD)/revision_b/designs/trk_top.json) \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 
 check-chains:
 	python3 scripts/check_chains.py --build $(BUILD) --stage place

@@ -23,6 +23,9 @@ $(revision_b_tree)/designs/trk_top.json: $(revision_b_tree)/source/design.json s
 	@mkdir -p $(@D)
 	python3 scripts/variant_design.py $< --lanes $(LANES) --prefix $(revision_b_tree)/source/ --out $@
 
+# The hand-off holds revision B's top views too.
+handoff: handoff-revision-b
+
 # Revision B shares revision A's partition and top placement, never rebuilt.
 .PHONY: revision-b-source
 revision-b-source: $(revision_b_tree)/source/design.json $(revision_b_tree)/designs/trk_top.json
@@ -31,6 +34,11 @@ revision-b-source: $(revision_b_tree)/source/design.json $(revision_b_tree)/desi
 	ln -sfn ../../trk_top/place $(revision_b_tree)/trk_top/place
 else
 CHECK_STAGE := final
+export TOP_DESIGN := $(BUILD)/designs/trk_top.json
+# the ECO's layout is proved through revision B's synthesized netlist
+export SYNTHESIZED_NETLIST := $(BUILD)/trk_top/synth/trk_top.v
+# the ECO's registers are new beside revision A's placement
+HOLD_BUFFER_OPTIONS := --eco $(BUILD)/trk_top/eco/eco.rpt
 eco := $(BUILD)/trk_top/eco
 
 # connections of both synthesized netlists and of revision A's routed top

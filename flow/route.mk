@@ -94,5 +94,5 @@ handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).lef \
 	$(foreach mode,$(MODES_ALL),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
 .PHONY: handoff
 handoff-%:
-	$(MAKE) --no-print-directory $(call handoff_files,$*)
+	$(MAKE) --no-print-directory $(call handoff_files,$*) $(BUILD)/$*/views/$*_manifest.txt
 handoff: $(addprefix handoff-,$(built_levels))

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("after", help="cells of the database to check")
     parser.add_argument("--limit", type=float, default=2.0, help="percent of the standard cell area")
     parser.add_argument("--report", help="a copy of what is printed")
+    parser.add_argument("--eco", help="an ECO's report, whose added registers may be new")
     args = parser.parse_args()
     before = read_cells(args.before)
     after = read_cells(args.after)
@@ -39,7 +40,13 @@ def main():
 
     # Hold repair adds no register, so a new one means that the two databases
     # come from different netlists and the comparison says nothing.
-    registers = sorted(name for name, (master, *rest) in added.items() if SEQUENTIAL.match(master))
+    eco = set()
+    if args.eco:
+        with open(args.eco) as file:
+            eco = {line.split()[1] for line in file if line.startswith("added ")}
+        if not eco:
+            sys.exit(f"hold buffers: {args.eco} lists no added cell")
+    registers = sorted(name for name, (master, *rest) in added.items() if SEQUENTIAL.match(master) and name not in eco)
     if registers:
         sys.exit(f"hold buffers: {len(registers)} registers are new, first {registers[0]}: "
                  "the databases do not come from one netlist")
@@ -50,7 +57,9 @@ def main():
     hold = {}
     groups = collections.Counter()
     for name, (master, area, kind, output) in added.items():
-        if kind == "core_spacer":
+        if name in eco:
+            groups["ECO"] += 1
+        elif kind == "core_spacer":
             groups["fill"] += 1
         elif name.startswith("hold") or (DELAY.match(master) and output != "CLOCK"):
             hold[name] = area
