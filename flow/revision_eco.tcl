@@ -68,47 +68,58 @@ proc centre {inst} {
 
 # Each new cell starts at the mean place of the cells of the layout that
 # share its nets, and else at that of its new neighbours.
-set places [dict create]
-for {set pass 0} {$pass < 6} {incr pass} {
-    foreach inst $added {
-        set name [$inst getName]
-        if {[dict exists $places $name]} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                set other_name [$neighbour getName]
-                if {$other_name eq $name} continue
-                if {[dict exists $new_names $other_name]} {
-                    if {![dict exists $places $other_name]} continue
-                    lassign [dict get $places $other_name] x y
-                } else {
-                    lassign [centre $neighbour] x y
+proc place_new_cells {added new_names places} {
+    for {set pass 0} {$pass < 6} {incr pass} {
+        foreach inst $added {
+            set name [$inst getName]
+            if {[dict exists $places $name]} continue
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    set other_name [$neighbour getName]
+                    if {$other_name eq $name} continue
+                    if {[dict exists $new_names $other_name]} {
+                        if {![dict exists $places $other_name]} continue
+                        lassign [dict get $places $other_name] x y
+                    } else {
+                        lassign [centre $neighbour] x y
+                    }
+                    lappend xs $x
+                    lappend ys $y
                 }
-                lappend xs $x
-                lappend ys $y
+            }
+            if {[llength $xs]} {
+                dict set places $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
             }
         }
-        if {[llength $xs]} {
-            dict set places $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        }
     }
+    return $places
 }
+set places [place_new_cells $added $new_names [dict create]]
 
-# A new flop takes the clock leaf, reset and scan enable of the nearest flop
-# of its clock and reset, and enters that flop's chain just ahead of it.
-set inserted [dict create]
-dict for {name siblings} $flops {
-    if {![dict exists $places $name]} { error "eco: no place for $name" }
-    lassign [dict get $places $name] x y
+# A new flop enters the chain of the nearest flop of its clock and reset,
+# just ahead of it. Its clock leaf, reset and scan enable each come from the
+# nearest such flop whose net of that pin has room for one more load under
+# the cells' fanout limit of 8, and it stands beside the flop of its clock
+# leaf.
+proc loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+proc nearest {block siblings x y pin} {
     set best ""
     set best_distance 0
     foreach sibling $siblings {
         set inst [$block findInst $sibling]
+        if {$pin ne "" && [loads [[$inst findITerm $pin] getNet]] >= 8} continue
         lassign [centre $inst] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -116,18 +127,36 @@ dict for {name siblings} $flops {
             set best_distance $distance
         }
     }
-    set flop [$block findInst $name]
-    foreach pin {CLK RESET_B SCE SCD} {
-        [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
-    }
-    lappend touched_names [[[$best findITerm SCD] getNet] getName]
-    [$best findITerm SCD] disconnect
-    [$best findITerm SCD] connect [[$flop findITerm Q] getNet]
-    dict lappend inserted [$best getName] $name
-    dict set owners $name [$best getName]
-    puts [format "eco: %s clocked from %s beside %s, %.1f um away" $name [[[$best findITerm CLK] getNet] getName] \
-        [$best getName] [expr {double($best_distance) / $dbu}]]
+    if {$best eq ""} { error "eco: no flop of the same clock and reset has room on its $pin net" }
+    return [list $best $best_distance]
 }
+set inserted [dict create]
+set flop_places [dict create]
+dict for {name siblings} $flops {
+    if {![dict exists $places $name]} { error "eco: no place for $name" }
+    lassign [dict get $places $name] x y
+    set flop [$block findInst $name]
+    lassign [nearest $block $siblings $x $y ""] next distance
+    lassign [nearest $block $siblings $x $y CLK] leaf leaf_distance
+    foreach pin {CLK RESET_B SCE} {
+        set from [lindex [nearest $block $siblings $x $y $pin] 0]
+        [$flop findITerm $pin] connect [[$from findITerm $pin] getNet]
+    }
+    lappend touched_names [[[$next findITerm SCD] getNet] getName]
+    [$flop findITerm SCD] connect [[$next findITerm SCD] getNet]
+    [$next findITerm SCD] disconnect
+    [$next findITerm SCD] connect [[$flop findITerm Q] getNet]
+    dict lappend inserted [$next getName] $name
+    dict set owners $name [$leaf getName]
+    dict set flop_places $name [centre $leaf]
+    puts [format "eco: %s ahead of %s (%.1f um), clocked from %s beside %s (%.1f um)" $name [$next getName] \
+        [expr {double($distance) / $dbu}] [[[$flop findITerm CLK] getNet] getName] [$leaf getName] \
+        [expr {double($leaf_distance) / $dbu}]]
+}
+
+# The new flops stand beside their neighbours, on their clock leaf, and the
+# other new cells are placed again around them.
+set places [place_new_cells $added $new_names $flop_places]
 
 # New cells join the placement group of the register that they serve.
 foreach inst $added {
@@ -241,6 +270,9 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
+
+# Detailed routing and antenna repair as in the routing stage, whose script
+# is revision A's and stays as it is.
 lassign [split [route_layers] -] bottom top
 set route_options [list -output_drc $stage/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter 64 -verbose 1]

@@ -4,12 +4,14 @@
 Registers, macros and clock gates are the ends of the logic. The plan copies
 the new netlist's logic in front of the listed registers and of every new
 register into the routed database. A net of that logic is taken from the
-database instead where an old gate, still there under its name, gives the
-same bits under random values of the ends; buffers are passed through. New
+database instead where one of its nets gives the same bits under random
+values of the ends, and has room for another load; buffers are passed
+through. New
 registers are written as the scan twins of their flops, with the registers of
 their clock and reset from which the layout takes a neighbour.
 """
 import argparse
+import collections
 import hashlib
 import re
 import sys
@@ -17,6 +19,7 @@ import sys
 LEAF = re.compile(r"^(sg13g2_s?df|sg13g2_dl|sg13g2_s?lgcp|RM_IHPSG13_|trk_part$)")
 REGISTER = re.compile(r"^sg13g2_s?df")
 BUFFER = re.compile(r"^sg13g2_buf_")
+DELAY = re.compile(r"^sg13g2_dlygate")
 TWINS = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
          "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 # pins that the layout connects for a new register
@@ -165,7 +168,7 @@ def register_name(instance):
     return instance.replace("\\", "").split("$")[0]
 
 
-def plan(old, new, layout, listed, functions):
+def plan(old, new, layout, listed, functions, max_fanout):
     old_ends = dict(old.ends())
     new_ends = dict(new.ends())
     removed = sorted(set(old_ends) - set(new_ends))
@@ -195,23 +198,40 @@ def plan(old, new, layout, listed, functions):
             if pin not in LAYOUT_PINS:
                 changed.append(((name, pin), net))
 
-    # Old gates that the layout still has, under their names, serve wherever
-    # the new logic computes the same bits from the same ends. Equivalence
-    # checking of the result proves each such match.
-    reusable = {}
-    for net, driver in sorted(old.driver.items()):
-        if driver[0] == "port" or old.is_leaf(driver[0]):
+    # A net of the layout serves wherever the new logic computes the same bits
+    # from the same ends: the net of a register, port or macro output itself
+    # first, then the old netlist's gates under their names, then repair
+    # buffers, and delay cells last. Equivalence checking of the result
+    # proves each such match.
+    carriers = collections.defaultdict(list)
+    for net, driver in layout.driver.items():
+        bits = layout.value(net, functions)
+        if bits in (0, MASK):
             continue
-        if layout.driver.get(net) == driver:
-            bits = old.value(net, functions)
-            if bits not in (0, MASK):
-                reusable.setdefault(bits, net)
+        if driver[0] == "port" or layout.is_leaf(driver[0]):
+            rank = 0
+        elif old.driver.get(net) == driver:
+            rank = 1
+        elif DELAY.match(layout.masters[driver[0]]):
+            rank = 3
+        else:
+            rank = 2
+        carriers[bits].append((rank, net))
+    for nets in carriers.values():
+        nets.sort()
+
+    # Every net keeps to the cells' fanout limit: a reused net or a copy
+    # that is full is not used again, and the gate is copied once more.
+    loads = collections.Counter()
+    for name, pins in layout.inputs.items():
+        for net in pins.values():
+            loads[net] += 1
 
     lines = []
     owner = None
-    resolved = {}
     copies = {}
     new_nets = set()
+    gates = 0
 
     def new_net(name):
         if name in layout.driver or name in new_nets or any(name == n for _, n in layout.ports.values()):
@@ -220,35 +240,48 @@ def plan(old, new, layout, listed, functions):
         lines.append(("net", name))
         return name
 
-    def resolve(net):
-        nonlocal owner
-        if net in resolved:
-            return resolved[net]
+    def room(net):
+        return loads[net] < max_fanout
+
+    def source(net):
+        """A net that carries the new netlist's net and takes one more load."""
+        nonlocal gates
         driver = new.driver.get(net)
         if driver is None:
             raise Unreadable(f"net {net} of the new netlist has no driver")
         name, pin = driver
-        if name == "port":
-            result = layout.ports[pin][1]
-        elif name in added_registers:
+        result = None
+        if name in added_registers:
             result = register_q[name]
-        elif new.is_leaf(name):
-            if name not in layout.outputs or pin not in layout.outputs[name]:
-                raise Unreadable(f"the layout has no {name}/{pin}")
-            result = layout.outputs[name][pin]
-        elif new.value(net, functions) in reusable:
-            result = reusable[new.value(net, functions)]
-        elif BUFFER.match(new.masters[name]):
-            result = resolve(new.inputs[name]["A"])
+        elif name != "port" and BUFFER.match(new.masters[name]):
+            return source(new.inputs[name]["A"])
         else:
-            if name not in copies:
-                copies[name] = f"eco_cell_{len(copies)}"
-                lines.append(("cell", copies[name], new.masters[name], owner))
+            for rank, candidate in carriers.get(new.value(net, functions), []):
+                if room(candidate):
+                    result = candidate
+                    break
+            if result is None and (name == "port" or new.is_leaf(name)):
+                raise Unreadable(f"no net of the layout carries {net} with room for one more load")
+        if result is None:
+            for copy in copies.get(name, []):
+                if pin in copy and room(copy[pin]):
+                    result = copy[pin]
+                    break
+            if result is None:
+                copy = {}
+                cell = f"eco_cell_{gates}"
+                gates += 1
+                copies.setdefault(name, []).append(copy)
+                lines.append(("cell", cell, new.masters[name], owner))
                 for input_pin, input_net in sorted(new.inputs.get(name, {}).items()):
-                    lines.append(("connect", copies[name], input_pin, resolve(input_net)))
-            result = new_net(f"eco_net_{len(new_nets)}")
-            lines.append(("connect", copies[name], pin, result))
-        resolved[net] = result
+                    lines.append(("connect", cell, input_pin, source(input_net)))
+                for output_pin in sorted(new.outputs[name]):
+                    copy[output_pin] = new_net(f"eco_net_{len(new_nets)}")
+                    lines.append(("connect", cell, output_pin, copy[output_pin]))
+                result = copy[pin]
+        if not room(result):
+            raise Unreadable(f"net {result} is at the fanout limit of {max_fanout} and cannot take {net}")
+        loads[result] += 1
         return result
 
     # new registers first, so that logic may read them
@@ -270,15 +303,11 @@ def plan(old, new, layout, listed, functions):
 
     for (name, pin), net in changed:
         owner = name
-        source = resolve(net)
         if name == "port":
             raise Unreadable(f"output port {pin} changed, which the ECO does not rebuild")
-        if name in added_registers:
-            lines.append(("connect", name, pin, source))
-        else:
-            lines.append(("rewire", name, pin, source))
+        lines.append(("connect" if name in added_registers else "rewire", name, pin, source(net)))
     summary = {"changed": [f"{name}/{pin}" for (name, pin), _ in changed if name not in added_registers],
-               "registers": added_registers, "copied": len(copies), "nets": len(new_nets)}
+               "registers": added_registers, "copied": gates, "nets": len(new_nets)}
     return lines, summary
 
 
@@ -289,6 +318,7 @@ def main():
     parser.add_argument("--layout", required=True, help="connections of the frozen routed database")
     parser.add_argument("--registers", required=True, help="the changed registers, one RTL name or pattern a line")
     parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their functions")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the cells' fanout limit")
     parser.add_argument("--out", required=True, help="the plan, one change a line")
     args = parser.parse_args()
     try:
@@ -296,7 +326,8 @@ def main():
         with open(args.registers) as handle:
             listed = [line.split("#")[0].strip() for line in handle]
         functions = read_functions(args.liberty)
-        lines, summary = plan(old, new, layout, [pattern for pattern in listed if pattern], functions)
+        lines, summary = plan(old, new, layout, [pattern for pattern in listed if pattern], functions,
+                              args.max_fanout)
     except (Unreadable, KeyError) as error:
         print(f"eco cones: {error}")
         return 1

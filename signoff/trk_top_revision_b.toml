@@ -25,6 +25,58 @@ max = 155
 figure = "nets_rerouted"
 max = 310
 
+# Mutants of the framing monitor and of bit 6 that the bench must catch,
+# planted in the patched copy. The whole set is in tests/cases/revision_b.
+[[fault]]
+name = "due_early"
+build = "patch -p1 -s -d $build/revision_b/source <tests/cases/revision_b/01_due_early.patch"
+fails = "bench"
+
+[[fault]]
+name = "miss_inverted"
+build = "patch -p1 -s -d $build/revision_b/source <tests/cases/revision_b/02_miss_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "framed_reset_one"
+build = "patch -p1 -s -d $build/revision_b/source <tests/cases/revision_b/04_framed_reset_one.patch"
+fails = "bench"
+
+[[fault]]
+name = "framed_lost_reset"
+build = "patch -p1 -s -d $build/revision_b/source <tests/cases/revision_b/06_framed_lost_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "error_stuck_zero"
+build = "patch -p1 -s -d $build/revision_b/source <tests/cases/revision_b/07_error_stuck_zero.patch"
+fails = "bench"
+
+[[fault]]
+name = "miss_keeps_framed"
+build = "patch -p1 -s -d $build/revision_b/source <tests/cases/revision_b/11_miss_keeps_framed.patch"
+fails = "bench"
+
+[[fault]]
+name = "error_lost_reset"
+build = "patch -p1 -s -d $build/revision_b/source <tests/cases/revision_b/12_error_lost_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "id_revision_a"
+build = "patch -p1 -s -d $build/revision_b/source <tests/cases/revision_b/13_id_revision_a.patch"
+fails = "bench"
+
+[[fault]]
+name = "w1c_bit6_lost"
+build = "patch -p1 -s -d $build/revision_b/source <tests/cases/revision_b/15_w1c_bit6_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "clear_wins"
+build = "patch -p1 -s -d $build/revision_b/source <tests/cases/revision_b/18_clear_wins.patch"
+fails = "bench"
+
 [vars]
 variant = "lanes3"
 build = "build"
