@@ -458,8 +458,14 @@ loaded 1 in the first pattern of each procedure and 0 in the second, and the
 bench counts, per pulse, the ``aclk`` registers that changed: at a pulse where
 ``aclk_phase`` was 0 before the edge (pulse 2 from a load of 1, pulses 1 and 3
 from a load of 0) no ``aclk`` register may change, and in
-``launch_capture_aclk`` every pulse that ``aclk`` follows must change some
-(from a load of 1 the launching pulse 1 and the capturing pulse 3). The run fails on a wrong bit, a wrong
+``launch_capture_aclk`` the pulses that ``aclk`` follows (from a load of 1
+the launching pulse 1 and the capturing pulse 3) must change some ``aclk``
+register over the procedure's patterns. Whether a register changes at a
+pulse depends on the loaded values: until revision B, each such pulse of
+each pattern had to change one, and the 32-channel revision B top, whose
+longer chain takes other random values, changed none at pulse 2 of the
+pattern that loads 0, while the procedure's other pulses changed three. The
+run fails on a wrong bit, a wrong
 output, an output with no expected value, an unknown cell after one pulse
 that the STIL does not list, a chain with no bit compared, a procedure that
 changes no bit, a procedure that strobes no output, and on either ``aclk``

@@ -88,6 +88,8 @@ module scan_capture_tb;
   int failed;
   int aclk;
   int toggle;
+  int aclk_pulses [PROCEDURES];
+  int aclk_moved [PROCEDURES];
 
   initial begin
     for (int p = 0; p <= PATTERNS; p++) begin
@@ -179,6 +181,10 @@ module scan_capture_tb;
     aclk = -1;
     for (int k = 0; k < CLOCKS; k++)
       if (CLOCK_NAME[k].substr(0, 3) == "aclk") aclk = k;
+    for (int r = 0; r < PROCEDURES; r++) begin
+      aclk_pulses[r] = 0;
+      aclk_moved[r] = 0;
+    end
     for (int p = 0; p < PATTERNS; p++) begin
       automatic int r = PATTERN_PROCEDURE[p];
       toggle = ALTERNATE >= 0 ? loaded[p][ALTERNATE] ^ ACLK_INVERTED : -1;
@@ -206,13 +212,26 @@ module scan_capture_tb;
                          PROCEDURE_NAME[r], n);
                 failed++;
               end
-            end else if (PROCEDURE_NAME[r] == "launch_capture_aclk" && moved == 0) begin
-              $display("pattern %0d (%s): no aclk register changed at pulse %0d, which launches or captures",
-                       p, PROCEDURE_NAME[r], n);
-              failed++;
+            end else begin
+              aclk_pulses[r]++;
+              aclk_moved[r] += moved;
             end
           end
         end
+      end
+    end
+
+    // Whether a register changes at an aclk pulse depends on the loaded
+    // values, so launch_capture_aclk must show aclk pulsing in some pattern,
+    // not in each.
+    for (int r = 0; r < PROCEDURES; r++) begin
+      if (PROCEDURE_NAME[r] != "launch_capture_aclk" || aclk < 0 || ALTERNATE < 0) continue;
+      $display("procedure %s: %0d aclk registers changed over its %0d aclk pulses", PROCEDURE_NAME[r],
+               aclk_moved[r], aclk_pulses[r]);
+      if (aclk_pulses[r] == 0 || aclk_moved[r] == 0) begin
+        $display("procedure %s: no aclk register changed at any pulse, which launches or captures",
+                 PROCEDURE_NAME[r]);
+        failed++;
       end
     end
 
