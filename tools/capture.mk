@@ -34,7 +34,7 @@ capture_fails_launch_second_pulse_dropped = $(call capture_bits_wrong,launch_cap
 capture_fails_launch_late_scan_en = $(call capture_bits_wrong,launch_capture)
 capture_fails_wrong_expected_output = ^procedure capture .* output strobes compared, [1-9][0-9]* wrong
 capture_fails_sram_note_short = ^procedure capture: [1-9][0-9]* unknown cells that the STIL does not list
-capture_fails_aclk_phase_inverted = ^pattern .*: aclk registers changed at pulse [0-9]*, where aclk holds
+capture_fails_aclk_phase_inverted = ^pattern .*: aclk rose at pulse [0-9]*, where aclk holds
 
 .PHONY: check-capture
 
