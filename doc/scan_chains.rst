@@ -454,17 +454,18 @@ unknown cells must be among those that the STIL's annotations list as taking
 SRAM read data, so the list that the STIL gives the pattern generator is
 checked too. Every output strobed in a capture procedure is compared with the
 reference's value at the same point. At the top ``u_clk_rst.aclk_phase`` is
-loaded 1 in the first pattern of each procedure and 0 in the second, and the
-bench counts, per pulse, the ``aclk`` registers that changed: at a pulse where
-``aclk_phase`` was 0 before the edge (pulse 2 from a load of 1, pulses 1 and 3
-from a load of 0) no ``aclk`` register may change, and in
-``launch_capture_aclk`` the pulses that ``aclk`` follows (from a load of 1
-the launching pulse 1 and the capturing pulse 3) must change some ``aclk``
-register over the procedure's patterns. Whether a register changes at a
-pulse depends on the loaded values: until revision B, each such pulse of
-each pattern had to change one, and the 32-channel revision B top, whose
-longer chain takes other random values, changed none at pulse 2 of the
-pattern that loads 0, while the procedure's other pulses changed three. The
+loaded 1 in the first pattern of each procedure and 0 in the second. The
+bench counts the rising edges at the clock pins of the first and last flop of
+each clock, and per pulse the ``aclk`` registers that changed. At a pulse
+where ``aclk_phase`` was 0 before the edge (pulse 2 from a load of 1, pulses
+1 and 3 from a load of 0) no ``aclk`` clock pin may rise and no ``aclk``
+register may change, and at every other pulse each probed ``aclk`` clock pin
+must rise once. Until revision B the second rule asked, in
+``launch_capture_aclk``, for a changed ``aclk`` register at each such pulse.
+Whether a register changes depends on the loaded values, and the 32-channel
+revision B top, whose longer chain takes other random values, changed none
+at pulse 2 of the pattern that loads 0, so the rule now looks at the clock
+itself. The
 run fails on a wrong bit, a wrong
 output, an output with no expected value, an unknown cell after one pulse
 that the STIL does not list, a chain with no bit compared, a procedure that

@@ -102,11 +102,10 @@ proc place_new_cells {added new_names places} {
 }
 set places [place_new_cells $added $new_names [dict create]]
 
-# A new flop enters the chain of the nearest flop of its clock and reset,
-# just ahead of it. Its clock leaf, reset and scan enable each come from the
-# nearest such flop whose net of that pin has room for one more load under
-# the cells' fanout limit of 8, and it stands beside the flop of its clock
-# leaf.
+# A new flop takes its clock leaf, reset and scan enable each from the
+# nearest flop of its clock and reset whose net of that pin has room for one
+# more load under the cells' fanout limit of 8. It stands beside the flop of
+# its clock leaf and enters that flop's chain just ahead of it.
 proc loads {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -119,7 +118,7 @@ proc nearest {block siblings x y pin} {
     set best_distance 0
     foreach sibling $siblings {
         set inst [$block findInst $sibling]
-        if {$pin ne "" && [loads [[$inst findITerm $pin] getNet]] >= 8} continue
+        if {[loads [[$inst findITerm $pin] getNet]] >= 8} continue
         lassign [centre $inst] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -136,8 +135,8 @@ dict for {name siblings} $flops {
     if {![dict exists $places $name]} { error "eco: no place for $name" }
     lassign [dict get $places $name] x y
     set flop [$block findInst $name]
-    lassign [nearest $block $siblings $x $y ""] next distance
     lassign [nearest $block $siblings $x $y CLK] leaf leaf_distance
+    set next $leaf
     foreach pin {CLK RESET_B SCE} {
         set from [lindex [nearest $block $siblings $x $y $pin] 0]
         [$flop findITerm $pin] connect [[$from findITerm $pin] getNet]
@@ -149,9 +148,8 @@ dict for {name siblings} $flops {
     dict lappend inserted [$next getName] $name
     dict set owners $name [$leaf getName]
     dict set flop_places $name [centre $leaf]
-    puts [format "eco: %s ahead of %s (%.1f um), clocked from %s beside %s (%.1f um)" $name [$next getName] \
-        [expr {double($distance) / $dbu}] [[[$flop findITerm CLK] getNet] getName] [$leaf getName] \
-        [expr {double($leaf_distance) / $dbu}]]
+    puts [format "eco: %s clocked from %s, ahead of %s, %.1f um from its logic" $name \
+        [[[$flop findITerm CLK] getNet] getName] [$leaf getName] [expr {double($leaf_distance) / $dbu}]]
 }
 
 # The new flops stand beside their neighbours, on their clock leaf, and the

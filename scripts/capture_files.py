@@ -451,6 +451,18 @@ def write_bench(args, out, stil_path):
     if args.alternate and alternate < 0:
         raise CaptureError(f"no cell {args.alternate} on the chains")
 
+    # the clock pins of the first and last flop of each clock, whose edges
+    # show where that clock pulses
+    probes = []
+    flat = [(name, kind, edge) for chain in chains for name, edge, kind in chain["cells"]]
+    for clock in range(len(clocks)):
+        members = [i for i, (name, kind, edge) in enumerate(flat)
+                   if kind == "flop" and edge == "rise" and clock_of_cell[i] == clock]
+        if not members:
+            raise CaptureError(f"no flop on clock {clock}")
+        for index in sorted({members[0], members[-1]}):
+            probes.append((clock, output_pin(flat[index][0])[:-len(".Q")] + ".CLK"))
+
     # reference settings, and the procedures as the STIL gives them
     reference_ports = [inputs[name] for name in REFERENCE if name in inputs]
     reference_values = [REFERENCE[name] for name in REFERENCE if name in inputs]
@@ -519,6 +531,10 @@ def write_bench(args, out, stil_path):
         output_names = [name for name, _ in sorted(outputs.items(), key=lambda item: item[1])]
         handle.write(f"localparam string OUTPUT_NAME [OUTPUTS] = '{{\n  " +
                      ",\n  ".join(f'"{name}"' for name in output_names) + "};\n")
+        handle.write(f"localparam int PROBES = {len(probes)};\n")
+        handle.write(svh_array("PROBE_CLOCK", [clock for clock, _ in probes]))
+        handle.write("wire clock_probe [PROBES];\n")
+        handle.write("".join(f"assign clock_probe[{j}] = {pin};\n" for j, (_, pin) in enumerate(probes)))
         handle.write(f"logic [INPUTS-1:0] port_in;\nwire [OUTPUTS-1:0] port_out;\n")
         handle.write(f"{args.level} dut (\n" + ",\n".join(connections) + ");\n")
     with open(os.path.join(out, "scan_procedures.svh"), "w") as handle:

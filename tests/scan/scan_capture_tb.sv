@@ -15,6 +15,14 @@ module scan_capture_tb;
   bit   strobed [PATTERNS][OUTPUTS];
   int   pattern;
 
+  // rising edges at each probed clock pin, and their count at each sample
+  int   probe_edges [PROBES];
+  int   edges [PATTERNS][MAX_PULSES+1][PROBES];
+  for (genvar j = 0; j < PROBES; j++) begin : probe
+    initial probe_edges[j] = 0;
+    always @(posedge clock_probe[j]) probe_edges[j]++;
+  end
+
   // A falling-edge flop holds the bit of the rising-edge cell after it once
   // a load ends, since clk rests high.
   function automatic bit deposit_bit(int p, int index);
@@ -59,6 +67,7 @@ module scan_capture_tb;
     #8ns;
     for (int k = 0; k < OUTPUTS; k++) reference_out[p][k] = port_out[k];
     for (int i = 0; i < CELLS; i++) state[p][0][i] = cell_value[i];
+    for (int j = 0; j < PROBES; j++) edges[p][0][j] = probe_edges[j];
     for (int n = 1; n <= MAX_PULSES; n++) begin
       if (n <= pulses) begin
         port_in[CLOCK] = 1'b0;
@@ -67,6 +76,7 @@ module scan_capture_tb;
         #4ns;
       end
       for (int i = 0; i < CELLS; i++) state[p][n][i] = cell_value[i];
+      for (int j = 0; j < PROBES; j++) edges[p][n][j] = probe_edges[j];
     end
     for (int i = 0; i < CELLS; i++) expected[p][i] = state[p][pulses][i];
     sram_outputs_free();
@@ -88,8 +98,6 @@ module scan_capture_tb;
   int failed;
   int aclk;
   int toggle;
-  int aclk_pulses [PROCEDURES];
-  int aclk_moved [PROCEDURES];
 
   initial begin
     for (int p = 0; p <= PATTERNS; p++) begin
@@ -181,10 +189,6 @@ module scan_capture_tb;
     aclk = -1;
     for (int k = 0; k < CLOCKS; k++)
       if (CLOCK_NAME[k].substr(0, 3) == "aclk") aclk = k;
-    for (int r = 0; r < PROCEDURES; r++) begin
-      aclk_pulses[r] = 0;
-      aclk_moved[r] = 0;
-    end
     for (int p = 0; p < PATTERNS; p++) begin
       automatic int r = PATTERN_PROCEDURE[p];
       toggle = ALTERNATE >= 0 ? loaded[p][ALTERNATE] ^ ACLK_INVERTED : -1;
@@ -204,34 +208,30 @@ module scan_capture_tb;
                    toggle >= 0 ? $sformatf(", aclk_phase loaded %0d", toggle) : "", n, moved, registers,
                    CLOCK_NAME[k]);
           // aclk pulses where aclk_phase was 1 before the edge: pulses 1 and 3 from a load of 1,
-          // pulse 2 from a load of 0; it holds at every other pulse
+          // pulse 2 from a load of 0; it holds at every other pulse. The clock pins of its
+          // probed flops must rise exactly there, and no aclk register may change elsewhere.
           if (k == aclk && toggle >= 0) begin
-            if ((n % 2 == 1) != (toggle == 1)) begin
-              if (moved != 0) begin
-                $display("pattern %0d (%s): aclk registers changed at pulse %0d, where aclk holds", p,
-                         PROCEDURE_NAME[r], n);
+            automatic bit pulses_here = (n % 2 == 1) == (toggle == 1);
+            if (!pulses_here && moved != 0) begin
+              $display("pattern %0d (%s): aclk registers changed at pulse %0d, where aclk holds", p,
+                       PROCEDURE_NAME[r], n);
+              failed++;
+            end
+            for (int j = 0; j < PROBES; j++) begin
+              automatic int rises = edges[p][n][j] - edges[p][n-1][j];
+              if (PROBE_CLOCK[j] != aclk) continue;
+              if (!pulses_here && rises != 0) begin
+                $display("pattern %0d (%s): aclk rose at pulse %0d, where aclk holds (probe %0d)", p,
+                         PROCEDURE_NAME[r], n, j);
+                failed++;
+              end else if (pulses_here && rises != 1) begin
+                $display("pattern %0d (%s): aclk rose %0d times at pulse %0d, which it follows (probe %0d)",
+                         p, PROCEDURE_NAME[r], rises, n, j);
                 failed++;
               end
-            end else begin
-              aclk_pulses[r]++;
-              aclk_moved[r] += moved;
             end
           end
         end
-      end
-    end
-
-    // Whether a register changes at an aclk pulse depends on the loaded
-    // values, so launch_capture_aclk must show aclk pulsing in some pattern,
-    // not in each.
-    for (int r = 0; r < PROCEDURES; r++) begin
-      if (PROCEDURE_NAME[r] != "launch_capture_aclk" || aclk < 0 || ALTERNATE < 0) continue;
-      $display("procedure %s: %0d aclk registers changed over its %0d aclk pulses", PROCEDURE_NAME[r],
-               aclk_moved[r], aclk_pulses[r]);
-      if (aclk_pulses[r] == 0 || aclk_moved[r] == 0) begin
-        $display("procedure %s: no aclk register changed at any pulse, which launches or captures",
-                 PROCEDURE_NAME[r]);
-        failed++;
       end
     end
 
