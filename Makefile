@@ -81,6 +81,16 @@ revision-b:
 handoff-revision-b: revision-b
 	$(revision_b_make) handoff
 
+# revision B's bench on its patched RTL, and the proof of its layout
+.PHONY: function-revision-b equivalence-revision-b
+function-revision-b: revision-b
+	signoff run signoff/trk_top_revision_b.toml -D variant=lanes$(LANES) -D build=$(BUILD) \
+		-D design=$(BUILD)/revision_b/designs/trk_top.json --only lock,design,bench \
+		--out $(SIGNOFF_OUT)/trk_top_revision_b_function
+
+equivalence-revision-b: revision-b
+	$(revision_b_make) equivalence-trk_top
+
 own-checks-revision-b: revision-b
 	$(revision_b_make) $(OWN_CHECKS_REVISION_B)
 

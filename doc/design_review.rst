@@ -398,3 +398,86 @@ three cases.
      - The partition of ``LANES`` = 3 rebuilt byte for byte (DEF 53faf2a2,
        GDS 46fdca14) on the new flow; its L is 8.20 mm2 at an aspect of
        1.223.
+
+Review of revision B: the sample framing monitor
+------------------------------------------------
+
+Revision B adds the sample framing monitor and changes ``ID``. A reviewer
+who had no part in it was given only the specification's section on the
+monitor, the register rows and the RTL change, and worked through it, cycle
+by cycle, reset release with ``smp_valid`` running, the first sample, a
+double sample, gaps of one to three missing samples, late and early
+samples, an error in the cycle of a write of 1, the ``irq`` path, scan
+capture, a memory test while samples run and a reset in mid-frame. The
+reviewer also compared revision B with revision A on the same random inputs
+(three seeds, about 56,000 cycles each, with two memory tests and a reset)
+and found no difference but ``ID`` and bit 6. No case showed wrong function,
+and every fault was in the specification, which now has the fixes. The
+writer of revision B's bench, who worked from the specification alone,
+reported the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB-1
+     - A double sample at 5 with the write of 1 to bit 6 handshaken at 7:
+       the error is found in the cycle that ends at 7, yet the write, which
+       takes effect at 9, clears the bit, against "an error found in the
+       cycle of that write leaves it set".
+     - medium
+     - Register accesses gives the edge at which a top register write takes
+       effect (the second ``clk`` edge after the ``aclk`` edge of its
+       handshake) and which bits survive a write of 1.
+     - ``framing``: an error at the edge of the write (bit 6 stays set) and
+       a write one cycle after the set (cleared), from both ``aclk``
+       phases. Fault ``clear_wins`` fails the bench.
+   * - RB-2
+     - Revision B adds six flip-flops to the top chains, not four: bit 6 of
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` are new too, so revision A's chain
+       lengths and patterns do not fit.
+     - medium
+     - The specification states the six and where the ECO puts them. Each
+       revision has its own chain file and STIL.
+     - The chain check, scan shift and capture on revision B's layout
+       (runs/revision_b.rst).
+   * - RB-3
+     - A driver written for revision A enables every interrupt
+       (0xFFFFFFFF) and clears only bits 5:0. On a misframed stream ``irq``
+       rises and stays high.
+     - medium
+     - Reserved bits must be written as zero (interface, Top registers).
+     - Not tested: a rule for software.
+   * - RB-4
+     - ``smp_valid`` high at 4, 5 and 6 gives two errors, at 5 and 8, and a
+       stream of the wrong period one every one or two samples, against "a
+       fault of the stream is reported once".
+     - low
+     - An isolated fault is reported once, and the table has the burst of
+       three.
+     - ``framing``: back-to-back faults give two errors.
+   * - RB-5
+     - The delay from bit 6 to ``irq`` is not given (two or three ``clk``
+       edges).
+     - low
+     - Register accesses gives it, for every bit.
+     - ``framing`` compares ``irq`` with the model in every cycle.
+   * - RB-6
+     - The TAP's ``IDCODE`` is the same in both revisions, which the
+       specification did not say.
+     - low
+     - Said.
+     - ``tap_pdl`` reads ``IDCODE``.
+   * - RB-7
+     - The edge at which the first sample after a reset is taken is not
+       given.
+     - low
+     - None: the pin register takes samples once the core reset is
+       released (Resets), and the bench takes the third ``clk`` edge after
+       ``rst_n`` rises, as ``aclk_phase`` shows.
+     - ``framing``: reset released while ``smp_valid`` runs.

@@ -949,6 +949,79 @@ and 115 outputs). Still not covered: the values that falling-edge
 flip-flops capture, the lockup latches, timing, the masks of a real pattern
 set, and fault coverage.
 
+Revision B
+----------
+
+Revision B's bench is revision A's with the patch of ``eco/revision_b.patch``
+applied, as the RTL is. It expects ``ID`` 0x54524B02 and checks bits 31:7 of
+``IRQ_STATUS`` as reserved. A model of the framing monitor, written from the
+specification, follows ``smp_valid`` and every ``IRQ_STATUS`` and
+``IRQ_ENABLE`` write from its handshake, and every ``IRQ_STATUS`` read is
+compared with it, bit 6 included. Every run reads ``IRQ_STATUS`` at its end
+and enables all seven interrupts, so that a stray framing error would also
+raise ``irq``. Bit 6 was never set in any run but ``framing``, ``workload``
+included. A run may name several tests (``+test=conflicts,framing``), which
+keeps the bench at twelve runs.
+
+``framing`` replaces the regular stream for a few cycles with planned
+samples, and checks ``irq`` against the model in every ``clk`` cycle. Each
+case runs from both ``aclk`` phases, and the run fails unless each did. The
+model's error cycles are checked against cycles worked out by hand from the
+specification's rule and table.
+
+=====================================  ==================================================
+case                                   checked
+=====================================  ==================================================
+first sample after reset, reset        no error
+released while ``smp_valid`` runs,
+reset over a stream of early samples
+(two release points)
+double sample, one to three missing    one error each, at the cycle of the rule, and
+samples, late and early by one to      bit 6 and ``irq`` two and four or five edges
+three cycles                           later
+back-to-back faults                    two errors
+error at the edge of a write of 1      bit 6 stays set
+write of 1 one cycle after the set     bit 6 cleared, no hidden second error
+write of 1 to the other bits           bit 6 stays set
+``IRQ_ENABLE`` bit 6 clear             bit 6 reads 1, ``irq`` stays low
+reset one cycle after an error         the error does not survive the reset
+a correct stream after re-framing      nothing set
+``ID``, ``IRQ_ENABLE`` read-back       0x54524B02, bit 6 as written
+=====================================  ==================================================
+
+Tracking under a misframed stream is checked in two ways. Gaps and late
+samples the reference model can follow: sixteen channels in every slot, E1
+and L5, and a capture among the cases give tracking and snapshot records that
+are compared with the model (16 and 48 records). Early and double samples make
+the lanes drop samples in later slots, which the model does not follow, so
+the same stimulus runs twice on a fixed timeline, once with bit 6 enabled
+and cleared around every error and once with it never written, and both must
+give the same 16 tracking records. That shows that the interrupt side does
+not act on tracking, but not that the monitor leaves the sample path as
+revision A has it. For that the bench was built once, by hand, on revision
+A's RTL, where the 32 record lines of ``framing`` were the same as revision
+B's. That run is not repeated by any check. No replay pass, memory test or
+scan runs under a misframed stream.
+
+Twenty mutants of the monitor and of the changed register bits were written
+after the bench, as patches in ``tests/cases/revision_b``. Eighteen are
+caught by ``conflicts,framing`` or ``workload``. Ten of them stand in
+revision B's sign-off configuration as faults, which must each fail the
+bench, and all ten did so in its runs. The other eight (the error condition
+with the framed term stuck, framing without a sample, a count stuck, the
+enable bit stuck, bit 6 read as zero, the set stuck at zero, ``IRQ_ENABLE``
+bit 6 read as zero and every write clearing bit 6) were caught when they were
+run by hand on the final bench. Two change no output, as worked through
+below, and stay as survivors of the draw:
+
+* ``frame_count`` without its reset. The count matters only while the
+  monitor is framed, and in every cycle that it is not, the sample that
+  frames it included, the count is loaded with zero.
+* the count's clear taken as ``smp_valid && !framed``. While framed, a
+  sample without an error comes only at a count of 3, and 3 + 1 is 0 in two
+  bits; while not framed, the count is read by nothing until the sample that
+  frames it, at which it is cleared.
+
 Open points
 -----------
 

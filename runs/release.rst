@@ -173,6 +173,155 @@ wrong input                      48 channels                        32 channels
                                  3 ``aclk`` pulses without          3 ``aclk`` pulses without
 ===============================  =================================  =================================
 
+Release note
+------------
+
+Release 2.1 supersedes release 2.0 (commit dcaf652). On that commit ``make
+check`` fails because the top's unit bench cannot be built, its file list
+lacking the two merge stages that commit d4af6ed adds (Release 2.0 below).
+Release 2.0 brought the merge trees of the band and the 32-channel
+configuration. The landing check and the release runs were made on commit
+4714488, the latter from a clean checkout beside the workspace with an empty
+build folder, by ``make SIGNOFF_OPTIONS=--release signoff`` once for each
+configuration. No RTL, constraint or layout script changed, and every layout
+is release 2.0's byte for byte.
+
+============================  ========================================  ========================================
+figure                        48 channels                               32 channels
+============================  ========================================  ========================================
+``LANES``, channels           3, 48                                     2, 32
+cells, synthesized            126,158 (4 x 27,696 + 15,374)             97,382 (4 x 20,502 + 15,374)
+cells, placed (final layout)  156,039 (4 x 33,750 + 21,039)             122,364 (4 x 25,345 + 20,984)
+flip-flops                    6,906 per partition, 3,087 at the top     5,042 per partition, 3,087 at the top
+L                             8.20 mm2                                  6.95 mm2
+bounding box                  9,644,302 um2 (3,433.92 x 2,808.54 um)    8,176,960 um2 (3,130.56 x 2,611.98 um)
+aspect, notch                 1.223, 15.0%                              1.199, 15.0%
+partition                     signed off: SIGNOFF PASS, 30 checks,      signed off: SIGNOFF PASS, 30 checks,
+                              release run                               release run
+top                           not signed off: SIGNOFF FAIL in the       signed off: SIGNOFF PASS, 32 checks,
+                              release run, 31 checks pass, the outline  release run
+                              goal fails
+============================  ========================================  ========================================
+
+The 32-channel configuration is signed off at both levels in the release
+run, with the lock, record, levels and planted merge-tree fault checks
+passing. It lies within the specification's outline, with an L of 6.95 mm2
+and a bounding box of 8,176,960 um2 against 7.0 mm2 and 8,235,300 um2.
+
+The 48-channel partition is signed off, and its layout is release 1.0's byte
+for byte (DEF 53faf2a2, GDS 46fdca14). The 48-channel top is not signed off.
+Every check passes except the outline goal, because its L is 8.20 mm2 and
+its box 9,644,302 um2, although the narrower band of the merge trees saved
+0.23 mm2 of the L. Both are listed in signoff/pending for that
+configuration, and a release allows nothing open, so its release run fails
+on the goal.
+
+Every project check passes on both configurations' layouts, the capture
+check among them. It finds every procedure and pulse right, with no unloaded
+bit and no strobed output wrong, and each of its seven wrong inputs fails
+it.
+
+Changes since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The capture check (``make check-capture``, also run by ``make signoff``)
+  runs every capture procedure of the STIL file, every pulse, on both
+  levels' final netlists at both sizes. The procedures are ``capture`` and
+  ``launch_capture`` and, at the top, ``launch_capture_aclk``. Its reference
+  pulses each procedure as the specification gives it, with every SRAM
+  output unknown, masks what that leaves unknown, and compares every strobed
+  output as well. After one pulse the unknown cells must be among those that
+  the STIL lists. At the top the ``aclk`` registers must hold at the pulses
+  that ``aclk`` skips and change at each one that ``launch_capture_aclk``
+  gives it. Seven wrong inputs must each fail the check (Scan chains,
+  Capture simulation). No procedure and no netlist was found wrong.
+
+* The three mutant survivors that had not been analysed are worked through
+  in Verification (Survivors worked through). They are ``settled`` in chip
+  SRAM 1's handover and, in the ``--seed 2`` draw, a code memory bus issue
+  outside the wait state and a read enable held with chip SRAM 3's writes.
+  Each reaches a port only through an SRAM access made during a memory test,
+  whose result the specification leaves undefined, so they stay survivors.
+  The specification's Memory test section now says so precisely.
+
+* Malformed tables in four documents were mended.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures come from the release runs on commit 4714488 (excerpts
+in runs/signoff_2_1.rst), whose record check found them equal to the rows of
+runs/signoff.csv that release 2.0's identical layouts wrote. The project's
+own checks' figures come from the same runs' layouts. Sign-off figures are
+the sign-off command's, with its own extraction, at the slow corner (1.08 V,
+125 C) for setup and the fast corner (1.32 V, -40 C) for hold, with 5%
+derates and 240 ps and 50 ps of uncertainty. Power and IR figures rest on
+typical-corner models and are estimates.
+
+================================  ======================  ====================================  ================================
+target                            limit                   48 channels (``LANES`` = 3)           32 channels (``LANES`` = 2)
+================================  ======================  ====================================  ================================
+cells, all levels                 about 131,000           126,158 synthesized, 156,039 placed   97,382 synthesized, 122,364
+                                                                                                placed
+``LANES`` (2 to 5)                nearest 131,000 cells   3, as counted at the first synthesis  2, a configuration within the L
+                                                          (runs/sizing.rst)
+flip-flops                        8,700 per partition     6,906 per partition, 3,087 at the     5,042 per partition, 3,087 at
+                                                          top                                   the top
+L area with SRAMs                 7.0 mm2                 8.20 mm2 (missed, listed)             6.95 mm2
+top bounding box (goal)           8,235,300 um2           9,644,302 um2 (missed, listed)        8,176,960 um2
+outline aspect, notch             about 1.2, about 15%    1.223, 15.0%                          1.199, 15.0%
+partition outline                                         1,131.84 x 1,292.76 um, as released   980.64 x 1,186.92 um
+partition utilization             62%                     61.7% of the core less SRAMs          61.5%
+partition sign-off                SIGNOFF PASS            SIGNOFF PASS, 30 checks (release      SIGNOFF PASS, 30 checks (release
+                                                          run)                                  run)
+partition setup / hold            0 ns                    +0.573 / +0.043 ns                    +0.512 / +0.041 ns
+partition skew, slew, port skew   0.8 ns, 150 ps          0.134 ns, 62 ps, 0.069 ns             0.124 ns, 67 ps, 0.086 ns
+partition coverage, mutants       90%, 85% / 70%          99.7% / 99.1%, 93% / 95%              99.7% / 99.1%, 93% / 95%
+top sign-off                      SIGNOFF PASS            SIGNOFF FAIL (release run), 31        SIGNOFF PASS, 32 checks (release
+                                                          checks pass, the outline goal fails   run)
+                                                          (listed)
+top setup / hold                  0 ns                    +0.331 / +0.116 ns                    +0.699 / +0.091 ns
+top skew, slew, port skew         0.8 ns, 150 ps          0.245 ns, 57 ps, 0.146 ns             0.188 ns, 59 ps, 0.107 ns
+top coverage, mutants             90%, 85% / 70%          99.9% / 99.6%, 87% / 95%              99.9% / 99.6%, 87% / 95%
+top power, static IR              1.2%                    165 mW, 0.70% at the workload         129 mW, 0.50% at the workload
+                                                          (estimates)                           (estimates)
+top DRC, LVS, antennas, router    clean                   clean                                 clean
+replay pass interval              8,192 cycles            8,192                                 8,192
+memory test, 16 SRAMs             40,000 cycles           11,615 (``mbist``), from the PDL      the same
+                                                          10,812 in two groups and 5,375 all
+                                                          at once, on RTL and both final
+                                                          netlists
+testbench runs                    all pass, at most 12    12 of 12 on RTL and on both levels'   12 of 12
+                                                          final netlists
+flat timing, whole hierarchy      0 ns                    +0.200 / +0.052 ns, every corner and  +0.566 / +0.042 ns
+                                                          mode
+skew per domain, levels flat      0.8 ns                  0.470 ns slow, 0.196 ns fast          0.427 ns slow, 0.157 ns fast
+static IR, shift and memory test  0.4% partition, 1.2%    top 0.45% shift, 0.93% and 0.84% for  top 0.32% shift, 0.80% and 0.72%
+                                  top                     the memory test groups, partition     for the groups, partition 0.02%
+                                                          0.03% and 0.21% (estimates)           and 0.21% (estimates)
+hold buffers                      under 2% of cell area   0.35% partition, 1.33% top            0.56% partition, 0.91% top
+chains                            16, within 2%, at most  3 x 2,302 per partition, 4 x 771 to   3 x 1,680 to 1,681 per
+                                  3,000                   772 at the top, 2 lockups             partition, the same top
+scan shift, final netlists        every chain             3 and 16 chains                       3 and 16 chains
+scan capture, final netlists      every procedure and     partition 2 procedures, 27,111 bits   partition 19,655 bits (513
+                                  pulse, every unloaded   equal (513 masked), 472 output        masked), 472 strobes, top
+                                  bit and strobed output  strobes equal, top 3 procedures,      133,480 bits (6,002 masked), 756
+                                                          178,111 bits (6,107 masked), 756      strobes
+                                                          strobes
+equivalence, four-state           proved                  both levels proved equal to their     the same
+                                                          RTL, four-state runs pass
+TopMetal2 spacing (TM2.bR)        5 um                    10 um                                 10 um
+================================  ======================  ====================================  ================================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 2aa3b3d. It changed after the freeze once, for
+the merge trees of the band (commit d12926d), as the design review asked
+(Design review, BT-1 to BT-3). The partition's RTL is unchanged except for
+the define that selects the 32-channel configuration. At release 2.1 an
+RTL change needed a reason from a report, a review or a failing test.
+
 Release 2.0
 ===========
 

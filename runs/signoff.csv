@@ -104,3 +104,39 @@ trk_top-lanes3,setup_slack_ns,0.330882
 trk_top-lanes3,synth_cells,15374
 trk_top-lanes3,timed_endpoints,44126
 trk_top-lanes3,wire_length_um,2.55065e+06
+trk_top_revision_b-lanes2,bench_cycles,104672
+trk_top_revision_b-lanes2,bench_mbist_cycles,11615
+trk_top_revision_b-lanes2,bench_mbist_pdl_all_cycles,5375
+trk_top_revision_b-lanes2,bench_mbist_pdl_cycles,10812
+trk_top_revision_b-lanes2,bench_replay_cycles,8192
+trk_top_revision_b-lanes2,cell_area_um2,364783
+trk_top_revision_b-lanes2,core_area_um2,7.93147e+06
+trk_top_revision_b-lanes2,die_area_um2,8.17696e+06
+trk_top_revision_b-lanes2,excepted_endpoints,6330
+trk_top_revision_b-lanes2,exceptions,16
+trk_top_revision_b-lanes2,hold_slack_ns,0.091192
+trk_top_revision_b-lanes2,max_delays_ns,48
+trk_top_revision_b-lanes2,period_ns,8
+trk_top_revision_b-lanes2,power_mw,128.641
+trk_top_revision_b-lanes2,setup_slack_ns,0.701213
+trk_top_revision_b-lanes2,synth_cells,15486
+trk_top_revision_b-lanes2,timed_endpoints,44198
+trk_top_revision_b-lanes2,wire_length_um,2.2854e+06
+trk_top_revision_b-lanes3,bench_cycles,107268
+trk_top_revision_b-lanes3,bench_mbist_cycles,11615
+trk_top_revision_b-lanes3,bench_mbist_pdl_all_cycles,5375
+trk_top_revision_b-lanes3,bench_mbist_pdl_cycles,10812
+trk_top_revision_b-lanes3,bench_replay_cycles,8192
+trk_top_revision_b-lanes3,cell_area_um2,366759
+trk_top_revision_b-lanes3,core_area_um2,4.93871e+06
+trk_top_revision_b-lanes3,die_area_um2,9.6443e+06
+trk_top_revision_b-lanes3,excepted_endpoints,6330
+trk_top_revision_b-lanes3,exceptions,16
+trk_top_revision_b-lanes3,hold_slack_ns,0.115713
+trk_top_revision_b-lanes3,max_delays_ns,48
+trk_top_revision_b-lanes3,period_ns,8
+trk_top_revision_b-lanes3,power_mw,165.013
+trk_top_revision_b-lanes3,setup_slack_ns,0.330829
+trk_top_revision_b-lanes3,synth_cells,15486
+trk_top_revision_b-lanes3,timed_endpoints,44198
+trk_top_revision_b-lanes3,wire_length_um,2.55595e+06

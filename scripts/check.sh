@@ -34,6 +34,10 @@ steps=(
 )
 if [ "$top_stage" = final ]; then
   steps+=(handoff)
+  # Revision B's top: its ECO on the routed top, its bench on the patched RTL
+  # and the proof of its layout. Its coverage, mutants and other own checks
+  # run in make signoff only.
+  steps+=(function-revision-b equivalence-revision-b)
 fi
 
 log=build/check
