@@ -16,8 +16,8 @@ are new (the monitor's ``framed``, ``frame_count[1:0]`` and
 ``frame_error``, and bit 6 of ``IRQ_STATUS`` and ``IRQ_ENABLE``). The plan
 took 49 gates from the synthesized revision B and reused the layout's nets
 for the rest of their fan-in. Figures of the ECO stage (``eco.rpt``) and of
-the sign-off command's ``frozen`` check, against the targets that were set
-before the first sign-off run:
+the sign-off command's ``frozen`` check in the release 2.2 runs, against the
+targets that were set before the first sign-off run:
 
 ===============================  ===========  ===========  ===========
 figure                           target       48 channels  32 channels
@@ -26,7 +26,7 @@ cells added                      at most 155  55           55
 cells removed                    none set     25           26
 cells moved                      0            0            0
 cells resized                    none set     0            0
-nets rerouted (sign-off)         at most 310  208          221
+nets rerouted (sign-off)         at most 310  210          221
 nets rerouted (ECO stage)        none set     153          155
 ===============================  ===========  ===========  ===========
 
@@ -37,8 +37,8 @@ removed cells are gates of the old read decoder of ``host_rdata`` and one
 repair buffer, which read nothing once the four registers took their new
 logic. The sign-off command counts more rerouted nets than the ECO stage
 destroyed, since it counts the new and removed nets as well, and the
-detailed router moved the wires of 30 neighbouring nets of the 48-channel
-top.
+detailed router moved the wires of 32 neighbouring nets of the 48-channel
+top (release 2.2 run).
 
 Each new flop takes its clock leaf, reset and scan enable from the nearest
 flop of its clock and reset whose net has room under the fanout limit of 8,
@@ -53,6 +53,33 @@ accepts. Chain 1 of the 48-channel top grew from 772 to 778 flops, within
 moved one new cell of the 32-channel top 155 um from its target, as no site
 was free nearer, and none of the 48-channel top over 12 rows. Detailed
 routing of the touched nets ended with no marker, and no antenna was left.
+
+Cells removed
+-------------
+
+The gates that the ECO removed, as its report lists them and as the
+``frozen`` table of each configuration excepts them beside the six new
+flops:
+
+48 channels::
+
+    rebuffer23684, u_regs._1243_, u_regs._1244_, u_regs._1259_,
+    u_regs._1260_, u_regs._1268_, u_regs._1270_, u_regs._1271_,
+    u_regs._1272_, u_regs._1282_, u_regs._1289_, u_regs._1290_,
+    u_regs._1292_, u_regs._1293_, u_regs._1295_, u_regs._1297_,
+    u_regs._1364_, u_regs._1365_, u_regs._1366_, u_regs._1368_,
+    u_regs._1369_, u_regs._1372_, u_regs._2378_, u_regs._2379_,
+    u_regs._2380_
+
+32 channels::
+
+    rebuffer26486, rebuffer26983, u_regs._1243_, u_regs._1244_,
+    u_regs._1259_, u_regs._1260_, u_regs._1268_, u_regs._1270_,
+    u_regs._1271_, u_regs._1272_, u_regs._1282_, u_regs._1289_,
+    u_regs._1290_, u_regs._1292_, u_regs._1293_, u_regs._1295_,
+    u_regs._1297_, u_regs._1364_, u_regs._1365_, u_regs._1366_,
+    u_regs._1368_, u_regs._1369_, u_regs._1372_, u_regs._2378_,
+    u_regs._2379_, u_regs._2380_
 
 Timing
 ------

@@ -5,7 +5,8 @@ One row a run that decided something; slow corner for setup, fast for hold,
 functional mode unless the record says otherwise. Placed figures use ideal
 clocks, routed figures the router's own extraction, sign-off figures the
 sign-off command's. Overflow of global routes is in tracks over the adjusted
-capacity. Each run has its record beside this file.
+capacity. Each run has its record beside this file. "top B" is revision B of
+the top, an ECO on revision A's routed top.
 
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
 run         level     stage         WNS (ns)   TNS (ns)  hold (ns)  overflow    DRC    area (mm2)   record
@@ -64,4 +65,10 @@ dcaf652     trk_top   release       +0.699     0         +0.091     n/a         
 4714488     trk_top   release       +0.331     0         +0.116     n/a         0      8.20 (L)     release.rst (2.1, LANES 3)
 4714488     trk_part  release       +0.512     0         +0.041     n/a         0      1.164 die    release.rst (2.1, LANES 2)
 4714488     trk_top   release       +0.699     0         +0.091     n/a         0      6.95 (L)     release.rst (2.1, LANES 2)
+bebdbf3     trk_part  release       +0.573     0         +0.043     n/a         0      1.463 die    release.rst (2.2, LANES 3)
+bebdbf3     trk_top   release       +0.331     0         +0.116     n/a         0      8.20 (L)     release.rst (2.2, LANES 3)
+bebdbf3     top B     release       +0.331     0         +0.116     n/a         0      8.20 (L)     revision_b.rst (LANES 3)
+bebdbf3     trk_part  release       +0.512     0         +0.041     n/a         0      1.164 die    release.rst (2.2, LANES 2)
+bebdbf3     trk_top   release       +0.699     0         +0.091     n/a         0      6.95 (L)     release.rst (2.2, LANES 2)
+bebdbf3     top B     release       +0.701     0         +0.091     n/a         0      6.95 (L)     revision_b.rst (LANES 2)
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

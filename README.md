@@ -12,10 +12,9 @@ memory test.
 
 ## Targets and results
 
-Figures are those of the release 2.1 runs on commit 4714488, and for
-revision B of its sign-off runs ([ECO record](runs/revision_b.rst)), with
-setup at the slow corner (1.08 V, 125 C) and hold at the fast corner
-(1.32 V, -40 C).
+Figures are those of the release 2.2 runs on commit bebdbf3 (revision B's
+ECO in its [record](runs/revision_b.rst)), with setup at the slow corner
+(1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C).
 
 | | target | 48 channels | 32 channels |
 |---|---|---|---|
@@ -32,10 +31,10 @@ setup at the slow corner (1.08 V, 125 C) and hold at the fast corner
 | partition: sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | top, revision A: sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on the outline goal | SIGNOFF PASS |
 | top, revision B: sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on the outline goal | SIGNOFF PASS |
-| top, revision B: cells added / removed / moved, nets rerouted | at most 155 / none set / 0, at most 310 | 55 / 25 / 0, 208 | 55 / 26 / 0, 221 |
+| top, revision B: cells added / removed / moved, nets rerouted | at most 155 / none set / 0, at most 310 | 55 / 25 / 0, 210 | 55 / 26 / 0, 221 |
 | memory test | 40,000 cycles | 11,615 | 11,615 |
 | replay pass | 8,192 cycles | 8,192 | 8,192 |
-| scan chains | 16, within 2%, at most 3,000 | 3 x 2,302 per partition, 4 x 771-772 top | 3 x 1,680-1,681 per partition, 4 x 771-772 top |
+| scan chains | 16, within 2%, at most 3,000 | 3 x 2,302 per partition, 4 x 771-772 top (771-778 in revision B) | 3 x 1,680-1,681 per partition, 4 x 771-772 top (771-776 in revision B) |
 
 In this table, revision B differs from revision A only in the rows marked
 revision B and in the six flip-flops that it adds to the top chains. The IR
