@@ -2,6 +2,8 @@ include flow/flow.mk
 -include flow/route.mk
 include flow/scan_views.mk
 include flow/revision_b.mk
+include flow/revision_c.mk
+include tests/tracking/tracking.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -94,22 +96,49 @@ equivalence-revision-b: revision-b
 own-checks-revision-b: revision-b
 	$(revision_b_make) $(OWN_CHECKS_REVISION_B)
 
+# Revision C is a metal-only ECO on revision B's top, in a folder beside it,
+# and is checked as revision B is, with the mask check against revision B.
+revision_c_make = $(MAKE) --no-print-directory REVISION=C FROZEN_BUILD=$(BUILD)/revision_b BUILD=$(BUILD)/revision_c
+OWN_CHECKS_REVISION_C := $(OWN_CHECKS_REVISION_B)
+
+.PHONY: revision-c handoff-revision-c own-checks-revision-c function-revision-c equivalence-revision-c masks-revision-c
+revision-c: revision-b
+	$(MAKE) --no-print-directory revision-c-source
+	$(revision_c_make) flow-trk_top
+
+handoff-revision-c: revision-c
+	$(revision_c_make) handoff
+
+function-revision-c: revision-c
+	signoff run signoff/trk_top_revision_c.toml -D variant=lanes$(LANES) -D build=$(BUILD) \
+		-D design=$(BUILD)/revision_c/designs/trk_top.json --only lock,design,bench \
+		--out $(SIGNOFF_OUT)/trk_top_revision_c_function
+
+equivalence-revision-c: revision-c
+	$(revision_c_make) equivalence-trk_top
+
+own-checks-revision-c: revision-c
+	$(revision_c_make) $(OWN_CHECKS_REVISION_C)
+	$(MAKE) --no-print-directory masks-revision-c
+
 # SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv.
 # The layouts and views are made first, in a make of their own, because the
 # power checks take the databases that stand when make reads its files.
-# Every level is signed off, revision B's top too, whatever the one before
-# gave, and the run fails if any did.
+# Every level is signed off, the tops of revisions B and C too, whatever the
+# one before gave, and the run fails if any did.
 SIGNOFF_OPTIONS ?=
 signoff_run = signoff run signoff/$(1).toml $(2) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) || failed="$$failed $(1)";
 signoff:
 	$(MAKE) --no-print-directory flow-trk_part flow-trk_top handoff
-	$(MAKE) --no-print-directory own-checks own-checks-revision-b
+	$(MAKE) --no-print-directory own-checks own-checks-revision-b own-checks-revision-c check-tracking
 	$(MAKE) --no-print-directory $(variant_designs)
 	failed=""; \
 	$(call signoff_run,trk_part,$(call signoff_vars,trk_part)) \
 	$(call signoff_run,trk_top,$(call signoff_vars,trk_top)) \
 	$(call signoff_run,trk_top_revision_b,-D variant=lanes$(LANES) -D build=$(BUILD) \
 		-D design=$(BUILD)/revision_b/designs/trk_top.json) \
+	$(call signoff_run,trk_top_revision_c,-D variant=lanes$(LANES) -D build=$(BUILD) \
+		-D design=$(BUILD)/revision_c/designs/trk_top.json) \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 
 check-chains:

@@ -104,7 +104,8 @@ Top registers
 ============  =====  ====  =======  ===========================================================
 register      addr   type  reset    fields
 ============  =====  ====  =======  ===========================================================
-ID            0x000  RO             0x54524B01 (revision A), 0x54524B02 (revision B)
+ID            0x000  RO             0x54524B01 (revision A), 0x54524B02 (revision B),
+                                    0x54524B03 (revision C)
 CAPS          0x004  RO             3:0 ``LANES``; 15:8 channels (16 x ``LANES``); 19:16 partitions (4)
 STATUS        0x008  RO             0 capture active; 1 buffer being captured; 2 buffer 0 held;
                                     3 buffer 1 held; 4 records pending; 5 pass active; 6 pass
@@ -116,6 +117,8 @@ IRQ_STATUS    0x00C  W1C   0        0 capture done; 1 pass started; 2 pass done 
                                     framing monitor)
 IRQ_ENABLE    0x010  RW    0        as ``IRQ_STATUS``
 SMP_COUNT     0x014  RO    0        samples taken at the pins since reset, modulo 2^32
+SMP_CFG       0x018  RW    0        0 conjugate E1; 1 conjugate L5 (revision C, Specification,
+                                    Spectral inversion; SLVERR in revisions A and B)
 SNAP_CMD      0x020  WO             0 capture; 8 release buffer 0; 9 release buffer 1
 SNAP_THRESH   0x024  RW    2        2:0 requantizer threshold
 SNAP_TIME0    0x028  RO    0        number of buffer 0's first sample (samples before it)

@@ -81,8 +81,16 @@ if {$level eq "trk_part"} {
     foreach inst $blocks {
         set sram_area [expr {$sram_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
     }
-    set utilization [expr {$cell_area / ([um [$core dx]] * [um [$core dy]] - $sram_area)}]
-    verdict [expr {$utilization <= 0.625}] [format "placed utilization %.1f%% (at most 62%%)" [expr {100 * $utilization}]]
+    set spare_cell_area 0.0
+    foreach inst $cells {
+        if {[string match spare_* [$inst getName]]} {
+            set spare_cell_area [expr {$spare_cell_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+        }
+    }
+    set free [expr {[um [$core dx]] * [um [$core dy]] - $sram_area}]
+    set utilization [expr {$cell_area / $free}]
+    verdict [expr {$utilization <= 0.625}] [format "placed utilization %.1f%% with the spares, %.1f%% without (at most 62%%)" \
+        [expr {100 * $utilization}] [expr {100 * ($cell_area - $spare_cell_area) / $free}]]
 
     # pins on the north edge
     set off [lmap bterm $signal_pins {
@@ -234,6 +242,144 @@ if {$level eq "trk_top"} {
         verdict [expr {[llength $boxes] == 5 && 0 ni $on_edge}] "[$bterm getName]: [llength $boxes] TopMetal2 taps on the south and west edges"
     }
 }
+
+# spare cells
+# Each cluster holds spare_rows and its ties, fixed and kept from sizing.
+# Inputs are tied low by the cluster's own ties, flip-flops are clocked,
+# reset and chained, and nothing that a spare drives reaches the function.
+# Spares that an ECO has taken (SPARES_USED) are counted apart, and gates
+# that it left unused may hang on a spare tie.
+set used {}
+set tied_off {}
+if {[info exists ::env(SPARES_USED)]} {
+    foreach record $::env(SPARES_USED) {
+        set file [open $record]
+        set taken 0
+        foreach line [split [read $file] \n] {
+            if {[lindex $line 0] eq "used"} { lappend used [lindex $line 1]; incr taken }
+            if {[lindex $line 0] eq "tied"} { lappend tied_off [lindex $line 1] }
+        }
+        close $file
+        verdict [expr {$taken > 0}] "$taken spare cells taken by the ECO of $record"
+    }
+}
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set compositions [list [lsort [concat {*}$spare_rows]]]
+if {[info exists spare_rows_samples]} { lappend compositions [lsort [concat {*}$spare_rows_samples]] }
+set clusters [dict create]
+foreach inst $cells {
+    if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} continue
+    dict lappend clusters $cluster $inst
+}
+if {$level eq "trk_part"} {
+    lassign $spare_grid columns grid_rows
+    set expected [expr {$columns * $grid_rows + 2}]
+} else {
+    lassign $spare_grid columns grid_rows
+    set expected [expr {$spare_band_points + $columns * $grid_rows + 2 * [llength $spare_decoder_shares] + 4 + 1}]
+}
+verdict [expr {[dict size $clusters] == $expected}] "[dict size $clusters] spare clusters (planned $expected)"
+
+# a net that only chains: scan data pins and scan-out ports, through buffers
+proc chain_only {net depth} {
+    if {$depth > 8} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} { return 0 }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "SCD"} continue
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set out [[$iterm getInst] findITerm X]
+            if {$out ne "NULL" && [$out getNet] ne "NULL" && [chain_only [$out getNet] [expr {$depth + 1}]]} continue
+        }
+        if {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+            set out [[$iterm getInst] findITerm Q]
+            if {$out ne "NULL" && [$out getNet] ne "NULL" && [chain_only [$out getNet] [expr {$depth + 1}]]} continue
+        }
+        return 0
+    }
+    return 1
+}
+
+# the net ahead of the buffers and inverter pairs that drive a net
+proc root_net {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return [expr {$inverted ? "NULL" : $net}] }
+        if {[string match sg13g2_inv* $master]} { set inverted [expr {!$inverted}] }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return NULL
+}
+
+set faults [dict create]
+set spare_count 0
+set spare_area 0.0
+set regions [dict create]
+dict for {cluster members} $clusters {
+    set names [lmap inst $members {[$inst getMaster] getName}]
+    set logic [lsort [lsearch -all -inline -not $names sg13g2_tielo]]
+    if {$logic ni $compositions} { dict lappend faults composition $cluster }
+    set box [box_of [lindex $members 0]]
+    if {$level eq "trk_part"} {
+        set region [expr {[lindex $box 1] > [$core yMax] - round(($spare_edge_inset + 10) * $dbu) ? "pin edge" : "core"}]
+    } else {
+        set region [expr {[lindex $box 0] > [[[$block findInst u_part1] getBBox] xMax] ? "east block" : "band"}]
+    }
+    dict incr regions $region
+    foreach inst $members {
+        set name [$inst getName]
+        incr spare_count
+        set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+        if {$name in $used} continue
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { dict lappend faults "not fixed" $name }
+        if {![$inst isDoNotTouch]} { dict lappend faults "not kept" $name }
+        set master [$inst getMaster]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {[$master getName] eq "sg13g2_tielo"} {
+                    if {$net eq "NULL"} { dict lappend faults "open tie" $name; continue }
+                    foreach load [$net getITerms] {
+                        if {[$load isOutputSignal]} continue
+                        set load_name [[$load getInst] getName]
+                        if {$load_name in $tied_off} continue
+                        if {![string match ${cluster}_* $load_name] || $load_name in $used} {
+                            dict lappend faults "tie drives outside its cluster" $name
+                        }
+                    }
+                    if {[$net getITermCount] > 9} { dict lappend faults "tie over 8 loads" $name }
+                } elseif {[$master isSequential]} {
+                    if {$net eq "NULL" || ![chain_only $net 0]} { dict lappend faults "flop output leaves the chains" $name }
+                } elseif {$net ne "NULL"} {
+                    dict lappend faults "output connected" $name
+                }
+                continue
+            }
+            if {$net eq "NULL"} { dict lappend faults "open input" $name/$pin; continue }
+            switch $pin {
+                SCE { if {[root_net $net] ne $scan_en_net} { dict lappend faults "scan enable" $name } }
+                CLK - RESET_B - SCD {}
+                default {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo" ||
+                            ![string match ${cluster}_tie* [[$driver getInst] getName]]} {
+                        dict lappend faults "input not tied in its cluster" $name/$pin
+                    }
+                }
+            }
+        }
+    }
+}
+verdict [expr {[dict size $faults] == 0}] "spare cells fixed, kept, tied and unused [dict map {k v} $faults {lrange $v 0 2}]"
+puts [format "note spares %d cells, %.1f um2, clusters by region %s" $spare_count $spare_area $regions]
 
 if {$failures} {
     puts "floorplan check: $failures failed"

@@ -8,22 +8,26 @@ layout_threads_trk_part := 4
 layout_threads_trk_top := 8
 layout_cpus_trk_part ?= 0-3
 layout_cpus_trk_top ?= 0-7
-# Revision B of the top is an ECO on revision A's routed top (eco/). It is
-# built with REVISION=B in a folder inside revision A's, whose partition and
-# routed top it reads and never rebuilds.
+# Revision B of the top is an ECO on revision A's routed top, and revision C
+# a metal-only ECO on revision B's (eco/). Each is built with REVISION=B or C
+# in a folder inside revision A's, whose partition and routed top it reads
+# and never rebuilds.
 REVISION ?= A
 revision_b := $(filter B,$(REVISION))
-FROZEN_BUILD ?= build$(if $(derivative),/lanes$(LANES))
-BUILD ?= $(FROZEN_BUILD)$(if $(revision_b),/revision_b)
-built_levels := $(if $(revision_b),trk_top,trk_part trk_top)
+revision_c := $(filter C,$(REVISION))
+revision_eco := $(filter B C,$(REVISION))
+base_build := build$(if $(derivative),/lanes$(LANES))
+FROZEN_BUILD ?= $(base_build)$(if $(revision_c),/revision_b)
+BUILD ?= $(base_build)$(if $(revision_b),/revision_b)$(if $(revision_c),/revision_c)
+built_levels := $(if $(revision_eco),trk_top,trk_part trk_top)
 SIZES := flow/settings/sizes$(if $(derivative),_lanes$(LANES)).tcl
 CUTS := flow/settings/cuts$(if $(derivative),_lanes$(LANES)).tcl
 LEVELS := trk_part trk_top
 CORNERS := slow typ fast
 
 trk_part_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/trk_part.json"))["files"]))')
-# revision B's sources are the patched copy of revision A's
-source_root := $(if $(revision_b),$(BUILD)/source/)
+# the sources of revisions B and C are patched copies of revision A's
+source_root := $(if $(revision_eco),$(BUILD)/source/)
 trk_top_files = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + name for name in \
 	json.load(open(sys.argv[1]))["files"]))' $(source_root)design.json "$(source_root)")
 trk_part_constraints := constraints/trk_common.sdc constraints/trk_part_func.sdc constraints/trk_part_ports.sdc
@@ -32,16 +36,19 @@ trk_top_constraints := constraints/trk_common.sdc constraints/trk_top_func.sdc c
 trk_part_views :=
 trk_top_views := $(BUILD)/trk_part/views/trk_part.lef $(addprefix $(BUILD)/trk_part/views/trk_part_,$(addsuffix .lib,$(CORNERS)))
 
-# stage order; scan_swap and scan_stitch are the hooks of scan insertion
+# stage order; scan_swap and scan_stitch are the hooks of scan insertion, and
+# spares places the spare cells before global placement
 after_floorplan := synth
 after_scan_swap := floorplan
 after_grid := scan_swap
-after_global_place := grid
+after_spares := grid
+after_global_place := spares
 after_scan_stitch := global_place
 after_place := scan_stitch
 script_floorplan = flow/floorplan_$(subst trk_,,$(1)).tcl
 script_scan_swap = $(wildcard flow/scan_swap.tcl)
 script_grid = flow/grid_$(subst trk_,,$(1)).tcl
+script_spares = flow/spares.tcl
 script_global_place = flow/global_place$(if $(filter trk_top,$(1)),_top).tcl
 script_scan_stitch = $(wildcard flow/scan_stitch.tcl)
 script_place = flow/place.tcl
@@ -60,9 +67,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Revision B has no placement of its own: its floorplan is checked on the
-# finished layout.
-floorplan_stage := $(if $(revision_b),final,place)
+# Revisions B and C have no placement of their own: their floorplan is
+# checked on the finished layout.
+floorplan_stage := $(if $(revision_eco),final,place)
 
 define level_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE tools/synth.tcl $$($(1)_files) $($(1)_constraints)
@@ -116,7 +123,7 @@ endef
 
 
 $(foreach level,$(built_levels),$(eval $(call level_rules,$(level))))
-$(foreach level,$(if $(revision_b),,$(LEVELS)),$(foreach stage,floorplan scan_swap grid global_place scan_stitch place, \
+$(foreach level,$(if $(revision_eco),,$(LEVELS)),$(foreach stage,floorplan scan_swap grid spares global_place scan_stitch place, \
 	$(eval $(call stage_rules,$(level),$(stage)))))
 
 # The abstract is written in the session of the slow corner.

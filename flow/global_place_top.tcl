@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/settings/$level.tcl
-open_stage grid
+open_stage spares
 
 # The east block's fence holds its units during global placement alone. The
 # placer adds buffers that join no fence, and the legalizer moves such cells

@@ -6,7 +6,7 @@ ECO_PATCH := eco/revision_b.patch
 ECO_REGISTERS := eco/revision_b.registers
 revision_b_tree := $(if $(revision_b),$(BUILD),$(BUILD)/revision_b)
 
-ifeq ($(revision_b),)
+ifeq ($(REVISION),A)
 # the files that the patch may change, copied and patched as a whole
 eco_sources := rtl tb model designs design.json
 
@@ -32,9 +32,12 @@ revision-b-source: $(revision_b_tree)/source/design.json $(revision_b_tree)/desi
 	@mkdir -p $(revision_b_tree)/trk_top
 	ln -sfn ../trk_part $(revision_b_tree)/trk_part
 	ln -sfn ../../trk_top/place $(revision_b_tree)/trk_top/place
-else
+endif
+ifneq ($(revision_b),)
 CHECK_STAGE := final
 export TOP_DESIGN := $(BUILD)/designs/trk_top.json
+# the spares that the ECO took are checked as its logic, not as spares
+export SPARES_USED := $(BUILD)/trk_top/eco/eco.rpt
 # the ECO's layout is proved through revision B's synthesized netlist
 export SYNTHESIZED_NETLIST := $(BUILD)/trk_top/synth/trk_top.v
 # the ECO's registers are new beside revision A's placement
@@ -60,7 +63,7 @@ cell_liberty := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 $(eco)/plan.tsv: $(eco)/frozen.tsv $(eco)/revised.tsv $(eco)/layout.tsv $(ECO_REGISTERS) scripts/eco_cones.py \
 		$(cell_liberty)
 	python3 scripts/eco_cones.py --old $(eco)/frozen.tsv --new $(eco)/revised.tsv --layout $(eco)/layout.tsv \
-		--registers $(ECO_REGISTERS) --liberty $(cell_liberty) --out $@ >$(@D)/plan.log || \
+		--registers $(ECO_REGISTERS) --liberty $(cell_liberty) --check-ends --out $@ >$(@D)/plan.log || \
 		{ cat $(@D)/plan.log; exit 1; }
 	head -1 $(@D)/plan.log
 

@@ -129,6 +129,82 @@ proc nearest {block siblings x y pin} {
     if {$best eq ""} { error "eco: no flop of the same clock and reset has room on its $pin net" }
     return [list $best $best_distance]
 }
+# A new register takes the nearest free spare flop of its clock and reset
+# instead, where there is one: it is a sink of the clock tree and a link of
+# a chain already, so that only its data pins are wired. Its own cell of the
+# plan goes.
+proc root_net {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [$net getName]
+}
+proc domain {inst} {
+    list [root_net [[$inst findITerm CLK] getNet]] [root_net [[$inst findITerm RESET_B] getNet]]
+}
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set d [[$inst findITerm D] getNet]
+    if {$d eq "NULL" || [$d getFirstOutput] eq "NULL"} continue
+    if {[[[[$d getFirstOutput] getInst] getMaster] getName] ne "sg13g2_tielo"} continue
+    lappend spare_flops $inst
+}
+proc nearest_spare {block siblings x y} {
+    global spare_flops
+    set want [domain [$block findInst [lindex $siblings 0]]]
+    set best ""
+    set best_distance 0
+    foreach spare $spare_flops {
+        if {[domain $spare] ne $want} continue
+        lassign [centre $spare] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $spare
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+set spares_taken {}
+set taken_for [dict create]
+foreach name [dict keys $flops] {
+    if {![dict exists $places $name]} { error "eco: no place for $name" }
+    lassign [dict get $places $name] x y
+    lassign [nearest_spare $block [dict get $flops $name] $x $y] spare distance
+    if {$spare eq ""} continue
+    set spare_flops [lsearch -all -inline -not -exact $spare_flops $spare]
+    set flop [$block findInst $name]
+    $spare setDoNotTouch 0
+    set data [$spare findITerm D]
+    set tie [$data getNet]
+    lappend touched_names [$tie getName]
+    $tie setDoNotTouch 0
+    $data disconnect
+    $tie setDoNotTouch 1
+    $data connect [[$flop findITerm D] getNet]
+    set output [[$flop findITerm Q] getNet]
+    set chain [[$spare findITerm Q] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $flop} continue
+        $iterm disconnect
+        $iterm connect $chain
+    }
+    lappend touched_names [$chain getName]
+    odb::dbInst_destroy $flop
+    odb::dbNet_destroy $output
+    set added [lsearch -all -inline -not -exact $added $flop]
+    dict unset new_names $name
+    dict unset flops $name
+    dict set taken_for $name [$spare getName]
+    lappend spares_taken [list [$spare getName] $name [expr {double($distance) / $dbu}]]
+    puts [format "eco: %s takes %s, %.1f um from its logic" $name [$spare getName] [expr {double($distance) / $dbu}]]
+}
+
 set inserted [dict create]
 set flop_places [dict create]
 dict for {name siblings} $flops {
@@ -159,6 +235,7 @@ set places [place_new_cells $added $new_names $flop_places]
 # New cells join the placement group of the register that they serve.
 foreach inst $added {
     set owner [dict get $owners [$inst getName]]
+    if {[dict exists $taken_for $owner]} { set owner [dict get $taken_for $owner] }
     if {[dict exists $owners $owner] && [dict get $owners $owner] ne $owner} {
         set owner [dict get $owners $owner]
     }
@@ -175,6 +252,7 @@ while {$swept} {
         set master [$inst getMaster]
         if {[$master getType] ne "CORE"} continue
         if {[regexp {^sg13g2_(s?df|dl|tie|s?lgcp)} [$master getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         set outputs 0
         set read 0
         foreach iterm [$inst getITerms] {
@@ -333,6 +411,7 @@ puts $report "cells_added [llength $added]"
 puts $report "cells_removed [llength $removed]"
 puts $report "nets_rerouted [dict size $touched]"
 foreach inst $added { puts $report "added [$inst getName] [[$inst getMaster] getName]" }
+foreach taken $spares_taken { puts $report [format "used %s %s %.1f" {*}$taken] }
 foreach name $removed { puts $report "removed $name" }
 foreach name [lsort [dict keys $touched]] { puts $report "rerouted $name" }
 close $report

@@ -1,7 +1,7 @@
 # stage order after placement
-# Revision B starts from revision A's routed top and adds its own ECO
-# (flow/revision_b.mk).
-ifeq ($(revision_b),)
+# Revisions B and C start from the routed top before them and add their own
+# ECO (flow/revision_b.mk, flow/revision_c.mk).
+ifeq ($(revision_eco),)
 ROUTE_STAGES := tree cts groute route eco final
 after_tree := place
 after_cts := tree

@@ -283,6 +283,11 @@ if {$longest - $shortest > 0.02 * $longest} { error "scan stitch: chains of $sho
 puts [format "scan stitch: %d flops, %d lockups, chains of %d to %d, %.1f mm between flops" \
     $total $lockup_total $shortest $longest [expr {$wire / (1000.0 * [$block getDbUnitsPerMicron])}]]
 
+# spare flip-flops, chained, are kept from here on like the other spares
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+}
+
 save_stage scan_stitch
 set file [open $build/$level/scan_stitch/$level.chains w]
 puts $file [join $definition \n]

@@ -27,6 +27,7 @@ handoff_files += $(call scan_view_files,$(1))
 # which revision the views are, with their checksums
 top_id_A := 0x54524B01
 top_id_B := 0x54524B02
+top_id_C := 0x54524B03
 define manifest_rules
 $(BUILD)/$(1)/views/$(1)_manifest.txt: $(call handoff_files,$(1))
 	{ echo "$(1) revision $(REVISION)$(if $(filter trk_top,$(1)), (ID $(top_id_$(REVISION))))"; \

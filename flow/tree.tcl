@@ -14,6 +14,13 @@ estimate_parasitics -placement
 # is asked for, so the ask is corrected and the tree built again, up to three
 # times, until the slow corner's lead lies within the level's
 # sram_lead_window. The routed wires move the lead on by up to 0.05 ns.
+# The spare flip-flops are kept from sizing everywhere but here, since the
+# tree builder refuses to connect a flip-flop that is so kept.
+set spare_flops [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue]}
+}]
+foreach inst $spare_flops { $inst setDoNotTouch 0 }
+
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ A*CLK"]
 lassign $sram_lead_window lowest highest
 set aim [expr {($lowest + $highest) / 2}]
@@ -32,6 +39,7 @@ if {$least < $lowest || $most > $highest} {
     puts [format "tree: SRAM lead %.3f to %.3f is left outside %.2f to %.2f ns" $least $most $lowest $highest]
 }
 
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
 report_cts -out_file $stage/tree.rpt
 
 save_stage tree

@@ -9,6 +9,12 @@ values of the ends, and has room for another load; buffers are passed
 through. New
 registers are written as the scan twins of their flops, with the registers of
 their clock and reset from which the layout takes a neighbour.
+
+A spliced register keeps its cone, and every load of its output moves to the
+new logic that the new netlist puts behind it. With spare kinds given, each
+copied gate is written as those kinds alone, composed where its own kind is
+not among them. With the end check, every end of the layout that the plan
+leaves alone must compute the new netlist's bits once the plan is applied.
 """
 import argparse
 import collections
@@ -16,7 +22,7 @@ import hashlib
 import re
 import sys
 
-LEAF = re.compile(r"^(sg13g2_s?df|sg13g2_dl|sg13g2_s?lgcp|RM_IHPSG13_|trk_part$)")
+LEAF = re.compile(r"^(sg13g2_s?df|sg13g2_dl(?!ygate)|sg13g2_s?lgcp|RM_IHPSG13_|trk_part$)")
 REGISTER = re.compile(r"^sg13g2_s?df")
 BUFFER = re.compile(r"^sg13g2_buf_")
 DELAY = re.compile(r"^sg13g2_dlygate")
@@ -52,6 +58,8 @@ def read_functions(path):
             found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
             if found and cell and pin:
                 text = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                # a constant one sets every bit
+                text = str(MASK) if text.strip() == "1" else text
                 if re.search(r"[^\w\s~&|^()]", text):
                     raise Unreadable(f"{path}: function of {cell}/{pin} not read: {found.group(1)}")
                 functions.setdefault(cell, {})[pin] = text
@@ -80,6 +88,71 @@ def leaf_value(name):
         if draws[position] < DENSITIES[position]:
             value |= 1 << position
     return value
+
+
+def parse_function(text):
+    """A Liberty function, read by read_functions, as a tree of tuples."""
+    tokens = re.findall(r"\w+|[~&|^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def expression():
+        terms = [exclusive()]
+        while peek() == "|":
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else ("or", *terms)
+
+    def exclusive():
+        terms = [product()]
+        while peek() == "^":
+            take()
+            terms.append(product())
+        return terms[0] if len(terms) == 1 else ("xor", *terms)
+
+    def product():
+        terms = [factor()]
+        while peek() == "&":
+            take()
+            terms.append(factor())
+        return terms[0] if len(terms) == 1 else ("and", *terms)
+
+    def factor():
+        token = take()
+        if token == "~":
+            return ("not", factor())
+        if token == "(":
+            inner = expression()
+            if take() != ")":
+                raise Unreadable(f"function not read: {text}")
+            return inner
+        if token is None or not re.match(r"\w+$", token):
+            raise Unreadable(f"function not read: {text}")
+        return ("pin", token)
+
+    tree = expression()
+    if peek() is not None:
+        raise Unreadable(f"function not read: {text}")
+    return tree
+
+
+def binary(tree):
+    """n-input and, or and xor folded into two-input ones."""
+    if tree[0] == "pin":
+        return tree
+    if tree[0] == "not":
+        return ("not", binary(tree[1]))
+    operands = [binary(operand) for operand in tree[1:]]
+    while len(operands) > 2:
+        operands = [(tree[0], operands[0], operands[1])] + operands[2:]
+    return (tree[0], *operands)
 
 
 class Netlist:
@@ -114,6 +187,8 @@ class Netlist:
                 else:
                     raise Unreadable(f"{path}:{number}: pin direction {direction}")
         self.values = {}
+        # registers held by spare flops that an earlier change took
+        self.aliases = {}
 
     def is_leaf(self, name):
         return bool(LEAF.match(self.masters[name]))
@@ -133,7 +208,8 @@ class Netlist:
             elif driver[0] == "port":
                 done[current] = leaf_value(f"port {driver[1]}")
             elif self.is_leaf(driver[0]):
-                done[current] = leaf_value(f"leaf {register_name(driver[0])} {driver[1]}")
+                held = self.aliases.get(driver[0], driver[0])
+                done[current] = leaf_value(f"leaf {register_name(held)} {driver[1]}")
             else:
                 name, pin = driver
                 inputs = self.inputs.get(name, {})
@@ -168,7 +244,7 @@ def register_name(instance):
     return instance.replace("\\", "").split("$")[0]
 
 
-def plan(old, new, layout, listed, functions, max_fanout):
+def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kinds=(), check_ends=False):
     old_ends = dict(old.ends())
     new_ends = dict(new.ends())
     removed = sorted(set(old_ends) - set(new_ends))
@@ -243,6 +319,103 @@ def plan(old, new, layout, listed, functions, max_fanout):
     def room(net):
         return loads[net] < max_fanout
 
+    # spare kinds by function: the kind itself, another size of it, or a
+    # composition of nand2, nor2, inv, xor2, xnor2, a21oi and o21ai
+    spare_by_base = {}
+    for kind in spare_kinds:
+        spare_by_base.setdefault(re.sub(r"_\d+$", "", kind), kind)
+    compositions = collections.Counter()
+
+    def spare_pins(kind):
+        outputs = sorted(functions[kind])
+        return outputs[0]
+
+    def emit(kind, inputs):
+        """One spare-kind cell on the given input nets; returns its output net."""
+        nonlocal gates
+        cell = f"eco_cell_{gates}"
+        gates += 1
+        lines.append(("cell", cell, kind, owner))
+        for pin, net in inputs:
+            lines.append(("connect", cell, pin, net))
+        output = new_net(f"eco_net_{len(new_nets)}")
+        lines.append(("connect", cell, spare_pins(kind), output))
+        return output
+
+    def build(tree, pins):
+        base = {"nand2": "sg13g2_nand2", "nor2": "sg13g2_nor2", "inv": "sg13g2_inv", "xor2": "sg13g2_xor2",
+                "xnor2": "sg13g2_xnor2", "a21oi": "sg13g2_a21oi", "o21ai": "sg13g2_o21ai"}
+
+        def kind(name):
+            if base[name] not in spare_by_base:
+                raise Unreadable(f"no spare kind for {name} in the composition")
+            return spare_by_base[base[name]]
+
+        operator = tree[0]
+        if operator == "pin":
+            return pins[tree[1]]
+        if operator == "not":
+            inner = tree[1]
+            if inner[0] == "not":
+                return build(inner[1], pins)
+            if inner[0] == "and" and inner[1][0] == "or":
+                inner = ("and", inner[2], inner[1])
+            if inner[0] == "and" and inner[2][0] == "or":
+                return emit(kind("o21ai"), [("A1", build(inner[2][1], pins)), ("A2", build(inner[2][2], pins)),
+                                            ("B1", build(inner[1], pins))])
+            if inner[0] == "or" and inner[1][0] == "and":
+                inner = ("or", inner[2], inner[1])
+            if inner[0] == "or" and inner[2][0] == "and":
+                return emit(kind("a21oi"), [("A1", build(inner[2][1], pins)), ("A2", build(inner[2][2], pins)),
+                                            ("B1", build(inner[1], pins))])
+            single = {"and": "nand2", "or": "nor2", "xor": "xnor2"}
+            if inner[0] in single:
+                return emit(kind(single[inner[0]]), [("A", build(inner[1], pins)), ("B", build(inner[2], pins))])
+            return emit(kind("inv"), [("A", build(inner, pins))])
+        if operator == "xor":
+            return emit(kind("xor2"), [("A", build(tree[1], pins)), ("B", build(tree[2], pins))])
+        return emit(kind("inv"), [("A", build(("not", tree), pins))])
+
+    def copy_layout_gate(gate, inputs):
+        """A copy of a layout gate on the given nets, in spare kinds."""
+        nonlocal gates
+        master = layout.masters[gate]
+        output_pin = next(iter(layout.outputs[gate]))
+        base_kind = re.sub(r"_\d+$", "", master)
+        if not spare_kinds or master in spare_kinds or base_kind in spare_by_base:
+            kind = master if not spare_kinds or master in spare_kinds else spare_by_base[base_kind]
+            return emit(kind, sorted(inputs.items()))
+        before = gates
+        result = build(binary(parse_function(functions[master][output_pin])), inputs)
+        compositions[(master, gates - before)] += 1
+        return result
+
+    def copy_gate(name, master, pin):
+        """The new netlist's gate, in its own kind or in spare kinds."""
+        nonlocal gates
+        copy = {}
+        copies.setdefault(name, []).append(copy)
+        inputs = sorted(new.inputs.get(name, {}).items())
+        if not spare_kinds or master in spare_kinds or re.sub(r"_\d+$", "", master) in spare_by_base:
+            kind = master if not spare_kinds or master in spare_kinds else spare_by_base[re.sub(r"_\d+$", "", master)]
+            cell = f"eco_cell_{gates}"
+            gates += 1
+            lines.append(("cell", cell, kind, owner))
+            for input_pin, input_net in inputs:
+                lines.append(("connect", cell, input_pin, source(input_net)))
+            for output_pin in sorted(new.outputs[name]):
+                copy[output_pin] = new_net(f"eco_net_{len(new_nets)}")
+                lines.append(("connect", cell, output_pin, copy[output_pin]))
+            return copy
+        if len(new.outputs[name]) != 1:
+            raise Unreadable(f"{name} ({master}) has more than one output and no spare kind")
+        output_pin = next(iter(new.outputs[name]))
+        pins = {input_pin: source(input_net) for input_pin, input_net in inputs}
+        before = gates
+        copy[output_pin] = build(binary(parse_function(functions[master][output_pin])), pins)
+        compositions[(master, gates - before)] += 1
+        return copy
+
     def source(net):
         """A net that carries the new netlist's net and takes one more load."""
         nonlocal gates
@@ -268,17 +441,7 @@ def plan(old, new, layout, listed, functions, max_fanout):
                     result = copy[pin]
                     break
             if result is None:
-                copy = {}
-                cell = f"eco_cell_{gates}"
-                gates += 1
-                copies.setdefault(name, []).append(copy)
-                lines.append(("cell", cell, new.masters[name], owner))
-                for input_pin, input_net in sorted(new.inputs.get(name, {}).items()):
-                    lines.append(("connect", cell, input_pin, source(input_net)))
-                for output_pin in sorted(new.outputs[name]):
-                    copy[output_pin] = new_net(f"eco_net_{len(new_nets)}")
-                    lines.append(("connect", cell, output_pin, copy[output_pin]))
-                result = copy[pin]
+                result = copy_gate(name, new.masters[name], pin)[pin]
         if not room(result):
             raise Unreadable(f"net {result} is at the fanout limit of {max_fanout} and cannot take {net}")
         loads[result] += 1
@@ -306,8 +469,186 @@ def plan(old, new, layout, listed, functions, max_fanout):
         if name == "port":
             raise Unreadable(f"output port {pin} changed, which the ECO does not rebuild")
         lines.append(("connect" if name in added_registers else "rewire", name, pin, source(net)))
+
+    # Splices: every load of the register's output in the layout moves to the
+    # net of the new netlist's gate that reads the register and a new one.
+    def behind_buffers(net):
+        driver = new.driver.get(net)
+        while driver and driver[0] != "port" and BUFFER.match(new.masters[driver[0]]):
+            driver = new.driver.get(new.inputs[driver[0]]["A"])
+        return driver
+
+    layout_readers = collections.defaultdict(list)
+    for reader, pins in layout.inputs.items():
+        for reader_pin, net in pins.items():
+            layout_readers[net].append((reader, reader_pin))
+    overrides = {}
+    moved_pins = {}
+    own_rewired = {}
+    splice_of = {}
+    spliced = []
+    for pattern in splices:
+        wanted = re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
+        matches = sorted(name for rtl, name in registers.items() if wanted.match(rtl))
+        if not matches:
+            raise Unreadable(f"the spliced register {pattern} matches no register of the new netlist")
+        for name in matches:
+            owner = name
+            if name not in layout.outputs:
+                raise Unreadable(f"the spliced register {name} is not in the layout")
+            held = layout.outputs[name]["Q"]
+
+            # The register's own next state reads its output as it is: the
+            # pins of its own cone on the output or on its buffered copies
+            # are joined to the output itself, which keeps no other load.
+            copies_of_held = {held}
+            grown = True
+            while grown:
+                grown = False
+                for net in list(copies_of_held):
+                    for reader, reader_pin in layout_readers.get(net, ()):
+                        if BUFFER.match(layout.masters[reader]) or DELAY.match(layout.masters[reader]):
+                            for output in layout.outputs.get(reader, {}).values():
+                                if output not in copies_of_held:
+                                    copies_of_held.add(output)
+                                    grown = True
+            own_pins = set()
+            own_gates = set()
+            pending = [layout.inputs[name]["D"]]
+            seen = set()
+            while pending:
+                net = pending.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                driver = layout.driver.get(net)
+                if driver is None or driver[0] == "port" or layout.is_leaf(driver[0]):
+                    continue
+                own_gates.add(driver[0])
+                for input_pin, input_net in layout.inputs.get(driver[0], {}).items():
+                    if input_net in copies_of_held:
+                        own_pins.add((driver[0], input_pin))
+                    else:
+                        pending.append(input_net)
+
+            # The chains read the output as it is too.
+            def chain_only(load, load_pin):
+                if load_pin == "SCD":
+                    return True
+                master = layout.masters[load]
+                if not (BUFFER.match(master) or DELAY.match(master)):
+                    return False
+                readers_of = [reader for output in layout.outputs.get(load, {}).values()
+                              for reader in layout_readers.get(output, ())]
+                return bool(readers_of) and all(chain_only(*reader) for reader in readers_of)
+
+            readers = []
+            pending = [new.outputs[name]["Q"]]
+            while pending:
+                net = pending.pop()
+                for reader, pins in new.inputs.items():
+                    for reader_pin, reader_net in pins.items():
+                        if reader_net != net:
+                            continue
+                        if BUFFER.match(new.masters[reader]):
+                            pending.append(new.outputs[reader]["X"])
+                            continue
+                        others = [behind_buffers(other) for other_pin, other in pins.items() if other_pin != reader_pin]
+                        if any(driver and driver[0] in added_registers for driver in others):
+                            readers.append(reader)
+            readers = sorted(set(readers))
+            if len(readers) != 1:
+                raise Unreadable(f"the new netlist reads {name} with a new register in {len(readers)} gates, not one")
+            reader = readers[0]
+            target = next(iter(new.outputs[reader].values()))
+            moved = [(load, load_pin) for load, load_pin in layout_readers.get(held, ())
+                     if (load, load_pin) not in own_pins and not chain_only(load, load_pin)]
+            loads[held] -= len(moved)
+            replacement = source(target)
+            for load, load_pin in moved:
+                lines.append(("rewire", load, load_pin, replacement))
+
+            # A gate of the register's own cone that other logic reads too is
+            # copied onto the new net for that logic.
+            for gate in sorted({gate for gate, _ in own_pins}):
+                outputs = layout.outputs.get(gate, {})
+                if len(outputs) != 1:
+                    raise Unreadable(f"{gate} of the splice of {name} has {len(outputs)} outputs")
+                output = next(iter(outputs.values()))
+                outside = [(reader, reader_pin) for reader, reader_pin in layout_readers.get(output, ())
+                           if reader not in own_gates and not (reader == name and reader_pin == "D")
+                           and not chain_only(reader, reader_pin)]
+                if not outside:
+                    continue
+                inputs = {pin: (replacement if net in copies_of_held else net)
+                          for pin, net in layout.inputs[gate].items()}
+                for net in inputs.values():
+                    if not room(net):
+                        raise Unreadable(f"net {net} is full for the copy of {gate}")
+                    loads[net] += 1
+                copied = copy_layout_gate(gate, inputs)
+                for reader, reader_pin in outside:
+                    lines.append(("rewire", reader, reader_pin, copied))
+                    moved_pins[(reader, reader_pin)] = ("copy", gate)
+                loads[copied] += len(outside)
+            for load, load_pin in sorted(own_pins):
+                if layout.inputs[load][load_pin] != held:
+                    lines.append(("rewire", load, load_pin, held))
+                    loads[held] += 1
+                    own_rewired[(load, load_pin)] = held
+            loads[replacement] += len(moved) - 1
+            if loads[replacement] > max_fanout:
+                raise Unreadable(f"the splice of {name} puts {loads[replacement]} loads on one net")
+            overrides[f"splice {held}"] = new.value(target, functions)
+            for net in copies_of_held:
+                splice_of[net] = f"splice {held}"
+            for load, load_pin in moved:
+                moved_pins[(load, load_pin)] = f"splice {held}"
+            spliced.append(name)
+
+    # the end check: with the splices applied, every other end of the layout
+    # computes what the new netlist computes there
+    mismatched = []
+    if check_ends:
+        planned = {end for end, _ in changed}
+        applied = Netlist.__new__(Netlist)
+        applied.__dict__.update(layout.__dict__)
+        applied.inputs = {name: dict(pins) for name, pins in layout.inputs.items()}
+        copies_made = {}
+        for (load, load_pin), net in list(moved_pins.items()) + list(own_rewired.items()):
+            if isinstance(net, tuple):
+                gate = net[1]
+                copy = f"copy {gate}"
+                copies_made[copy] = gate
+                applied.inputs[load][load_pin] = copy
+            else:
+                applied.inputs[load][load_pin] = net
+        applied.values = dict(overrides)
+        for copy, gate in copies_made.items():
+            scope = {}
+            for pin, net in layout.inputs[gate].items():
+                scope[pin] = applied.value(splice_of.get(net, net), functions)
+            output_pin = next(iter(layout.outputs[gate]))
+            applied.values[copy] = eval(functions[layout.masters[gate]][output_pin], {"__builtins__": {}}, scope) & MASK
+        compared = 0
+        for end, net in layout.ends():
+            name, pin = end
+            if end in planned or end not in new_ends or (name != "port" and pin in ("CLK", "RESET_B", "GATE")):
+                continue
+            # the scan outputs, which synthesis ties low and the layout's chains drive
+            if name == "port" and pin.startswith("scan_out"):
+                continue
+            if name != "port" and name in added_registers:
+                continue
+            compared += 1
+            if applied.value(net, functions) != new.value(new_ends[end], functions):
+                mismatched.append(f"{name}/{pin}")
+        if mismatched:
+            raise Unreadable(f"{len(mismatched)} of {compared} ends differ from the new netlist once planned: "
+                             f"{mismatched[:8]}")
     summary = {"changed": [f"{name}/{pin}" for (name, pin), _ in changed if name not in added_registers],
-               "registers": added_registers, "copied": gates, "nets": len(new_nets)}
+               "registers": added_registers, "copied": gates, "nets": len(new_nets), "spliced": spliced,
+               "compositions": dict(compositions)}
     return lines, summary
 
 
@@ -319,15 +660,28 @@ def main():
     parser.add_argument("--registers", required=True, help="the changed registers, one RTL name or pattern a line")
     parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their functions")
     parser.add_argument("--max-fanout", type=int, default=8, help="the cells' fanout limit")
+    parser.add_argument("--spare-kinds", default="", help="the spare cells' masters, space-separated")
+    parser.add_argument("--check-ends", action="store_true", help="check every other end against the new netlist")
+    parser.add_argument("--taken", help="an earlier ECO's record, whose 'used' lines name the spares it took")
     parser.add_argument("--out", required=True, help="the plan, one change a line")
     args = parser.parse_args()
     try:
         old, new, layout = Netlist(args.old), Netlist(args.new), Netlist(args.layout)
+        if args.taken:
+            with open(args.taken) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if fields and fields[0] == "used":
+                        if fields[1] not in layout.masters:
+                            raise Unreadable(f"the taken spare {fields[1]} is not in the layout")
+                        layout.aliases[fields[1]] = fields[2]
         with open(args.registers) as handle:
             listed = [line.split("#")[0].strip() for line in handle]
+        splices = [line.split()[1] for line in listed if line.startswith("splice ")]
+        listed = [line for line in listed if line and not line.startswith("splice ")]
         functions = read_functions(args.liberty)
-        lines, summary = plan(old, new, layout, [pattern for pattern in listed if pattern], functions,
-                              args.max_fanout)
+        lines, summary = plan(old, new, layout, listed, functions, args.max_fanout, splices,
+                              args.spare_kinds.split(), args.check_ends)
     except (Unreadable, KeyError) as error:
         print(f"eco cones: {error}")
         return 1
@@ -343,6 +697,10 @@ def main():
         print(f"changed {end}")
     for name in summary["registers"]:
         print(f"new {name}")
+    for name in summary["spliced"]:
+        print(f"spliced {name}")
+    for (master, count), times in sorted(summary["compositions"].items()):
+        print(f"composed {master} of {count} spare cells, {times} times")
     return 0
 
 

@@ -15,6 +15,17 @@ set sram_bar_pitch 11.24
 set sram_bar_pairs 32
 set sram_bar_offsets {4.26 428.97}
 
+# spare cells
+# A cluster of two rows: two scan flip-flops of the design's reset style and
+# twelve gates of ten kinds (Spare cells in the floorplan document).
+set spare_rows {
+    {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
+    {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
+     sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2}
+}
+set spare_grid {3 4}
+set spare_edge_inset 30.0
+
 # placement
 set signal_layers Metal1-Metal5
 set place_density 0.68

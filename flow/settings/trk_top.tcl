@@ -50,6 +50,35 @@ set tm2_pitch 50.0
 set tm2_wide_spacing 5.0
 set tap_length 20.0
 
+# spare cells
+# A cluster of two rows: two scan flip-flops of the design's reset style and
+# twelve gates of ten kinds (Spare cells in the floorplan document).
+set spare_rows {
+    {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
+    {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
+     sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2}
+}
+# The clusters beside the sample input hold more exclusive-ors, since a
+# change to the sample path (a sign, a conjugate, a swap of I and Q) is
+# made of them: four XOR2 and two XNOR2 in place of an AOI, an OAI and a
+# NAND2 and NOR2 pair.
+set spare_rows_samples {
+    {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
+    {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_xor2_1 sg13g2_xor2_1
+     sg13g2_xor2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_2}
+}
+# two along the band and a 3 x 4 grid over the east block, and more where
+# changes land: two pairs at the register decoder and the interrupt
+# registers, at these shares of the east block's height above the AXI pins,
+# a pair at the band's east end beside the sample input, a pair beside the
+# E1 pins, and one at the band's west end. The band's routes bind: with
+# twelve clusters in it the global route overflowed by 133 tracks, with
+# eight by 27 and 72 tracks in two placements, and with six by 55.
+set spare_band_points 2
+set spare_grid {3 4}
+set spare_decoder_shares {0.3 0.55}
+set spare_edge_inset 40.0
+
 # placement
 set signal_layers Metal1-TopMetal1
 set place_density 0.50

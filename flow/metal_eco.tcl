@@ -1,0 +1,343 @@
+source flow/common.tcl
+source flow/settings/$level.tcl
+source flow/scenes.tcl
+set clock_tree_built 1
+open_scenes start eco
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# every cell of the start, fill included, to show below that the base layers
+# stand as they were
+set start [dict create]
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# the plan of scripts/eco_cones.py, in the spares' kinds
+set plan [open $::env(PLAN)]
+set planned [dict create]
+set pins [dict create]
+set rewires {}
+set flops [dict create]
+set new_nets {}
+foreach line [split [read $plan] \n] {
+    if {$line eq ""} continue
+    set fields [lassign [split $line \t] kind]
+    switch $kind {
+        net { lappend new_nets [lindex $fields 0] }
+        cell { dict set planned [lindex $fields 0] [lindex $fields 1] }
+        connect { dict lappend pins [lindex $fields 0] [lrange $fields 1 2] }
+        rewire { lappend rewires $fields }
+        flop { dict set flops [lindex $fields 0] [lrange $fields 1 end] }
+        default { error "metal eco: unparsed plan line: $line" }
+    }
+}
+close $plan
+foreach name $new_nets { odb::dbNet_create $block $name }
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# free spares
+# A spare is free while its inputs hang on its cluster's ties and its output
+# is open; a flip-flop's output is the chain alone.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"}
+}
+set free [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_[0-9]+_} [$inst getName]]} continue
+    set master [$inst getMaster]
+    set open 1
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ni {CLK RESET_B SCE SCD} && ![tied_low $iterm]} { set open 0 }
+        if {[$iterm isOutputSignal] && ![$master isSequential] && [$iterm getNet] ne "NULL"} { set open 0 }
+    }
+    if {$open} { dict lappend free [$master getName] $inst }
+}
+
+# places
+# A planned cell aims at the mean place of the layout's cells on its nets,
+# and else at that of its planned neighbours.
+proc net_members {name} {
+    global block pins rewires
+    set members {}
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] { lappend members [list layout [$iterm getInst]] }
+    }
+    dict for {cell connections} $pins {
+        foreach connection $connections {
+            if {[lindex $connection 1] eq $name} { lappend members [list planned $cell] }
+        }
+    }
+    foreach rewire $rewires {
+        if {[lindex $rewire 2] eq $name} { lappend members [list layout [$block findInst [lindex $rewire 0]]] }
+    }
+    return $members
+}
+proc aim {places} {
+    global planned pins
+    for {set pass 0} {$pass < 6} {incr pass} {
+        dict for {cell master} $planned {
+            if {[dict exists $places $cell]} continue
+            set xs {}
+            set ys {}
+            foreach connection [dict get $pins $cell] {
+                foreach member [net_members [lindex $connection 1]] {
+                    lassign $member kind other
+                    if {$kind eq "planned"} {
+                        if {$other eq $cell || ![dict exists $places $other]} continue
+                        lassign [dict get $places $other] x y
+                    } else {
+                        lassign [centre $other] x y
+                    }
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {[llength $xs]} {
+                dict set places $cell [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+            }
+        }
+    }
+    return $places
+}
+
+# the clock root and reset root of a flip-flop, through the tree's buffers
+proc root_net {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [$net getName]
+}
+proc domain {inst} {
+    list [root_net [[$inst findITerm CLK] getNet]] [root_net [[$inst findITerm RESET_B] getNet]]
+}
+proc take_nearest {master x y {want ""}} {
+    global free
+    set best ""
+    set best_distance 0
+    foreach spare [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
+        if {$want ne "" && [domain $spare] ne $want} continue
+        lassign [centre $spare] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $spare
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" && [string match sg13g2_sdfrbp_* $master]} {
+        return [take_nearest sg13g2_sdfrbpq_1 $x $y $want]
+    }
+    if {$best eq ""} { error "metal eco: no free spare $master left" }
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+    return [list $best $best_distance]
+}
+
+# New registers take spare flip-flops of their clock and reset first, and the
+# gates then take the spares nearest to their aim among those left.
+set taken [dict create]
+set places [aim [dict create]]
+dict for {name siblings} $flops {
+    if {![dict exists $places $name]} { error "metal eco: no aim for $name" }
+    lassign [dict get $places $name] x y
+    set want [domain [$block findInst [lindex $siblings 0]]]
+    dict set taken $name [take_nearest [dict get $planned $name] $x $y $want]
+}
+set flop_places [dict create]
+dict for {name choice} $taken { dict set flop_places $name [centre [lindex $choice 0]] }
+set places [aim $flop_places]
+dict for {cell master} $planned {
+    if {[dict exists $taken $cell]} continue
+    if {![dict exists $places $cell]} { error "metal eco: no aim for $cell" }
+    lassign [dict get $places $cell] x y
+    dict set taken $cell [take_nearest $master $x $y]
+}
+
+# wiring
+# A taken spare leaves its ties. A new register's output is the spare's
+# chain net, which its new loads join.
+set touched [dict create]
+proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
+}
+set net_of [dict create]
+dict for {cell choice} $taken {
+    set spare [lindex $choice 0]
+    if {[$spare isDoNotTouch]} { $spare setDoNotTouch 0 }
+    if {[[$spare getMaster] isSequential]} {
+        foreach connection [dict get $pins $cell] {
+            lassign $connection pin net
+            if {$pin eq "Q"} { dict set net_of $net [[$spare findITerm Q] getNet] }
+        }
+    }
+}
+proc resolve {name} {
+    if {[dict exists $::net_of $name]} { return [dict get $::net_of $name] }
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "metal eco: no net $name" }
+    return $net
+}
+proc reconnect {iterm net} {
+    set old [$iterm getNet]
+    touch $old
+    if {$old ne "NULL"} {
+        set held [$old isDoNotTouch]
+        if {$held} { $old setDoNotTouch 0 }
+        $iterm disconnect
+        if {$held} { $old setDoNotTouch 1 }
+    }
+    set held [$net isDoNotTouch]
+    if {$held} { $net setDoNotTouch 0 }
+    $iterm connect $net
+    if {$held} { $net setDoNotTouch 1 }
+    touch $net
+}
+dict for {cell choice} $taken {
+    set spare [lindex $choice 0]
+    foreach connection [dict get $pins $cell] {
+        lassign $connection pin name
+        if {[[$spare getMaster] isSequential] && $pin eq "Q"} continue
+        reconnect [$spare findITerm $pin] [resolve $name]
+    }
+}
+foreach rewire $rewires {
+    lassign $rewire name pin net
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "metal eco: no cell $name to rewire" }
+    reconnect [$inst findITerm $pin] [resolve $net]
+}
+foreach name $new_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+
+# Gates that nothing reads any more stay in place with their inputs tied to
+# the nearest tie that has room, a level at a time. Their outputs keep their
+# nets.
+proc loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr count }
+    }
+    expr {$count + [llength [$net getBTerms]]}
+}
+proc nearest_tie {x y} {
+    global block
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_tielo" || ![string match spare_* [$inst getName]]} continue
+        set net [[$inst findITerm L_LO] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+        lassign [centre $inst] tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "metal eco: no tie with room left" }
+    return $best
+}
+set tied {}
+set sweep 1
+while {$sweep} {
+    set sweep 0
+    set drivers [dict create]
+    dict for {name net} $touched {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+    }
+    foreach inst [dict values $drivers] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$master isSequential]} continue
+        if {[regexp {^sg13g2_(tie|antenna|fill|decap|s?lgcp|dl(?!ygate))} [$master getName]]} continue
+        if {[string match spare_* [$inst getName]] || [$inst getName] in $tied} continue
+        set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {![llength $outputs]} continue
+        set read 0
+        foreach iterm $outputs {
+            if {[$iterm getNet] ne "NULL" && [loads [$iterm getNet]] > 0} { set read 1 }
+        }
+        if {$read} continue
+        lassign [centre $inst] x y
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            reconnect $iterm [nearest_tie $x $y]
+        }
+        lappend tied [$inst getName]
+        set sweep 1
+    }
+}
+
+# the base stands as it was: no cell added, removed, moved or resized
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $start $name] || [dict get $start $name] ne $now} { lappend changed $name }
+}
+if {[llength $changed] || [llength [$block getInsts]] != [dict size $start]} {
+    error "metal eco: cells changed in the base: [lrange $changed 0 4]"
+}
+puts "metal eco: [dict size $taken] spares taken, [llength $tied] gates tied off, [dict size $touched] nets touched"
+
+# routing of the touched nets alone
+# Antennas are mended by the router and by metal bridges, never by diodes,
+# which would add cells.
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+lassign [split [route_layers] -] bottom top
+set route_options [list -output_drc $stage/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+set antennas [check_antennas -report_file $stage/antenna.rpt]
+for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
+    repair_antennas -jumper_only
+    detailed_route {*}$route_options
+    set antennas [check_antennas -report_file $stage/antenna.rpt]
+}
+set markers [count_markers $stage/drc.rpt]
+if {[llength [$block getInsts]] != [dict size $start]} { error "metal eco: the router added cells" }
+if {$markers > 0 || $antennas > 0} {
+    write_db $stage/$level.unfinished.odb
+    error "metal eco: routing left $markers markers and $antennas antenna violations"
+}
+
+save_stage eco
+
+set report [open $stage/eco.rpt w]
+puts $report "cells_added 0"
+puts $report "cells_removed 0"
+puts $report "nets_rerouted [dict size $touched]"
+dict for {cell choice} $taken {
+    lassign $choice spare distance
+    puts $report [format "used %s %s %s %.1f" [$spare getName] $cell [[$spare getMaster] getName] [expr {double($distance) / $dbu}]]
+}
+foreach name $tied { puts $report "tied $name" }
+foreach name [lsort [dict keys $touched]] { puts $report "rerouted $name" }
+close $report
+
+extract_scenes
+report_scenes $stage/scenes.rpt
+report_stage $stage [list eco_spares_taken [dict size $taken] eco_gates_tied [llength $tied] \
+    eco_rerouted_nets [dict size $touched] router_markers $markers antenna_violations $antennas]
