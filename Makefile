@@ -3,6 +3,7 @@ include flow/flow.mk
 include flow/scan_views.mk
 include flow/revision_b.mk
 include flow/revision_c.mk
+include flow/masks.mk
 include tests/tracking/tracking.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
@@ -57,6 +58,7 @@ lanes:
 
 test-scripts:
 	python3 -m unittest -q tests/scan/test_check_chains.py scripts/test_power_checks.py
+	$(MAKE) --no-print-directory test-masks
 
 check:
 	bash scripts/check.sh
@@ -120,6 +122,12 @@ equivalence-revision-c: revision-c
 own-checks-revision-c: revision-c
 	$(revision_c_make) $(OWN_CHECKS_REVISION_C)
 	$(MAKE) --no-print-directory masks-revision-c
+
+# Every layer below Metal1 of revision C must be revision B's; the report
+# lists the mask layers that differ.
+masks-revision-c: revision-c
+	$(MAKE) --no-print-directory check-masks EARLIER=$(BUILD)/revision_b/trk_top/final/trk_top.gds \
+		LATER=$(BUILD)/revision_c/trk_top/final/trk_top.gds REPORT=$(BUILD)/revision_c/masks/masks.rpt
 
 # SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv.
 # The layouts and views are made first, in a make of their own, because the

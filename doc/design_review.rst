@@ -481,3 +481,93 @@ reported the last row.
        released (Resets), and the bench takes the third ``clk`` edge after
        ``rst_n`` rises, as ``aclk_phase`` shows.
      - ``framing``: reset released while ``smp_valid`` runs.
+
+Review of revision C: spectral inversion per band
+-------------------------------------------------
+
+Revision C adds ``SMP_CFG`` and the conjugation of the Q samples behind the
+pin register. A reviewer who had no part in it was given only the
+specification and the interface description with the RTL change, and worked
+through writes whose effect edge falls one cycle before, in and one cycle
+after the cycle of a sample, writes during a capture, during a replay pass
+and between them, a reset in mid-capture, accesses to 0x018 on revisions B
+and C with full and partial strobes and with ones in the reserved bits,
+``ID`` and the interrupts, scan capture and a memory test with ``SMP_CFG``
+set, and the arithmetic of all sixteen codes through the requantizer. The
+reviewer simulated the top's RTL without the partitions on four phases of the
+sample stream and found no wrong function: every fault was in the
+specification, which now has the fixes. Revision A's answer at 0x018 was not
+in the material and was left unchecked by the reviewer. The writer of
+revision C's bench, who worked from the specification alone, reported RC-5
+to RC-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RC-1
+     - The chain lengths of Configurations (771 and 772 at the top) count no
+       spare, while the revision sections say that the spares are links of
+       the chains in every revision, so revision B's "771 to 778" does not
+       fit either.
+     - medium
+     - Configurations gives each level's chain lengths with the spares, the
+       same for every revision.
+     - ``check-chains-final`` on each revision's layout.
+   * - RC-2
+     - Configurations speaks of two revisions and gives no cell or
+       flip-flop count for revision C.
+     - low
+     - Three revisions, with revision C's counts.
+     - The sign-off command's ``size`` figures.
+   * - RC-3
+     - The revision C paragraph does not say that the ECO record names the
+       spares that hold ``SMP_CFG``, nor that they must be spares of
+       ``clk``'s tree with the core reset.
+     - low
+     - Said, with the floorplan document's Spare cells section for the
+       spares themselves.
+     - The floorplan check with each ECO record; ``equiv`` on the layout.
+   * - RC-4
+     - In scan capture the two bits keep or take their functional next
+       state, so a loaded 1 conjugates the Q buses that the band registers
+       and the snapshot write capture, where revision B's spares load 0.
+       Revision B's patterns do not carry over.
+     - low
+     - Said in the scan paragraph: each revision's test views come from its
+       own netlist and chain file.
+     - The capture check on revision C's layout and STIL.
+   * - RC-5
+     - The framing monitor is named among the consumers of the corrected
+       sample, but it watches ``smp_valid`` alone.
+     - low
+     - Taken out of the list, and said.
+     - ``check-tracking``: revision C equals revision A.
+   * - RC-6
+     - The write edge is taken from "the AXI address and data handshake",
+       ambiguous where the two handshakes differ; a write to 0x018 with a
+       partial strobe, and one with ones in bits 31:2, are not given.
+     - low
+     - Register accesses says that the slave takes both at one edge; a
+       partial strobe answers ``SLVERR`` at 0x018 as elsewhere; ones in bits
+       31:2 leave bits 1:0 alone to take effect.
+     - ``inversion``: partial strobes, ones in bits 31:2.
+   * - RC-7
+     - "Holds the band uncorrected before it and corrected after it" gives
+       only a write that sets a bit.
+     - low
+     - "In one form before it and in the other after it".
+     - ``inversion``: writes during the capture in both directions.
+   * - RC-8
+     - ``trk_smp_in``'s sample outputs mix ``smp_l1_i`` with
+       ``sample_l1_q``.
+     - low
+     - None: the Q pin registers keep their names for the ECO, which pairs
+       registers by name, and the port was renamed instead; the other ports
+       stay as revision B has them.
+     - ``lint``.

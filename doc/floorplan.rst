@@ -178,6 +178,75 @@ on the south and west edges. TopMetal2 lines are 15 um wide at a pitch of
 kit's TM2.bR asks of lines over 5 um wide. They cover 60% of the L, under
 the kit's global density limit of 70%.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later change
+can be made in the metal layers alone. They stand in clusters of two rows,
+fixed before global placement.
+
+==========================  ==========================================================
+cluster                     cells
+==========================  ==========================================================
+general                     two ``sg13g2_sdfrbpq_1``; two each of NAND2, NOR2 and INV;
+                            one each of XOR2, XNOR2, MUX2, A21OI, O21AI and BUF2
+sample input (top only)     two ``sg13g2_sdfrbpq_1``; four XOR2, two XNOR2, two INV,
+                            one each of NAND2, NOR2, MUX2 and BUF2
+ties                        three or four ``sg13g2_tielo`` of the cluster's own
+==========================  ==========================================================
+
+The set follows from what changes take. Revision B's ECO took six flip-flops
+and 49 gates of 13 kinds, most of them AND-OR and NAND trees of the register
+decoder and the interrupt logic. Revision C takes a register pair, an
+exclusive-or on each Q bit of the samples and a few gates of decode. Every
+two-input function is one or two cells of NAND2, NOR2 and INV, a register
+with a load enable is a MUX2 and a flip-flop, and a read multiplexer or a
+decode is made of AOI and OAI cells. A kind that a cluster lacks is composed
+of these (revision C's record lists the compositions). The flip-flop is the
+scan flip-flop with an asynchronous reset that every register of the design
+uses. Changes to the sample path (a sign, a conjugate, a swap of I and Q) are
+made of exclusive-ors, so the clusters beside the sample input trade an AOI,
+an OAI and a NAND2 and NOR2 pair for three more XOR2 and an XNOR2.
+
+The clusters are spread over each level's logic and stand closer together
+where changes land. The partition has a 3 x 4 grid over the lanes between
+its SRAMs and two clusters at its pin edge, where the register file, the dump
+and the band's registers are. The top has a 3 x 4 grid over the east block,
+two clusters along the band and one at its west end, two pairs at the
+register decoder and the interrupt registers (0.3 and 0.55 of the east
+block's height above the AXI pins, where release 2.2 placed the register
+file's decoder and its interrupt registers), a pair at the band's east end,
+where the sample input's pin registers start the broadcast, and a pair
+beside the E1 pins. The band's routes bind the top: with twelve clusters in
+the band the global route overflowed by 133 tracks, with eight by 27 and 72
+tracks in two placements, with six by 55, and with the five of the list 30.
+
+Every input of a spare is tied low through a tie of its own cluster, at most
+eight inputs a tie, and no output of a spare gate is connected. The
+flip-flops are clocked by ``clk``, reset by the reset that most flip-flops on
+``clk`` have, and take ``scan_en``. The tree builder takes each as a sink of
+the leaf beside it, and the scan stitch chains it in placement order like any
+other flip-flop. A change that uses a spare flip-flop therefore keeps the
+clock tree and the chains as they are. In capture a spare flip-flop loads 0.
+The cells are kept from sizing, buffering and removal by every stage
+(``dont_touch``), the flip-flops from the scan stitch on, except in the tree
+builder, which refuses a flip-flop that is so kept. The floorplan check
+counts the clusters by region, and fails a spare that is not fixed or not
+kept, an input that is not tied in its cluster, a gate output that is
+connected, and a flip-flop whose output reaches anything but scan data pins,
+for every spare that no ECO record names. Given revision C's layout with no
+ECO record, it failed on every spare that revision C takes.
+
+===============================  ==================  ==================
+figure (LANES = 3)               partition           top
+===============================  ==================  ==================
+clusters                         14                  23
+spare cells                      252                 410
+spare area                       3,785 um2           6,291 um2
+placed utilization, with spares  59.5%
+placed utilization, without      59.2%
+===============================  ==================  ==================
+
 SRAM read budget
 ----------------
 

@@ -85,8 +85,8 @@ Responses are ``OKAY`` (0) and ``SLVERR`` (2). ``SLVERR`` is returned, and the
 write ignored, for an address outside the map and for a write whose
 ``s_axi_wstrb`` is not all ones. A write to a read-only register is ignored and
 answered ``OKAY``. Reserved bits read as zero and must be written as zero,
-since a later revision may give them a meaning (bit 6 of ``IRQ_ENABLE`` in
-revision B).
+since a later revision may give them a meaning (bit 6 of ``IRQ_ENABLE`` from
+revision B on, ``SMP_CFG`` from revision C on).
 
 =================  ======================
 address            content
@@ -113,7 +113,7 @@ STATUS        0x008  RO             0 capture active; 1 buffer being captured; 2
                                     replay result held
 IRQ_STATUS    0x00C  W1C   0        0 capture done; 1 pass started; 2 pass done (last sample
                                     read); 3 chip command done; 4 command refused; 5 overrun;
-                                    6 sample framing error (revision B, Specification, Sample
+                                    6 sample framing error (from revision B on, Specification, Sample
                                     framing monitor)
 IRQ_ENABLE    0x010  RW    0        as ``IRQ_STATUS``
 SMP_COUNT     0x014  RO    0        samples taken at the pins since reset, modulo 2^32

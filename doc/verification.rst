@@ -998,10 +998,66 @@ the same stimulus runs twice on a fixed timeline, once with bit 6 enabled
 and cleared around every error and once with it never written, and both must
 give the same 16 tracking records. That shows that the interrupt side does
 not act on tracking, but not that the monitor leaves the sample path as
-revision A has it. For that the bench was built once, by hand, on revision
-A's RTL, where the 32 record lines of ``framing`` were the same as revision
-B's. That run is not repeated by any check. No replay pass, memory test or
-scan runs under a misframed stream.
+revision A has it, which the check below does.
+
+``make check-tracking`` checks that the later revisions leave the sample path
+as revision A has it. One testbench (``tests/tracking/tracking_tb.sv``) is built
+in Verilator on the RTL of each revision that ``TRACKING_REVISIONS`` names
+(A, B and C by default) and is run once on each. ``make signoff`` runs it. It has no reference model and reads no register that differs between
+the revisions, so ``ID`` is not read and only bits 5:0 of ``IRQ_STATUS`` are
+kept. All channels track, E1 on one channel in three and L5 on the others,
+so both bands run in each slot of each lane. After each regular stretch of 6
+to 60 samples the stream has one fault, drawn from these kinds:
+
+* a sample one, two or three cycles after the one before,
+* a double sample and a burst of two to six extra samples, after which the
+  stream returns to its phase,
+* one to four missing samples,
+* a sample late by one to three cycles, and
+* 16 to 96 samples at a period of 2, 3, 5 or 6 cycles.
+
+At 48 channels each kind comes 155 to 205 times in a run of 60,463 samples
+(237,810 ``clk`` cycles). Both snapshot buffers are captured under this
+stream, buffer 1 with its first sample inside a stretch of a sample in each
+cycle. Buffer 0 is then replayed in both bands and buffer 1 in L5.
+``dump_ready`` stalls at random and for 400 cycles in each 16,384.
+
+A run writes one line for each record of the dump stream and each change of
+``irq``, with its ``clk`` cycle. It also writes the values read from
+``SNAP_TIME0``, ``SNAP_TIME1``, ``RPL_INTERVAL``, ``SMP_COUNT``, ``STATUS``
+and ``DROPS``, and the phases, chip state and status of each channel after
+all channels are stopped. The check fails unless each later revision gives
+the lines of revision A, cycle numbers included. It also fails on a failed
+build, a run that fails or stops early, a time-out (300 s), a kind of fault
+that never comes, and a run with fewer than three tracking records, one
+snapshot record and four register reads for each channel, or fewer than
+twelve replay results.
+
+=======  ========  ========  ======  =====  ==================
+LANES    tracking  snapshot  replay  lines  revision B
+=======  ========  ========  ======  =====  ==================
+3        182       60        12      505    same as revision A
+2        121       40        12      349    same as revision A
+=======  ========  ========  ======  =====  ==================
+
+Snapshot records are fewer than two for each channel because a lane that
+takes a new sample before a channel's slot comes round skips that channel for
+the sample. At the first sample of buffer 1 only slot 0 of each lane takes
+it, so 12 of the 48 channels make a record of that capture, in both
+revisions.
+
+The test input ``tests/cases/tracking/swallow_double.patch`` makes revision
+B's pin register drop a sample that comes in the cycle after another.
+``make check-tracking-case CASE=swallow_double`` applies it to a copy of
+revision B's sources and runs the check, which must fail. It failed with 501
+of its 520 lines unlike the 505 of revision A, from the second record (cycle
+41,880) on.
+
+The check runs one stream with one seed. It does not reset the design under
+a misframed stream, and does not run the memory test or scan, or use the
+TAP. No record is dropped and no channel overruns in the run. Revision C's
+``SMP_CFG`` is left at its reset value. Verilator simulates two states, so
+an unknown value that the revisions might treat differently is not seen.
 
 Twenty mutants of the monitor and of the changed register bits were written
 after the bench, as patches in ``tests/cases/revision_b``. Eighteen are
@@ -1021,6 +1077,71 @@ below, and stay as survivors of the draw:
   sample without an error comes only at a count of 3, and 3 + 1 is 0 in two
   bits; while not framed, the count is read by nothing until the sample that
   frames it, at which it is cleared.
+
+Revision C
+----------
+
+Revision C's bench is revision B's with the patch of ``eco/revision_c.patch``
+applied, and was written from the specification (Spectral inversion) by
+someone other than the RTL's author. It expects ``ID`` 0x54524B03 and no
+longer counts 0x018 among the addresses that answer ``SLVERR``. The model
+holds ``SMP_CFG`` and complements the Q code of a band whose bit is set
+before the partitions and the capture take the sample, so dumps, snapshots
+and replay results follow the bit. The bench keeps a copy of ``SMP_CFG``
+that each write changes two ``clk`` edges after its handshake, and feeds the
+model each sample with the setting that the specification gives it. Its own
+front end negates the Q level at the pins (``(-(2s+1)-1)/2``), so the
+model's complement is checked apart from it. ``inversion`` runs with
+``conflicts`` (``+test=conflicts,inversion +seed=2``), so the bench keeps
+twelve runs.
+
+``inversion`` runs one stimulus twice in one simulation: first with the Q
+parts inverted at the pins and the bits set, then with plain pins and the
+bits written 0 at the same edges. Both runs are checked against the model,
+and their 72 records (16 tracking, 48 snapshot and 8 replay results) must be
+the same.
+
+=====================================  ==================================================
+case                                   checked
+=====================================  ==================================================
+``SMP_CFG`` reads and writes           0 after reset and after ``rst_n``; 1, 2, 3, 0 and
+                                       a random value read back as bits 1:0; ones in
+                                       bits 31:2 read as 0x3; partial strobes answer
+                                       ``SLVERR`` and change nothing; every other access
+                                       to 0x018 answers ``OKAY``
+``ID``                                 0x54524B03
+tracking, lane 0 of each partition     each band in every slot; the bits flip 01 to 10
+in every slot                          and back with the effect edge at -1, 0, +1 and +2
+                                       edges from a sample's edge, each twice, from both
+                                       ``aclk`` phases
+capture                                both bits flipped together at the same offsets
+                                       during the capture
+replay                                 an E1 and an L5 pass queued back to back, with
+                                       writes between the capture and the passes and
+                                       during them, which must leave them as captured
+=====================================  ==================================================
+
+All twelve runs pass on revision C's RTL with the project's simulator and
+with Verilator (``conflicts,inversion`` 123,830 cycles, 10.7 s in
+Verilator). On revision B's RTL ``inversion`` failed with 116 errors (the
+``ID``, 0x018 answering ``SLVERR``, and every tracking record and replay
+result of the inverted run against the model). Moving the bench's effect edge
+by one edge either way made it fail with 49 errors, so the test holds the
+edge from both sides.
+
+Eighteen mutants of the new logic were written by the RTL's author, as
+patches in ``tests/cases/revision_c``, and all eighteen were caught by
+``conflicts,inversion`` or ``axi`` when run by hand on the final bench. Ten
+stand in revision C's sign-off configuration as faults (the polarity of
+each band, the bands swapped, bit 0's reset value, the decode at 0x01C, 0x018
+left out of the decode, the read-back swapped, a write that ignores the
+strobe rule, the complement ahead of the pin register and the snapshot taking
+the uncorrected sample). Not exercised: the memory test with ``SMP_CFG``
+set, scan of the two new flip-flops by the bench (the capture check covers
+them on the layout), lanes 1 and 2 under ``inversion``, the configuration of
+``LANES`` = 2 under ``inversion``, and seeds other than 2. In the capture
+both bits flip together, so a swap of the bands confined to the capture path
+is seen only through the replay results.
 
 Open points
 -----------

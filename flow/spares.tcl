@@ -163,18 +163,18 @@ if {$level eq "trk_part"} {
         }
     }
     # pairs at the register decoder and the interrupt registers, above the
-    # AXI pins; a pair at the band's east end, where the sample input's
-    # registers start the broadcast, and a pair beside the E1 pins; one at
-    # the band's west end
+    # AXI pins; two pairs at the band's east end, where the sample input's
+    # registers start the broadcast, one in the band's middle and one at its
+    # north edge under the notch; one at the band's west end
     lassign [port_centre s_axi_*] axi_x axi_y
     foreach share $spare_decoder_shares {
         set y [expr {$core_bottom + $share * ($east_top - $core_bottom)}]
         lappend points [list decoder $axi_x $y] [list decoder $axi_x $y]
     }
     set sample_x [expr {$band_end - $spare_edge_inset}]
-    lassign [port_centre smp_l1_*] e1_x e1_y
+    set sample_y [expr {$band_top - $spare_edge_inset / 2}]
     lappend points [list samples $sample_x $band_y] [list samples $sample_x $band_y] \
-        [list samples $e1_x $e1_y] [list samples $e1_x $e1_y]
+        [list samples $sample_x $sample_y] [list samples $sample_x $sample_y]
     lappend points [list band_end [expr {$core_left + $spare_edge_inset}] $band_y]
 }
 
@@ -243,7 +243,7 @@ foreach point $points {
         $tie setLocation $row_end($offset) $cy
         $tie setPlacementStatus FIRM
         incr row_end($offset) [$tie_master getWidth]
-        set net [odb::dbNet_create $block ${name}_tie$t]
+        set net [odb::dbNet_create $block ${name}_low$t]
         [$tie findITerm L_LO] connect $net
         foreach iterm [lrange $inputs [expr {8 * $t}] [expr {8 * $t + 7}]] { $iterm connect $net }
         $net setDoNotTouch 1

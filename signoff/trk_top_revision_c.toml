@@ -39,6 +39,58 @@ max = 0
 figure = "nets_rerouted"
 max = 150
 
+# Mutants of SMP_CFG and of the conjugation that the bench must catch,
+# planted in the patched copy. The whole set is in tests/cases/revision_c.
+[[fault]]
+name = "l1_polarity"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/01_l1_polarity.patch"
+fails = "bench"
+
+[[fault]]
+name = "l5_polarity"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/02_l5_polarity.patch"
+fails = "bench"
+
+[[fault]]
+name = "bands_swapped"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/04_bands_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "l1_reset_one"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/05_l1_reset_one.patch"
+fails = "bench"
+
+[[fault]]
+name = "decode_01c"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/07_decode_01c.patch"
+fails = "bench"
+
+[[fault]]
+name = "known_lost"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/08_known_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "readback_swapped"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/09_readback_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "write_ignores_strobe"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/10_write_ignores_strobe.patch"
+fails = "bench"
+
+[[fault]]
+name = "before_pin_register"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/13_before_pin_register.patch"
+fails = "bench"
+
+[[fault]]
+name = "snapshot_uncorrected"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/18_snapshot_uncorrected.patch"
+fails = "bench"
+
 [vars]
 variant = "lanes3"
 build = "build"

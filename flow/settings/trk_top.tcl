@@ -70,8 +70,10 @@ set spare_rows_samples {
 # two along the band and a 3 x 4 grid over the east block, and more where
 # changes land: two pairs at the register decoder and the interrupt
 # registers, at these shares of the east block's height above the AXI pins,
-# a pair at the band's east end beside the sample input, a pair beside the
-# E1 pins, and one at the band's west end. The band's routes bind: with
+# two pairs at the band's east end beside the sample input, and one at the
+# band's west end. A pair right under the E1 pins took the room beside their
+# input buffers, where the 32-channel top then found no place for an
+# antenna diode (one violation at global route). The band's routes bind: with
 # twelve clusters in it the global route overflowed by 133 tracks, with
 # eight by 27 and 72 tracks in two placements, and with six by 55.
 set spare_band_points 2
