@@ -25,6 +25,14 @@ else
     cp "$source" "$work/in/layout.v"
 fi
 
+# The spare flops that the ECOs of SPARE_RECORDS took are named after the
+# registers they hold: with their spare names the checker paired none of them.
+if [[ -n ${SPARE_RECORDS:-} ]]; then
+    # shellcheck disable=SC2086
+    python3 scripts/rename_spares.py "$work/in/layout.v" "$work/in/renamed.v" $SPARE_RECORDS
+    mv "$work/in/renamed.v" "$work/in/layout.v"
+fi
+
 # scan outputs are compared in neither design
 python3 scripts/remove_ports.py "$work/in/layout.v" "$work/in/netlist.v" --module "$level" scan_out
 
