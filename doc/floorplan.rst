@@ -192,6 +192,8 @@ general                     two ``sg13g2_sdfrbpq_1``; two each of NAND2, NOR2 an
                             one each of XOR2, XNOR2, MUX2, A21OI, O21AI and BUF2
 sample input (top only)     two ``sg13g2_sdfrbpq_1``; four XOR2, two XNOR2, two INV,
                             one each of NAND2, NOR2, MUX2 and BUF2
+register decoder (top       two ``sg13g2_sdfrbpq_1``; three NAND2, three INV, two NOR2,
+only)                       one each of MUX2, A21OI, O21AI and BUF2
 ties                        three or four ``sg13g2_tielo`` of the cluster's own
 ==========================  ==========================================================
 
@@ -206,7 +208,12 @@ of these (revision C's record lists the compositions). The flip-flop is the
 scan flip-flop with an asynchronous reset that every register of the design
 uses. Changes to the sample path (a sign, a conjugate, a swap of I and Q) are
 made of exclusive-ors, so the clusters beside the sample input trade an AOI,
-an OAI and a NAND2 and NOR2 pair for three more XOR2 and an XNOR2.
+an OAI and a NAND2 and NOR2 pair for three more XOR2 and an XNOR2. A
+register's write enable and read multiplexer are AND-OR trees, so the
+clusters at the register decoder trade the exclusive-ors for a NAND2 and an
+INV more. With the general clusters there, revision C's decode of its two
+register bits used up their NAND2 and INV cells and took the rest from the
+band, 500 um away, and missed setup by 0.32 ns in the 32-channel top.
 
 The clusters are spread over each level's logic and stand closer together
 where changes land. The partition has a 3 x 4 grid over the lanes between

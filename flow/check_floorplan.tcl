@@ -265,7 +265,9 @@ if {[info exists ::env(SPARES_USED)]} {
 }
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set compositions [list [lsort [concat {*}$spare_rows]]]
-if {[info exists spare_rows_samples]} { lappend compositions [lsort [concat {*}$spare_rows_samples]] }
+foreach kind {samples decoder} {
+    if {[info exists spare_rows_$kind]} { lappend compositions [lsort [concat {*}[set spare_rows_$kind]]] }
+}
 set clusters [dict create]
 foreach inst $cells {
     if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} continue

@@ -66,9 +66,7 @@ foreach inst [$block getInsts] {
     if {$open} { dict lappend free [$master getName] $inst }
 }
 
-# places
-# A planned cell aims at the mean place of the layout's cells on its nets,
-# and else at that of its planned neighbours.
+# the layout's cells and the planned cells on a net of the plan
 proc net_members {name} {
     global block pins rewires
     set members {}
@@ -86,35 +84,6 @@ proc net_members {name} {
     }
     return $members
 }
-proc aim {places} {
-    global planned pins
-    for {set pass 0} {$pass < 6} {incr pass} {
-        dict for {cell master} $planned {
-            if {[dict exists $places $cell]} continue
-            set xs {}
-            set ys {}
-            foreach connection [dict get $pins $cell] {
-                foreach member [net_members [lindex $connection 1]] {
-                    lassign $member kind other
-                    if {$kind eq "planned"} {
-                        if {$other eq $cell || ![dict exists $places $other]} continue
-                        lassign [dict get $places $other] x y
-                    } else {
-                        lassign [centre $other] x y
-                    }
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
-            if {[llength $xs]} {
-                dict set places $cell [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-            }
-        }
-    }
-    return $places
-}
-
 # the clock root and reset root of a flip-flop, through the tree's buffers
 proc root_net {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -150,24 +119,84 @@ proc take_nearest {master x y {want ""}} {
     return [list $best $best_distance]
 }
 
-# New registers take spare flip-flops of their clock and reset first, and the
-# gates then take the spares nearest to their aim among those left.
+# New registers take spare flip-flops of their clock and reset first, each
+# near the logic of its D pin, which the decode of a register write makes
+# long. The gates then take spares one at a time, each the nearest free one
+# of its kind to the layout cells and the spares already taken on its nets,
+# so that a chain of new gates stays together.
+proc d_aim {cell} {
+    global pins
+    set xs {}
+    set ys {}
+    foreach connection [dict get $pins $cell] {
+        lassign $connection pin net
+        if {$pin ne "D"} continue
+        set frontier [list $net]
+        set seen {}
+        for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach name $frontier {
+                if {$name in $seen} continue
+                lappend seen $name
+                foreach member [net_members $name] {
+                    lassign $member kind other
+                    if {$kind eq "layout"} {
+                        lassign [centre $other] x y
+                        lappend xs $x
+                        lappend ys $y
+                    } elseif {$other ne $cell} {
+                        foreach input [dict get $pins $other] { lappend next [lindex $input 1] }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    if {![llength $xs]} { return "" }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
 set taken [dict create]
-set places [aim [dict create]]
 dict for {name siblings} $flops {
-    if {![dict exists $places $name]} { error "metal eco: no aim for $name" }
-    lassign [dict get $places $name] x y
+    set place [d_aim $name]
+    if {$place eq ""} { error "metal eco: no aim for $name" }
+    lassign $place x y
     set want [domain [$block findInst [lindex $siblings 0]]]
     dict set taken $name [take_nearest [dict get $planned $name] $x $y $want]
 }
-set flop_places [dict create]
-dict for {name choice} $taken { dict set flop_places $name [centre [lindex $choice 0]] }
-set places [aim $flop_places]
-dict for {cell master} $planned {
-    if {[dict exists $taken $cell]} continue
-    if {![dict exists $places $cell]} { error "metal eco: no aim for $cell" }
-    lassign [dict get $places $cell] x y
-    dict set taken $cell [take_nearest $master $x $y]
+proc known_aim {cell} {
+    global pins taken
+    set xs {}
+    set ys {}
+    foreach connection [dict get $pins $cell] {
+        foreach member [net_members [lindex $connection 1]] {
+            lassign $member kind other
+            if {$kind eq "planned"} {
+                if {$other eq $cell || ![dict exists $taken $other]} continue
+                lassign [centre [lindex [dict get $taken $other] 0]] x y
+            } else {
+                lassign [centre $other] x y
+            }
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} { return "" }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+set waiting [lmap cell [dict keys $planned] {expr {[dict exists $taken $cell] ? [continue] : $cell}}]
+while {[llength $waiting]} {
+    set chosen ""
+    foreach cell $waiting {
+        set place [known_aim $cell]
+        if {$place ne ""} {
+            set chosen $cell
+            break
+        }
+    }
+    if {$chosen eq ""} { error "metal eco: no aim for [lindex $waiting 0]" }
+    lassign $place x y
+    dict set taken $chosen [take_nearest [dict get $planned $chosen] $x $y]
+    set waiting [lsearch -all -inline -not -exact $waiting $chosen]
 }
 
 # wiring

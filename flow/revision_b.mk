@@ -38,6 +38,7 @@ CHECK_STAGE := final
 export TOP_DESIGN := $(BUILD)/designs/trk_top.json
 # the spares that the ECO took are checked as its logic, not as spares
 export SPARES_USED := $(BUILD)/trk_top/eco/eco.rpt
+export SPARE_RECORDS := $(SPARES_USED)
 # the ECO's layout is proved through revision B's synthesized netlist
 export SYNTHESIZED_NETLIST := $(BUILD)/trk_top/synth/trk_top.v
 # the ECO's registers are new beside revision A's placement

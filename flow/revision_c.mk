@@ -35,6 +35,7 @@ CHECK_STAGE := final
 export TOP_DESIGN := $(BUILD)/designs/trk_top.json
 export SYNTHESIZED_NETLIST := $(BUILD)/trk_top/synth/trk_top.v
 export SPARES_USED := $(FROZEN_BUILD)/trk_top/eco/eco.rpt $(BUILD)/trk_top/eco/eco.rpt
+export SPARE_RECORDS := $(SPARES_USED)
 # revision B's new cells, already checked there, and the spares taken now
 HOLD_BUFFER_OPTIONS := --eco $(FROZEN_BUILD)/trk_top/eco/eco.rpt
 eco := $(BUILD)/trk_top/eco

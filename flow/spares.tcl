@@ -179,8 +179,8 @@ if {$level eq "trk_part"} {
 }
 
 # clusters
-# Each holds the two rows of spare_rows, or of spare_rows_samples beside the
-# sample input. Every input is tied low through a
+# Each holds the two rows of spare_rows, or of spare_rows_KIND where the
+# level's settings give its kind one. Every input is tied low through a
 # tie cell of its own cluster, eight inputs a tie at most, and no output is
 # connected. The cells are fixed before global placement and are kept from
 # sizing, buffering and removal, the flip-flops from the scan stitch on,
@@ -190,7 +190,8 @@ set cluster 0
 set report {}
 foreach point $points {
     lassign $point kind x y
-    set cluster_rows [expr {$kind eq "samples" && [info exists spare_rows_samples] ? $spare_rows_samples : $spare_rows}]
+    set cluster_rows $spare_rows
+    if {[info exists spare_rows_$kind]} { set cluster_rows [set spare_rows_$kind] }
     set widths {}
     foreach row_cells $cluster_rows {
         set width 0

@@ -302,6 +302,10 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
     for name, pins in layout.inputs.items():
         for net in pins.values():
             loads[net] += 1
+    layout_readers = collections.defaultdict(list)
+    for reader, pins in layout.inputs.items():
+        for reader_pin, net in pins.items():
+            layout_readers[net].append((reader, reader_pin))
 
     lines = []
     owner = None
@@ -325,6 +329,7 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
     for kind in spare_kinds:
         spare_by_base.setdefault(re.sub(r"_\d+$", "", kind), kind)
     compositions = collections.Counter()
+    splits = []
 
     def spare_pins(kind):
         outputs = sorted(functions[kind])
@@ -375,6 +380,24 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
         if operator == "xor":
             return emit(kind("xor2"), [("A", build(tree[1], pins)), ("B", build(tree[2], pins))])
         return emit(kind("inv"), [("A", build(("not", tree), pins))])
+
+    def split(candidates, net):
+        """With spares, a full net of the layout hands one load to a spare
+        buffer, whose output then has room; else the plan fails."""
+        buffers = [kind for kind in spare_kinds if BUFFER.match(kind)]
+        if not candidates or not buffers:
+            raise Unreadable(f"no net of the layout carries {net} with room for one more load")
+        full = candidates[0][1]
+        movable = [(reader, pin) for reader, pin in layout_readers.get(full, ())
+                   if pin not in ("CLK", "RESET_B", "GATE")]
+        if not movable:
+            raise Unreadable(f"net {full} has no load that a buffer can take")
+        reader, pin = movable[-1]
+        output = emit(buffers[0], [("A", full)])
+        lines.append(("rewire", reader, pin, output))
+        layout_readers[full].remove((reader, pin))
+        splits.append(full)
+        return output
 
     def copy_layout_gate(gate, inputs):
         """A copy of a layout gate on the given nets, in spare kinds."""
@@ -434,7 +457,7 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
                     result = candidate
                     break
             if result is None and (name == "port" or new.is_leaf(name)):
-                raise Unreadable(f"no net of the layout carries {net} with room for one more load")
+                result = split(carriers.get(new.value(net, functions), []), net)
         if result is None:
             for copy in copies.get(name, []):
                 if pin in copy and room(copy[pin]):
@@ -478,10 +501,6 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
             driver = new.driver.get(new.inputs[driver[0]]["A"])
         return driver
 
-    layout_readers = collections.defaultdict(list)
-    for reader, pins in layout.inputs.items():
-        for reader_pin, net in pins.items():
-            layout_readers[net].append((reader, reader_pin))
     overrides = {}
     moved_pins = {}
     own_rewired = {}
@@ -591,7 +610,10 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
                     lines.append(("rewire", reader, reader_pin, copied))
                     moved_pins[(reader, reader_pin)] = ("copy", gate)
                 loads[copied] += len(outside)
-            for load, load_pin in sorted(own_pins):
+            # scan data pins on the moved buffers' nets keep the raw output too
+            chain_pins = {(reader, reader_pin) for net in copies_of_held if net != held
+                          for reader, reader_pin in layout_readers.get(net, ()) if reader_pin == "SCD"}
+            for load, load_pin in sorted(own_pins | chain_pins):
                 if layout.inputs[load][load_pin] != held:
                     lines.append(("rewire", load, load_pin, held))
                     loads[held] += 1
@@ -648,7 +670,7 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
                              f"{mismatched[:8]}")
     summary = {"changed": [f"{name}/{pin}" for (name, pin), _ in changed if name not in added_registers],
                "registers": added_registers, "copied": gates, "nets": len(new_nets), "spliced": spliced,
-               "compositions": dict(compositions)}
+               "compositions": dict(compositions), "splits": splits}
     return lines, summary
 
 
@@ -699,6 +721,8 @@ def main():
         print(f"new {name}")
     for name in summary["spliced"]:
         print(f"spliced {name}")
+    for net in summary["splits"]:
+        print(f"split {net}: one of its loads moved behind a spare buffer")
     for (master, count), times in sorted(summary["compositions"].items()):
         print(f"composed {master} of {count} spare cells, {times} times")
     return 0

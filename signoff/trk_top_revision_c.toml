@@ -18,7 +18,7 @@ reason = "revision C is a metal-only ECO on revision B's routed top: it takes sp
 
 # The ECO's targets, set before its first sign-off run: no cell added,
 # removed, moved or resized, and the rerouted nets within a fifth over the
-# plan's count (flow/revision_c.mk, plan.log).
+# 117 of the first complete ECO route (32 channels; 113 at 48).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 140
 
 # Mutants of SMP_CFG and of the conjugation that the bench must catch,
 # planted in the patched copy. The whole set is in tests/cases/revision_c.

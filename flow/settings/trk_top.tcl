@@ -67,15 +67,24 @@ set spare_rows_samples {
     {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_xor2_1 sg13g2_xor2_1
      sg13g2_xor2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_2}
 }
+# The clusters at the register decoder hold more NAND2 and INV in place of
+# the exclusive-ors, since a register's write enable and read multiplexer
+# are AND-OR trees: revision C's decode of two register bits took seven
+# NAND2 and INV pairs, and ran out of them in the decoder's clusters.
+set spare_rows_decoder {
+    {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
+    {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1
+     sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2}
+}
 # two along the band and a 3 x 4 grid over the east block, and more where
 # changes land: two pairs at the register decoder and the interrupt
 # registers, at these shares of the east block's height above the AXI pins,
 # two pairs at the band's east end beside the sample input, and one at the
 # band's west end. A pair right under the E1 pins took the room beside their
 # input buffers, where the 32-channel top then found no place for an
-# antenna diode (one violation at global route). The band's routes bind: with
-# twelve clusters in it the global route overflowed by 133 tracks, with
-# eight by 27 and 72 tracks in two placements, and with six by 55.
+# antenna diode (one violation at global route). The band's routes bind:
+# with ten clusters in it the global route overflowed by 133 tracks, with
+# six to eight by 27 to 72, and with these seven by 7 to 26.
 set spare_band_points 2
 set spare_grid {3 4}
 set spare_decoder_shares {0.3 0.55}

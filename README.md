@@ -38,7 +38,9 @@ ECO in its [record](runs/revision_b.rst)), with setup at the slow corner
 
 In this table, revision B differs from revision A only in the rows marked
 revision B and in the six flip-flops that it adds to the top chains. The IR
-figures were estimated for revision A.
+figures were estimated for revision A. These are release 2.2's figures;
+release 3.0 rebuilt every layout with spare cells and adds revision C, and
+its figures are in the [release record](runs/release.rst).
 
 ## What stays open
 
@@ -46,8 +48,8 @@ The 48-channel outline is open (signoff/pending). Its L is 8.20 mm2 against
 7.0 mm2 and its bounding box 9,644,302 um2 against 8,235,300 um2, because four
 partitions of 1.463 mm2 at 62% utilization sit in two rows under an aspect of
 1.22 and a 15% notch. An L of 7.0 mm2 needs partitions of about 1.16 mm2, as
-in the 32-channel configuration. Revision B keeps that outline, so its 48-channel
-top is open on the same goal.
+in the 32-channel configuration. Revisions B and C keep that outline, so their
+48-channel tops are open on the same goal.
 
 Known weaknesses:
 
@@ -58,27 +60,31 @@ Known weaknesses:
 - At the default seed, 2 of 30 and 1 of 20 mutants survive at the partition and 4 and 1 at the top, at both sizes.
 - The TAP instruction's update edge is checked only inside the TAP's unit bench.
 - One bench case relies on the round robin draining partitions 0 and 2 last.
-- In the 32-channel revision B top every clock leaf near the new logic already drives 8 flops, so the six new flops stand 134 to 612 um from their logic.
-- That revision B leaves tracking as revision A has it under early and double samples rests on one run of its bench on revision A's RTL, made by hand.
 - Two monitor mutants change no output and stay survivors.
+- The tracking check under a misframed stream runs one stream and seed, with no reset, memory test or scan under it.
+- The spare cells were tried on revisions B and C only; the global route of the band moves by tens of tracks between placements with them.
 
 ## Building and testing
 
 `.ci/run` calls `make check`, the test command. It lints the RTL, runs the
 model tests, unit benches and bench, lays out and checks both levels, and
-builds revision B's top with its bench and equivalence proof. Revision B's
-coverage, mutants and other own checks, and the capture check, run in
-`make signoff` only.
+builds the tops of revisions B and C with their benches, equivalence proofs
+and revision C's mask check. Their coverage, mutants and other own checks,
+the capture check and the tracking check run in `make signoff` only.
 
 `make signoff` builds both levels, runs the project's checks on the layouts
-(the capture check among them) and then `signoff` on every level. `make
-handoff` writes the GDS, LEF, Liberty, SPEF, netlist, SDC and scan views
-under `build/`, and dft/ holds the IEEE 1687 ICL and PDL. Either target takes
-`LANES=2` to build the 32-channel configuration under `build/lanes2`.
+(the capture and tracking checks among them) and then `signoff` on every
+level and revision. `make handoff` writes the GDS, LEF, Liberty, SPEF,
+netlist, SDC and scan views under `build/`, and dft/ holds the IEEE 1687 ICL
+and PDL. Either target takes `LANES=2` to build the 32-channel configuration
+under `build/lanes2`.
 
-Revision B of the top is built by `make revision-b` as an ECO on revision A's
-routed top (patch and register list in eco/, rules in flow/revision_b.mk) and
-is signed off by `make signoff`.
+Both levels carry spare cells in their base layers (doc/floorplan.rst, Spare
+cells). Revision B of the top is built by `make revision-b` as an ECO on
+revision A's routed top, and revision C by `make revision-c` as a metal-only
+ECO on revision B's, made of spares (patches and register lists in eco/,
+rules in flow/revision_b.mk and flow/revision_c.mk, records in
+[revision B](runs/revision_b.rst) and [revision C](runs/revision_c.rst)).
 
 ## Tools
 
