@@ -21,6 +21,15 @@ set_thread_count $threads
 set_dont_use -quiet {sg13g2_IOPad* sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlhq_1 sg13g2_dlhr_1
     sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
 
+# A metal-only revision is synthesized with the kinds of the spare cells
+# alone (SYNTH_CELLS), with the flops, ties and clock cells, so that its new
+# logic maps onto the spares as synthesis built it.
+if {[info exists ::env(SYNTH_CELLS)] && $::env(SYNTH_CELLS) ne ""} {
+    set_dont_use -quiet {sg13g2_*}
+    unset_dont_use -quiet [concat $::env(SYNTH_CELLS) {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1
+        sg13g2_tiehi sg13g2_tielo sg13g2_slgcp_1 sg13g2_buf_* sg13g2_inv_*}]
+}
+
 # registers as written, so that sign-off can pair them with the RTL
 set_register_policy keep
 set_keep_registers
