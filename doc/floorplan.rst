@@ -192,8 +192,8 @@ general                     two ``sg13g2_sdfrbpq_1``; two each of NAND2, NOR2 an
                             one each of XOR2, XNOR2, MUX2, A21OI, O21AI and BUF2
 sample input (top only)     two ``sg13g2_sdfrbpq_1``; four XOR2, two XNOR2, two INV,
                             one each of NAND2, NOR2, MUX2 and BUF2
-register decoder (top       two ``sg13g2_sdfrbpq_1``; three NAND2, three INV, two NOR2,
-only)                       one each of MUX2, A21OI, O21AI and BUF2
+register decoder (top       two ``sg13g2_sdfrbpq_1``; four INV, three NAND2, three
+only)                       NOR2, one each of MUX2 and A21OI
 ties                        three or four ``sg13g2_tielo`` of the cluster's own
 ==========================  ==========================================================
 
@@ -209,24 +209,30 @@ scan flip-flop with an asynchronous reset that every register of the design
 uses. Changes to the sample path (a sign, a conjugate, a swap of I and Q) are
 made of exclusive-ors, so the clusters beside the sample input trade an AOI,
 an OAI and a NAND2 and NOR2 pair for three more XOR2 and an XNOR2. A
-register's write enable and read multiplexer are AND-OR trees, so the
-clusters at the register decoder trade the exclusive-ors for a NAND2 and an
-INV more. With the general clusters there, revision C's decode of its two
-register bits used up their NAND2 and INV cells and took the rest from the
-band, 500 um away, and missed setup by 0.32 ns in the 32-channel top.
+register's write enable and read multiplexer are AND-OR trees, which a
+spare change builds of alternating NAND2 and NOR2 with inverters at their
+inputs, so the clusters at the register decoder trade the exclusive-ors, the
+OAI and the buffer for more NAND2, NOR2 and INV. With the general clusters
+there, revision C's decode of its two register bits used up their NAND2 and
+INV cells and took spares up to 600 um apart, and missed setup by several
+nanoseconds.
 
 The clusters are spread over each level's logic and stand closer together
 where changes land. The partition has a 3 x 4 grid over the lanes between
 its SRAMs and two clusters at its pin edge, where the register file, the dump
 and the band's registers are. The top has a 3 x 4 grid over the east block,
-two clusters along the band and one at its west end, two pairs at the
-register decoder and the interrupt registers (0.3 and 0.55 of the east
+two clusters along the band and one at its west end, three pairs at the
+register decoder and the interrupt registers (0.3, 0.45 and 0.6 of the east
 block's height above the AXI pins, where release 2.2 placed the register
-file's decoder and its interrupt registers), a pair at the band's east end,
-where the sample input's pin registers start the broadcast, and a pair
-beside the E1 pins. The band's routes bind the top: with twelve clusters in
-the band the global route overflowed by 133 tracks, with eight by 27 and 72
-tracks in two placements, with six by 55, and with the five of the list 30.
+file's decoder and its interrupt registers), and two pairs at the band's
+east end, where the sample input's pin registers start the broadcast, one in
+the band's middle and one at its north edge. A pair right under the E1 pins
+took the room beside their input buffers, where the 32-channel top then
+found no place for an antenna diode. The band's routes bind the top: with
+ten clusters in the band the global route overflowed by 133 tracks (the flow
+takes more than 50 as a floorplan to mend), with six to eight by 27 to 72
+tracks, and with the seven of the list by 7 to 26 tracks in the placements
+tried, so placement alone moves it by tens of tracks.
 
 Every input of a spare is tied low through a tie of its own cluster, at most
 eight inputs a tie, and no output of a spare gate is connected. The

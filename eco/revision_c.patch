@@ -1,8 +1,16 @@
 diff --git a/design.json b/design.json
-index 98becdc..a525983 100644
+index 98becdc..369b364 100644
 --- a/design.json
 +++ b/design.json
-@@ -76,7 +76,7 @@
+@@ -25,6 +25,7 @@
+     "rtl/trk_rd_merge.sv",
+     "rtl/trk_dump.sv",
+     "rtl/trk_axi.sv",
++    "rtl/trk_regs_revision.sv",
+     "rtl/trk_regs.sv",
+     "rtl/trk_top.sv"
+   ],
+@@ -76,7 +77,7 @@
        "+test=axi +seed=1",
        "+test=conflicts,framing +seed=1",
        "+test=axi +seed=2",
@@ -128,7 +136,7 @@ index f175cee..992978f 100644
          if (capture_count == SNAP_SAMPLES)
            capture_buffer = -1;
 diff --git a/rtl/trk_regs.sv b/rtl/trk_regs.sv
-index 1cf1fcd..7100875 100644
+index 1cf1fcd..c30640f 100644
 --- a/rtl/trk_regs.sv
 +++ b/rtl/trk_regs.sv
 @@ -40,6 +40,8 @@ module trk_regs (
@@ -140,16 +148,17 @@ index 1cf1fcd..7100875 100644
  
    output logic [127:0] key,
    output logic [95:0]  nonce,
-@@ -68,7 +70,7 @@ module trk_regs (
+@@ -68,7 +70,8 @@ module trk_regs (
    input  logic [31:0]  cfg_rdata
  );
  
 -  localparam logic [31:0] ID_VALUE = 32'h54524B02;
-+  localparam logic [31:0] ID_VALUE = 32'h54524B03;
++  // revision B's ID, to which trk_regs_revision adds revision C's bit 0
++  localparam logic [31:0] ID_MAP_VALUE = 32'h54524B02;
  
    localparam logic [5:0] REG_ID           = 6'h00;
    localparam logic [5:0] REG_CAPS         = 6'h01;
-@@ -76,6 +78,7 @@ module trk_regs (
+@@ -76,6 +79,7 @@ module trk_regs (
    localparam logic [5:0] REG_IRQ_STATUS   = 6'h03;
    localparam logic [5:0] REG_IRQ_ENABLE   = 6'h04;
    localparam logic [5:0] REG_SMP_COUNT    = 6'h05;
@@ -157,24 +166,191 @@ index 1cf1fcd..7100875 100644
    localparam logic [5:0] REG_SNAP_CMD     = 6'h08;
    localparam logic [5:0] REG_SNAP_THRESH  = 6'h09;
    localparam logic [5:0] REG_SNAP_TIME0   = 6'h0A;
-@@ -151,7 +154,7 @@ module trk_regs (
+@@ -114,7 +118,6 @@ module trk_regs (
+   logic        caps_read;
+   logic        top_write;
+   logic        known;
+-  logic [31:0] read_value;
+ 
+   logic [6:0]  irq_status;
+   logic [6:0]  irq_enable;
+@@ -146,21 +149,36 @@ module trk_regs (
+   assign part_space = (address[15:12] >= 4'h1) & (address[15:12] <= 4'h4);
+   assign part_index = 2'(address[13:12] - 2'd1);
+   assign offset     = address[7:2];
+-  assign top_write  = open & top_space & host_we & known;
++  assign top_write  = open & top_space & host_we & known_map;
++
++  // Revision C's register and ID bit are added beside revision B's map and
++  // answer, which are kept as nets of their own, so that the metal-only ECO
++  // finds revision B's logic in the layout and builds only the new terms.
++  logic                   known_map;
++  logic [31:0]            read_map;
++  (* keep *) logic [31:0] rdata_next_map;
++  (* keep *) logic        err_next_map;
++  logic [31:0]            rdata_next;
++  logic                   err_next;
++  logic                   smp_cfg_selected;
++  logic                   smp_cfg_write;
+ 
    always_comb begin
-     known = 1'b1;
+-    known = 1'b1;
++    known_map = 1'b1;
      case (offset)
--      REG_ID, REG_CAPS, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_SMP_COUNT,
-+      REG_ID, REG_CAPS, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_SMP_COUNT, REG_SMP_CFG,
+       REG_ID, REG_CAPS, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_SMP_COUNT,
        REG_SNAP_CMD, REG_SNAP_THRESH, REG_SNAP_TIME0, REG_SNAP_TIME1,
        REG_RPL_CMD, REG_RPL_INTERVAL,
        REG_KEY0, REG_KEY1, REG_KEY2, REG_KEY3,
-@@ -173,6 +176,7 @@ module trk_regs (
-       REG_IRQ_STATUS:   read_value = {25'd0, irq_status};
-       REG_IRQ_ENABLE:   read_value = {25'd0, irq_enable};
-       REG_SMP_COUNT:    read_value = smp_count;
-+      REG_SMP_CFG:      read_value = {30'd0, conjugate_l5, conjugate_l1};
-       REG_SNAP_THRESH:  read_value = {29'd0, threshold};
-       REG_SNAP_TIME0:   read_value = snap_time0;
-       REG_SNAP_TIME1:   read_value = snap_time1;
-@@ -286,6 +290,8 @@ module trk_regs (
+       REG_NONCE0, REG_NONCE1, REG_NONCE2, REG_CTR,
+-      REG_CHIP_CMD, REG_CHIP_RADDR, REG_CHIP_RDATA: known = 1'b1;
+-      default: known = 1'b0;
++      REG_CHIP_CMD, REG_CHIP_RADDR, REG_CHIP_RDATA: known_map = 1'b1;
++      default: known_map = 1'b0;
+     endcase
+   end
+ 
++  assign smp_cfg_selected = offset == REG_SMP_CFG;
++  assign known            = known_map | smp_cfg_selected;
++
+   // read data
+   assign status_value = {22'd0, result_held, |part_overrun, chip_running | chip_busy,
+                          pass_queued, pass_active, records_pending, held,
+@@ -168,31 +186,75 @@ module trk_regs (
+ 
+   always_comb begin
+     case (offset)
+-      REG_ID:           read_value = ID_VALUE;
+-      REG_STATUS:       read_value = status_value;
+-      REG_IRQ_STATUS:   read_value = {25'd0, irq_status};
+-      REG_IRQ_ENABLE:   read_value = {25'd0, irq_enable};
+-      REG_SMP_COUNT:    read_value = smp_count;
+-      REG_SNAP_THRESH:  read_value = {29'd0, threshold};
+-      REG_SNAP_TIME0:   read_value = snap_time0;
+-      REG_SNAP_TIME1:   read_value = snap_time1;
+-      REG_RPL_INTERVAL: read_value = {16'd0, rpl_interval};
+-      REG_NONCE0:       read_value = nonce[95:64];
+-      REG_NONCE1:       read_value = nonce[63:32];
+-      REG_NONCE2:       read_value = nonce[31:0];
+-      REG_CTR:          read_value = ctr;
+-      REG_CHIP_RADDR:   read_value = {22'd0, chip_raddr};
+-      REG_CHIP_RDATA:   read_value = chip_rdata;
+-      default:          read_value = '0;
++      REG_ID:           read_map = ID_MAP_VALUE;
++      REG_STATUS:       read_map = status_value;
++      REG_IRQ_STATUS:   read_map = {25'd0, irq_status};
++      REG_IRQ_ENABLE:   read_map = {25'd0, irq_enable};
++      REG_SMP_COUNT:    read_map = smp_count;
++      REG_SNAP_THRESH:  read_map = {29'd0, threshold};
++      REG_SNAP_TIME0:   read_map = snap_time0;
++      REG_SNAP_TIME1:   read_map = snap_time1;
++      REG_RPL_INTERVAL: read_map = {16'd0, rpl_interval};
++      REG_NONCE0:       read_map = nonce[95:64];
++      REG_NONCE1:       read_map = nonce[63:32];
++      REG_NONCE2:       read_map = nonce[31:0];
++      REG_CTR:          read_map = ctr;
++      REG_CHIP_RADDR:   read_map = {22'd0, chip_raddr};
++      REG_CHIP_RDATA:   read_map = chip_rdata;
++      default:          read_map = '0;
+     endcase
+   end
+ 
++
+   // CAPS is read from partition 0 so that it follows the partition's build.
+   // The partitions' answers come merged in the middle band, and only the
+   // partition that was asked answers.
+   assign part_rdata = cfg_rdata;
+   assign caps_value = {12'd0, 4'd4, 1'b0, part_rdata[12:8], 2'b00, 4'd0, part_rdata[3:0]};
+ 
++  // the answer as revision B gives it, then revision C's terms
++  always_comb begin
++    rdata_next_map = host_rdata;
++    err_next_map   = host_err;
++    case (state)
++      DECODE: begin
++        rdata_next_map = '0;
++        err_next_map   = 1'b0;
++        if (top_space && offset == REG_CAPS && !host_we) begin
++          rdata_next_map = '0;
++        end else if (top_space && known_map) begin
++          rdata_next_map = host_we ? 32'd0 : read_map;
++        end else if (!part_space) begin
++          err_next_map = 1'b1;
++        end
++      end
++      CFG_WAIT: begin
++        if (cfg_ack) begin
++          rdata_next_map = caps_read ? caps_value : part_rdata;
++          err_next_map   = ~caps_read & cfg_err;
++        end
++      end
++      default: ;
++    endcase
++  end
++
++  // The terms stand in a module of their own, which synthesis keeps whole,
++  // so that they read revision B's answer as a net.
++  trk_regs_revision u_revision (
++    .rdata_map     (rdata_next_map[1:0]),
++    .err_map       (err_next_map),
++    .open          (open),
++    .top_space     (top_space),
++    .host_we       (host_we),
++    .offset        (offset),
++    .conjugate_l1  (conjugate_l1),
++    .conjugate_l5  (conjugate_l5),
++    .rdata         (rdata_next[1:0]),
++    .err           (err_next),
++    .write         (smp_cfg_write)
++  );
++  assign rdata_next[31:2] = rdata_next_map[31:2];
++
+   // access sequencer
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -204,6 +266,10 @@ module trk_regs (
+       cfg_req    <= '0;
+     end else begin
+       cfg_req <= '0;
++      if (open || (state == CFG_WAIT && cfg_ack)) begin
++        host_rdata <= rdata_next;
++        host_err   <= err_next;
++      end
+       case (state)
+         IDLE: begin
+           if (host_req != host_ack) begin
+@@ -212,8 +278,6 @@ module trk_regs (
+         end
+ 
+         DECODE: begin
+-          host_rdata <= '0;
+-          host_err   <= 1'b0;
+           caps_read  <= 1'b0;
+           if (top_space && offset == REG_CAPS && !host_we) begin
+             state     <= CFG_WAIT;
+@@ -221,21 +285,17 @@ module trk_regs (
+             cfg_req   <= 4'b0001;
+           end else if (top_space && known) begin
+             state      <= (host_we && offset == REG_CHIP_RADDR) ? CHIP_WAIT : RESPOND;
+-            host_rdata <= host_we ? 32'd0 : read_value;
+           end else if (part_space) begin
+             state    <= CFG_WAIT;
+             cfg_req  <= 4'b0001 << part_index;
+           end else begin
+             state    <= RESPOND;
+-            host_err <= 1'b1;
+           end
+         end
+ 
+         CFG_WAIT: begin
+           if (cfg_ack) begin
+-            state      <= RESPOND;
+-            host_rdata <= caps_read ? caps_value : part_rdata;
+-            host_err   <= ~caps_read & cfg_err;
++            state <= RESPOND;
+           end
+         end
+ 
+@@ -286,6 +346,8 @@ module trk_regs (
      if (!rst_n) begin
        threshold     <= 3'd2;
        irq_enable    <= '0;
@@ -183,14 +359,51 @@ index 1cf1fcd..7100875 100644
        key           <= '0;
        nonce         <= '0;
        chip_raddr    <= '0;
-@@ -320,6 +326,7 @@ module trk_regs (
+@@ -317,6 +379,9 @@ module trk_regs (
+         chip_rdata <= chip_rd_data;
+       end
+ 
++      if (smp_cfg_write) begin
++        {conjugate_l5, conjugate_l1} <= host_wdata[1:0];
++      end
        if (top_write) begin
          case (offset)
            REG_IRQ_ENABLE:  irq_enable     <= host_wdata[6:0];
-+          REG_SMP_CFG:     {conjugate_l5, conjugate_l1} <= host_wdata[1:0];
-           REG_SNAP_THRESH: threshold      <= host_wdata[2:0];
-           REG_KEY0:        key[127:96]    <= host_wdata;
-           REG_KEY1:        key[95:64]     <= host_wdata;
+diff --git a/rtl/trk_regs_revision.sv b/rtl/trk_regs_revision.sv
+new file mode 100644
+index 0000000..f1f9c16
+--- /dev/null
++++ b/rtl/trk_regs_revision.sv
+@@ -0,0 +1,29 @@
++(* keep_hierarchy *)
++module trk_regs_revision (
++  input  logic [1:0] rdata_map,
++  input  logic       err_map,
++  input  logic       open,
++  input  logic       top_space,
++  input  logic       host_we,
++  input  logic [5:0] offset,
++  input  logic       conjugate_l1,
++  input  logic       conjugate_l5,
++  output logic [1:0] rdata,
++  output logic       err,
++  output logic       write
++);
++
++  localparam logic [5:0] REG_ID      = 6'h00;
++  localparam logic [5:0] REG_SMP_CFG = 6'h06;
++
++  logic read;
++  logic selected;
++
++  assign read     = open & top_space & ~host_we;
++  assign selected = offset == REG_SMP_CFG;
++  assign rdata[0] = rdata_map[0] | (read & ((selected & conjugate_l1) | (offset == REG_ID)));
++  assign rdata[1] = rdata_map[1] | (read & selected & conjugate_l5);
++  assign err      = err_map & ~(open & top_space & selected);
++  assign write    = open & top_space & host_we & selected;
++
++endmodule
 diff --git a/rtl/trk_smp_in.sv b/rtl/trk_smp_in.sv
 index f9dc50b..a041ac2 100644
 --- a/rtl/trk_smp_in.sv

@@ -73,7 +73,7 @@ floorplan_stage := $(if $(revision_eco),final,place)
 
 define level_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE tools/synth.tcl $$($(1)_files) $($(1)_constraints)
-	$$(call stamp,LANES=$(LANES))
+	$$(call stamp,$(strip LANES=$(LANES) $(SYNTH_CELLS)))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(call synthesize,$(1),constraints/$(1)_func.sdc,$$(@D),$$($(1)_files))

@@ -128,9 +128,13 @@ proc d_aim {cell} {
     global pins
     set xs {}
     set ys {}
+    set own {}
+    foreach connection [dict get $pins $cell] {
+        if {[lindex $connection 0] eq "Q"} { lappend own [lindex $connection 1] }
+    }
     foreach connection [dict get $pins $cell] {
         lassign $connection pin net
-        if {$pin ne "D"} continue
+        if {$pin ni {D Q}} continue
         set frontier [list $net]
         set seen {}
         for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
@@ -138,14 +142,20 @@ proc d_aim {cell} {
             foreach name $frontier {
                 if {$name in $seen} continue
                 lappend seen $name
+                # a net of the layout counts by its driver, not by its
+                # loads, which the write data spreads over the whole die
+                set net [$::block findNet $name]
+                if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+                    lassign [centre [[$net getFirstOutput] getInst]] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
                 foreach member [net_members $name] {
                     lassign $member kind other
-                    if {$kind eq "layout"} {
-                        lassign [centre $other] x y
-                        lappend xs $x
-                        lappend ys $y
-                    } elseif {$other ne $cell} {
-                        foreach input [dict get $pins $other] { lappend next [lindex $input 1] }
+                    if {$kind eq "planned" && $other ne $cell} {
+                        foreach input [dict get $pins $other] {
+                            if {[lindex $input 0] ni {X Y}} { lappend next [lindex $input 1] }
+                        }
                     }
                 }
             }
@@ -162,6 +172,8 @@ dict for {name siblings} $flops {
     lassign $place x y
     set want [domain [$block findInst [lindex $siblings 0]]]
     dict set taken $name [take_nearest [dict get $planned $name] $x $y $want]
+    puts [format "metal eco: %s aims at %.1f %.1f, takes %s" $name [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [[lindex [dict get $taken $name] 0] getName]]
 }
 proc known_aim {cell} {
     global pins taken
@@ -224,6 +236,9 @@ proc resolve {name} {
     return $net
 }
 proc reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    if {$kept} { $inst setDoNotTouch 0 }
     set old [$iterm getNet]
     touch $old
     if {$old ne "NULL"} {
@@ -236,6 +251,7 @@ proc reconnect {iterm net} {
     if {$held} { $net setDoNotTouch 0 }
     $iterm connect $net
     if {$held} { $net setDoNotTouch 1 }
+    if {$kept} { $inst setDoNotTouch 1 }
     touch $net
 }
 dict for {cell choice} $taken {

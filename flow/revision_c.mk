@@ -41,6 +41,8 @@ HOLD_BUFFER_OPTIONS := --eco $(FROZEN_BUILD)/trk_top/eco/eco.rpt
 eco := $(BUILD)/trk_top/eco
 cell_liberty := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 spare_kinds := $(shell echo 'source flow/settings/trk_top.tcl; puts [lsort -unique [concat {*}$$spare_rows]]' | tclsh)
+# synthesis maps revision C onto the spares' kinds, any size of them
+export SYNTH_CELLS := $(sort $(foreach kind,$(filter-out %sdfrbpq_1,$(spare_kinds)),$(patsubst %_1,%_*,$(patsubst %_2,%_*,$(kind)))))
 
 $(eco)/frozen.tsv: $(FROZEN_BUILD)/trk_top/synth/trk_top.v flow/eco_netlist.tcl
 	@mkdir -p $(@D)

@@ -18,6 +18,7 @@ leaves alone must compute the new netlist's bits once the plan is applied.
 """
 import argparse
 import collections
+import functools
 import hashlib
 import re
 import sys
@@ -34,6 +35,24 @@ LAYOUT_PINS = {"CLK", "RESET_B", "SCD", "SCE"}
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+# matches whose ends are this many or fewer are checked exhaustively, and
+# up to WIDE_ENDS on WIDE_WIDTH values that are mostly sparse or dense
+EXACT_ENDS = 20
+WIDE_ENDS = 400
+WIDE_WIDTH = 65536
+WIDE_MASK = (1 << WIDE_WIDTH) - 1
+WIDE_DENSITIES = (8, 16, 32, 48, 64, 128, 192, 208, 224, 240, 248)
+
+
+@functools.lru_cache(maxsize=None)
+def sparse_value(name):
+    """WIDE_WIDTH bits of an end, each set with a density of its position."""
+    draws = random_bytes(f"wide {name}", WIDE_WIDTH)
+    value = 0
+    for position in range(WIDE_WIDTH):
+        if draws[position] < WIDE_DENSITIES[position % len(WIDE_DENSITIES)]:
+            value |= 1 << position
+    return value
 
 
 class Unreadable(Exception):
@@ -150,8 +169,10 @@ def binary(tree):
     if tree[0] == "not":
         return ("not", binary(tree[1]))
     operands = [binary(operand) for operand in tree[1:]]
+    # pairwise, so that a wide gate becomes a balanced tree
     while len(operands) > 2:
-        operands = [(tree[0], operands[0], operands[1])] + operands[2:]
+        paired = [(tree[0], operands[index], operands[index + 1]) for index in range(0, len(operands) - 1, 2)]
+        operands = paired + operands[len(operands) - len(operands) % 2:]
     return (tree[0], *operands)
 
 
@@ -225,6 +246,62 @@ class Netlist:
                     done[current] = eval(functions[master][pin], {"__builtins__": {}}, scope) & MASK
                 except NameError as error:
                     raise Unreadable(f"{name} ({master}): {error}")
+            stack.pop()
+        return done[net]
+
+    def leaf_key(self, net):
+        """The name of the end that drives a net, or None for a gate's net."""
+        driver = self.driver.get(net)
+        if driver is None:
+            return f"undriven {net}"
+        if driver[0] == "port":
+            return f"port {driver[1]}"
+        if self.is_leaf(driver[0]):
+            held = self.aliases.get(driver[0], driver[0])
+            return f"leaf {register_name(held)} {driver[1]}"
+        return None
+
+    def support(self, net, limit):
+        """The ends that a net's logic reads, or None past the limit."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            key = self.leaf_key(current)
+            if key is not None:
+                found.add(key)
+                if len(found) > limit:
+                    return None
+                continue
+            stack.extend(self.inputs.get(self.driver[current][0], {}).values())
+        return found
+
+    def exact(self, net, columns, mask, functions):
+        """The net's truth table over the ends of columns."""
+        done = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in done:
+                stack.pop()
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                done[current] = columns.get(key, 0)
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            inputs = self.inputs.get(name, {})
+            pending = [n for n in inputs.values() if n not in done]
+            if pending:
+                stack.extend(pending)
+                continue
+            scope = {p: done[n] for p, n in inputs.items()}
+            done[current] = eval(functions[self.masters[name]][pin], {"__builtins__": {}}, scope) & mask
             stack.pop()
         return done[net]
 
@@ -329,7 +406,11 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
     for kind in spare_kinds:
         spare_by_base.setdefault(re.sub(r"_\d+$", "", kind), kind)
     compositions = collections.Counter()
+    inverted = {}
+    wide_checked = []
     splits = []
+    refuted = []
+    unchecked = []
 
     def spare_pins(kind):
         outputs = sorted(functions[kind])
@@ -347,7 +428,10 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
         lines.append(("connect", cell, spare_pins(kind), output))
         return output
 
-    def build(tree, pins):
+    def build(tree, pins, negated=False):
+        """The tree, or its complement, in NAND2, NOR2, INV, XOR2, XNOR2,
+        A21OI and O21AI, alternating NAND and NOR so that inverters stand at
+        the inputs alone."""
         base = {"nand2": "sg13g2_nand2", "nor2": "sg13g2_nor2", "inv": "sg13g2_inv", "xor2": "sg13g2_xor2",
                 "xnor2": "sg13g2_xnor2", "a21oi": "sg13g2_a21oi", "o21ai": "sg13g2_o21ai"}
 
@@ -358,28 +442,74 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
 
         operator = tree[0]
         if operator == "pin":
-            return pins[tree[1]]
+            net = pins[tree[1]]
+            if not negated:
+                return net
+            # an input's inverter serves up to four gates of the plan
+            shared = inverted.get(net)
+            if shared and shared[1] < 4:
+                inverted[net] = (shared[0], shared[1] + 1)
+                return shared[0]
+            output = emit(kind("inv"), [("A", net)])
+            inverted[net] = (output, 1)
+            return output
         if operator == "not":
-            inner = tree[1]
-            if inner[0] == "not":
-                return build(inner[1], pins)
-            if inner[0] == "and" and inner[1][0] == "or":
-                inner = ("and", inner[2], inner[1])
-            if inner[0] == "and" and inner[2][0] == "or":
-                return emit(kind("o21ai"), [("A1", build(inner[2][1], pins)), ("A2", build(inner[2][2], pins)),
-                                            ("B1", build(inner[1], pins))])
-            if inner[0] == "or" and inner[1][0] == "and":
-                inner = ("or", inner[2], inner[1])
-            if inner[0] == "or" and inner[2][0] == "and":
-                return emit(kind("a21oi"), [("A1", build(inner[2][1], pins)), ("A2", build(inner[2][2], pins)),
-                                            ("B1", build(inner[1], pins))])
-            single = {"and": "nand2", "or": "nor2", "xor": "xnor2"}
-            if inner[0] in single:
-                return emit(kind(single[inner[0]]), [("A", build(inner[1], pins)), ("B", build(inner[2], pins))])
-            return emit(kind("inv"), [("A", build(inner, pins))])
+            return build(tree[1], pins, not negated)
+        left, right = tree[1], tree[2]
         if operator == "xor":
-            return emit(kind("xor2"), [("A", build(tree[1], pins)), ("B", build(tree[2], pins))])
-        return emit(kind("inv"), [("A", build(("not", tree), pins))])
+            return emit(kind("xnor2" if negated else "xor2"), [("A", build(left, pins)), ("B", build(right, pins))])
+        # the complement of (a & b) | c and of (a | b) & c in one cell
+        if negated and operator == "or" and (left[0] == "and" or right[0] == "and"):
+            product, other = (left, right) if left[0] == "and" else (right, left)
+            return emit(kind("a21oi"), [("A1", build(product[1], pins)), ("A2", build(product[2], pins)),
+                                        ("B1", build(other, pins))])
+        if negated and operator == "and" and (left[0] == "or" or right[0] == "or"):
+            total, other = (left, right) if left[0] == "or" else (right, left)
+            return emit(kind("o21ai"), [("A1", build(total[1], pins)), ("A2", build(total[2], pins)),
+                                        ("B1", build(other, pins))])
+        # not (a & b) = nand (a, b); a & b = nor (not a, not b); and the duals
+        if operator == "and":
+            if negated:
+                return emit(kind("nand2"), [("A", build(left, pins)), ("B", build(right, pins))])
+            return emit(kind("nor2"), [("A", build(left, pins, True)), ("B", build(right, pins, True))])
+        if negated:
+            return emit(kind("nor2"), [("A", build(left, pins)), ("B", build(right, pins))])
+        return emit(kind("nand2"), [("A", build(left, pins, True)), ("B", build(right, pins, True))])
+
+    # A match under random values is checked over every value of its ends
+    # where they are few: a decode matched a read multiplexer's net under all
+    # 4,096 random values, and differed at one address.
+    def same_function(net, candidate):
+        ends_new = new.support(net, WIDE_ENDS)
+        ends_layout = layout.support(candidate, WIDE_ENDS)
+        if ends_new is None or ends_layout is None:
+            unchecked.append(candidate)
+            return True
+        ends = sorted(ends_new | ends_layout)
+        if len(ends) > EXACT_ENDS:
+            # Where the ends are many, the match is tried again on 65,536
+            # values drawn mostly sparse or dense, where a decode comes true:
+            # the 4,096 of the search took a register's changed next state
+            # for its old one, which differ at one address.
+            columns = {end: sparse_value(end) for end in ends}
+            same = (new.exact(net, columns, WIDE_MASK, functions) ==
+                    layout.exact(candidate, columns, WIDE_MASK, functions))
+            (wide_checked if same else refuted).append(candidate)
+            return same
+        size = 1 << len(ends)
+        mask = (1 << size) - 1
+        columns = {}
+        for index, end in enumerate(ends):
+            block = 1 << index
+            pattern = ((1 << block) - 1) << block
+            column = 0
+            for start in range(0, size, 2 * block):
+                column |= pattern << start
+            columns[end] = column & mask
+        same = new.exact(net, columns, mask, functions) == layout.exact(candidate, columns, mask, functions)
+        if not same:
+            refuted.append(candidate)
+        return same
 
     def split(candidates, net):
         """With spares, a full net of the layout hands one load to a spare
@@ -453,7 +583,7 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
             return source(new.inputs[name]["A"])
         else:
             for rank, candidate in carriers.get(new.value(net, functions), []):
-                if room(candidate):
+                if room(candidate) and same_function(net, candidate):
                     result = candidate
                     break
             if result is None and (name == "port" or new.is_leaf(name)):
@@ -497,7 +627,7 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
     # net of the new netlist's gate that reads the register and a new one.
     def behind_buffers(net):
         driver = new.driver.get(net)
-        while driver and driver[0] != "port" and BUFFER.match(new.masters[driver[0]]):
+        while driver and driver[0] != "port" and re.match(r"^sg13g2_(buf|inv)_", new.masters[driver[0]]):
             driver = new.driver.get(new.inputs[driver[0]]["A"])
         return driver
 
@@ -670,7 +800,8 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
                              f"{mismatched[:8]}")
     summary = {"changed": [f"{name}/{pin}" for (name, pin), _ in changed if name not in added_registers],
                "registers": added_registers, "copied": gates, "nets": len(new_nets), "spliced": spliced,
-               "compositions": dict(compositions), "splits": splits}
+               "compositions": dict(compositions), "splits": splits, "refuted": refuted,
+               "unchecked": unchecked, "wide": wide_checked}
     return lines, summary
 
 
@@ -721,6 +852,9 @@ def main():
         print(f"new {name}")
     for name in summary["spliced"]:
         print(f"spliced {name}")
+    print(f"matches refuted: {len(summary['refuted'])}; kept on every value of up to {EXACT_ENDS} ends, "
+          f"on 65,536 values of up to {WIDE_ENDS} ends: {len(summary['wide'])}, "
+          f"on the search's 4,096 values alone (more ends): {len(summary['unchecked'])}")
     for net in summary["splits"]:
         print(f"split {net}: one of its loads moved behind a spare buffer")
     for (master, count), times in sorted(summary["compositions"].items()):

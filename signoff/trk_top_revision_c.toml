@@ -67,8 +67,8 @@ build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/07_dec
 fails = "bench"
 
 [[fault]]
-name = "known_lost"
-build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/08_known_lost.patch"
+name = "error_kept"
+build = "patch -p1 -s -d $build/revision_c/source <tests/cases/revision_c/08_error_kept.patch"
 fails = "bench"
 
 [[fault]]

@@ -67,17 +67,19 @@ set spare_rows_samples {
     {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_xor2_1 sg13g2_xor2_1
      sg13g2_xor2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_2}
 }
-# The clusters at the register decoder hold more NAND2 and INV in place of
+# The clusters at the register decoder hold NAND2, NOR2 and INV in place of
 # the exclusive-ors, since a register's write enable and read multiplexer
-# are AND-OR trees: revision C's decode of two register bits took seven
-# NAND2 and INV pairs, and ran out of them in the decoder's clusters.
+# are AND-OR trees, which a spare change builds of alternating NAND2 and
+# NOR2 with inverters at their inputs: revision C's decode of two register
+# bits took 62 such gates, and with the general clusters there it ran out
+# of them and took spares up to 600 um apart.
 set spare_rows_decoder {
     {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
-    {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1
-     sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2}
+    {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nor2_1
+     sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1}
 }
 # two along the band and a 3 x 4 grid over the east block, and more where
-# changes land: two pairs at the register decoder and the interrupt
+# changes land: three pairs at the register decoder and the interrupt
 # registers, at these shares of the east block's height above the AXI pins,
 # two pairs at the band's east end beside the sample input, and one at the
 # band's west end. A pair right under the E1 pins took the room beside their
@@ -87,7 +89,7 @@ set spare_rows_decoder {
 # six to eight by 27 to 72, and with these seven by 7 to 26.
 set spare_band_points 2
 set spare_grid {3 4}
-set spare_decoder_shares {0.3 0.55}
+set spare_decoder_shares {0.3 0.45 0.6}
 set spare_edge_inset 40.0
 
 # placement
