@@ -194,7 +194,7 @@ sample input (top only)     two ``sg13g2_sdfrbpq_1``; four XOR2, two XNOR2, two 
                             one each of NAND2, NOR2, MUX2 and BUF2
 register decoder (top       two ``sg13g2_sdfrbpq_1``; four INV, three NAND2, three
 only)                       NOR2, one each of MUX2 and A21OI
-ties                        three or four ``sg13g2_tielo`` of the cluster's own
+ties                        three or four ``sg13g2_tielo`` of the cluster's own (eight inputs a tie)
 ==========================  ==========================================================
 
 The set follows from what changes take. Revision B's ECO took six flip-flops
@@ -203,8 +203,9 @@ decoder and the interrupt logic. Revision C takes a register pair, an
 exclusive-or on each Q bit of the samples and a few gates of decode. Every
 two-input function is one or two cells of NAND2, NOR2 and INV, a register
 with a load enable is a MUX2 and a flip-flop, and a read multiplexer or a
-decode is made of AOI and OAI cells. A kind that a cluster lacks is composed
-of these (revision C's record lists the compositions). The flip-flop is the
+decode is made of AOI and OAI cells. A metal-only revision is synthesized
+with these kinds alone, and a kind that the spares lack is composed of them
+(revision C's record). The flip-flop is the
 scan flip-flop with an asynchronous reset that every register of the design
 uses. Changes to the sample path (a sign, a conjugate, a swap of I and Q) are
 made of exclusive-ors, so the clusters beside the sample input trade an AOI,
@@ -212,10 +213,10 @@ an OAI and a NAND2 and NOR2 pair for three more XOR2 and an XNOR2. A
 register's write enable and read multiplexer are AND-OR trees, which a
 spare change builds of alternating NAND2 and NOR2 with inverters at their
 inputs, so the clusters at the register decoder trade the exclusive-ors, the
-OAI and the buffer for more NAND2, NOR2 and INV. With the general clusters
-there, revision C's decode of its two register bits used up their NAND2 and
-INV cells and took spares up to 600 um apart, and missed setup by several
-nanoseconds.
+OAI and the buffer for more NAND2, NOR2 and INV. With two pairs of general
+clusters there, revision C's decode of its two register bits used up their
+NAND2 and INV cells and took spares up to 600 um apart, and missed setup by
+0.3 to 3.9 ns in the rounds of its record.
 
 The clusters are spread over each level's logic and stand closer together
 where changes land. The partition has a 3 x 4 grid over the lanes between
@@ -228,7 +229,9 @@ file's decoder and its interrupt registers), and two pairs at the band's
 east end, where the sample input's pin registers start the broadcast, one in
 the band's middle and one at its north edge. A pair right under the E1 pins
 took the room beside their input buffers, where the 32-channel top then
-found no place for an antenna diode. The band's routes bind the top: with
+found no place for an antenna diode, and an east block cluster in the same
+pocket later did the same, so no cluster comes within 20 um of the first
+free row straight in from any signal pin. The band's routes bind the top: with
 ten clusters in the band the global route overflowed by 133 tracks (the flow
 takes more than 50 as a floorplan to mend), with six to eight by 27 to 72
 tracks, and with the seven of the list by 7 to 26 tracks in the placements
@@ -243,22 +246,31 @@ other flip-flop. A change that uses a spare flip-flop therefore keeps the
 clock tree and the chains as they are. In capture a spare flip-flop loads 0.
 The cells are kept from sizing, buffering and removal by every stage
 (``dont_touch``), the flip-flops from the scan stitch on, except in the tree
-builder, which refuses a flip-flop that is so kept. The floorplan check
+builder, which refuses a flip-flop that is so kept, and where a chain ends
+on a spare flip-flop, whose scan output would otherwise get no port buffer. The floorplan check
 counts the clusters by region, and fails a spare that is not fixed or not
 kept, an input that is not tied in its cluster, a gate output that is
 connected, and a flip-flop whose output reaches anything but scan data pins,
 for every spare that no ECO record names. Given revision C's layout with no
 ECO record, it failed on every spare that revision C takes.
 
-===============================  ==================  ==================
-figure (LANES = 3)               partition           top
-===============================  ==================  ==================
-clusters                         14                  23
-spare cells                      252                 410
-spare area                       3,785 um2           6,291 um2
-placed utilization, with spares  59.5%
-placed utilization, without      59.2%
-===============================  ==================  ==================
+======================================  ==========  ==========  ==========  ==========
+figure                                  partition   top         partition   top
+                                        (48 ch)     (48 ch)     (32 ch)     (32 ch)
+======================================  ==========  ==========  ==========  ==========
+clusters                                14          25          14          25
+spare cells                             252         440         252         440
+spare area (um2)                        3,785       6,657       3,785       6,657
+spare flip-flops                        28          50          28          50
+placed utilization, with spares         59.5%                   59.3%
+placed utilization, without             59.2%                   58.8%
+scan chains (flip-flops, with spares)   2,311 to    784 to      1,690       784 to
+                                        2,312       785                     785
+======================================  ==========  ==========  ==========  ==========
+
+These figures come from the development builds of release 3.0's flow; the
+release record gives those of the release runs. The outlines are those of
+release 2.2 at every level, and the 32-channel L stays at 6.95 mm2.
 
 SRAM read budget
 ----------------

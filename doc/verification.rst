@@ -1130,13 +1130,17 @@ by one edge either way made it fail with 49 errors, so the test holds the
 edge from both sides.
 
 Eighteen mutants of the new logic were written by the RTL's author, as
-patches in ``tests/cases/revision_c``, and all eighteen were caught by
-``conflicts,inversion`` or ``axi`` when run by hand on the final bench. Ten
-stand in revision C's sign-off configuration as faults (the polarity of
-each band, the bands swapped, bit 0's reset value, the decode at 0x01C, 0x018
-left out of the decode, the read-back swapped, a write that ignores the
-strobe rule, the complement ahead of the pin register and the snapshot taking
-the uncorrected sample). Not exercised: the memory test with ``SMP_CFG``
+patches in ``tests/cases/revision_c``. When the RTL was rewritten for the
+ECO (``SMP_CFG``'s terms beside revision B's answer, runs/revision_c.rst),
+seven were written again on it to break the same thing, and "0x018 left out
+of the decode", which no longer changes the answer, became "0x018 still
+answering ``SLVERR``". All eighteen were then caught by ``axi`` or
+``conflicts,inversion`` (seed 2), run by hand on the final bench and RTL.
+Ten stand in revision C's sign-off configuration as faults (the polarity of
+each band, the bands swapped, bit 0's reset value, the decode at 0x01C, the
+``SLVERR`` kept, the read-back swapped, a write that ignores the strobe rule,
+the complement ahead of the pin register and the snapshot taking the
+uncorrected sample). Not exercised: the memory test with ``SMP_CFG``
 set, scan of the two new flip-flops by the bench (the capture check covers
 them on the layout), lanes 1 and 2 under ``inversion``, the configuration of
 ``LANES`` = 2 under ``inversion``, and seeds other than 2. In the capture

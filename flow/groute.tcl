@@ -68,8 +68,15 @@ set overflow [route_markers]
 set overflow_tracks [overflow_tracks $stage/congestion.rpt]
 
 # antennas, by diodes before detailed routing
+# A net far above its ratio keeps its violation after one diode (the
+# 32-channel top's E1 sample input, 245 um on TopMetal1 from its pin to its
+# buffer, at 1,869 against 200), so what is left is bridged in metal.
 repair_antennas sg13g2_antennanp -ratio_margin 30
 set antennas [check_antennas -report_file $stage/antenna.rpt]
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+    set antennas [check_antennas -report_file $stage/antenna.rpt]
+}
 
 # Fill cells alone: the kit's decap cells break rule M1.b. Placed now, they
 # route clean.

@@ -126,6 +126,39 @@ proc port_centre {pattern} {
     foreach point $xs { set sx [expr {$sx + [lindex $point 0]}]; set sy [expr {$sy + [lindex $point 1]}] }
     list [expr {$sx / [llength $xs]}] [expr {$sy / [llength $xs]}]
 }
+# room for the port buffers and their diodes
+# The first free row straight in from each signal pin is kept clear of
+# clusters: a cluster in the pocket under the E1 pins, where their buffers
+# stand, left the 32-channel top no room for an antenna diode on a port net.
+set die [$block getDieArea]
+set base_row [lindex $rows 0 0]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [$bterm getFirstPinLocation] found px py
+    if {!$found} continue
+    set dx 0
+    set dy 0
+    if {$py <= [$die yMin] + [um 1]} {
+        set dy [um 3.78]
+    } elseif {$px <= [$die xMin] + [um 1]} {
+        set dx [um 4.8]
+    } elseif {$py >= [$die yMax] - [um 1] || ($level eq "trk_top" && abs($py - [um $notch_y]) <= [um 1])} {
+        set dy [um -3.78]
+    } else {
+        set dx [um -4.8]
+    }
+    set x $px
+    set y $py
+    for {set step 0} {$step < 300} {incr step} {
+        set row_y [expr {$base_row + (($y - $base_row) / $row_height) * $row_height}]
+        if {[row_covers $row_y [expr {$x - [um 1]}] [expr {$x + [um 1]}]] ne ""} break
+        incr x $dx
+        incr y $dy
+    }
+    set margin [um $spare_pin_clearance]
+    lappend taken [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
+}
+
 set points {}
 if {$level eq "trk_part"} {
     set srams [lmap inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {[$block findInst [get_full_name $inst]] getBBox}]

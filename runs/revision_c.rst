@@ -6,11 +6,31 @@ pin register (specification, Spectral inversion). It is laid out on
 revision B's routed top of each configuration by ``flow/metal_eco.tcl``,
 from the spare cells that both levels now carry in their base layers
 (floorplan document, Spare cells). No cell is added, removed, moved or
-resized, fill included; only Metal1 to TopMetal1 and their vias change.
+resized, fill included; only wiring and vias change.
 
-The figures below come from the development runs of the release 3.0 flow,
-made in a build of their own before the release runs; the sign-off figures
-of the release runs are in the release record (runs/release.rst).
+The figures below come from the development builds of the release 3.0
+flow (commit 4cc9fe4 and its successors, which change no layout). They are
+not release runs: release 3.0 has not been run, and the sign-off figures
+of the development runs that were made are in runs/runs.rst.
+
+The change as the ECO takes it
+------------------------------
+
+The RTL adds ``SMP_CFG``'s read, error answer and write enable in a module
+of their own, ``trk_regs_revision``, beside revision B's answer and map,
+which stay as revision B computes them (``rdata_next_map``,
+``err_next_map``, ``known_map``). Synthesis keeps the module whole, so that
+revision C's new terms read revision B's next state of ``host_rdata`` and
+``host_err`` as nets, and the ECO finds those nets in revision B's layout.
+Written as one case statement, as the first version was, the change made
+synthesis rebuild the whole read multiplexer and decode, and the plan copied
+105 to 111 gates.
+
+Revision C is synthesized with the spares' cell kinds alone (NAND2, NOR2,
+INV, XOR2, XNOR2, MUX2, A21OI, O21AI and BUF, of any size, with the flops,
+ties and clock cells), so that its new logic maps onto spares as synthesis
+built it. Synthesized with the full library, the same plan needed 58 to 82
+gates once every kind that no spare has was composed of spare kinds.
 
 The plan
 --------
@@ -21,65 +41,76 @@ three registers whose fan-in is copied (``host_rdata`` bits 0 and 1 and
 ``host_err``) and splices the eight Q pin registers: every reader of a pin
 register's output in the layout moves to the output of the new netlist's
 gate that reads the register and ``SMP_CFG``, except the register's own
-next-state logic and the scan chain, which keep the raw output. A gate that
+next-state logic and the scan chains, which keep the raw output. A gate that
 both the register's own next state and other logic read is copied for the
-other logic. The plan is written in the spares' kinds alone: a gate whose
-kind no spare has is composed of NAND2, NOR2, INV, XOR2, XNOR2, A21OI and
-O21AI. Before it is written, an end check evaluates every register input,
-macro input and output port of the layout with the plan applied, under
-4,096 random values of the registers, and compares them with the new
-netlist. Equivalence with the synthesized revision C proves the result.
+other logic. A net of the layout is reused for a net of the new logic where
+both compute the same bits: under the search's 4,096 random values, then over
+every value of their ends where these are 20 or fewer, and on 65,536 values
+drawn mostly sparse or dense where they are up to 400. A full net of the
+layout hands one of its loads to a spare buffer. Before the plan is written,
+an end check evaluates every register input, macro input and output port of
+the layout with the plan applied, and compares them with the new netlist.
+Equivalence of the layout with the synthesized revision C proves the result.
 
 =============================  ==================  ==================
 plan                           48 channels         32 channels
 =============================  ==================  ==================
 new registers (spare flops)    2                   2
-gates in spare kinds           27                  28
-compositions                   A22OI of 3 cells    A22OI of 3 cells
-                               (twice), NOR3 of 3  (twice), NOR3 of 3
-full net split by a spare      none                ``u_regs.address[2]``
-buffer
+gates                          48                  47
+by kind                        12 NOR2, 10 INV,    12 NOR2, 10 INV,
+                               9 NAND2, 8 XOR2,    9 NAND2, 8 XOR2,
+                               4 MUX2, 2 A21OI,    4 MUX2, 2 A21OI,
+                               2 O21AI, 1 BUF2     2 O21AI
+matches refuted                4                   4
+full net split by a buffer     ``u_regs.address    none
+                               [2]``
 =============================  ==================  ==================
 
 The stage
 ---------
 
 The stage takes a copy of revision B's routed top. Each new register takes
-the nearest free spare flip-flop of its clock and reset to the logic in
-front of its D pin; the gates then take spares one at a time, each the
-nearest free spare of its kind to the layout cells and the spares already
+the nearest free spare flip-flop of its clock and reset to the drivers of
+the logic on its D and Q nets; the gates then take spares one at a time, each
+the nearest free spare of its kind to the layout cells and the spares already
 taken on its nets. A taken spare leaves its tie; a new register's output is
-the spare's chain net, which its new loads join. Gates that nothing reads
-any more stay in place, their inputs tied to the nearest spare tie with
-room (ten gates: eight of revision B's copied read logic and two of
-revision A's). The touched nets lose their wires and are routed again by
-incremental global and detailed routing; antennas are mended by the router
-and by metal bridges only. The stage fails if any cell of the start differs
-in name, master, place or orientation.
+the spare's chain net, which its new loads join. Gates that nothing reads any
+more would stay in place with their inputs tied to a spare tie (none in
+these runs, since revision C reuses revision B's logic whole). The touched
+nets lose their wires and are routed again by incremental global and
+detailed routing; antennas are mended by the router and by metal bridges
+only. The stage fails if any cell of the start differs in name, master,
+place or orientation.
 
 =============================  ==================  ==================
 ECO                            48 channels         32 channels
 =============================  ==================  ==================
-spares taken                   29                  30
-gates tied off                 10                  10
-nets rerouted                  116                 116
+spares taken                   50                  49
+gates tied off                 0                   0
+nets rerouted                  119                 116
 cells added / removed / moved  0 / 0 / 0           0 / 0 / 0
 =============================  ==================  ==================
 
 Distance of each taken spare from its aim, the mean place of the cells on
-its nets (for a flip-flop, of the logic in front of its D pin), in um:
+its nets, in um (least / mean / most):
 
 ============  =====  ===================  =====  ===================
-kind          48 ch  least / mean / most  32 ch  least / mean / most
+kind          48 ch                       32 ch
 ============  =====  ===================  =====  ===================
-scan flop     2      331 / 335 / 339      2      312 / 320 / 328
-XOR2          8      36 / 168 / 288       8      47 / 176 / 321
-NAND2         5      7 / 123 / 155        5      9 / 56 / 116
-NOR2          3      66 / 103 / 128       3      15 / 17 / 20
-INV           9      3 / 77 / 343         9      3 / 69 / 328
-A21OI         2      183 / 231 / 280      2      80 / 118 / 156
-BUF2          0                           1      22
+scan flop     2      189 / 224 / 259      2      168 / 233 / 298
+XOR2          8      206 / 333 / 418      8      160 / 301 / 448
+NAND2         9      2 / 79 / 206         9      10 / 79 / 189
+NOR2          12     6 / 100 / 208        12     6 / 98 / 248
+INV           10     1 / 72 / 272         10     1 / 60 / 258
+MUX2          4      21 / 75 / 119        4      55 / 70 / 82
+A21OI         2      30 / 45 / 60         2      90 / 93 / 96
+O21AI         2      224 / 311 / 397      2      221 / 240 / 260
+BUF2          1      251                  0
 ============  =====  ===================  =====  ===================
+
+The exclusive-ors stand far from their aims, which the band's registers
+across the die pull towards the band's middle, while their spares stand at
+the band's east end beside the pin registers.
 
 Timing after the final stage, extracted, worst slack in ns (setup at slow,
 hold at fast), revision A / B / C:
@@ -87,11 +118,19 @@ hold at fast), revision A / B / C:
 ==============  ==========================  ==========================
 mode, check     48 channels                 32 channels
 ==============  ==========================  ==========================
-func setup      +0.243 / +0.243 / +0.243    +0.649 / +0.651 / +0.655
-func hold       +0.100 / +0.100 / +0.100    +0.065 / +0.066 / +0.077
-capture setup   +0.243 / +0.243 / +0.243    +0.649 / +0.649 / +0.649
-shift setup     +1.940 / +1.940 / +1.945    +1.858 / +1.870 / +1.863
+func setup      +0.045 / +0.045 / +0.045    +0.718 / +0.718 / +0.718
+func hold       +0.101 / +0.101 / +0.041    +0.092 / +0.092 / +0.092
+capture setup   +0.045 / +0.045 / +0.045    +0.718 / +0.718 / +0.718
+shift setup     +1.115 / +1.114 / +1.111    +2.015 / +2.016 / +2.015
+shift hold      +0.101 / +0.101 / +0.041    +0.109 / +0.109 / +0.109
 ==============  ==========================  ==========================
+
+The mask check (``make masks-revision-c``) compared the GDS of revisions B
+and C of the 48-channel top layer by layer, in the round before the last:
+every base layer (Activ, GatPoly, Cont, the implants, wells and the SRAMs'
+own layers) and Metal1 were identical, and Metal2 to TopMetal1 with their
+vias (Via1 to TopVia1) differed, which is the list of masks that the change
+hands to the mask shop. TopMetal2 and TopVia2 were identical.
 
 Rounds that failed
 ------------------
@@ -103,46 +142,54 @@ Rounds that failed
   their feedback too. Keeping the register's own cone on the raw output
   left 108, and then 64 (the snapshot SRAMs' write data): an inverter of the
   raw Q fed both the register's hold path and the requantizer, so it is now
-  copied for the requantizer. The splice had also moved the chain's scan
-  data pins, which would have put an exclusive-or on the chains in shift;
-  and once that was stopped, a repair buffer of a pin register that fed both
-  the band's registers and the next link's scan data pin still carried the
-  chain through the exclusive-or, which the chain check found (chain 1 ended
-  after 316 of its 783 flops). Scan data pins on such buffers now keep the
-  raw output.
-* The own equivalence proof of the layout against the synthesized netlist
-  paired none of the registers that revisions B and C keep in spare flops
-  and ended NOT-EQUIVALENT; the proof now reads the layout's netlist with
-  those spares named after their registers, as the ECO records give them.
-* With one XOR2 a cluster, the eight exclusive-ors stood up to 814 um from
-  the pin registers, and a size-1 XOR2 driving its old loads over that
-  distance missed setup by 1.903 ns at the slow corner. The clusters beside
-  the sample input now hold four XOR2 and two XNOR2.
-* The band's routes bind the top. With ten clusters in the band the
-  global route of the 48-channel top overflowed by 133 tracks (the flow
-  takes more than 50 as a floorplan to mend), with eight by 27 and 72 tracks
-  in two placements, with six by 55 and with five by 30. With the seven of
-  the release, two pairs of them at the band's east end, it overflowed by 26
-  and 7 tracks in two placements, and the 32-channel top by 5 and 24, so
-  placement alone moves it by tens of tracks. A pair right under the E1 pins took the room beside
-  their input buffers, where the 32-channel top then found no place for an
-  antenna diode (one violation at global route); the pair now stands at the
-  band's north edge.
-* A gate of the decode read ``u_regs.address[2]``, whose net had its eight
-  loads in the 32-channel top, and the plan stopped. A full net now hands
-  one load to a spare buffer.
-* The decode of the two register bits missed setup by 0.562 ns (48
-  channels) and 0.316 ns (32 channels): the new flops had taken spares near
-  their loads, the exclusive-ors, 600 um from the decode, and the gates
-  between took the nearest spares to places averaged over unplaced
-  neighbours, so that the path ran from the decoder to the band and back.
-  The flops now take the spare nearest to their D logic, the gates are
-  placed one at a time next to spares already taken, and the clusters at the
-  register decoder hold three NAND2 and three INV.
+  copied for the requantizer. A repair buffer of a pin register that fed both
+  the band's registers and the next link's scan data pin carried the chain
+  through the exclusive-or, which the chain check found (chain 1 ended after
+  316 of its 783 flops); scan data pins on such buffers now keep the raw
+  output.
+* With one XOR2 a cluster, the exclusive-ors stood up to 814 um from the
+  pin registers, and a size-1 XOR2 driving its old loads over that distance
+  missed setup by 1.903 ns at the slow corner. The clusters beside the
+  sample input now hold four XOR2 and two XNOR2.
+* The band's routes bind the top. With ten clusters in the band the global
+  route of the 48-channel top overflowed by 133 tracks (the flow takes more
+  than 50 as a floorplan to mend), with six to eight by 27 to 72 tracks, and
+  with the seven of the release by 7 to 30 tracks in the placements tried,
+  and the 32-channel top by 5 to 24. A pair right under the E1 pins took the
+  room beside their input buffers, where the 32-channel top then found no
+  place for an antenna diode (one violation at global route); the pair now
+  stands at the band's north edge. An east block cluster later took the same
+  pocket with the same result, so clusters now keep 20 um from the first
+  free row in from every signal pin, and the global route bridges in metal
+  what one diode leaves of a violation.
+* A 32-channel chain ended on a spare flop, which is kept from buffering, so
+  its scan output had no port buffer and the netlist an ``assign``, which the
+  scan views refused. Such a flop is now set free for the port buffers.
+* The own proof of the layout paired none of the registers that revisions B
+  and C keep in spare flops and ended NOT-EQUIVALENT; it now reads the
+  layout's netlist with those spares named after their registers, as the
+  ECO records give them.
+* With those paired, the proof found revision C's read of 0x018 and of
+  ``ID`` wrong (reading ``IRQ_STATUS`` at 0x00C gave bit 0 as 0): the plan
+  had taken a decode net of revision B for a net of revision C that differs
+  at one address, which the 4,096 random values did not reach. The exact
+  check then refuted five such matches, and the copied decode grew to 105
+  gates, which missed setup by 16.1 ns (48 channels) and 22.6 ns (32). With
+  the change written beside revision B's answer, a second round took the
+  registers' old next state for their new one (they differ only when 0x018
+  or ``ID`` is read), which the wide check of 65,536 values now refutes.
+* Compositions of kinds that no spare has (an OR4 of six cells, a NAND4 of
+  five) and a greedy choice of spares left the decode of ``SMP_CFG``'s write
+  0.56 to 3.9 ns short in several rounds. Balanced compositions with shared
+  input inverters, two more decoder clusters of NAND2, NOR2 and INV, flops
+  placed by the drivers of their logic, and synthesis onto the spares' kinds
+  took it to the slack of revision A.
 
 Not checked here
 ----------------
 
-The mask list and the sign-off figures are in the release record. The ECO
-was run on one layout of each configuration; its spares were not tried on
-other changes.
+The ECO was run on one layout of each configuration. The mask check and
+the own checks of the last round (capture, shift, four-state, skew, hold
+buffers, flat timing, IR, TopMetal2) were run on earlier rounds of
+revision C, not on this one, and the sign-off command's runs are those of
+runs/runs.rst.

@@ -24,6 +24,8 @@ set spare_rows {
      sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2}
 }
 set spare_grid {3 4}
+# clusters keep this far from the first free row in from each signal pin
+set spare_pin_clearance 20.0
 set spare_edge_inset 30.0
 
 # placement

@@ -90,6 +90,8 @@ set spare_rows_decoder {
 set spare_band_points 2
 set spare_grid {3 4}
 set spare_decoder_shares {0.3 0.45 0.6}
+# clusters keep this far from the first free row in from each signal pin
+set spare_pin_clearance 20.0
 set spare_edge_inset 40.0
 
 # placement
