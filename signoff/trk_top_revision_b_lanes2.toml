@@ -4,7 +4,7 @@
 start = "$build/trk_top/final/trk_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "rebuffer26868", "u_regs._1243_", "u_regs._1244_", "u_regs._1259_", "u_regs._1260_", "u_regs._1268_",
+    "rebuffer27053", "u_regs._1243_", "u_regs._1244_", "u_regs._1259_", "u_regs._1260_", "u_regs._1268_",
     "u_regs._1270_", "u_regs._1271_", "u_regs._1272_", "u_regs._1282_", "u_regs._1289_", "u_regs._1290_",
     "u_regs._1292_", "u_regs._1293_", "u_regs._1295_", "u_regs._1297_", "u_regs._1364_", "u_regs._1365_",
     "u_regs._1366_", "u_regs._1368_", "u_regs._1369_", "u_regs._1372_", "u_regs._2378_", "u_regs._2379_",
