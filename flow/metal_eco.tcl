@@ -175,8 +175,27 @@ dict for {name siblings} $flops {
     puts [format "metal eco: %s aims at %.1f %.1f, takes %s" $name [expr {$x / double($dbu)}] \
         [expr {$y / double($dbu)}] [[lindex [dict get $taken $name] 0] getName]]
 }
+# A gate that takes over the loads of a net of the layout, as a splice's
+# exclusive-or does, aims at that net's driver, which drove them before.
+set takes_over [dict create]
+foreach rewire $rewires {
+    lassign $rewire name pin net
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set takes_over $net [[$iterm getNet] getName]
+}
 proc known_aim {cell} {
-    global pins taken
+    global pins taken takes_over block
+    foreach connection [dict get $pins $cell] {
+        lassign $connection pin net
+        if {$pin ni {X Y} || ![dict exists $takes_over $net]} continue
+        set old [$block findNet [dict get $takes_over $net]]
+        foreach input [dict get $pins $cell] {
+            if {[lindex $input 1] eq [$old getName] && [$old getFirstOutput] ne "NULL"} {
+                return [centre [[$old getFirstOutput] getInst]]
+            }
+        }
+    }
     set xs {}
     set ys {}
     foreach connection [dict get $pins $cell] {

@@ -8,10 +8,10 @@ from the spare cells that both levels now carry in their base layers
 (floorplan document, Spare cells). No cell is added, removed, moved or
 resized, fill included; only wiring and vias change.
 
-The figures below come from the development builds of the release 3.0
-flow (commit 4cc9fe4 and its successors, which change no layout). They are
-not release runs: release 3.0 has not been run, and the sign-off figures
-of the development runs that were made are in runs/runs.rst.
+The figures below come from the development builds of the flow of this
+record's commit. They are not release runs: release 3.0 has not been run, and
+the sign-off figures of the development runs that were made are in
+runs/runs.rst.
 
 The change as the ECO takes it
 ------------------------------
@@ -73,7 +73,8 @@ The stage takes a copy of revision B's routed top. Each new register takes
 the nearest free spare flip-flop of its clock and reset to the drivers of
 the logic on its D and Q nets; the gates then take spares one at a time, each
 the nearest free spare of its kind to the layout cells and the spares already
-taken on its nets. A taken spare leaves its tie; a new register's output is
+taken on its nets, and a gate that takes over the loads of a net of the
+layout, as a splice's exclusive-or does, to that net's driver. A taken spare leaves its tie; a new register's output is
 the spare's chain net, which its new loads join. Gates that nothing reads any
 more would stay in place with their inputs tied to a spare tie (none in
 these runs, since revision C reuses revision B's logic whole). The touched
@@ -87,7 +88,7 @@ ECO                            48 channels         32 channels
 =============================  ==================  ==================
 spares taken                   50                  49
 gates tied off                 0                   0
-nets rerouted                  119                 116
+nets rerouted                  120                 120
 cells added / removed / moved  0 / 0 / 0           0 / 0 / 0
 =============================  ==================  ==================
 
@@ -97,20 +98,21 @@ its nets, in um (least / mean / most):
 ============  =====  ===================  =====  ===================
 kind          48 ch                       32 ch
 ============  =====  ===================  =====  ===================
-scan flop     2      189 / 224 / 259      2      168 / 233 / 298
-XOR2          8      206 / 333 / 418      8      160 / 301 / 448
-NAND2         9      2 / 79 / 206         9      10 / 79 / 189
-NOR2          12     6 / 100 / 208        12     6 / 98 / 248
-INV           10     1 / 72 / 272         10     1 / 60 / 258
-MUX2          4      21 / 75 / 119        4      55 / 70 / 82
-A21OI         2      30 / 45 / 60         2      90 / 93 / 96
-O21AI         2      224 / 311 / 397      2      221 / 240 / 260
-BUF2          1      251                  0
+scan flop     2      189 / 224 / 259      2      255 / 330 / 404
+XOR2          8      13 / 30 / 48         8      15 / 59 / 215
+NAND2         9      2 / 79 / 206         9      10 / 76 / 189
+NOR2          12     6 / 100 / 208        12     6 / 98 / 242
+INV           10     1 / 69 / 256         10     1 / 76 / 318
+MUX2          4      21 / 75 / 119        4      56 / 94 / 127
+A21OI         2      30 / 45 / 60         2      90 / 92 / 93
+O21AI         2      224 / 311 / 397      2      221 / 244 / 268
+BUF2          1      278                  0
 ============  =====  ===================  =====  ===================
 
-The exclusive-ors stand far from their aims, which the band's registers
-across the die pull towards the band's middle, while their spares stand at
-the band's east end beside the pin registers.
+The exclusive-ors aim at their pin registers. Aimed at the mean place of
+their loads, which the band's registers across the die pull towards the
+band's middle, they stood 160 to 448 um from it and drove the old loads from
+the east block, and the 32-channel top missed setup by 0.517 ns.
 
 Timing after the final stage, extracted, worst slack in ns (setup at slow,
 hold at fast), revision A / B / C:
@@ -118,11 +120,11 @@ hold at fast), revision A / B / C:
 ==============  ==========================  ==========================
 mode, check     48 channels                 32 channels
 ==============  ==========================  ==========================
-func setup      +0.045 / +0.045 / +0.045    +0.718 / +0.718 / +0.718
-func hold       +0.101 / +0.101 / +0.041    +0.092 / +0.092 / +0.092
-capture setup   +0.045 / +0.045 / +0.045    +0.718 / +0.718 / +0.718
-shift setup     +1.115 / +1.114 / +1.111    +2.015 / +2.016 / +2.015
-shift hold      +0.101 / +0.101 / +0.041    +0.109 / +0.109 / +0.109
+func setup      +0.045 / +0.045 / +0.045    +0.487 / +0.452 / -0.249
+func hold       +0.101 / +0.101 / +0.026    +0.124 / +0.124 / +0.124
+capture setup   +0.045 / +0.045 / +0.045    +0.487 / +0.452 / -0.249
+shift setup     +1.115 / +1.114 / +1.112    +1.316 / +1.317 / +1.316
+shift hold      +0.101 / +0.101 / +0.026    +0.086 / +0.086 / +0.086
 ==============  ==========================  ==========================
 
 The mask check (``make masks-revision-c``) compared the GDS of revisions B
@@ -184,6 +186,21 @@ Rounds that failed
   input inverters, two more decoder clusters of NAND2, NOR2 and INV, flops
   placed by the drivers of their logic, and synthesis onto the spares' kinds
   took it to the slack of revision A.
+
+What stays open
+---------------
+
+The 32-channel revision C misses setup by 0.249 ns on the path from the
+``SMP_CFG`` flop of E1 through its exclusive-or into the snapshot's write
+data: both are size-1 spares, the flop drives seven loads (0.275 pF, 1.57 ns)
+from the register decoder to the band's east end, and its spare stands 255 to
+404 um from the mean place of its logic. Two tries made it worse: placing the
+flops after the gates, near their loads (-0.427 ns), and driving far loads
+through a spare buffer (-0.625 ns). In the placement before the last, with
+the same stage, the 32-channel top met setup with +0.718 ns. The 48-channel
+revision C meets setup as revision A does, but its fast-corner hold of
++0.026 ns at the flow's extraction leaves no margin, and a metal-only change
+cannot add hold buffers but from spares.
 
 Not checked here
 ----------------

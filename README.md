@@ -12,35 +12,39 @@ memory test.
 
 ## Targets and results
 
-Figures are those of the release 2.2 runs on commit bebdbf3 (revision B's
-ECO in its [record](runs/revision_b.rst)), with setup at the slow corner
-(1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C).
+Release 3.0, which rebuilds every layout with spare cells in the base of
+both levels and adds revision C of the top as a metal-only ECO, has not been
+run yet; the [release record](runs/release.rst) keeps release 2.2, whose
+commit still builds its layouts. The figures below are those of the
+development builds of this commit's flow, from the flow's own extraction
+at its final stage (setup at the slow corner, 1.08 V and 125 C, hold at the
+fast corner, 1.32 V and -40 C); the sign-off command's runs that were made are
+in [runs.rst](runs/runs.rst).
 
 | | target | 48 channels | 32 channels |
 |---|---|---|---|
 | clock `clk` | 8.0 ns | 8.0 ns | 8.0 ns |
-| partition: worst setup / hold | 0 ns | +0.573 / +0.043 ns | +0.512 / +0.041 ns |
-| top, revision A: worst setup / hold | 0 ns | +0.331 / +0.116 ns | +0.699 / +0.091 ns |
-| top, revision B: worst setup / hold | 0 ns | +0.331 / +0.116 ns | +0.701 / +0.091 ns |
-| cells, synthesized / placed | about 131,000 synthesized | 126,158 / 156,039 | 97,382 / 122,364 |
-| flip-flops | 8,700 per partition | 6,906 per partition, 3,087 top | 5,042 per partition, 3,087 top |
+| partition: worst setup / hold | 0 ns | +0.231 / +0.039 ns | +0.567 / +0.047 ns |
+| top, revision A / B / C: worst setup | 0 ns | +0.045 / +0.045 / +0.045 ns | +0.487 / +0.452 / **-0.249** ns |
+| top, revision A / B / C: worst hold | 0 ns | +0.101 / +0.101 / +0.026 ns | +0.086 / +0.086 / +0.086 ns |
+| spare cells, partition / top | | 252 / 440 | 252 / 440 |
+| partition placed utilization, with / without spares | 62% | 59.5% / 59.2% | 59.3% / 58.8% |
+| revision B: cells added / removed / moved, nets rerouted | at most 155 / none set / 0, at most 310 | 45 / 26 / 0, 135 | 44 / 25 / 0, 136 |
+| revision B: new flops from their logic | | 43 to 150 um | 57 to 213 um |
+| revision C: cells added / removed / moved, nets rerouted | 0 / 0 / 0, at most 140 | 0 / 0 / 0, 120 | 0 / 0 / 0, 120 |
+| revision C: spares taken | | 50 | 49 |
+| revision C: mask layers that differ | Metal1 and up only | Metal2 to TopMetal1, Via1 to TopVia1 | not run |
 | L area | 7.0 mm2 | **8.20 mm2** (open) | 6.95 mm2 |
 | bounding box | 8,235,300 um2 | **9,644,302 um2** (open) | 8,176,960 um2 |
-| static IR, memory test (estimated) | 1.2% top, 0.4% partition | 0.93%, 0.21% | 0.80%, 0.21% |
-| DRC, LVS | clean | clean | clean |
-| partition: sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| top, revision A: sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on the outline goal | SIGNOFF PASS |
-| top, revision B: sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on the outline goal | SIGNOFF PASS |
-| top, revision B: cells added / removed / moved, nets rerouted | at most 155 / none set / 0, at most 310 | 55 / 25 / 0, 210 | 55 / 26 / 0, 221 |
 | memory test | 40,000 cycles | 11,615 | 11,615 |
 | replay pass | 8,192 cycles | 8,192 | 8,192 |
-| scan chains | 16, within 2%, at most 3,000 | 3 x 2,302 per partition, 4 x 771-772 top (771-778 in revision B) | 3 x 1,680-1,681 per partition, 4 x 771-772 top (771-776 in revision B) |
+| scan chains | 16, within 2%, at most 3,000 | 3 x 2,311-2,312 per partition, 4 x 784-785 top | 3 x 1,690 per partition, 4 x 784-785 top |
 
-In this table, revision B differs from revision A only in the rows marked
-revision B and in the six flip-flops that it adds to the top chains. The IR
-figures were estimated for revision A. These are release 2.2's figures;
-release 3.0 rebuilt every layout with spare cells and adds revision C, and
-its figures are in the [release record](runs/release.rst).
+The chains hold the spare flops, the same in every revision. Static IR was
+measured on each revision's layout by `make check-ir` in release 2.2 (revision
+A's and B's alike, 0.93% and 0.80% at the top, 0.21% in the partition, as
+typical-corner estimates); it has not been measured on the layouts with
+spares.
 
 ## What stays open
 
@@ -63,6 +67,8 @@ Known weaknesses:
 - Two monitor mutants change no output and stay survivors.
 - The tracking check under a misframed stream runs one stream and seed, with no reset, memory test or scan under it.
 - The spare cells were tried on revisions B and C only; the global route of the band moves by tens of tracks between placements with them.
+- Revision C of the 32-channel top misses setup by 0.249 ns in its latest placement (it met it with +0.718 ns in the one before): the `SMP_CFG` flop of E1, a size-1 spare, drives its exclusive-ors and read logic from the register decoder to the band's east end (runs/revision_c.rst). The 48-channel revision C holds only +0.026 ns at the fast corner.
+- Release 3.0 has not been run: no sign-off of the layouts with spares at the 48-channel size, and of revision C at all, stands yet.
 
 ## Building and testing
 
