@@ -31,8 +31,12 @@ check_env = CPUS=$(CHECK_CPUS) THREADS=$(check_threads) LANES=$(LANES) BUILD=$(B
 define check_rules
 .PHONY: equivalence-$(1) fourstate-$(1) check-skew-$(1) check-hold-buffers-$(1)
 
+# Every layout is proved through its synthesized netlist: with the spare
+# flops, the top's layout against its RTL in one step had not ended after
+# 600 s, where both steps took a minute.
 equivalence-$(1): $(call database,$(1))
-	$(check_env) tools/equivalence.sh $(1) $$< $(CHECKS)/equivalence/$(1)
+	$(check_env) SYNTHESIZED_NETLIST=$(or $(SYNTHESIZED_NETLIST),$(BUILD)/$(1)/synth/$(1).v) \
+		tools/equivalence.sh $(1) $$< $(CHECKS)/equivalence/$(1)
 
 fourstate-$(1): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/trk_part/synth/trk_part.v
 	$(check_env) tools/fourstate.sh $(1) rtl $(CHECKS)/fourstate/$(1)_rtl
