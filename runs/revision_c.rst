@@ -13,6 +13,23 @@ record's commit. They are not release runs: release 3.0 has not been run, and
 the sign-off figures of the development runs that were made are in
 runs/runs.rst.
 
+The base with spares
+--------------------
+
+Both levels of both configurations were laid out again with the spares
+(floorplan document, Spare cells), revision A's RTL unchanged. At the flow's
+final stage the 48-channel partition meets setup by +0.231 ns and hold by
++0.039 ns, and its top by +0.045 and +0.101 ns (global route overflow 29
+tracks); the 32-channel partition by +0.567 and +0.047 ns, and its top by
++0.487 and +0.086 ns (3 tracks). The sign-off command, run on the
+development build of the 32-channel partition, gave SIGNOFF PASS (30 checks,
+setup +0.621 ns, hold +0.037 ns). On the same build its top (revision A) failed
+one item of lvs, "nothing shows that this macro is clean" for the
+partition, whose sign-off in the same build had passed; the runs were made
+with the build folder given as an absolute path, where make signoff gives
+a relative one, and the cause was not found. Revision B, rebuilt as its ECO
+on this base, takes spare flops for its six registers.
+
 The change as the ECO takes it
 ------------------------------
 
@@ -128,11 +145,29 @@ shift hold      +0.101 / +0.101 / +0.026    +0.086 / +0.086 / +0.086
 ==============  ==========================  ==========================
 
 The mask check (``make masks-revision-c``) compared the GDS of revisions B
-and C of the 48-channel top layer by layer, in the round before the last:
-every base layer (Activ, GatPoly, Cont, the implants, wells and the SRAMs'
-own layers) and Metal1 were identical, and Metal2 to TopMetal1 with their
-vias (Via1 to TopVia1) differed, which is the list of masks that the change
-hands to the mask shop. TopMetal2 and TopVia2 were identical.
+and C of the 48-channel top layer by layer on the last round: every base
+layer (Activ, GatPoly, Cont, the implants, wells, the SRAMs' own layers) and
+Metal1 are identical, and ten mask layers differ, the list that the change
+hands to the mask shop:
+
+==================  =======  ==============  ============
+layer               GDS      XOR area (um2)  XOR polygons
+==================  =======  ==============  ============
+Metal2.drawing      10/0     1,173.0         4,919
+Via1.drawing        19/0     3.1             150
+Via2.drawing        29/0     25.2            699
+Metal3.drawing      30/0     1,529.7         2,941
+Via3.drawing        49/0     15.1            419
+Metal4.drawing      50/0     1,987.7         2,371
+Via4.drawing        66/0     12.5            346
+Metal5.drawing      67/0     1,293.0         775
+TopVia1.drawing     125/0    3.9             22
+TopMetal1.drawing   126/0    2,584.0         38
+==================  =======  ==============  ============
+
+TopMetal2 and TopVia2, and the 28 other layers of the layout, are identical.
+The own proofs (synthesis against the RTL, and the layout against the
+synthesis) passed on the last round of both configurations.
 
 Rounds that failed
 ------------------
@@ -205,8 +240,8 @@ cannot add hold buffers but from spares.
 Not checked here
 ----------------
 
-The ECO was run on one layout of each configuration. The mask check and
-the own checks of the last round (capture, shift, four-state, skew, hold
-buffers, flat timing, IR, TopMetal2) were run on earlier rounds of
-revision C, not on this one, and the sign-off command's runs are those of
-runs/runs.rst.
+The ECO was run on one layout of each configuration. The own checks other
+than the proofs and the mask check (capture, shift, four-state, skew, hold
+buffers, flat timing, IR, TopMetal2) ran on earlier rounds of revision C, not
+on the last one (capture passed there on every procedure with 0 wrong bits),
+and the sign-off command's runs are those of runs/runs.rst.

@@ -6,7 +6,9 @@ functional mode unless the record says otherwise. Placed figures use ideal
 clocks, routed figures the router's own extraction, sign-off figures the
 sign-off command's. Overflow of global routes is in tracks over the adjusted
 capacity. Each run has its record beside this file. "top B" is revision B of
-the top, an ECO on revision A's routed top.
+the top, an ECO on revision A's routed top, and "top C" revision C, a
+metal-only ECO on revision B's. The rows of commit bf32102 are development
+builds, not release runs.
 
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
 run         level     stage         WNS (ns)   TNS (ns)  hold (ns)  overflow    DRC    area (mm2)   record
@@ -71,4 +73,13 @@ bebdbf3     top B     release       +0.331     0         +0.116     n/a         
 bebdbf3     trk_part  release       +0.512     0         +0.041     n/a         0      1.164 die    release.rst (2.2, LANES 2)
 bebdbf3     trk_top   release       +0.699     0         +0.091     n/a         0      6.95 (L)     release.rst (2.2, LANES 2)
 bebdbf3     top B     release       +0.701     0         +0.091     n/a         0      6.95 (L)     revision_b.rst (LANES 2)
+bf32102     trk_part  routed        +0.231     0         +0.039     n/a         0      1.463 die    revision_c.rst (base, LANES 3)
+bf32102     trk_top   routed        +0.045     0         +0.101     29          0      8.20 (L)     revision_c.rst (base, LANES 3)
+bf32102     top B     routed        +0.045     0         +0.101     n/a         0      8.20 (L)     revision_c.rst (LANES 3)
+bf32102     top C     routed        +0.045     0         +0.026     n/a         0      8.20 (L)     revision_c.rst (LANES 3)
+bf32102     trk_part  routed        +0.567     0         +0.047     n/a         0      1.164 die    revision_c.rst (base, LANES 2)
+bf32102     trk_part  sign-off      +0.621     0         +0.037     n/a         0      1.164 die    revision_c.rst (base, LANES 2)
+bf32102     trk_top   routed        +0.487     0         +0.086     3           0      6.95 (L)     revision_c.rst (base, LANES 2)
+bf32102     top B     routed        +0.452     0         +0.086     n/a         0      6.95 (L)     revision_c.rst (LANES 2)
+bf32102     top C     routed        -0.249     -1.930    +0.086     n/a         0      6.95 (L)     revision_c.rst (LANES 2)
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
