@@ -166,6 +166,8 @@ TopMetal1.drawing   126/0    2,584.0         38
 ==================  =======  ==============  ============
 
 TopMetal2 and TopVia2, and the 28 other layers of the layout, are identical.
+The 32-channel top gave the same list of ten layers, with every base layer
+and Metal1 identical.
 The own proofs (synthesis against the RTL, and the layout against the
 synthesis) passed on the last round of both configurations.
 

@@ -33,7 +33,7 @@ in [runs.rst](runs/runs.rst).
 | revision B: new flops from their logic | | 43 to 150 um | 57 to 213 um |
 | revision C: cells added / removed / moved, nets rerouted | 0 / 0 / 0, at most 140 | 0 / 0 / 0, 120 | 0 / 0 / 0, 120 |
 | revision C: spares taken | | 50 | 49 |
-| revision C: mask layers that differ | Metal1 and up only | Metal2 to TopMetal1, Via1 to TopVia1 | not run |
+| revision C: mask layers that differ | Metal1 and up only | Metal2 to TopMetal1, Via1 to TopVia1 | Metal2 to TopMetal1, Via1 to TopVia1 |
 | L area | 7.0 mm2 | **8.20 mm2** (open) | 6.95 mm2 |
 | bounding box | 8,235,300 um2 | **9,644,302 um2** (open) | 8,176,960 um2 |
 | memory test | 40,000 cycles | 11,615 | 11,615 |
