@@ -165,16 +165,6 @@ proc d_aim {cell} {
     if {![llength $xs]} { return "" }
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
-set taken [dict create]
-dict for {name siblings} $flops {
-    set place [d_aim $name]
-    if {$place eq ""} { error "metal eco: no aim for $name" }
-    lassign $place x y
-    set want [domain [$block findInst [lindex $siblings 0]]]
-    dict set taken $name [take_nearest [dict get $planned $name] $x $y $want]
-    puts [format "metal eco: %s aims at %.1f %.1f, takes %s" $name [expr {$x / double($dbu)}] \
-        [expr {$y / double($dbu)}] [[lindex [dict get $taken $name] 0] getName]]
-}
 # A gate that takes over the loads of a net of the layout, as a splice's
 # exclusive-or does, aims at that net's driver, which drove them before.
 set takes_over [dict create]
@@ -183,6 +173,60 @@ foreach rewire $rewires {
     set iterm [[$block findInst $name] findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     dict set takes_over $net [[$iterm getNet] getName]
+}
+# the net of a planned cell's output pin
+proc output_net {cell} {
+    foreach connection [dict get $::pins $cell] {
+        if {[lindex $connection 0] in {X Y Q}} { return [lindex $connection 1] }
+    }
+    return ""
+}
+# the planned cells that read a net
+proc planned_loads {name} {
+    set loads {}
+    dict for {cell connections} $::pins {
+        foreach connection $connections {
+            if {[lindex $connection 1] eq $name && [lindex $connection 0] ni {X Y Q}} { lappend loads $cell }
+        }
+    }
+    return [lsort -unique $loads]
+}
+# A register whose output a splice's gate reads aims at the registers that
+# the splice takes over, not at its write logic: its output then sets the
+# sample path in every cycle, while its own input is a register write with
+# the cycle to spare. Aimed at its write decode, the 32-channel top's L5
+# register took a spare 400 um from the sample registers and missed setup
+# by 0.25 ns.
+proc splice_aim {cell} {
+    global pins takes_over block
+    set xs {}
+    set ys {}
+    foreach connection [dict get $pins $cell] {
+        lassign $connection pin net
+        if {$pin ne "Q"} continue
+        foreach load [planned_loads $net] {
+            set out [output_net $load]
+            if {$out eq "" || ![dict exists $takes_over $out]} continue
+            set old [$block findNet [dict get $takes_over $out]]
+            if {$old eq "NULL" || [$old getFirstOutput] eq "NULL"} continue
+            lassign [centre [[$old getFirstOutput] getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} { return "" }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+set taken [dict create]
+dict for {name siblings} $flops {
+    set place [splice_aim $name]
+    if {$place eq ""} { set place [d_aim $name] }
+    if {$place eq ""} { error "metal eco: no aim for $name" }
+    lassign $place x y
+    set want [domain [$block findInst [lindex $siblings 0]]]
+    dict set taken $name [take_nearest [dict get $planned $name] $x $y $want]
+    puts [format "metal eco: %s aims at %.1f %.1f, takes %s" $name [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [[lindex [dict get $taken $name] 0] getName]]
 }
 proc known_aim {cell} {
     global pins taken takes_over block
@@ -228,6 +272,54 @@ while {[llength $waiting]} {
     lassign $place x y
     dict set taken $chosen [take_nearest [dict get $planned $chosen] $x $y]
     set waiting [lsearch -all -inline -not -exact $waiting $chosen]
+}
+
+# A new register whose output a splice reads keeps on that output only the
+# loads within far_load um of it; the others, its write and read logic,
+# hang on the nearest free spare buffer, so that the spare flip-flop, of
+# the smallest size, drives the sample path over a short net.
+set far_load 200.0
+set far_buffers 0
+dict for {name siblings} $flops {
+    if {[splice_aim $name] eq ""} continue
+    set flop [lindex [dict get $taken $name] 0]
+    lassign [centre $flop] fx fy
+    set q ""
+    foreach connection [dict get $pins $name] {
+        if {[lindex $connection 0] eq "Q"} { set q [lindex $connection 1] }
+    }
+    set far {}
+    foreach load [planned_loads $q] {
+        lassign [centre [lindex [dict get $taken $load] 0]] x y
+        if {abs($x - $fx) + abs($y - $fy) > $far_load * $dbu} { lappend far [list planned $load] }
+    }
+    foreach rewire $rewires {
+        lassign $rewire load pin net
+        if {$net ne $q} continue
+        lassign [centre [$block findInst $load]] x y
+        if {abs($x - $fx) + abs($y - $fy) > $far_load * $dbu} { lappend far [list layout $rewire] }
+    }
+    if {![llength $far]} continue
+    set buffer eco_far_buffer_$far_buffers
+    set branch eco_far_net_$far_buffers
+    incr far_buffers
+    odb::dbNet_create $block $branch
+    dict set pins $buffer [list [list A $q] [list X $branch]]
+    dict set planned $buffer sg13g2_buf_2
+    dict set taken $buffer [take_nearest sg13g2_buf_2 $fx $fy]
+    foreach member $far {
+        lassign $member kind what
+        if {$kind eq "planned"} {
+            dict set pins $what [lmap connection [dict get $pins $what] {
+                expr {[lindex $connection 1] eq $q && [lindex $connection 0] ni {X Y Q} ?
+                      [list [lindex $connection 0] $branch] : $connection}
+            }]
+        } else {
+            set index [lsearch -exact $rewires $what]
+            lset rewires $index [list [lindex $what 0] [lindex $what 1] $branch]
+        }
+    }
+    puts "metal eco: [llength $far] loads of $name hang on [[lindex [dict get $taken $buffer] 0] getName]"
 }
 
 # wiring

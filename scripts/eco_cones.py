@@ -27,6 +27,7 @@ LEAF = re.compile(r"^(sg13g2_s?df|sg13g2_dl(?!ygate)|sg13g2_s?lgcp|RM_IHPSG13_|t
 REGISTER = re.compile(r"^sg13g2_s?df")
 BUFFER = re.compile(r"^sg13g2_buf_")
 DELAY = re.compile(r"^sg13g2_dlygate")
+INVERTER = re.compile(r"^sg13g2_inv_")
 TWINS = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
          "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 # pins that the layout connects for a new register
@@ -409,12 +410,16 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
     inverted = {}
     wide_checked = []
     splits = []
+    merged = []
     refuted = []
     unchecked = []
 
     def spare_pins(kind):
         outputs = sorted(functions[kind])
         return outputs[0]
+
+    # the kind and inputs of each cell of the plan, by its output net
+    made = {}
 
     def emit(kind, inputs):
         """One spare-kind cell on the given input nets; returns its output net."""
@@ -426,6 +431,7 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
             lines.append(("connect", cell, pin, net))
         output = new_net(f"eco_net_{len(new_nets)}")
         lines.append(("connect", cell, spare_pins(kind), output))
+        made[output] = (kind, list(inputs))
         return output
 
     def build(tree, pins, negated=False):
@@ -554,11 +560,14 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
             cell = f"eco_cell_{gates}"
             gates += 1
             lines.append(("cell", cell, kind, owner))
+            connected = []
             for input_pin, input_net in inputs:
-                lines.append(("connect", cell, input_pin, source(input_net)))
+                connected.append((input_pin, source(input_net)))
+                lines.append(("connect", cell, input_pin, connected[-1][1]))
             for output_pin in sorted(new.outputs[name]):
                 copy[output_pin] = new_net(f"eco_net_{len(new_nets)}")
                 lines.append(("connect", cell, output_pin, copy[output_pin]))
+                made[copy[output_pin]] = (kind, connected)
             return copy
         if len(new.outputs[name]) != 1:
             raise Unreadable(f"{name} ({master}) has more than one output and no spare kind")
@@ -731,11 +740,28 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
                     continue
                 inputs = {pin: (replacement if net in copies_of_held else net)
                           for pin, net in layout.inputs[gate].items()}
-                for net in inputs.values():
-                    if not room(net):
-                        raise Unreadable(f"net {net} is full for the copy of {gate}")
-                    loads[net] += 1
-                copied = copy_layout_gate(gate, inputs)
+                # An inverter of the output behind an exclusive-or of the
+                # plan is one exclusive-nor of the same inputs: in series,
+                # the two spares added a stage and a second wire to the
+                # sample path (0.25 ns short at the 32-channel top).
+                behind = made.get(replacement)
+                if (INVERTER.match(layout.masters[gate]) and list(inputs.values()) == [replacement]
+                        and behind and re.sub(r"_\d+$", "", behind[0]) == "sg13g2_xor2"
+                        and (not spare_kinds or "sg13g2_xnor2" in spare_by_base)):
+                    xor_inputs = behind[1]
+                    inputs = None
+                    for _, net in xor_inputs:
+                        if not room(net):
+                            raise Unreadable(f"net {net} is full for the exclusive-nor in place of {gate}")
+                        loads[net] += 1
+                    copied = emit(spare_by_base.get("sg13g2_xnor2", "sg13g2_xnor2_1"), xor_inputs)
+                    merged.append(gate)
+                else:
+                    for net in inputs.values():
+                        if not room(net):
+                            raise Unreadable(f"net {net} is full for the copy of {gate}")
+                        loads[net] += 1
+                    copied = copy_layout_gate(gate, inputs)
                 for reader, reader_pin in outside:
                     lines.append(("rewire", reader, reader_pin, copied))
                     moved_pins[(reader, reader_pin)] = ("copy", gate)
@@ -800,7 +826,7 @@ def plan(old, new, layout, listed, functions, max_fanout, splices=(), spare_kind
                              f"{mismatched[:8]}")
     summary = {"changed": [f"{name}/{pin}" for (name, pin), _ in changed if name not in added_registers],
                "registers": added_registers, "copied": gates, "nets": len(new_nets), "spliced": spliced,
-               "compositions": dict(compositions), "splits": splits, "refuted": refuted,
+               "compositions": dict(compositions), "splits": splits, "merged": merged, "refuted": refuted,
                "unchecked": unchecked, "wide": wide_checked}
     return lines, summary
 
@@ -857,6 +883,8 @@ def main():
           f"on the search's 4,096 values alone (more ends): {len(summary['unchecked'])}")
     for net in summary["splits"]:
         print(f"split {net}: one of its loads moved behind a spare buffer")
+    for gate in summary["merged"]:
+        print(f"merged {gate}: its copy behind a splice's exclusive-or is one exclusive-nor")
     for (master, count), times in sorted(summary["compositions"].items()):
         print(f"composed {master} of {count} spare cells, {times} times")
     return 0
