@@ -292,7 +292,11 @@ where the lead is about half the slow corner's, had 0.12 to 0.16 ns. A
 window of 0.30 to 0.45 ns for the top, tried on the same commit, routed to
 leads of 0.38 to 0.45 ns but left the read setup of snapshot SRAM 2 at
 -0.103 ns, as its registers stood further from its pins, so the top keeps
-0.30 to 0.35 ns and the partition 0.32 to 0.38 ns. In the released top (the layout of commit 6c90b7e)
+0.30 to 0.35 ns and the partition 0.32 to 0.38 ns. With the spares the top's
+tree aims at 0.325 ns and takes a tree from 0.29 ns, since its later tries
+start from the tree before them and land elsewhere; the routed wires move the
+lead on by 0 to 0.1 ns, and sign-off times the reads (flow settings of the
+top). In the released top (the layout of commit 6c90b7e)
 every SRAM leads its own read registers by 0.33 to 0.36 ns at the slow
 corner, the first snapshot pair by 0.35 and 0.36 ns, and the snapshot SRAMs'
 reads meet setup by 0.11 ns at the least.

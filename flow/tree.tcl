@@ -13,7 +13,8 @@ estimate_parasitics -placement
 # the SRAM input hold need. The builder lands up to 0.06 ns off the lead it
 # is asked for, so the ask is corrected and the tree built again, up to three
 # times, until the slow corner's lead lies within the level's
-# sram_lead_window. The routed wires move the lead on by up to 0.05 ns.
+# sram_lead_window. The first ask is the level's sram_lead_aim, or else the
+# window's middle. The routed wires move the lead on by up to 0.05 ns.
 # The spare flip-flops are kept from sizing everywhere but here, since the
 # tree builder refuses to connect a flip-flop that is so kept.
 set spare_flops [lmap inst [[ord::get_db_block] getInsts] {
@@ -23,7 +24,7 @@ foreach inst $spare_flops { $inst setDoNotTouch 0 }
 
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ A*CLK"]
 lassign $sram_lead_window lowest highest
-set aim [expr {($lowest + $highest) / 2}]
+set aim [expr {[info exists sram_lead_aim] ? $sram_lead_aim : ($lowest + $highest) / 2}]
 set ask $aim
 for {set try 1} {$try <= 4} {incr try} {
     set_clock_latency -$ask $sram_clocks

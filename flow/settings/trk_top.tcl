@@ -100,8 +100,15 @@ set place_density 0.50
 
 # clock tree and repair
 # The top's routed clock wires move the SRAMs' lead by 0 to 0.1 ns from the
-# tree's estimate, so its tree aims lower than the partition's.
-set sram_lead_window {0.30 0.35}
+# tree's estimate, so its tree aims lower than the partition's, at 0.325 ns.
+# A try is taken from 0.29 ns: each try after the first starts from the tree
+# before it and lands elsewhere, and at the 32-channel top with spares the
+# first, 0.296 to 0.339 ns, was refused for 4 ps; the three after it missed
+# too, and the last, which the stage keeps, cost 2.32% of the cell area in
+# hold cells against 1.25% with the first (limit 2%). The 48-channel top's
+# tries all miss either window and are as before.
+set sram_lead_window {0.29 0.35}
+set sram_lead_aim 0.325
 # Sign-off's extraction read a 1.3 mm net from the band to the dump output
 # 2% over its driver's load limit, where the router's own read it under.
 set cap_margin 10
