@@ -8,8 +8,9 @@ from the spare cells that both levels now carry in their base layers
 (floorplan document, Spare cells). No cell is added, removed, moved or
 resized, fill included; only wiring and vias change.
 
-The figures below come from the development builds of the flow of this
-record's commit. They are not release runs: release 3.0 has not been run, and
+The figures below come from the development builds of commit ca24b0e's
+flow, in ``build/`` of the workspace; the 48-channel layouts of revision A
+and B are those of commit bf32102 byte for byte. They are not release runs: release 3.0 has not been run, and
 the sign-off figures of the development runs that were made are in
 runs/runs.rst.
 
@@ -21,14 +22,19 @@ Both levels of both configurations were laid out again with the spares
 final stage the 48-channel partition meets setup by +0.231 ns and hold by
 +0.039 ns, and its top by +0.045 and +0.101 ns (global route overflow 29
 tracks); the 32-channel partition by +0.567 and +0.047 ns, and its top by
-+0.487 and +0.086 ns (3 tracks). The sign-off command, run on the
++0.213 and +0.118 ns, with the first of its clock tree's tries (see Rounds
+that failed). The sign-off command, run on the
 development build of the 32-channel partition, gave SIGNOFF PASS (30 checks,
 setup +0.621 ns, hold +0.037 ns). On the same build its top (revision A) failed
 one item of lvs, "nothing shows that this macro is clean" for the
-partition, whose sign-off in the same build had passed; the runs were made
-with the build folder given as an absolute path, where make signoff gives
-a relative one, and the cause was not found. Revision B, rebuilt as its ECO
-on this base, takes spare flops for its six registers.
+partition, whose sign-off in the same build had passed. That build lay
+outside the project's folder, and the partition's report then names no GDS
+among its inputs (release 2.2's, made under ``build/``, names
+``build/lanes2/trk_part/final/trk_part.gds`` with its hash), so the top's run
+found nothing that ties the partition's GDS to a clean run; it then also
+checked the partition's inside in its own DRC, which took 88 minutes for one
+deck against 6.5 in release 2.2. Revision B, rebuilt as its ECO on this base,
+takes spare flops for its six registers.
 
 The change as the ECO takes it
 ------------------------------
@@ -69,15 +75,22 @@ an end check evaluates every register input, macro input and output port of
 the layout with the plan applied, and compares them with the new netlist.
 Equivalence of the layout with the synthesized revision C proves the result.
 
+An inverter of a pin register's output that both the register's own next
+state and the snapshot read is copied for the snapshot behind the splice's
+exclusive-or; the copy is one exclusive-nor of the exclusive-or's inputs,
+not an inverter in series behind it (two such, ``_4176_`` and ``_4185_``, in
+both configurations).
+
 =============================  ==================  ==================
 plan                           48 channels         32 channels
 =============================  ==================  ==================
 new registers (spare flops)    2                   2
 gates                          48                  47
-by kind                        12 NOR2, 10 INV,    12 NOR2, 10 INV,
-                               9 NAND2, 8 XOR2,    9 NAND2, 8 XOR2,
-                               4 MUX2, 2 A21OI,    4 MUX2, 2 A21OI,
-                               2 O21AI, 1 BUF2     2 O21AI
+by kind                        12 NOR2, 9 NAND2,   12 NOR2, 9 NAND2,
+                               8 INV, 8 XOR2,      8 INV, 8 XOR2,
+                               4 MUX2, 2 XNOR2,    4 MUX2, 2 XNOR2,
+                               2 A21OI, 2 O21AI,   2 A21OI, 2 O21AI
+                               1 BUF2
 matches refuted                4                   4
 full net split by a buffer     ``u_regs.address    none
                                [2]``
@@ -88,7 +101,12 @@ The stage
 
 The stage takes a copy of revision B's routed top. Each new register takes
 the nearest free spare flip-flop of its clock and reset to the drivers of
-the logic on its D and Q nets; the gates then take spares one at a time, each
+the logic on its D and Q nets, or, where a splice's gate reads it, as both
+``SMP_CFG`` registers are read, to the registers that the splice takes
+over: its output then sets the sample path in every cycle, while its input
+is a register write with the cycle to spare. Such a register keeps on its
+own output only the loads within 200 um; the others (its write and read
+logic) hang on the nearest free spare buffer. The gates then take spares one at a time, each
 the nearest free spare of its kind to the layout cells and the spares already
 taken on its nets, and a gate that takes over the loads of a net of the
 layout, as a splice's exclusive-or does, to that net's driver. A taken spare leaves its tie; a new register's output is
@@ -103,9 +121,9 @@ place or orientation.
 =============================  ==================  ==================
 ECO                            48 channels         32 channels
 =============================  ==================  ==================
-spares taken                   50                  49
+spares taken                   52                  51
 gates tied off                 0                   0
-nets rerouted                  120                 120
+nets rerouted                  124                 124
 cells added / removed / moved  0 / 0 / 0           0 / 0 / 0
 =============================  ==================  ==================
 
@@ -115,16 +133,21 @@ its nets, in um (least / mean / most):
 ============  =====  ===================  =====  ===================
 kind          48 ch                       32 ch
 ============  =====  ===================  =====  ===================
-scan flop     2      189 / 224 / 259      2      255 / 330 / 404
+scan flop     2      0 / 11 / 22          2      10 / 125 / 240
 XOR2          8      13 / 30 / 48         8      15 / 59 / 215
-NAND2         9      2 / 79 / 206         9      10 / 76 / 189
-NOR2          12     6 / 100 / 208        12     6 / 98 / 242
-INV           10     1 / 69 / 256         10     1 / 76 / 318
-MUX2          4      21 / 75 / 119        4      56 / 94 / 127
-A21OI         2      30 / 45 / 60         2      90 / 92 / 93
-O21AI         2      224 / 311 / 397      2      221 / 244 / 268
-BUF2          1      278                  0
+XNOR2         2      185 / 215 / 245      2      206 / 235 / 264
+NAND2         9      0 / 61 / 187         9      10 / 70 / 141
+NOR2          12     6 / 99 / 208         12     6 / 96 / 242
+INV           8      1 / 60 / 307         8      1 / 72 / 304
+MUX2          4      21 / 105 / 156       4      56 / 108 / 173
+A21OI         2      30 / 45 / 60         2      90 / 93 / 95
+O21AI         2      224 / 311 / 397      2      221 / 245 / 269
+BUF2          3      14 / 108 / 278       2      14 / 23 / 31
 ============  =====  ===================  =====  ===================
+
+The scan flops' figure is the distance from the registers that their splices
+take over, and the far-load buffers' (two in each configuration) the
+distance from their flop.
 
 The exclusive-ors aim at their pin registers. Aimed at the mean place of
 their loads, which the band's registers across the die pull towards the
@@ -137,11 +160,11 @@ hold at fast), revision A / B / C:
 ==============  ==========================  ==========================
 mode, check     48 channels                 32 channels
 ==============  ==========================  ==========================
-func setup      +0.045 / +0.045 / +0.045    +0.487 / +0.452 / -0.249
-func hold       +0.101 / +0.101 / +0.026    +0.124 / +0.124 / +0.124
-capture setup   +0.045 / +0.045 / +0.045    +0.487 / +0.452 / -0.249
-shift setup     +1.115 / +1.114 / +1.112    +1.316 / +1.317 / +1.316
-shift hold      +0.101 / +0.101 / +0.026    +0.086 / +0.086 / +0.086
+func setup      +0.045 / +0.045 / +0.045    +0.213 / +0.213 / +0.213
+func hold       +0.101 / +0.101 / +0.030    +0.118 / +0.118 / +0.118
+capture setup   +0.045 / +0.045 / +0.045    +0.213 / +0.213 / +0.213
+shift setup     +1.115 / +1.114 / +1.113    +1.404 / +1.404 / +1.401
+shift hold      +0.101 / +0.101 / +0.030    +0.118 / +0.118 / +0.118
 ==============  ==========================  ==========================
 
 The mask check (``make masks-revision-c``) compared the GDS of revisions B
@@ -223,27 +246,53 @@ Rounds that failed
   input inverters, two more decoder clusters of NAND2, NOR2 and INV, flops
   placed by the drivers of their logic, and synthesis onto the spares' kinds
   took it to the slack of revision A.
+* With its ``SMP_CFG`` flops aimed at the mean place of their write and read
+  logic and of the pin registers, the 32-channel top missed setup by
+  0.249 ns, from the L5 flop through an exclusive-or and an inverter into
+  the snapshot's write data: the flop, a size-1 spare 404 um from its aim by
+  the register decoder, drove seven loads from there to the band's east end
+  (0.275 pF, 1.57 ns), and the inverter, copied behind the exclusive-or,
+  stood 318 um away and drove 0.136 pF (1.16 ns). Two earlier tries had made
+  it worse one at a time: flops placed after the gates, near their loads
+  (-0.427 ns), and far loads driven through a spare buffer (-0.625 ns). The
+  round of this record takes the three together as the path showed them
+  needed: the flops by the registers that their splices take over, their
+  write and read logic behind a spare buffer, and an exclusive-nor in place
+  of the inverter behind the exclusive-or. The 32-channel top then met
+  setup by +0.444 ns (revision B: +0.452), and the 48-channel one kept
+  +0.045 ns.
+* The 32-channel top with spares failed the hold-cell target: 688 hold
+  cells, 2.32% of its cell area against 2% (release 2.2: 0.91%), 151 of
+  their chains in front of the band's dump registers ``mid_dump_data``,
+  whose clock came 0.2 ns later than in release 2.2 at the fast corner
+  (1.28 against 1.09 ns) while the partitions' clock pins stayed at 0.36 to
+  0.40 ns. Its clock tree had been built four times: the first try's SRAM
+  lead, 0.296 to 0.339 ns, was refused for 4 ps under the window of 0.30 to
+  0.35 ns; each later try starts from the tree before it and lands
+  elsewhere, even with the first ask, and the stage keeps the last when all
+  miss. The top now aims at 0.325 ns as before and takes a try from 0.29 ns:
+  the 32-channel top keeps its first tree (hold cells 1.25%, setup +0.213
+  ns), and no try of the 48-channel top falls in either window, so its
+  layouts are unchanged byte for byte. Taking a window of 0.29 to 0.35 ns
+  with its middle as the aim gave the 32-channel top +0.661 ns and 0.79%,
+  but moved the 48-channel tree, whose global route then missed setup by
+  0.29 ns and was rejected.
 
 What stays open
 ---------------
 
-The 32-channel revision C misses setup by 0.249 ns on the path from the
-``SMP_CFG`` flop of E1 through its exclusive-or into the snapshot's write
-data: both are size-1 spares, the flop drives seven loads (0.275 pF, 1.57 ns)
-from the register decoder to the band's east end, and its spare stands 255 to
-404 um from the mean place of its logic. Two tries made it worse: placing the
-flops after the gates, near their loads (-0.427 ns), and driving far loads
-through a spare buffer (-0.625 ns). In the placement before the last, with
-the same stage, the 32-channel top met setup with +0.718 ns. The 48-channel
-revision C meets setup as revision A does, but its fast-corner hold of
-+0.026 ns at the flow's extraction leaves no margin, and a metal-only change
-cannot add hold buffers but from spares.
+The 48-channel revision C holds +0.030 ns at the fast corner at the flow's
+extraction (revision B: +0.101), on the scan data link from
+``u_smp_in.smp_l5_q[0]`` to the next flop of its chain: the splice took that
+register's other loads onto the exclusive-or, so its own output net is
+shorter and faster. A metal-only change could slow it only with a spare.
 
 Not checked here
 ----------------
 
-The ECO was run on one layout of each configuration. The own checks other
-than the proofs and the mask check (capture, shift, four-state, skew, hold
-buffers, flat timing, IR, TopMetal2) ran on earlier rounds of revision C, not
-on the last one (capture passed there on every procedure with 0 wrong bits),
-and the sign-off command's runs are those of runs/runs.rst.
+The ECO was run on one layout of each configuration. These development
+builds ran the own checks of revision C of this round (capture, shift,
+four-state, skew, hold buffers, flat timing, IR, TopMetal2, floorplan and
+chains, the proofs and the mask check) on the 48-channel layout before this
+record was written; the release runs (release record) run them on both
+configurations.

@@ -7,8 +7,11 @@ clocks, routed figures the router's own extraction, sign-off figures the
 sign-off command's. Overflow of global routes is in tracks over the adjusted
 capacity. Each run has its record beside this file. "top B" is revision B of
 the top, an ECO on revision A's routed top, and "top C" revision C, a
-metal-only ECO on revision B's. The rows of commit bf32102 are development
-builds, not release runs.
+metal-only ECO on revision B's. The rows of commits bf32102, cd03eed and
+ca24b0e are development builds, not release runs; cd03eed rebuilt revision C
+alone, on the bases and revision B of bf32102, and ca24b0e the 32-channel top
+with the first of its clock tree's tries (the 48-channel layouts stayed
+bf32102's byte for byte).
 
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
 run         level     stage         WNS (ns)   TNS (ns)  hold (ns)  overflow    DRC    area (mm2)   record
@@ -82,4 +85,9 @@ bf32102     trk_part  sign-off      +0.621     0         +0.037     n/a         
 bf32102     trk_top   routed        +0.487     0         +0.086     3           0      6.95 (L)     revision_c.rst (base, LANES 2)
 bf32102     top B     routed        +0.452     0         +0.086     n/a         0      6.95 (L)     revision_c.rst (LANES 2)
 bf32102     top C     routed        -0.249     -1.930    +0.086     n/a         0      6.95 (L)     revision_c.rst (LANES 2)
+cd03eed     top C     routed        +0.045     0         +0.030     n/a         0      8.20 (L)     revision_c.rst (LANES 3)
+cd03eed     top C     routed        +0.444     0         +0.086     n/a         0      6.95 (L)     revision_c.rst (LANES 2)
+ca24b0e     trk_top   routed        +0.213     0         +0.118     4           0      6.95 (L)     revision_c.rst (base, LANES 2)
+ca24b0e     top B     routed        +0.213     0         +0.118     n/a         0      6.95 (L)     revision_c.rst (LANES 2)
+ca24b0e     top C     routed        +0.213     0         +0.118     n/a         0      6.95 (L)     revision_c.rst (LANES 2)
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

@@ -21,35 +21,35 @@ trk_part-lanes2,bench_mbist_cycles,11615
 trk_part-lanes2,bench_mbist_pdl_all_cycles,5375
 trk_part-lanes2,bench_mbist_pdl_cycles,10812
 trk_part-lanes2,bench_replay_cycles,8192
-trk_part-lanes2,cell_area_um2,512904
+trk_part-lanes2,cell_area_um2,515235
 trk_part-lanes2,core_area_um2,1.13449e+06
 trk_part-lanes2,die_area_um2,1.16394e+06
 trk_part-lanes2,excepted_endpoints,0
 trk_part-lanes2,exceptions,6
-trk_part-lanes2,hold_slack_ns,0.040539
+trk_part-lanes2,hold_slack_ns,0.036762
 trk_part-lanes2,period_ns,8
-trk_part-lanes2,power_mw,26.0252
-trk_part-lanes2,setup_slack_ns,0.511559
+trk_part-lanes2,power_mw,25.6779
+trk_part-lanes2,setup_slack_ns,0.62135
 trk_part-lanes2,synth_cells,20502
-trk_part-lanes2,timed_endpoints,62528
-trk_part-lanes2,wire_length_um,1.84328e+06
+trk_part-lanes2,timed_endpoints,62752
+trk_part-lanes2,wire_length_um,1.85025e+06
 trk_part-lanes3,bench_cycles,107258
 trk_part-lanes3,bench_mbist_cycles,11615
 trk_part-lanes3,bench_mbist_pdl_all_cycles,5375
 trk_part-lanes3,bench_mbist_pdl_cycles,10812
 trk_part-lanes3,bench_replay_cycles,8192
-trk_part-lanes3,cell_area_um2,696956
+trk_part-lanes3,cell_area_um2,702467
 trk_part-lanes3,core_area_um2,1.43014e+06
 trk_part-lanes3,die_area_um2,1.4632e+06
 trk_part-lanes3,excepted_endpoints,0
 trk_part-lanes3,exceptions,6
-trk_part-lanes3,hold_slack_ns,0.043271
+trk_part-lanes3,hold_slack_ns,0.040309
 trk_part-lanes3,period_ns,8
-trk_part-lanes3,power_mw,34.9313
-trk_part-lanes3,setup_slack_ns,0.573425
+trk_part-lanes3,power_mw,35.6994
+trk_part-lanes3,setup_slack_ns,0.22924
 trk_part-lanes3,synth_cells,27696
-trk_part-lanes3,timed_endpoints,85076
-trk_part-lanes3,wire_length_um,2.45915e+06
+trk_part-lanes3,timed_endpoints,85300
+trk_part-lanes3,wire_length_um,2.46323e+06
 trk_top,bench_cycles,62532
 trk_top,bench_mbist_cycles,11609
 trk_top,bench_mbist_pdl_all_cycles,5375
@@ -73,70 +73,106 @@ trk_top-lanes2,bench_mbist_cycles,11615
 trk_top-lanes2,bench_mbist_pdl_all_cycles,5375
 trk_top-lanes2,bench_mbist_pdl_cycles,10812
 trk_top-lanes2,bench_replay_cycles,8192
-trk_top-lanes2,cell_area_um2,364208
+trk_top-lanes2,cell_area_um2,372465
 trk_top-lanes2,core_area_um2,7.93147e+06
 trk_top-lanes2,die_area_um2,8.17696e+06
-trk_top-lanes2,excepted_endpoints,6318
+trk_top-lanes2,excepted_endpoints,6418
 trk_top-lanes2,exceptions,16
-trk_top-lanes2,hold_slack_ns,0.091203
+trk_top-lanes2,hold_slack_ns,0.114432
 trk_top-lanes2,max_delays_ns,48
 trk_top-lanes2,period_ns,8
-trk_top-lanes2,power_mw,128.571
-trk_top-lanes2,setup_slack_ns,0.698864
+trk_top-lanes2,power_mw,127.591
+trk_top-lanes2,setup_slack_ns,0.335506
 trk_top-lanes2,synth_cells,15374
-trk_top-lanes2,timed_endpoints,44126
-trk_top-lanes2,wire_length_um,2.27219e+06
+trk_top-lanes2,timed_endpoints,44526
+trk_top-lanes2,wire_length_um,2.33525e+06
 trk_top-lanes3,bench_cycles,107258
 trk_top-lanes3,bench_mbist_cycles,11615
 trk_top-lanes3,bench_mbist_pdl_all_cycles,5375
 trk_top-lanes3,bench_mbist_pdl_cycles,10812
 trk_top-lanes3,bench_replay_cycles,8192
-trk_top-lanes3,cell_area_um2,366179
+trk_top-lanes3,cell_area_um2,374675
 trk_top-lanes3,core_area_um2,4.93871e+06
 trk_top-lanes3,die_area_um2,9.6443e+06
-trk_top-lanes3,excepted_endpoints,6318
+trk_top-lanes3,excepted_endpoints,6418
 trk_top-lanes3,exceptions,16
-trk_top-lanes3,hold_slack_ns,0.115738
+trk_top-lanes3,hold_slack_ns,0.105301
 trk_top-lanes3,max_delays_ns,48
 trk_top-lanes3,period_ns,8
-trk_top-lanes3,power_mw,164.956
-trk_top-lanes3,setup_slack_ns,0.330882
+trk_top-lanes3,power_mw,168.944
+trk_top-lanes3,setup_slack_ns,0.23681
 trk_top-lanes3,synth_cells,15374
-trk_top-lanes3,timed_endpoints,44126
-trk_top-lanes3,wire_length_um,2.55065e+06
+trk_top-lanes3,timed_endpoints,44526
+trk_top-lanes3,wire_length_um,2.65184e+06
 trk_top_revision_b-lanes2,bench_cycles,104672
 trk_top_revision_b-lanes2,bench_mbist_cycles,11615
 trk_top_revision_b-lanes2,bench_mbist_pdl_all_cycles,5375
 trk_top_revision_b-lanes2,bench_mbist_pdl_cycles,10812
 trk_top_revision_b-lanes2,bench_replay_cycles,8192
-trk_top_revision_b-lanes2,cell_area_um2,364783
+trk_top_revision_b-lanes2,cell_area_um2,372620
 trk_top_revision_b-lanes2,core_area_um2,7.93147e+06
 trk_top_revision_b-lanes2,die_area_um2,8.17696e+06
-trk_top_revision_b-lanes2,excepted_endpoints,6330
+trk_top_revision_b-lanes2,excepted_endpoints,6418
 trk_top_revision_b-lanes2,exceptions,16
-trk_top_revision_b-lanes2,hold_slack_ns,0.091192
+trk_top_revision_b-lanes2,hold_slack_ns,0.114477
 trk_top_revision_b-lanes2,max_delays_ns,48
 trk_top_revision_b-lanes2,period_ns,8
-trk_top_revision_b-lanes2,power_mw,128.641
-trk_top_revision_b-lanes2,setup_slack_ns,0.701213
+trk_top_revision_b-lanes2,power_mw,127.613
+trk_top_revision_b-lanes2,setup_slack_ns,0.335507
 trk_top_revision_b-lanes2,synth_cells,15486
-trk_top_revision_b-lanes2,timed_endpoints,44198
-trk_top_revision_b-lanes2,wire_length_um,2.2854e+06
+trk_top_revision_b-lanes2,timed_endpoints,44550
+trk_top_revision_b-lanes2,wire_length_um,2.34143e+06
 trk_top_revision_b-lanes3,bench_cycles,107268
 trk_top_revision_b-lanes3,bench_mbist_cycles,11615
 trk_top_revision_b-lanes3,bench_mbist_pdl_all_cycles,5375
 trk_top_revision_b-lanes3,bench_mbist_pdl_cycles,10812
 trk_top_revision_b-lanes3,bench_replay_cycles,8192
-trk_top_revision_b-lanes3,cell_area_um2,366759
+trk_top_revision_b-lanes3,cell_area_um2,374844
 trk_top_revision_b-lanes3,core_area_um2,4.93871e+06
 trk_top_revision_b-lanes3,die_area_um2,9.6443e+06
-trk_top_revision_b-lanes3,excepted_endpoints,6330
+trk_top_revision_b-lanes3,excepted_endpoints,6418
 trk_top_revision_b-lanes3,exceptions,16
-trk_top_revision_b-lanes3,hold_slack_ns,0.115713
+trk_top_revision_b-lanes3,hold_slack_ns,0.105274
 trk_top_revision_b-lanes3,max_delays_ns,48
 trk_top_revision_b-lanes3,period_ns,8
-trk_top_revision_b-lanes3,power_mw,165.013
-trk_top_revision_b-lanes3,setup_slack_ns,0.330829
+trk_top_revision_b-lanes3,power_mw,168.969
+trk_top_revision_b-lanes3,setup_slack_ns,0.236838
 trk_top_revision_b-lanes3,synth_cells,15486
-trk_top_revision_b-lanes3,timed_endpoints,44198
-trk_top_revision_b-lanes3,wire_length_um,2.55595e+06
+trk_top_revision_b-lanes3,timed_endpoints,44550
+trk_top_revision_b-lanes3,wire_length_um,2.65704e+06
+trk_top_revision_c-lanes2,bench_cycles,104672
+trk_top_revision_c-lanes2,bench_mbist_cycles,11615
+trk_top_revision_c-lanes2,bench_mbist_pdl_all_cycles,5375
+trk_top_revision_c-lanes2,bench_mbist_pdl_cycles,10812
+trk_top_revision_c-lanes2,bench_replay_cycles,8192
+trk_top_revision_c-lanes2,cell_area_um2,372620
+trk_top_revision_c-lanes2,core_area_um2,7.93147e+06
+trk_top_revision_c-lanes2,die_area_um2,8.17696e+06
+trk_top_revision_c-lanes2,excepted_endpoints,6418
+trk_top_revision_c-lanes2,exceptions,16
+trk_top_revision_c-lanes2,hold_slack_ns,0.114461
+trk_top_revision_c-lanes2,max_delays_ns,48
+trk_top_revision_c-lanes2,period_ns,8
+trk_top_revision_c-lanes2,power_mw,127.627
+trk_top_revision_c-lanes2,setup_slack_ns,0.335169
+trk_top_revision_c-lanes2,synth_cells,17290
+trk_top_revision_c-lanes2,timed_endpoints,44558
+trk_top_revision_c-lanes2,wire_length_um,2.36e+06
+trk_top_revision_c-lanes3,bench_cycles,107268
+trk_top_revision_c-lanes3,bench_mbist_cycles,11615
+trk_top_revision_c-lanes3,bench_mbist_pdl_all_cycles,5375
+trk_top_revision_c-lanes3,bench_mbist_pdl_cycles,10812
+trk_top_revision_c-lanes3,bench_replay_cycles,8192
+trk_top_revision_c-lanes3,cell_area_um2,374844
+trk_top_revision_c-lanes3,core_area_um2,4.93871e+06
+trk_top_revision_c-lanes3,die_area_um2,9.6443e+06
+trk_top_revision_c-lanes3,excepted_endpoints,6418
+trk_top_revision_c-lanes3,exceptions,16
+trk_top_revision_c-lanes3,hold_slack_ns,0.020389
+trk_top_revision_c-lanes3,max_delays_ns,48
+trk_top_revision_c-lanes3,period_ns,8
+trk_top_revision_c-lanes3,power_mw,168.976
+trk_top_revision_c-lanes3,setup_slack_ns,0.236731
+trk_top_revision_c-lanes3,synth_cells,17290
+trk_top_revision_c-lanes3,timed_endpoints,44558
+trk_top_revision_c-lanes3,wire_length_um,2.67211e+06

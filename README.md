@@ -25,14 +25,14 @@ in [runs.rst](runs/runs.rst).
 |---|---|---|---|
 | clock `clk` | 8.0 ns | 8.0 ns | 8.0 ns |
 | partition: worst setup / hold | 0 ns | +0.231 / +0.039 ns | +0.567 / +0.047 ns |
-| top, revision A / B / C: worst setup | 0 ns | +0.045 / +0.045 / +0.045 ns | +0.487 / +0.452 / **-0.249** ns |
-| top, revision A / B / C: worst hold | 0 ns | +0.101 / +0.101 / +0.026 ns | +0.086 / +0.086 / +0.086 ns |
+| top, revision A / B / C: worst setup | 0 ns | +0.045 / +0.045 / +0.045 ns | +0.213 / +0.213 / +0.213 ns |
+| top, revision A / B / C: worst hold | 0 ns | +0.101 / +0.101 / +0.030 ns | +0.118 / +0.118 / +0.118 ns |
 | spare cells, partition / top | | 252 / 440 | 252 / 440 |
 | partition placed utilization, with / without spares | 62% | 59.5% / 59.2% | 59.3% / 58.8% |
-| revision B: cells added / removed / moved, nets rerouted | at most 155 / none set / 0, at most 310 | 45 / 26 / 0, 135 | 44 / 25 / 0, 136 |
-| revision B: new flops from their logic | | 43 to 150 um | 57 to 213 um |
-| revision C: cells added / removed / moved, nets rerouted | 0 / 0 / 0, at most 140 | 0 / 0 / 0, 120 | 0 / 0 / 0, 120 |
-| revision C: spares taken | | 50 | 49 |
+| revision B: cells added / removed / moved, nets rerouted | at most 155 / none set / 0, at most 310 | 45 / 26 / 0, 135 | 44 / 26 / 0, 134 |
+| revision B: new flops from their logic | | 43 to 150 um | 56 to 213 um |
+| revision C: cells added / removed / moved, nets rerouted | 0 / 0 / 0, at most 140 | 0 / 0 / 0, 124 | 0 / 0 / 0, 124 |
+| revision C: spares taken | | 52 | 51 |
 | revision C: mask layers that differ | Metal1 and up only | Metal2 to TopMetal1, Via1 to TopVia1 | Metal2 to TopMetal1, Via1 to TopVia1 |
 | L area | 7.0 mm2 | **8.20 mm2** (open) | 6.95 mm2 |
 | bounding box | 8,235,300 um2 | **9,644,302 um2** (open) | 8,176,960 um2 |
@@ -67,7 +67,7 @@ Known weaknesses:
 - Two monitor mutants change no output and stay survivors.
 - The tracking check under a misframed stream runs one stream and seed, with no reset, memory test or scan under it.
 - The spare cells were tried on revisions B and C only; the global route of the band moves by tens of tracks between placements with them.
-- Revision C of the 32-channel top misses setup by 0.249 ns in its latest placement (it met it with +0.718 ns in the one before): the `SMP_CFG` flop of E1, a size-1 spare, drives its exclusive-ors and read logic from the register decoder to the band's east end (runs/revision_c.rst). The 48-channel revision C holds only +0.026 ns at the fast corner.
+- The 48-channel revision C holds only +0.030 ns at the fast corner, on a scan link whose register the splice unloaded (runs/revision_c.rst).
 - Release 3.0 has not been run: no sign-off of the layouts with spares at the 48-channel size, and of revision C at all, stands yet.
 
 ## Building and testing
