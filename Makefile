@@ -57,7 +57,7 @@ lanes:
 	tb/run_lanes.sh
 
 test-scripts:
-	python3 -m unittest -q tests/scan/test_check_chains.py scripts/test_power_checks.py
+	python3 -m unittest -q tests/scan/test_check_chains.py tests/scan/test_check_frozen_except.py scripts/test_power_checks.py
 	$(MAKE) --no-print-directory test-masks
 
 check:
@@ -77,7 +77,7 @@ revision_b_make = $(MAKE) --no-print-directory REVISION=B FROZEN_BUILD=$(BUILD) 
 OWN_CHECKS_REVISION_B := check-floorplan check-chains-final check-shift check-capture-trk_top equivalence-trk_top \
 	fourstate-trk_top check-skew-trk_top check-hold-buffers-trk_top check-flat-timing check-ir check-tm2
 
-.PHONY: revision-b handoff-revision-b own-checks-revision-b
+.PHONY: revision-b handoff-revision-b own-checks-revision-b frozen-except-revision-b
 revision-b:
 	$(MAKE) --no-print-directory flow-trk_part flow-trk_top revision-b-source
 	$(revision_b_make) flow-trk_top
@@ -95,8 +95,14 @@ function-revision-b: revision-b
 equivalence-revision-b: revision-b
 	$(revision_b_make) equivalence-trk_top
 
-own-checks-revision-b: revision-b
+own-checks-revision-b: revision-b frozen-except-revision-b
 	$(revision_b_make) $(OWN_CHECKS_REVISION_B)
+
+# The cells under revision B's [frozen] except must be those that its ECO
+# removed from this base, no more and no fewer.
+frozen-except-revision-b: revision-b
+	python3 scripts/check_frozen_except.py --config signoff/trk_top_revision_b_lanes$(LANES).toml \
+		--eco $(BUILD)/revision_b/trk_top/eco/eco.rpt
 
 # Revision C is a metal-only ECO on revision B's top, in a folder beside it,
 # and is checked as revision B is, with the mask check against revision B.

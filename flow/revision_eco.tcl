@@ -314,6 +314,46 @@ foreach inst $added {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
+# A new gate drives loads that stand far from it through a buffer beside it:
+# in the 32-channel top a size-1 NAND4 drove one load 597 um away with a
+# slew of 2.512 ns at the slow corner, over the cells' limit of 2.507 ns,
+# where the plan places a gate between inputs and loads that lie far apart.
+set far_limit [expr {300 * $dbu}]
+set far_buffers 0
+foreach inst $added {
+    if {[[$inst getMaster] isSequential]} continue
+    lassign [dict get $places [$inst getName]] x y
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set far 0
+        foreach other [$net getITerms] {
+            if {![$other isInputSignal]} continue
+            set load [$other getInst]
+            if {[dict exists $places [$load getName]]} {
+                lassign [dict get $places [$load getName]] lx ly
+            } else {
+                lassign [centre $load] lx ly
+            }
+            set far [expr {max($far, abs($lx - $x) + abs($ly - $y))}]
+        }
+        if {$far <= $far_limit} continue
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_long_buf -net_name eco_long_net]
+        set buffer [$block findInst [get_full_name $buffer]]
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+        dict set new_names [$buffer getName] 1
+        dict set places [$buffer getName] [list $x $y]
+        set group [$inst getGroup]
+        if {$group ne "NULL"} { $group addInst $buffer }
+        incr far_buffers
+        puts [format "eco: %s drives a load %.0f um away through %s" [$inst getName] \
+            [expr {double($far) / $dbu}] [$buffer getName]]
+    }
+}
 detailed_placement
 dict for {name cell} $start {
     set inst [$block findInst $name]

@@ -35,10 +35,11 @@ steps=(
 if [ "$top_stage" = final ]; then
   steps+=(handoff)
   # Revisions B and C of the top: each ECO on the routed top before it, its
-  # bench on the patched RTL and the proof of its layout, and revision C's
+  # bench on the patched RTL and the proof of its layout, revision B's
+  # [frozen] exceptions against its ECO's removed cells, and revision C's
   # mask check against revision B. Their coverage, mutants and other own
   # checks, and the tracking check, run in make signoff only.
-  steps+=(function-revision-b equivalence-revision-b function-revision-c equivalence-revision-c masks-revision-c)
+  steps+=(function-revision-b equivalence-revision-b frozen-except-revision-b function-revision-c equivalence-revision-c masks-revision-c)
 fi
 
 log=build/check
