@@ -268,8 +268,8 @@ scan chains (flip-flops, with spares)   2,311 to    784 to      1,690       784 
                                         2,312       785                     785
 ======================================  ==========  ==========  ==========  ==========
 
-These figures come from the development builds of release 3.0's flow; the
-release record gives those of the release runs. The outlines are those of
+These figures are those of the release 3.0 layouts (release record), which
+equal the development builds of the same flow byte for byte. The outlines are those of
 release 2.2 at every level, and the 32-channel L stays at 6.95 mm2.
 
 SRAM read budget

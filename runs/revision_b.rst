@@ -153,3 +153,42 @@ so the bench now counts the edges at the clock pins of the first and last
 flop of each clock, and ``aclk``'s must rise exactly at the pulses that it
 follows (Scan chains, Capture simulation). The wrong copy that takes
 ``aclk_phase`` inverted fails on that rule.
+
+On the base with spares (release 3.0)
+-------------------------------------
+
+Release 3.0 lays out revision A again with spare cells in the base of both
+levels (floorplan document, Spare cells), and revision B is rebuilt as its
+ECO on that base. Its six new registers now take spare flip-flops, which
+are sinks of the clock tree and links of the chains already, so the chains
+and the tree are revision A's. Figures of the ECO stage (``eco.rpt``) and of
+the sign-off command's ``frozen`` check, from the release 3.0 runs (release
+record):
+
+===============================  ===========  ===========  ===========
+figure                           target       48 channels  32 channels
+===============================  ===========  ===========  ===========
+cells added                      at most 155  48           47
+cells removed                    none set     26           26
+cells moved                      0            0            0
+cells resized                    none set     0            0
+nets rerouted (sign-off)         at most 310  189          191
+nets rerouted (ECO stage)        none set     138          137
+spare flip-flops taken           none set     6            6
+spare flop from its logic (um)   none set     43 to 150    56 to 213
+===============================  ===========  ===========  ===========
+
+In release 2.2 the 32-channel monitor flops stood 134 to 612 um from their
+logic, since every clock leaf near them already drove 8 flops; the spares
+beside the register decoder and the sample input take that distance to 56
+to 213 um. The added cells are 41 or 42 gates and three ``sg13g2_buf_2``:
+a new gate whose loads stand more than 300 um from it drives them through a
+buffer beside it (flow/README.rst, Revision B: the ECO). The first release
+run of this base, without that rule, failed two checks of the 32-channel
+revision B: a size-1 ``nand4`` (``eco_cell_25``) drove its one load 597 um
+away with a slew of 2.512 ns at the slow corner, over the limit of 2.507 ns,
+and ``frozen`` found ``u_regs._1239_`` removed but not excepted, since the
+32-channel list had been written from an ECO on an earlier tree of the same
+base. The exceptions are now checked against the ECO's report by
+``make frozen-except-revision-b``, which failed on that list before it was
+mended.

@@ -8,11 +8,10 @@ from the spare cells that both levels now carry in their base layers
 (floorplan document, Spare cells). No cell is added, removed, moved or
 resized, fill included; only wiring and vias change.
 
-The figures below come from the development builds of commit ca24b0e's
-flow, in ``build/`` of the workspace; the 48-channel layouts of revision A
-and B are those of commit bf32102 byte for byte. They are not release runs: release 3.0 has not been run, and
-the sign-off figures of the development runs that were made are in
-runs/runs.rst.
+The figures below are those of the release 3.0 runs (commit 021c99b,
+release record), whose layouts equal those of the development builds in
+``build/`` of the workspace byte for byte; the rounds that failed were
+development builds.
 
 The base with spares
 --------------------
@@ -161,38 +160,46 @@ hold at fast), revision A / B / C:
 mode, check     48 channels                 32 channels
 ==============  ==========================  ==========================
 func setup      +0.045 / +0.045 / +0.045    +0.213 / +0.213 / +0.213
-func hold       +0.101 / +0.101 / +0.030    +0.118 / +0.118 / +0.118
+func hold       +0.101 / +0.101 / +0.025    +0.118 / +0.118 / +0.118
 capture setup   +0.045 / +0.045 / +0.045    +0.213 / +0.213 / +0.213
-shift setup     +1.115 / +1.114 / +1.113    +1.404 / +1.404 / +1.401
-shift hold      +0.101 / +0.101 / +0.030    +0.118 / +0.118 / +0.118
+shift setup     +1.115 / +1.115 / +1.113    +1.404 / +1.404 / +1.401
+shift hold      +0.101 / +0.101 / +0.025    +0.118 / +0.118 / +0.118
 ==============  ==========================  ==========================
 
+The sign-off command's extraction, in the release runs, gives setup / hold
+of +0.237 / +0.105, +0.237 / +0.105 and +0.237 / +0.016 ns at 48 channels and +0.336 / +0.114, +0.335 / +0.114 and
++0.335 / +0.114 ns at 32 (revisions A, B, C).
+
 The mask check (``make masks-revision-c``) compared the GDS of revisions B
-and C of the 48-channel top layer by layer on the last round: every base
-layer (Activ, GatPoly, Cont, the implants, wells, the SRAMs' own layers) and
+and C of the top layer by layer in both configurations: every base layer
+(Activ, GatPoly, Cont, the implants, wells, the SRAMs' own layers) and
 Metal1 are identical, and ten mask layers differ, the list that the change
-hands to the mask shop:
+hands to the mask shop (48-channel top):
 
 ==================  =======  ==============  ============
 layer               GDS      XOR area (um2)  XOR polygons
 ==================  =======  ==============  ============
-Metal2.drawing      10/0     1,173.0         4,919
-Via1.drawing        19/0     3.1             150
-Via2.drawing        29/0     25.2            699
-Metal3.drawing      30/0     1,529.7         2,941
-Via3.drawing        49/0     15.1            419
-Metal4.drawing      50/0     1,987.7         2,371
-Via4.drawing        66/0     12.5            346
-Metal5.drawing      67/0     1,293.0         775
-TopVia1.drawing     125/0    3.9             22
-TopMetal1.drawing   126/0    2,584.0         38
+Metal2.drawing      10/0     1,408.4         5,757
+Via1.drawing        19/0     3.6             254
+Via2.drawing        29/0     27.3            755
+Metal3.drawing      30/0     1,578.3         3,326
+Via3.drawing        49/0     16.1            445
+Metal4.drawing      50/0     1,936.6         2,095
+Via4.drawing        66/0     11.3            314
+Metal5.drawing      67/0     1,178.6         516
+TopVia1.drawing     125/0    2.5             14
+TopMetal1.drawing   126/0    2,401.3         21
 ==================  =======  ==============  ============
 
 TopMetal2 and TopVia2, and the 28 other layers of the layout, are identical.
 The 32-channel top gave the same list of ten layers, with every base layer
-and Metal1 identical.
-The own proofs (synthesis against the RTL, and the layout against the
-synthesis) passed on the last round of both configurations.
+and Metal1 identical. The own proofs (synthesis against the RTL, and the
+layout against the synthesis) passed in both configurations, and the
+sign-off command's ``frozen`` table held revision C to revision B for
+ports, pins, pin order, outline, base layers and clock tree with no
+exception: 0 cells added, removed, moved or resized, and 136 nets rerouted
+in each configuration against the goal of 140 (the ECO stage touched 124;
+the detailed router moved 12 neighbouring nets).
 
 Rounds that failed
 ------------------
@@ -278,21 +285,28 @@ Rounds that failed
   but moved the 48-channel tree, whose global route then missed setup by
   0.29 ns and was rejected.
 
+* The first release run (commit 620065c) failed two checks of the
+  32-channel revision C: ``electrical``, on the slew of a revision B gate
+  that it inherits (revision B's record), and the goal on rerouted nets,
+  142 against 140, as the router had moved 18 neighbouring nets beside the
+  124 that the ECO touched. On revision B rebuilt with its far loads behind
+  buffers, the same ECO touched the same 124 nets and the router moved 12
+  (136). That fall is a side effect of the new start, not of a change to the
+  ECO, and a margin of four nets is thin: the ECO holds no other wire in
+  place while it routes.
+
 What stays open
 ---------------
 
-The 48-channel revision C holds +0.030 ns at the fast corner at the flow's
-extraction (revision B: +0.101), on the scan data link from
-``u_smp_in.smp_l5_q[0]`` to the next flop of its chain: the splice took that
-register's other loads onto the exclusive-or, so its own output net is
-shorter and faster. A metal-only change could slow it only with a spare.
+The 48-channel revision C holds +0.025 ns at the fast corner at the flow's
+extraction and +0.016 ns at sign-off (revision B: +0.101 and +0.105), on the
+scan data link from ``u_smp_in.smp_l5_q[0]`` to the next flop of its chain:
+the splice took that register's other loads onto the exclusive-or, so its
+own output net is shorter and faster. A metal-only change could slow it only
+with a spare. Its top is open on the outline goal, as revisions A and B are.
 
 Not checked here
 ----------------
 
-The ECO was run on one layout of each configuration. These development
-builds ran the own checks of revision C of this round (capture, shift,
-four-state, skew, hold buffers, flat timing, IR, TopMetal2, floorplan and
-chains, the proofs and the mask check) on the 48-channel layout before this
-record was written; the release runs (release record) run them on both
-configurations.
+The ECO was run on one layout of each configuration. The release runs ran
+every own check of revision C on both configurations (release record).

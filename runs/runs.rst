@@ -11,7 +11,9 @@ metal-only ECO on revision B's. The rows of commits bf32102, cd03eed and
 ca24b0e are development builds, not release runs; cd03eed rebuilt revision C
 alone, on the bases and revision B of bf32102, and ca24b0e the 32-channel top
 with the first of its clock tree's tries (the 48-channel layouts stayed
-bf32102's byte for byte).
+bf32102's byte for byte). The rows of 021c99b are release 3.0's runs, whose
+revision A layouts are ca24b0e's and whose revisions B and C carry the
+buffered far loads of revision B's ECO.
 
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
 run         level     stage         WNS (ns)   TNS (ns)  hold (ns)  overflow    DRC    area (mm2)   record
@@ -90,4 +92,12 @@ cd03eed     top C     routed        +0.444     0         +0.086     n/a         
 ca24b0e     trk_top   routed        +0.213     0         +0.118     4           0      6.95 (L)     revision_c.rst (base, LANES 2)
 ca24b0e     top B     routed        +0.213     0         +0.118     n/a         0      6.95 (L)     revision_c.rst (LANES 2)
 ca24b0e     top C     routed        +0.213     0         +0.118     n/a         0      6.95 (L)     revision_c.rst (LANES 2)
+021c99b     trk_part  release       +0.229     0         +0.040     n/a         0      1.463 die    release.rst (3.0, LANES 3)
+021c99b     trk_top   release       +0.237     0         +0.105     n/a         0      8.20 (L)     release.rst (3.0, LANES 3)
+021c99b     top B     release       +0.237     0         +0.105     n/a         0      8.20 (L)     release.rst (3.0, LANES 3)
+021c99b     top C     release       +0.237     0         +0.016     n/a         0      8.20 (L)     release.rst (3.0, LANES 3)
+021c99b     trk_part  release       +0.621     0         +0.037     n/a         0      1.164 die    release.rst (3.0, LANES 2)
+021c99b     trk_top   release       +0.336     0         +0.114     n/a         0      6.95 (L)     release.rst (3.0, LANES 2)
+021c99b     top B     release       +0.335     0         +0.114     n/a         0      6.95 (L)     release.rst (3.0, LANES 2)
+021c99b     top C     release       +0.335     0         +0.114     n/a         0      6.95 (L)     release.rst (3.0, LANES 2)
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

@@ -12,26 +12,27 @@ memory test.
 
 ## Targets and results
 
-Release 3.0, which rebuilds every layout with spare cells in the base of
-both levels and adds revision C of the top as a metal-only ECO, has not been
-run yet; the [release record](runs/release.rst) keeps release 2.2, whose
-commit still builds its layouts. The figures below are those of the
-development builds of this commit's flow, from the flow's own extraction
-at its final stage (setup at the slow corner, 1.08 V and 125 C, hold at the
-fast corner, 1.32 V and -40 C); the sign-off command's runs that were made are
-in [runs.rst](runs/runs.rst).
+Release 3.0 (commit 021c99b) rebuilds every layout with spare cells in the
+base of both levels, rebuilds revision B of the top as its ECO on that base,
+and adds revision C (`SMP_CFG`, the spectral inversion of each band's Q
+samples) as a metal-only ECO made of those spares. The figures below are the
+sign-off command's from the release runs of that commit ([release
+record](runs/release.rst)): setup at the slow corner (1.08 V, 125 C), hold
+at the fast corner (1.32 V, -40 C).
 
 | | target | 48 channels | 32 channels |
 |---|---|---|---|
+| verdict, partition | SIGNOFF PASS | PASS | PASS |
+| verdict, top revision A / B / C | SIGNOFF PASS | FAIL / FAIL / FAIL, on the outline alone (open) | PASS / PASS / PASS |
 | clock `clk` | 8.0 ns | 8.0 ns | 8.0 ns |
-| partition: worst setup / hold | 0 ns | +0.231 / +0.039 ns | +0.567 / +0.047 ns |
-| top, revision A / B / C: worst setup | 0 ns | +0.045 / +0.045 / +0.045 ns | +0.213 / +0.213 / +0.213 ns |
-| top, revision A / B / C: worst hold | 0 ns | +0.101 / +0.101 / +0.030 ns | +0.118 / +0.118 / +0.118 ns |
+| partition: worst setup / hold | 0 ns | +0.229 / +0.040 ns | +0.621 / +0.037 ns |
+| top, revision A / B / C: worst setup | 0 ns | +0.237 / +0.237 / +0.237 ns | +0.336 / +0.335 / +0.335 ns |
+| top, revision A / B / C: worst hold | 0 ns | +0.105 / +0.105 / +0.016 ns | +0.114 / +0.114 / +0.114 ns |
 | spare cells, partition / top | | 252 / 440 | 252 / 440 |
 | partition placed utilization, with / without spares | 62% | 59.5% / 59.2% | 59.3% / 58.8% |
-| revision B: cells added / removed / moved, nets rerouted | at most 155 / none set / 0, at most 310 | 45 / 26 / 0, 135 | 44 / 26 / 0, 134 |
-| revision B: new flops from their logic | | 43 to 150 um | 56 to 213 um |
-| revision C: cells added / removed / moved, nets rerouted | 0 / 0 / 0, at most 140 | 0 / 0 / 0, 124 | 0 / 0 / 0, 124 |
+| revision B: cells added / removed / moved, nets rerouted | at most 155 / none set / 0, at most 310 | 48 / 26 / 0, 189 | 47 / 26 / 0, 191 |
+| revision B: new flops (spares) from their logic | | 43 to 150 um | 56 to 213 um |
+| revision C: cells added / removed / moved / resized, nets rerouted | 0 / 0 / 0 / 0, at most 140 | 0 / 0 / 0 / 0, 136 | 0 / 0 / 0 / 0, 136 |
 | revision C: spares taken | | 52 | 51 |
 | revision C: mask layers that differ | Metal1 and up only | Metal2 to TopMetal1, Via1 to TopVia1 | Metal2 to TopMetal1, Via1 to TopVia1 |
 | L area | 7.0 mm2 | **8.20 mm2** (open) | 6.95 mm2 |
@@ -39,12 +40,14 @@ in [runs.rst](runs/runs.rst).
 | memory test | 40,000 cycles | 11,615 | 11,615 |
 | replay pass | 8,192 cycles | 8,192 | 8,192 |
 | scan chains | 16, within 2%, at most 3,000 | 3 x 2,311-2,312 per partition, 4 x 784-785 top | 3 x 1,690 per partition, 4 x 784-785 top |
+| static IR, top: scan shift / memory test of the partitions | 1.20% | 0.457% / 0.983% | 0.320% / 0.764% |
+| static IR, partition: memory test | 0.40% | 0.207% | 0.207% |
+| power, top with partitions | | 168.9 mW | 127.6 mW |
 
 The chains hold the spare flops, the same in every revision. Static IR was
-measured on each revision's layout by `make check-ir` in release 2.2 (revision
-A's and B's alike, 0.93% and 0.80% at the top, 0.21% in the partition, as
-typical-corner estimates); it has not been measured on the layouts with
-spares.
+measured by `make check-ir` on the layout of each revision in the release
+runs, and gave the same drops to the digit for revisions A, B and C of each
+configuration; IR and power are typical-corner estimates.
 
 ## What stays open
 
@@ -58,24 +61,26 @@ in the 32-channel configuration. Revisions B and C keep that outline, so their
 Known weaknesses:
 
 - The band is sized from one placement's widest cut (498 to 762 nets over placements at `LANES=2`).
-- Top power (165 mW and 129 mW) and IR are typical-corner estimates.
+- Top power (168.9 mW and 127.6 mW) and IR are typical-corner estimates.
 - STIL, ICL and PDL were not checked by a commercial test tool, and fault coverage was not measured.
 - The capture check uses two random patterns per procedure, without timing.
-- At the default seed, 2 of 30 and 1 of 20 mutants survive at the partition and 4 and 1 at the top, at both sizes.
+- At the default seed (release runs), 2 of 30 and 1 of 20 mutants survive at the partition and 4 and 1 at the top of revisions A and B, at both sizes, and 4 and 1 (48 channels) or 3 and 1 (32) at revision C.
 - The TAP instruction's update edge is checked only inside the TAP's unit bench.
 - One bench case relies on the round robin draining partitions 0 and 2 last.
 - Two monitor mutants change no output and stay survivors.
 - The tracking check under a misframed stream runs one stream and seed, with no reset, memory test or scan under it.
-- The spare cells were tried on revisions B and C only; the global route of the band moves by tens of tracks between placements with them.
-- The 48-channel revision C holds only +0.030 ns at the fast corner, on a scan link whose register the splice unloaded (runs/revision_c.rst).
-- Release 3.0 has not been run: no sign-off of the layouts with spares at the 48-channel size, and of revision C at all, stands yet.
+- The spares were used by revisions B and C only; the global route of the band moves by tens of tracks between placements with them.
+- The 48-channel revision C holds only +0.016 ns of hold at sign-off, on a scan link whose register the splice unloaded (runs/revision_c.rst).
+- Revision C reroutes 136 nets against its goal of 140: the router moves 12 neighbouring nets beside the 124 that the ECO touches, and the ECO holds no other wire in place.
+- Revision B's ECO buffers a new gate's loads by distance (over 300 um), not by a computed slew.
 
 ## Building and testing
 
 `.ci/run` calls `make check`, the test command. It lints the RTL, runs the
 model tests, unit benches and bench, lays out and checks both levels, and
-builds the tops of revisions B and C with their benches, equivalence proofs
-and revision C's mask check. Their coverage, mutants and other own checks,
+builds the tops of revisions B and C with their benches, equivalence proofs,
+the check of revision B's `[frozen]` exceptions against its ECO's removed
+cells, and revision C's mask check. Their coverage, mutants and other own checks,
 the capture check and the tracking check run in `make signoff` only.
 
 `make signoff` builds both levels, runs the project's checks on the layouts
