@@ -131,24 +131,26 @@ dump stream 4.0 ns, of ``clk``. ``aclk_phase`` is valid 4.0 ns after the
 Resets
 ------
 
-=================  ======================================  ==============================
+=================  ======================================  ============================================
 reset              least length                            what it resets
-=================  ======================================  ==============================
-``rst_n``          8 ``clk`` cycles with ``clk`` running   every flip-flop of the core and
-                                                           AXI logic, at both levels; a
-                                                           memory test stops
+=================  ======================================  ============================================
+``rst_n``          8 ``clk`` cycles with ``clk`` running   every flip-flop of the core and AXI logic,
+                                                           at both levels; a memory test stops. It
+                                                           leaves the contents of every SRAM as they
+                                                           are. A write in the ``clk`` cycle in which
+                                                           ``rst_n`` falls may be lost or leave its
+                                                           word undefined
 ``tap_trst_n``     2 ``tck`` cycles with ``tck`` running,  the TAP alone (Test-Logic-Reset,
                    or five ``tck`` cycles with             ``IDCODE``); a running memory
                    ``tap_tms`` high                        test goes on
-=================  ======================================  ==============================
+=================  ======================================  ============================================
 
 Both are asserted asynchronously and released through two-flop
 synchronizers. Either can be asserted alone and at any time. With
 ``scan_mode`` at 1, ``rst_n`` reaches every flip-flop directly, the TAP's
 included, and ``tap_tck`` and ``tap_trst_n`` are not used; the test
-procedures hold them at 0. The first AXI
-transfer is accepted in the second ``aclk`` cycle after ``rst_n`` is
-released.
+procedures hold them at 0. A request that waits at the AXI port is
+accepted at the sixth rising edge of ``clk`` after ``rst_n`` rises.
 
 Test
 ----

@@ -81,6 +81,8 @@ The slave runs on ``aclk`` and takes one transfer at a time. When a write
 An access to a partition's window waits for the partition's answer, which
 reaches the top one ``clk`` cycle later from partitions 0 and 2 than from
 partitions 1 and 3 (the specification, Register accesses).
+The top ignores bits 1:0 of an address. A partition answers ``SLVERR`` to an
+offset whose bits 1:0 are not zero.
 Responses are ``OKAY`` (0) and ``SLVERR`` (2). ``SLVERR`` is returned, and the
 write ignored, for an address outside the map and for a write whose
 ``s_axi_wstrb`` is not all ones. A write to a read-only register is ignored and
@@ -108,13 +110,15 @@ ID            0x000  RO             0x54524B01 (revision A), 0x54524B02 (revisio
                                     0x54524B03 (revision C)
 CAPS          0x004  RO             3:0 ``LANES``; 15:8 channels (16 x ``LANES``); 19:16 partitions (4)
 STATUS        0x008  RO             0 capture active; 1 buffer being captured; 2 buffer 0 held;
-                                    3 buffer 1 held; 4 records pending; 5 pass active; 6 pass
+                                    3 buffer 1 held (2 and 3 from the capture command that takes
+                                    the buffer); 4 records pending; 5 pass active; 6 pass
                                     queued; 7 chip command busy; 8 any channel overrun; 9 any
                                     replay result held
-IRQ_STATUS    0x00C  W1C   0        0 capture done; 1 pass started; 2 pass done (last sample
-                                    read); 3 chip command done; 4 command refused; 5 overrun;
-                                    6 sample framing error (from revision B on, Specification, Sample
-                                    framing monitor)
+IRQ_STATUS    0x00C  W1C   0        0 capture done; 1 pass started (at its first read); 2 pass
+                                    done (last sample read); 3 chip command done; 4 command
+                                    refused; 5 overrun (a channel's overrun bit is set in a
+                                    partition that had none set); 6 sample framing error (from
+                                    revision B on, Specification, Sample framing monitor)
 IRQ_ENABLE    0x010  RW    0        as ``IRQ_STATUS``
 SMP_COUNT     0x014  RO    0        samples taken at the pins since reset, modulo 2^32
 SMP_CFG       0x018  RW    0        0 conjugate E1; 1 conjugate L5 (revision C, Specification,
@@ -125,8 +129,8 @@ SNAP_TIME0    0x028  RO    0        number of buffer 0's first sample (samples b
 SNAP_TIME1    0x02C  RO    0        number of buffer 1's first sample (samples before it)
 RPL_CMD       0x040  WO             0 start; 1 buffer; 2 band (0 E1, 1 L5); 3 chip half
 RPL_INTERVAL  0x044  RO    0        15:0 cycles between the first reads of the last two passes
-                                    (saturates at 0xFFFF)
-KEY0..KEY3    0x060  WO             key, byte 0 in KEY0 bits 31:24; reads as zero
+                                    (saturates at 0xFFFF); 0 until the second pass after reset
+KEY0..KEY3    0x060  WO             key, byte 0 in KEY0 bits 31:24
 NONCE0..2     0x070  RW    0        nonce, byte 0 in NONCE0 bits 31:24
 CTR           0x07C  RW    0        block counter; advances by one with each block made
 CHIP_CMD      0x080  WO             0 start; 2:1 partition; 3 half; 10:4 start word;
@@ -134,6 +138,9 @@ CHIP_CMD      0x080  WO             0 start; 2:1 partition; 3 half; 10:4 start w
 CHIP_RADDR    0x084  RW    0        7:0 word; 9:8 partition; a write reads that word
 CHIP_RDATA    0x088  RO    0        the word read by the last ``CHIP_RADDR`` write
 ============  =====  ====  =======  ===========================================================
+
+Write-only registers read as zero, at the top (``SNAP_CMD``, ``RPL_CMD``,
+``KEY0`` to ``KEY3``, ``CHIP_CMD``) and in a partition (``CODE_WHI``).
 
 Partition registers
 -------------------
@@ -160,9 +167,9 @@ CODE_ADDR   0x810   RW    0      9:0 word; a write also reads that word into ``C
                                  ``CODE_RHI``
 CODE_WLO    0x814   RW    0      bits 31:0 of the next word written
 CODE_WHI    0x818   WO           a write stores ``{data, CODE_WLO}`` at ``CODE_ADDR``, then
-                                 increments ``CODE_ADDR``
-CODE_RLO    0x81C   RO    0      bits 31:0 of the word read
-CODE_RHI    0x820   RO    0      bits 63:32
+                                 increments ``CODE_ADDR`` without a read
+CODE_RLO    0x81C   RO    0      bits 31:0 of the word read by the last ``CODE_ADDR`` write
+CODE_RHI    0x820   RO    0      bits 63:32 of the word read by the last ``CODE_ADDR`` write
 RPL_CARR    0x840   RW    0      27:0 start carrier phase
 RPL_CODE    0x844   RW    0      27:0 start code phase
 RPL_CRATE   0x848   RW    0      27:0 carrier rate
@@ -183,8 +190,9 @@ Requests that meet
 ============================================  =======================================================
 case                                          outcome
 ============================================  =======================================================
-write to ``CARR_RATE`` or ``CODE_RATE`` of a  takes effect from the channel's next sample
-running channel
+write to ``CARR_RATE`` or ``CODE_RATE`` of a  the first sample that uses it is one that the pin register
+running channel                               takes at the ``aclk`` edge of the AXI handshake or at one of
+                                              the five ``clk`` edges after it. Which one is free
 write to a phase, ``CHIP`` or ``LFSR`` of an  ignored (answered ``OKAY``); these are loaded while the
 enabled channel                               channel is disabled
 read of a running channel's state             the value before or after the sample in progress; the
@@ -198,6 +206,13 @@ captured
 release of a buffer that a pass reads         refused
 chip command while one runs, or for the half  refused
 of an active or queued pass
+pass command for the half that a running      taken. The pass reads each chip word as it is when read,
+chip command writes                           so it can mix old and new chips. Software issues it after
+                                              that command's done (``IRQ_STATUS`` bit 3)
+``KEY``, ``NONCE`` or ``CTR`` written while   taken. Each block reads the key and nonce at its start, and
+a chip command runs                           a ``CTR`` write overrides the counter's advance, so the
+                                              command's later blocks change. Software writes them while
+                                              ``STATUS`` bit 7 is clear
 chip SRAM: replay read, chip write, bus read  replay read first, then the chip write, then the bus
 in one cycle                                  read; the others wait a cycle
 start register written around a pass's        the write lands before or after the announcement; the
@@ -275,7 +290,7 @@ Memory test through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ICL of the TAP and the memory test controller (IEEE 1687) and the
-memory test's procedure in PDL are kept in ``test/``. The procedure
+memory test's procedure in PDL are kept in ``dft/``. The procedure
 ``mbist_test`` runs a test of two groups and then one of all 16 SRAMs, each
 as the TAP operations below, from Run-Test/Idle. The script
 ``scripts/pdl_tap.py`` turns it into TAP vectors of the block's own pins, one

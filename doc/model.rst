@@ -114,11 +114,13 @@ The model leaves out the following, which the testbench must handle itself:
 * the double buffering of the replay start register, and bits 1 and 2 of
   ``RPL_CTRL``,
 * the AXI slave, the TAP, the memory test, resets other than the ``reset``
-  methods, and scan.
+  methods, and scan,
+* the ``SLVERR`` answer to a partition offset whose bits 1:0 are not zero,
+  since ``trk_partition.write`` and ``read`` drop those bits.
 
-Bits 1:0 of a partition offset are not decoded. A chip count loaded at or
-beyond the code period, and E1 tracking on channels without code memory
-(channel 16 and up), give results that the specification does not define.
+A chip count loaded at or beyond the code period, and E1 tracking on
+channels without code memory (channel 16 and up), give results that the
+specification does not define.
 
 Tests
 -----

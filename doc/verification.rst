@@ -1191,8 +1191,8 @@ first bit of a TAP scan                          ``tap_tdo`` shows bit 0 of the 
                                                  ``resets``; ``tap_pdl`` requires it to start once the reset
                                                  comes after the falling edge in Update-DR
 first AXI transfer after ``rst_n``               no transfer is accepted while the synchronizer holds the
-                                                 core, and one presented at the release completes, but
-                                                 acceptance in the second ``aclk`` cycle is not required
+                                                 core, and one presented at the release completes. The
+                                                 cycle in which it is accepted is printed, not checked
 ===============================================  ===========================================================
 
 Not covered
