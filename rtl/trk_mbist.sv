@@ -127,21 +127,26 @@ module trk_mbist (
     if (!rst_n) begin
       active <= 1'b0;
       done   <= 1'b0;
-      fail   <= '0;
     end else if (start_request) begin
       active <= 1'b1;
       done   <= 1'b0;
-      fail   <= '0;
+    end else if (active && !part_waiting && !top_waiting && !top_later) begin
+      active <= 1'b0;
+      done   <= 1'b1;
+    end
+  end
+
+  // The fail bits have no reset, so that a core reset clears done alone and
+  // leaves the bits that the TAP may be taking unchanged. A start clears them.
+  always_ff @(posedge clk) begin
+    if (start_request) begin
+      fail <= '0;
     end else begin
       if (part_finished) begin
         fail[7:0] <= part_fail;
       end
       if (top_finished) begin
         fail[15:8] <= top_fail;
-      end
-      if (active && !part_waiting && !top_waiting && !top_later) begin
-        active <= 1'b0;
-        done   <= 1'b1;
       end
     end
   end

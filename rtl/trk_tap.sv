@@ -41,7 +41,9 @@ module trk_tap (
   logic [31:0] dr_shift;
   logic [31:0] dr_shifted;
   logic        done_synced;
-  logic [15:0] fail_qualified;
+  logic        done_seen;
+  logic        done_held;
+  logic [15:0] fail_held;
   logic        start_update;
 
   // controller
@@ -105,9 +107,27 @@ module trk_tap (
     .q     (done_synced)
   );
 
-  // fail is held stable while done is high, so it is taken only behind the
-  // synchronized done
-  assign fail_qualified = done_synced ? mbist_fail : '0;
+  // The status is copied on the tck side one edge after the synchronized done
+  // rises, when the fail bits have been still for two tck periods, and the
+  // copy is what a capture reads. It is dropped when the synchronized done
+  // falls and at this TAP's own start, and is not taken again until done has
+  // been seen low, so a core reset or a start never shows a partial result.
+  always_ff @(posedge tck or negedge rst_tck_n) begin
+    if (!rst_tck_n) begin
+      done_seen <= 1'b0;
+      done_held <= 1'b0;
+      fail_held <= '0;
+    end else begin
+      done_seen <= done_synced;
+      if (!done_synced || start_update) begin
+        done_held <= 1'b0;
+        fail_held <= '0;
+      end else if (!done_seen) begin
+        done_held <= 1'b1;
+        fail_held <= mbist_fail;
+      end
+    end
+  end
 
   // data registers share one shift register, entered at the top bit of the
   // selected length
@@ -127,7 +147,7 @@ module trk_tap (
     end else if (state == CAPTURE_DR) begin
       unique case (instruction)
         IDCODE:     dr_shift <= IDCODE_VALUE;
-        MBIST_STAT: dr_shift <= {14'd0, fail_qualified, done_synced && fail_qualified == '0, done_synced};
+        MBIST_STAT: dr_shift <= {14'd0, fail_held, done_held && fail_held == '0, done_held};
         default:    dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin

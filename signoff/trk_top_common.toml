@@ -136,7 +136,7 @@ reason = "the mode bits are written on the same falling edge of tck as the start
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail"]
-reason = "the fail bits are cleared at a start and held with done until the next start, and the TAP takes them only while the synchronized done is high"
+reason = "the fail bits change only at a start and while a test runs, never at a core reset, and they are set before done rises; the TAP copies them on tck one edge after its synchronized done rises, when they have been still for two tck periods, and a capture reads only that copy, which is dropped when the synchronized done falls or the TAP starts a test"
 
 # A top chain can end on a TAP flop. In functional mode the scan outputs are
 # not read, so the tck data on them has no receiver.
