@@ -57,7 +57,8 @@ lanes:
 	tb/run_lanes.sh
 
 test-scripts:
-	python3 -m unittest -q tests/scan/test_check_chains.py tests/scan/test_check_frozen_except.py scripts/test_power_checks.py
+	python3 -m unittest -q tests/scan/test_check_chains.py tests/scan/test_check_frozen_except.py tests/scan/test_check_routed.py \
+		scripts/test_power_checks.py
 	$(MAKE) --no-print-directory test-masks
 
 check:
@@ -154,6 +155,39 @@ signoff:
 	$(call signoff_run,trk_top_revision_c,-D variant=lanes$(LANES) -D build=$(BUILD) \
 		-D design=$(BUILD)/revision_c/designs/trk_top.json) \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
+
+# The routed layout of each level and revision: worst slack of every mode and
+# corner, cell supply pins and unrouted signal nets, each a step of its own.
+ROUTED_KINDS := slack supply nets
+.PHONY: $(foreach kind,$(ROUTED_KINDS),routed-$(kind)-trk_part routed-$(kind)-trk_top \
+	routed-$(kind)-revision-b routed-$(kind)-revision-c)
+define routed_rules
+$(foreach level,$(LEVELS),
+routed-$(1)-$(level): $$(BUILD)/$(level)/final/$(level).odb
+	python3 scripts/check_routed.py --kind $(1) $$(BUILD)/$(level)/final
+)
+
+routed-$(1)-revision-b: revision-b
+	$$(revision_b_make) routed-$(1)-trk_top
+
+routed-$(1)-revision-c: revision-c
+	$$(revision_c_make) routed-$(1)-trk_top
+endef
+$(foreach kind,$(ROUTED_KINDS),$(eval $(call routed_rules,$(kind))))
+
+# The connectivity report of the routed partition with one supply pin taken
+# off VDD and one net's wires removed must fail both checks on them.
+damaged := $(BUILD)/routed_damaged
+.PHONY: test-routed-report
+test-routed-report: $(BUILD)/trk_part/final/trk_part.odb
+	rm -rf $(damaged) && mkdir -p $(damaged)
+	$(call flow_env,trk_part) DATABASE=$< REPORT=$(damaged)/connectivity.rpt \
+		$(call place_route,trk_part,tests/routed/damage.tcl,$(damaged)/damage.log)
+	python3 scripts/check_routed.py --kind supply $(damaged) >$(damaged)/supply.txt; test $$? -eq 1
+	grep -qF "  supply pin $$(sed -n 's/^loose //p' $(damaged)/damage.log) is not on" $(damaged)/supply.txt
+	python3 scripts/check_routed.py --kind nets $(damaged) >$(damaged)/nets.txt; test $$? -eq 1
+	grep -qF "  net $$(sed -n 's/^unrouted //p' $(damaged)/damage.log) has no wires" $(damaged)/nets.txt
+	@echo "test-routed-report: both faults found"
 
 check-chains:
 	python3 scripts/check_chains.py --build $(BUILD) --stage place

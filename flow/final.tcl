@@ -16,6 +16,10 @@ set markers [count_markers $stage/drc.rpt]
 save_stage final
 write_verilog $stage/$level.v
 
+# cell supply pins off VDD or VSS, and nets of two pins or more without wires
+source flow/checks/connectivity.tcl
+report_connectivity [ord::get_db_block] $stage/connectivity.rpt
+
 set_routing_layers -signal [route_layers]
 extract_scenes
 report_scenes $stage/scenes.rpt

@@ -62,6 +62,7 @@ $(foreach level,$(built_levels),$(foreach stage,$(ROUTE_STAGES), \
 	$(eval $(call stage_rules,$(level),$(stage))) \
 	$(eval $(call route_inputs,$(level),$(stage)))))
 $(foreach level,$(built_levels),$(eval $(call finish_rules,$(level))))
+$(foreach level,$(built_levels),$(eval $(BUILD)/$(level)/final/inputs.sha: flow/checks/connectivity.tcl))
 
 # Each level's views come from its finished layout, one corner per session;
 # the partition's are what the top is built with.

@@ -31,15 +31,23 @@ steps=(
   check-skew-trk_top
   check-hold-buffers-trk_part
   check-hold-buffers-trk_top
+  routed-slack-trk_part
+  routed-supply-trk_part
+  routed-nets-trk_part
+  test-routed-report
 )
 if [ "$top_stage" = final ]; then
-  steps+=(handoff)
+  steps+=(routed-slack-trk_top routed-supply-trk_top routed-nets-trk_top handoff)
   # Revisions B and C of the top: each ECO on the routed top before it, its
   # bench on the patched RTL and the proof of its layout, revision B's
-  # [frozen] exceptions against its ECO's removed cells, and revision C's
-  # mask check against revision B. Their coverage, mutants and other own
-  # checks, and the tracking check, run in make signoff only.
+  # [frozen] exceptions against its ECO's removed cells, revision C's mask
+  # check against revision B, and the routed checks of both. Their coverage,
+  # mutants and other own checks, and the tracking check, run in make
+  # signoff only.
   steps+=(function-revision-b equivalence-revision-b frozen-except-revision-b function-revision-c equivalence-revision-c masks-revision-c)
+  for revision in b c; do
+    steps+=("routed-slack-revision-$revision" "routed-supply-revision-$revision" "routed-nets-revision-$revision")
+  done
 fi
 
 log=build/check

@@ -80,8 +80,14 @@ Known weaknesses:
 model tests, unit benches and bench, lays out and checks both levels, and
 builds the tops of revisions B and C with their benches, equivalence proofs,
 the check of revision B's `[frozen]` exceptions against its ECO's removed
-cells, and revision C's mask check. Their coverage, mutants and other own checks,
-the capture check and the tracking check run in `make signoff` only.
+cells, and revision C's mask check. Every routed layout that it builds (the
+partition and the top of revisions A, B and C) must show no negative setup or
+hold slack in any mode and corner, no cell supply pin off VDD or VSS and no
+signal net without wires, as the final stage reports them
+(scripts/check_routed.py); a copy of the routed partition with one supply pin
+and one net's wires taken away shows that the last two checks fail. The
+coverage, mutants and other own checks of revisions B and C, the capture
+check and the tracking check run in `make signoff` only.
 
 `make signoff` builds both levels, runs the project's checks on the layouts
 (the capture and tracking checks among them) and then `signoff` on every
