@@ -135,7 +135,8 @@ Resets
 reset              least length                            what it resets
 =================  ======================================  ============================================
 ``rst_n``          8 ``clk`` cycles with ``clk`` running   every flip-flop of the core and AXI logic,
-                                                           at both levels; a memory test stops. It
+                                                           at both levels, but the memory test's
+                                                           fail bits; a memory test stops. It
                                                            leaves the contents of every SRAM as they
                                                            are. A write in the ``clk`` cycle in which
                                                            ``rst_n`` falls may be lost or leave its

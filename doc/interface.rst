@@ -270,7 +270,11 @@ MBIST_STAT  1      passed        0 after ``rst_n``              done and no fail
 MBIST_STAT  17:2   fail          valid only with done           one bit per SRAM, below
 ==========  =====  ============  =============================  ==========================================
 
-A start clears the fail bits of the previous test. The capture value of
+A start clears the fail bits of the previous test, and ``rst_n`` clears done
+alone. The TAP takes the status at the third rising edge of ``tck`` after done
+rises on ``clk``, or at the fourth, and a Capture-DR at a later edge reads it.
+A capture shows either the whole result of the last test or done and passed
+at 0, whenever ``rst_n`` falls or a test starts. The capture value of
 ``MBIST_CTRL`` is not specified, and a scan of it must shift in 0 at bit 0
 unless it starts a test.
 
