@@ -25,6 +25,7 @@ runs=(
   "trk_tap_tb|+test=tap|^BENCH PASS$"
   "trk_tap_tb|+test=system|^BENCH PASS$"
   "trk_tap_tb|+test=clocks|^BENCH PASS$"
+  "trk_tap_tb|+test=status_reset|^BENCH PASS$"
   "trk_top_smoke_tb||^trk_top_smoke: [0-9]+ passed, 0 failed$"
 )
 

@@ -807,6 +807,75 @@ module trk_tap_tb;
     check(status === 18'b11, $sformatf("status after a TAP reset during the test %h", status));
   endtask
 
+  // capture edge of the system TAP
+  realtime capture_time;
+
+  always @(posedge tck) begin
+    if (u_system_tap.state == u_system_tap.CAPTURE_DR) begin
+      capture_time = $realtime;
+    end
+  end
+
+  // The scan after the failing test leaves Run-Test/Idle two tck periods
+  // after the rising edge that the fork starts on, so its capture edge comes
+  // five periods (250 ns) after that edge, and rst_n falls lead ns before it.
+  // The sweep runs past the two periods of the synchronizer of done, so that
+  // a copy of the status kept on the tck side is also dropped inside it.
+  task automatic run_status_reset_tests();
+    localparam logic [15:0] FAIL_BIT = 16'h0004;
+    logic [17:0] failed_status;
+    logic [17:0] status;
+    logic [31:0] value;
+    realtime     reset_time;
+    int          cycles;
+    int          old_reads;
+    int          cleared_reads;
+    system_selected = 1'b1;
+    failed_status   = {FAIL_BIT, 1'b0, 1'b1};
+    old_reads       = 0;
+    cleared_reads   = 0;
+    fault_index     = 2;
+
+    for (int lead = 0; lead <= 200; lead += 2) begin
+      run_memory_test(2'd1, FAIL_BIT, cycles);
+      tap_idle(1);
+      fork
+        begin
+          tap_idle(2);
+          shift_dr(18, 32'h0, 18, value);
+        end
+        begin
+          #(250.0 - lead);
+          rst_n = 1'b0;
+          reset_time = $realtime;
+          repeat (9) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      status = value[17:0];
+      check(capture_time - reset_time > lead - 0.01 && capture_time - reset_time < lead + 0.01,
+            $sformatf("lead %0d ns: rst_n fell %0.3f ns before the capture edge", lead,
+                      capture_time - reset_time));
+      check(status[1] !== 1'b1, $sformatf("lead %0d ns: status %h reads passed after a failing test",
+                                          lead, status));
+      check(status === failed_status || status[1:0] === 2'b00,
+            $sformatf("lead %0d ns: status %h is neither %h nor done 0 and passed 0", lead, status,
+                      failed_status));
+      if (status === failed_status) begin
+        old_reads++;
+      end else if (status[1:0] === 2'b00) begin
+        cleared_reads++;
+      end
+
+      // after the reset settles
+      tap_idle(4);
+      read_status(status);
+      check(status === 18'd0, $sformatf("lead %0d ns: status %h after the core reset", lead, status));
+    end
+    fault_index = -1;
+    $display("status across rst_n: %0d reads of the old result, %0d cleared", old_reads, cleared_reads);
+  endtask
+
   task automatic next_edge(input bit tap_side);
     if (tap_side) begin
       @(posedge tck);
@@ -974,6 +1043,8 @@ module trk_tap_tb;
       run_system_tests();
     end else if (test_name == "clocks") begin
       run_clock_tests();
+    end else if (test_name == "status_reset") begin
+      run_status_reset_tests();
     end else begin
       check(1'b0, {"unknown test ", test_name});
     end
