@@ -123,6 +123,8 @@ endef
 
 
 $(foreach level,$(built_levels),$(eval $(call level_rules,$(level))))
+# the top's draws are judged by a global route
+$(BUILD)/trk_top/global_place/inputs.sha: flow/scenes.tcl
 $(foreach level,$(if $(revision_eco),,$(LEVELS)),$(foreach stage,floorplan scan_swap grid spares global_place scan_stitch place, \
 	$(eval $(call stage_rules,$(level),$(stage)))))
 

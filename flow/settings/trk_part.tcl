@@ -46,3 +46,5 @@ set groute_setup_margin 0.05
 # along the SRAMs' pin edges, and their select nets run up to 500 um along
 # these columns, which overflowed vertical edges there at 0.1.
 set route_adjustments {Metal1 0.65 Metal2 0.6 Metal3 0.5 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
+# The inputs come from the top, whose diodes stand beside them.
+set port_diodes 0

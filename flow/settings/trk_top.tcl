@@ -97,6 +97,8 @@ set spare_edge_inset 40.0
 # placement
 set signal_layers Metal1-TopMetal1
 set place_density 0.50
+# seeds of the placer's draws (flow/global_place_top.tcl)
+set place_seeds {1 2 3 4}
 
 # clock tree and repair
 # The top's routed clock wires move the SRAMs' lead by 0 to 0.1 ns from the
@@ -137,3 +139,5 @@ set groute_setup_margin 0.3
 # top's cells stand at about a third of the free area, so pin access needs
 # fewer tracks than in the partition.
 set route_adjustments {Metal1 0.65 Metal2 0.5 Metal3 0.25 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
+# a diode beside each gate of an input port (flow/groute.tcl)
+set port_diodes 1
