@@ -274,6 +274,80 @@ while {[llength $waiting]} {
     set waiting [lsearch -all -inline -not -exact $waiting $chosen]
 }
 
+# The gates are taken one at a time, each near the cells known so far, so a
+# chain can run back and forth between clusters: on one base the 32-channel
+# write decode ran nine gates through eight clusters, some 3 mm of wire, and
+# missed setup by 2.7 ns. So each gate then moves, in turns until none does,
+# to the free spare of its kind that gives its nets the least half-perimeter,
+# a net of the layout counted by its driver as above.
+proc net_points {name cell} {
+    global block taken rewires pins
+    set points {}
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        lappend points [centre [[$net getFirstOutput] getInst]]
+    }
+    dict for {other connections} $pins {
+        if {$other eq $cell || ![dict exists $taken $other]} continue
+        if {[lsearch -exact -index 1 $connections $name] >= 0} {
+            lappend points [centre [lindex [dict get $taken $other] 0]]
+        }
+    }
+    foreach rewire $rewires {
+        if {[lindex $rewire 2] eq $name} { lappend points [centre [$block findInst [lindex $rewire 0]]] }
+    }
+    return $points
+}
+proc wire_length {nets x y} {
+    set length 0
+    foreach points $nets {
+        set xs [list $x]
+        set ys [list $y]
+        foreach point $points {
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+        }
+        incr length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    return $length
+}
+set moves 0
+for {set turn 1} {$turn <= 20} {incr turn} {
+    set moved 0
+    foreach cell [dict keys $planned] {
+        if {[dict exists $flops $cell]} continue
+        set nets [lmap connection [dict get $pins $cell] {net_points [lindex $connection 1] $cell}]
+        set master [dict get $planned $cell]
+        set spare [lindex [dict get $taken $cell] 0]
+        set best $spare
+        set best_length [wire_length $nets {*}[centre $spare]]
+        foreach other [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
+            set length [wire_length $nets {*}[centre $other]]
+            if {$length < $best_length} {
+                set best $other
+                set best_length $length
+            }
+        }
+        if {$best eq $spare} continue
+        dict set free $master [linsert [lsearch -all -inline -not -exact [dict get $free $master] $best] end $spare]
+        set xs {}
+        set ys {}
+        foreach point [concat {*}$nets] {
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+        }
+        lassign [centre $best] bx by
+        set aim_distance [expr {abs($bx - [tcl::mathop::+ {*}$xs] / [llength $xs]) +
+                                abs($by - [tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        dict set taken $cell [list $best $aim_distance]
+        incr moved
+    }
+    incr moves $moved
+    if {!$moved} break
+}
+puts "metal eco: gates moved $moves times in $turn turns"
+
 # A new register whose output a splice reads keeps on that output only the
 # loads within far_load um of it; the others, its write and read logic,
 # hang on the nearest free spare buffer, so that the spare flip-flop, of
