@@ -183,8 +183,13 @@ def clock_name(level, root):
 
 
 def unused_in_scan_mode(level, port):
-    """A port whose every load is the input that scan_mode deselects on a multiplexer."""
+    """A port whose every load is the input that scan_mode deselects on a multiplexer.
+
+    An antenna diode beside a load reads nothing, so it counts as none.
+    """
     for component, pin, _ in level.through_buffers(level.net_of("PIN", port)):
+        if component != "PIN" and level.master(component).startswith("sg13g2_antenna"):
+            continue
         kind = (level.cell(component) or {}).get("kind") if component != "PIN" else None
         select = level.net_of(component, "S") if kind == "mux" else None
         if pin != "A0" or select is None or level.source(select) != ("PIN", "scan_mode", False):
