@@ -197,9 +197,9 @@ only)                       NOR2, one each of MUX2 and A21OI
 ties                        three or four ``sg13g2_tielo`` of the cluster's own (eight inputs a tie)
 ==========================  ==========================================================
 
-The set follows from what changes take. Revision B's ECO took six flip-flops
-and 49 gates of 13 kinds, most of them AND-OR and NAND trees of the register
-decoder and the interrupt logic. Revision C takes a register pair, an
+The set follows from what changes take. Revision B's ECO takes six flip-flops
+and 44 new cells of ten kinds, most of them AND-OR and NAND trees of the
+register decoder and the interrupt logic. Revision C takes a register pair, an
 exclusive-or on each Q bit of the samples and a few gates of decode. Every
 two-input function is one or two cells of NAND2, NOR2 and INV, a register
 with a load enable is a MUX2 and a flip-flop, and a read multiplexer or a
@@ -264,8 +264,8 @@ spare area (um2)                        3,785       6,657       3,785       6,65
 spare flip-flops                        28          50          28          50
 placed utilization, with spares         59.5%                   59.3%
 placed utilization, without             59.2%                   58.8%
-scan chains (flip-flops, with spares)   2,311 to    784 to      1,690       784 to
-                                        2,312       785                     785
+scan chains (flip-flops, with spares)   2,311 to    788 to      1,690       788 to
+                                        2,312       789                     789
 ======================================  ==========  ==========  ==========  ==========
 
 These figures are those of the release 3.0 layouts (release record), which

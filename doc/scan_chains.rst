@@ -154,40 +154,41 @@ Chains of the chip
 ~~~~~~~~~~~~~~~~~~
 
 The figures come from ``make scan-views`` on the final netlists of both
-levels as released (see runs/release.rst). Partition ``u_partk`` holds chains ``4 + 3k``
+levels of the 48-channel configuration as released (release record, Release
+3.1). Partition ``u_partk`` holds chains ``4 + 3k``
 to ``6 + 3k`` (``k`` = 0 to 3), and all four are alike. The last column counts
 the read data registers of the SRAMs (see Patterns).
 
 =====  ===========  ============  ========  =====  =====  ===============  =======  ====
 chain  scan in      scan out      instance  flops  shift  flops by branch  lockups  SRAM
 =====  ===========  ============  ========  =====  =====  ===============  =======  ====
-0      scan_in[0]   scan_out[0]   top       718    718    clk 718          0        0
-1      scan_in[1]   scan_out[1]   top       719    719    clk 719          0        0
-2      scan_in[2]   scan_out[2]   top       719    719    clk 719          0        101
-3      scan_in[3]   scan_out[3]   top       719    711    clk 572,         2        283
+0      scan_in[0]   scan_out[0]   top       788    788    clk 788          0        0
+1      scan_in[1]   scan_out[1]   top       789    789    clk 789          0        0
+2      scan_in[2]   scan_out[2]   top       789    789    clk 789          0        112
+3      scan_in[3]   scan_out[3]   top       789    781    clk 624,         2        272
                                                           aclk 95,
-                                                          tck 52
-4      scan_in[4]   scan_out[4]   u_part0   2,302  2,302  clk 2,302        0        64
-5      scan_in[5]   scan_out[5]   u_part0   2,302  2,302  clk 2,302        0        0
-6      scan_in[6]   scan_out[6]   u_part0   2,302  2,302  clk 2,302        0        64
-7      scan_in[7]   scan_out[7]   u_part1   2,302  2,302  clk 2,302        0        64
-8      scan_in[8]   scan_out[8]   u_part1   2,302  2,302  clk 2,302        0        0
-9      scan_in[9]   scan_out[9]   u_part1   2,302  2,302  clk 2,302        0        64
-10     scan_in[10]  scan_out[10]  u_part2   2,302  2,302  clk 2,302        0        64
-11     scan_in[11]  scan_out[11]  u_part2   2,302  2,302  clk 2,302        0        0
-12     scan_in[12]  scan_out[12]  u_part2   2,302  2,302  clk 2,302        0        64
-13     scan_in[13]  scan_out[13]  u_part3   2,302  2,302  clk 2,302        0        64
-14     scan_in[14]  scan_out[14]  u_part3   2,302  2,302  clk 2,302        0        0
-15     scan_in[15]  scan_out[15]  u_part3   2,302  2,302  clk 2,302        0        64
+                                                          tck 70
+4      scan_in[4]   scan_out[4]   u_part0   2,311  2,311  clk 2,311        0        64
+5      scan_in[5]   scan_out[5]   u_part0   2,311  2,311  clk 2,311        0        0
+6      scan_in[6]   scan_out[6]   u_part0   2,312  2,312  clk 2,312        0        64
+7      scan_in[7]   scan_out[7]   u_part1   2,311  2,311  clk 2,311        0        64
+8      scan_in[8]   scan_out[8]   u_part1   2,311  2,311  clk 2,311        0        0
+9      scan_in[9]   scan_out[9]   u_part1   2,312  2,312  clk 2,312        0        64
+10     scan_in[10]  scan_out[10]  u_part2   2,311  2,311  clk 2,311        0        64
+11     scan_in[11]  scan_out[11]  u_part2   2,311  2,311  clk 2,311        0        0
+12     scan_in[12]  scan_out[12]  u_part2   2,312  2,312  clk 2,312        0        64
+13     scan_in[13]  scan_out[13]  u_part3   2,311  2,311  clk 2,311        0        64
+14     scan_in[14]  scan_out[14]  u_part3   2,311  2,311  clk 2,311        0        0
+15     scan_in[15]  scan_out[15]  u_part3   2,312  2,312  clk 2,312        0        64
 =====  ===========  ============  ========  =====  =====  ===============  =======  ====
 
-That is 30,499 flip-flops, 2 lockup latches and 896 SRAM read registers. In
+That is 30,891 flip-flops, 2 lockup latches and 896 SRAM read registers. In
 chain 3 the ``clk`` flip-flops come first, then the lockup
 ``scan_lockup_3_0``, the ``aclk`` branch, the lockup ``scan_lockup_3_1`` and
 the ``tck`` branch, which holds the TAP's eight falling-edge flip-flops at
-positions 671 to 703 (``tdo``, the instruction, the memory test's mode and
+positions 725 to 767 (``tdo``, the instruction, the memory test's mode and
 start toggle), each between two rising-edge ones, so that chain 3 shifts in
-711 cycles. The toggle flip-flop ``u_clk_rst.aclk_phase`` is position 31 of
+781 cycles. The toggle flip-flop ``u_clk_rst.aclk_phase`` is position 122 of
 chain 2.
 
 Chain file

@@ -295,6 +295,35 @@ Rounds that failed
   ECO, and a margin of four nets is thin: the ECO holds no other wire in
   place while it routes.
 
+On the base of release 3.1
+--------------------------
+
+The figures above are those of release 3.0. The TAP's status copy (commit
+aef3008) changed the top's netlist, and its new placement (the best of four
+draws, runs/top_route.rst) is a new base for revisions B and C. On it the
+32-channel revision C missed setup by 2.669 ns at the flow's slow corner,
+which the routed-layout check of the landing check caught: the write decode
+of the conjugate registers ran from ``u_regs.address[2]`` through nine spare
+gates in eight clusters, 405 um to its first buffer and 1,000 um from the
+MUX2 to the flip-flop, each gate taken alone near the cells known so far.
+
+After that first choice the ECO now moves each gate, in turns until none
+moves, to the free spare of its kind that gives its nets the least
+half-perimeter, a net of the layout counted by its driver (commit 98744de):
+
+===================================  =================  =================
+figure (flow's extraction)           48 channels        32 channels
+===================================  =================  =================
+moves, turns                         10, 3              32, 4
+spares taken, gates tied off         49, 1              49, 2
+nets touched by the ECO              118                125
+worst setup, slow (ns), before       \-                 -2.669
+worst setup, slow (ns), after        +0.221             +0.350
+worst hold, fast (ns), after         +0.097             +0.102
+===================================  =================  =================
+
+The sign-off figures of release 3.1 are in the release record.
+
 What stays open
 ---------------
 

@@ -171,3 +171,52 @@ The router had this path at +0.045 ns: sign-off reads the slow corner with
 12% more wire capacitance than the router's nominal extraction. The top's
 repair at global route now keeps 0.3 ns in hand (commit 7270f84); on that
 layout the router reads +0.118 ns and sign-off's slack check +0.130 ns.
+
+Draws of the placer
+-------------------
+
+The TAP's copy of the memory test status (commit aef3008) added 18
+flip-flops in the east block and nothing in the band, yet the 48-channel
+top's global route, on the same floorplan and flow, came to 236 tracks over
+on its first route and 259 after the repairs, against at most 50. The
+released netlist, routed again on the same machine, gave 77 and 29. The
+band's cut at x = 1,720 um rose from 551 to 607 nets
+(``flow/cut_count.tcl`` on both placements), and the crowded edges lay in
+the lowest 30 um of the band over part1's pins, where the partitions'
+pipeline registers (``mid_chip_data`` and ``mid_cfg_wdata`` of part1 among
+them) stood up to 700 um from the pins they drive. Placement with
+``-routability_driven`` made the first route worse (587 tracks).
+
+Four draws of the placer on the new netlist, each legalized and routed
+globally at once, spread from 92 to 560 tracks. The top's global placement
+now makes the draws of ``place_seeds`` and keeps the one with the fewest
+(commit 22d81bc):
+
+==================================  ==================  ==================
+figure                              48 channels         32 channels
+==================================  ==================  ==================
+draws 1 / 2 / 3 / 4, tracks over    560 / 144 / 92 /    9 / 5 / 11 / 14
+                                    232
+draw kept                           3                   2
+first route, tracks over            9                   16
+after the repairs, tracks / edges   56 / 55             4
+router markers at the final stage   0                   0
+setup / hold, final stage (ns)      +0.221 / +0.096     +0.430 / +0.102
+==================================  ==================  ==================
+
+The repairs at global route add their buffers in the band, and at 48
+channels they took the route from 9 tracks to 56 on 55 edges, every one
+with free tracks by the router's count. Routed in full on a copy, that
+layout had no router marker. The gate now takes more than 50 tracks on the
+first route as a floorplan to mend, and lets the repaired route keep up to
+100.
+
+On its kept draw the 32-channel route kept one antenna violation on
+``smp_l1_q[2]``: its pin on the notch's edge lies 245 um from its buffer,
+below the keep-out under the notch, and the wire ran on TopMetal1 (1,921
+against 200); the repair found no site for a diode beside that buffer. The
+global-route stage now puts a diode beside each gate that a non-clock input
+port of the top drives, as it does beside the partitions' pins, 1,102 diodes
+in all at 48 channels and 1,094 at 32. The scan view generator had refused
+a diode on ``tap_trst_n`` as a load in scan mode, and now passes diodes over
+(commit 67dec6e).
