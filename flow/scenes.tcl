@@ -34,6 +34,14 @@ proc open_scenes {from to} {
                 -liberty [lmap library [get_libs *_$corner*] {get_name $library}]
         }
         read_sdc -mode $mode constraints/${level}_$mode.sdc
+        # Hold from the ports that the settings name is timed with
+        # port_hold_margin more in hand: their budgets count from the mean
+        # clock arrival at the registers, which the partitions' registers
+        # pull earlier when the chip is timed flat.
+        if {$::port_hold_margin > 0 && [dict exists $::port_hold_ports $mode]} {
+            set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::port_hold_margin}] \
+                [get_ports [dict get $::port_hold_ports $mode]]
+        }
     }
     set_mode func
 }

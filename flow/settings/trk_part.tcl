@@ -36,6 +36,7 @@ set place_density 0.68
 set sram_lead_window {0.32 0.38}
 set cap_margin 0
 set hold_margin 0.03
+set port_hold_margin 0
 set hold_pad_met_ends 1
 
 # routing

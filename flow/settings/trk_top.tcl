@@ -120,10 +120,19 @@ set cap_margin 10
 set hold_pad_met_ends 0
 # The port budgets count from the mean clock arrival of the registers. Timed
 # flat, the partitions' registers pull that mean earlier than the top's own
-# registers, which sign-off and the flow take, and the sample inputs then
-# missed hold by 0.046 ns at the fast corner. The top's hold repair keeps
-# 0.1 ns in hand.
-set hold_margin 0.10
+# registers, which sign-off and the flow take: the sample inputs missed hold
+# by 0.046 ns at the fast corner, and with 0.1 ns in hand for every end still
+# by 0.009 ns, and the AXI inputs, on clk in shift, by 0.01 ns. So the flow
+# times those inputs with 0.07 ns more in hand than the other ends, which
+# keep 0.09 ns. Every end at 0.1 ns or more had the 32-channel top padded to
+# 2.7% of its cell area in hold cells, most of them ahead of the band's
+# registers of the partitions' dump data.
+set hold_margin 0.09
+set port_hold_margin 0.07
+set sample_ports {smp_valid smp_l1_* smp_l5_*}
+set axi_inputs {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready
+    s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}
+set port_hold_ports [dict create func $sample_ports capture $sample_ports shift [concat $sample_ports $axi_inputs]]
 
 # routing
 # Sign-off reads the slow corner with 12% more wire capacitance than the
