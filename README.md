@@ -51,6 +51,16 @@ configuration; IR and power are typical-corner estimates.
 
 ## What stays open
 
+Commit 0c510f5 (the TAP's copy of the memory test status, routed-layout
+checks in the landing check, and a new top layout in both configurations)
+passed the landing check and every partition sign-off, but no top was signed
+off on it: each failed the `record` check, whose figures are still release
+3.0's, and the 32-channel revision B also failed `frozen` on two input-port
+diodes ([runs of commit 0c510f5](runs/release.rst)). The table above is
+release 3.0's. The 32-channel top's hold cells take 2.27% of its cell area
+against 2.0% (signoff/pending).
+
+
 The 48-channel outline is open (signoff/pending). Its L is 8.20 mm2 against
 7.0 mm2 and its bounding box 9,644,302 um2 against 8,235,300 um2, because four
 partitions of 1.463 mm2 at 62% utilization sit in two rows under an aspect of
