@@ -276,8 +276,9 @@ while {$swept} {
     }
 }
 
-# diodes left on nets without a driver, then nets without pins
-set diodes 0
+# diodes left on nets without a driver, then nets without pins; the diodes
+# are reported apart, since they are no logic cells
+set diodes {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set driven [llength [$net getBTerms]]
@@ -289,9 +290,8 @@ foreach net [$block getNets] {
     if {$driven} continue
     if {$others} { error "eco: net [$net getName] has loads and no driver" }
     foreach iterm [$net getITerms] {
-        lappend removed [[$iterm getInst] getName]
+        lappend diodes [[$iterm getInst] getName]
         odb::dbInst_destroy [$iterm getInst]
-        incr diodes
     }
 }
 set empty 0
@@ -301,7 +301,7 @@ foreach net [$block getNets] {
         incr empty
     }
 }
-puts "eco: [llength $added] cells added, [llength $removed] removed ($diodes diodes), $empty empty nets removed"
+puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $diodes] diodes removed, $empty empty nets removed"
 
 # Only the new cells are placed: every cell of the layout is locked and gets
 # its own status back afterwards.
@@ -449,10 +449,12 @@ save_stage eco
 set report [open $stage/eco.rpt w]
 puts $report "cells_added [llength $added]"
 puts $report "cells_removed [llength $removed]"
+puts $report "diodes_removed [llength $diodes]"
 puts $report "nets_rerouted [dict size $touched]"
 foreach inst $added { puts $report "added [$inst getName] [[$inst getMaster] getName]" }
 foreach taken $spares_taken { puts $report [format "used %s %s %.1f" {*}$taken] }
 foreach name $removed { puts $report "removed $name" }
+foreach name $diodes { puts $report "removed_diode $name" }
 foreach name [lsort [dict keys $touched]] { puts $report "rerouted $name" }
 close $report
 

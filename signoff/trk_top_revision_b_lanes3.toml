@@ -1,5 +1,7 @@
 # Revision B's layout against revision A's, for LANES = 3. The cells under
-# except are the ECO's own, as its report (eco.rpt) lists them.
+# except are the ECO's own, as its report (eco.rpt) lists them. The antenna
+# diodes that it removes are listed apart there: sign-off counts no diode as a
+# change, so none is named here.
 [frozen]
 start = "$build/trk_top/final/trk_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

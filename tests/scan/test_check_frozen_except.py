@@ -1,5 +1,6 @@
-"""The [frozen] except check passes an equal list and fails a stale one, an
-unparsed report and a missing file."""
+"""The [frozen] except check passes an equal list and fails a stale one, a
+list naming a removed antenna diode, an unparsed report, a report without
+its diode count and a missing file."""
 import os
 import subprocess
 import sys
@@ -25,6 +26,16 @@ class FrozenExceptTest(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("rebuffer100 removed by the ECO", result.stdout)
         self.assertIn("u_regs._0002_ under except", result.stdout)
+
+    def test_removed_diode_under_except_fails(self):
+        result = run("diode.toml", "eco.rpt")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("port_antenna_7 under except", result.stdout)
+        self.assertIn("antenna diode", result.stdout)
+
+    def test_report_without_diode_count_cannot_pass(self):
+        result = run("equal.toml", "nodiodes.rpt")
+        self.assertEqual(result.returncode, 2, result.stdout)
 
     def test_unparsed_report_cannot_pass(self):
         result = run("equal.toml", "unparsed.rpt")
