@@ -73,106 +73,106 @@ trk_top-lanes2,bench_mbist_cycles,11615
 trk_top-lanes2,bench_mbist_pdl_all_cycles,5375
 trk_top-lanes2,bench_mbist_pdl_cycles,10812
 trk_top-lanes2,bench_replay_cycles,8192
-trk_top-lanes2,cell_area_um2,372465
+trk_top-lanes2,cell_area_um2,381737
 trk_top-lanes2,core_area_um2,7.93147e+06
 trk_top-lanes2,die_area_um2,8.17696e+06
-trk_top-lanes2,excepted_endpoints,6418
+trk_top-lanes2,excepted_endpoints,6428
 trk_top-lanes2,exceptions,16
-trk_top-lanes2,hold_slack_ns,0.114432
+trk_top-lanes2,hold_slack_ns,0.07159
 trk_top-lanes2,max_delays_ns,48
 trk_top-lanes2,period_ns,8
-trk_top-lanes2,power_mw,127.591
-trk_top-lanes2,setup_slack_ns,0.335506
-trk_top-lanes2,synth_cells,15374
-trk_top-lanes2,timed_endpoints,44526
-trk_top-lanes2,wire_length_um,2.33525e+06
+trk_top-lanes2,power_mw,128.687
+trk_top-lanes2,setup_slack_ns,0.641399
+trk_top-lanes2,synth_cells,15449
+trk_top-lanes2,timed_endpoints,44699
+trk_top-lanes2,wire_length_um,2.33214e+06
 trk_top-lanes3,bench_cycles,107258
 trk_top-lanes3,bench_mbist_cycles,11615
 trk_top-lanes3,bench_mbist_pdl_all_cycles,5375
 trk_top-lanes3,bench_mbist_pdl_cycles,10812
 trk_top-lanes3,bench_replay_cycles,8192
-trk_top-lanes3,cell_area_um2,374675
+trk_top-lanes3,cell_area_um2,376501
 trk_top-lanes3,core_area_um2,4.93871e+06
 trk_top-lanes3,die_area_um2,9.6443e+06
-trk_top-lanes3,excepted_endpoints,6418
+trk_top-lanes3,excepted_endpoints,6428
 trk_top-lanes3,exceptions,16
-trk_top-lanes3,hold_slack_ns,0.105301
+trk_top-lanes3,hold_slack_ns,0.125226
 trk_top-lanes3,max_delays_ns,48
 trk_top-lanes3,period_ns,8
-trk_top-lanes3,power_mw,168.944
-trk_top-lanes3,setup_slack_ns,0.23681
-trk_top-lanes3,synth_cells,15374
-trk_top-lanes3,timed_endpoints,44526
-trk_top-lanes3,wire_length_um,2.65184e+06
+trk_top-lanes3,power_mw,168.231
+trk_top-lanes3,setup_slack_ns,0.521393
+trk_top-lanes3,synth_cells,15449
+trk_top-lanes3,timed_endpoints,44699
+trk_top-lanes3,wire_length_um,2.64928e+06
 trk_top_revision_b-lanes2,bench_cycles,104672
 trk_top_revision_b-lanes2,bench_mbist_cycles,11615
 trk_top_revision_b-lanes2,bench_mbist_pdl_all_cycles,5375
 trk_top_revision_b-lanes2,bench_mbist_pdl_cycles,10812
 trk_top_revision_b-lanes2,bench_replay_cycles,8192
-trk_top_revision_b-lanes2,cell_area_um2,372620
+trk_top_revision_b-lanes2,cell_area_um2,381853
 trk_top_revision_b-lanes2,core_area_um2,7.93147e+06
 trk_top_revision_b-lanes2,die_area_um2,8.17696e+06
-trk_top_revision_b-lanes2,excepted_endpoints,6418
+trk_top_revision_b-lanes2,excepted_endpoints,6428
 trk_top_revision_b-lanes2,exceptions,16
-trk_top_revision_b-lanes2,hold_slack_ns,0.114477
+trk_top_revision_b-lanes2,hold_slack_ns,0.071288
 trk_top_revision_b-lanes2,max_delays_ns,48
 trk_top_revision_b-lanes2,period_ns,8
-trk_top_revision_b-lanes2,power_mw,127.613
-trk_top_revision_b-lanes2,setup_slack_ns,0.335507
-trk_top_revision_b-lanes2,synth_cells,15486
-trk_top_revision_b-lanes2,timed_endpoints,44550
-trk_top_revision_b-lanes2,wire_length_um,2.34143e+06
+trk_top_revision_b-lanes2,power_mw,128.718
+trk_top_revision_b-lanes2,setup_slack_ns,0.581984
+trk_top_revision_b-lanes2,synth_cells,15531
+trk_top_revision_b-lanes2,timed_endpoints,44723
+trk_top_revision_b-lanes2,wire_length_um,2.33717e+06
 trk_top_revision_b-lanes3,bench_cycles,107268
 trk_top_revision_b-lanes3,bench_mbist_cycles,11615
 trk_top_revision_b-lanes3,bench_mbist_pdl_all_cycles,5375
 trk_top_revision_b-lanes3,bench_mbist_pdl_cycles,10812
 trk_top_revision_b-lanes3,bench_replay_cycles,8192
-trk_top_revision_b-lanes3,cell_area_um2,374844
+trk_top_revision_b-lanes3,cell_area_um2,376635
 trk_top_revision_b-lanes3,core_area_um2,4.93871e+06
 trk_top_revision_b-lanes3,die_area_um2,9.6443e+06
-trk_top_revision_b-lanes3,excepted_endpoints,6418
+trk_top_revision_b-lanes3,excepted_endpoints,6428
 trk_top_revision_b-lanes3,exceptions,16
-trk_top_revision_b-lanes3,hold_slack_ns,0.105274
+trk_top_revision_b-lanes3,hold_slack_ns,0.125222
 trk_top_revision_b-lanes3,max_delays_ns,48
 trk_top_revision_b-lanes3,period_ns,8
-trk_top_revision_b-lanes3,power_mw,168.969
-trk_top_revision_b-lanes3,setup_slack_ns,0.236838
-trk_top_revision_b-lanes3,synth_cells,15486
-trk_top_revision_b-lanes3,timed_endpoints,44550
-trk_top_revision_b-lanes3,wire_length_um,2.65704e+06
+trk_top_revision_b-lanes3,power_mw,168.251
+trk_top_revision_b-lanes3,setup_slack_ns,0.521172
+trk_top_revision_b-lanes3,synth_cells,15531
+trk_top_revision_b-lanes3,timed_endpoints,44723
+trk_top_revision_b-lanes3,wire_length_um,2.65251e+06
 trk_top_revision_c-lanes2,bench_cycles,104672
 trk_top_revision_c-lanes2,bench_mbist_cycles,11615
 trk_top_revision_c-lanes2,bench_mbist_pdl_all_cycles,5375
 trk_top_revision_c-lanes2,bench_mbist_pdl_cycles,10812
 trk_top_revision_c-lanes2,bench_replay_cycles,8192
-trk_top_revision_c-lanes2,cell_area_um2,372620
+trk_top_revision_c-lanes2,cell_area_um2,381853
 trk_top_revision_c-lanes2,core_area_um2,7.93147e+06
 trk_top_revision_c-lanes2,die_area_um2,8.17696e+06
-trk_top_revision_c-lanes2,excepted_endpoints,6418
+trk_top_revision_c-lanes2,excepted_endpoints,6428
 trk_top_revision_c-lanes2,exceptions,16
-trk_top_revision_c-lanes2,hold_slack_ns,0.114461
+trk_top_revision_c-lanes2,hold_slack_ns,0.071364
 trk_top_revision_c-lanes2,max_delays_ns,48
 trk_top_revision_c-lanes2,period_ns,8
-trk_top_revision_c-lanes2,power_mw,127.627
-trk_top_revision_c-lanes2,setup_slack_ns,0.335169
-trk_top_revision_c-lanes2,synth_cells,17290
-trk_top_revision_c-lanes2,timed_endpoints,44558
-trk_top_revision_c-lanes2,wire_length_um,2.36e+06
+trk_top_revision_c-lanes2,power_mw,128.727
+trk_top_revision_c-lanes2,setup_slack_ns,0.574091
+trk_top_revision_c-lanes2,synth_cells,17254
+trk_top_revision_c-lanes2,timed_endpoints,44731
+trk_top_revision_c-lanes2,wire_length_um,2.35018e+06
 trk_top_revision_c-lanes3,bench_cycles,107268
 trk_top_revision_c-lanes3,bench_mbist_cycles,11615
 trk_top_revision_c-lanes3,bench_mbist_pdl_all_cycles,5375
 trk_top_revision_c-lanes3,bench_mbist_pdl_cycles,10812
 trk_top_revision_c-lanes3,bench_replay_cycles,8192
-trk_top_revision_c-lanes3,cell_area_um2,374844
+trk_top_revision_c-lanes3,cell_area_um2,376635
 trk_top_revision_c-lanes3,core_area_um2,4.93871e+06
 trk_top_revision_c-lanes3,die_area_um2,9.6443e+06
-trk_top_revision_c-lanes3,excepted_endpoints,6418
+trk_top_revision_c-lanes3,excepted_endpoints,6428
 trk_top_revision_c-lanes3,exceptions,16
-trk_top_revision_c-lanes3,hold_slack_ns,0.020389
+trk_top_revision_c-lanes3,hold_slack_ns,0.1214
 trk_top_revision_c-lanes3,max_delays_ns,48
 trk_top_revision_c-lanes3,period_ns,8
-trk_top_revision_c-lanes3,power_mw,168.976
-trk_top_revision_c-lanes3,setup_slack_ns,0.236731
-trk_top_revision_c-lanes3,synth_cells,17290
-trk_top_revision_c-lanes3,timed_endpoints,44558
-trk_top_revision_c-lanes3,wire_length_um,2.67211e+06
+trk_top_revision_c-lanes3,power_mw,168.258
+trk_top_revision_c-lanes3,setup_slack_ns,0.520199
+trk_top_revision_c-lanes3,synth_cells,17254
+trk_top_revision_c-lanes3,timed_endpoints,44731
+trk_top_revision_c-lanes3,wire_length_um,2.66317e+06
