@@ -126,9 +126,10 @@ function-revision-c: revision-c
 equivalence-revision-c: revision-c
 	$(revision_c_make) equivalence-trk_top
 
-own-checks-revision-c: revision-c
+# The mask check is a prerequisite, so that make -k runs it even when one of
+# the other own checks fails.
+own-checks-revision-c: revision-c masks-revision-c
 	$(revision_c_make) $(OWN_CHECKS_REVISION_C)
-	$(MAKE) --no-print-directory masks-revision-c
 
 # Every layer below Metal1 of revision C must be revision B's; the report
 # lists the mask layers that differ.
