@@ -192,3 +192,11 @@ and ``frozen`` found ``u_regs._1239_`` removed but not excepted, since the
 base. The exceptions are now checked against the ECO's report by
 ``make frozen-except-revision-b``, which failed on that list before it was
 mended.
+
+On the top of commit 0c510f5 the 32-channel ECO also removed two antenna
+diodes of a dead net, ``port_antenna_1063`` and ``port_antenna_1073``, which
+its report then listed among the removed cells and the except list named.
+Sign-off's ``frozen`` counted 27 removed cells, not 29, and failed the two
+names as matching no change. Since commit e452c55 the report lists diodes
+apart, the except lists name none, and ``make frozen-except-revision-b``
+fails a list that names a removed diode (its unit case ``diode.toml``).

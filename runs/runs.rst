@@ -13,7 +13,9 @@ alone, on the bases and revision B of bf32102, and ca24b0e the 32-channel top
 with the first of its clock tree's tries (the 48-channel layouts stayed
 bf32102's byte for byte). The rows of 021c99b are release 3.0's runs, whose
 revision A layouts are ca24b0e's and whose revisions B and C carry the
-buffered far loads of revision B's ECO.
+buffered far loads of revision B's ECO. The rows of 6a4b26a are release
+3.1's runs, whose partitions are release 3.0's and whose tops were laid out
+again at commit 0c510f5.
 
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
 run         level     stage         WNS (ns)   TNS (ns)  hold (ns)  overflow    DRC    area (mm2)   record
@@ -100,4 +102,12 @@ ca24b0e     top C     routed        +0.213     0         +0.118     n/a         
 021c99b     trk_top   release       +0.336     0         +0.114     n/a         0      6.95 (L)     release.rst (3.0, LANES 2)
 021c99b     top B     release       +0.335     0         +0.114     n/a         0      6.95 (L)     release.rst (3.0, LANES 2)
 021c99b     top C     release       +0.335     0         +0.114     n/a         0      6.95 (L)     release.rst (3.0, LANES 2)
+6a4b26a     trk_part  release       +0.229     0         +0.040     n/a         0      1.463 die    release.rst (3.1, LANES 3)
+6a4b26a     trk_top   release       +0.521     0         +0.125     n/a         0      8.20 (L)     release.rst (3.1, LANES 3)
+6a4b26a     top B     release       +0.521     0         +0.125     n/a         0      8.20 (L)     release.rst (3.1, LANES 3)
+6a4b26a     top C     release       +0.520     0         +0.121     n/a         0      8.20 (L)     release.rst (3.1, LANES 3)
+6a4b26a     trk_part  release       +0.621     0         +0.037     n/a         0      1.164 die    release.rst (3.1, LANES 2)
+6a4b26a     trk_top   release       +0.641     0         +0.072     n/a         0      6.95 (L)     release.rst (3.1, LANES 2)
+6a4b26a     top B     release       +0.582     0         +0.071     n/a         0      6.95 (L)     release.rst (3.1, LANES 2)
+6a4b26a     top C     release       +0.574     0         +0.071     n/a         0      6.95 (L)     release.rst (3.1, LANES 2)
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
