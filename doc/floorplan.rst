@@ -308,8 +308,14 @@ One tree starts at ``clk``. In the partition it reaches the lanes' clock gates
 (nine per channel) and the flip-flops behind them, and the two SRAMs. At the
 top it reaches the partitions' clock pins, the SRAMs, the ``aclk`` gate and the
 ``tck`` multiplexer. The tree reaches each partition's pin early by the
-partition's own insertion delay, which its timing views give. Liberty's fanout limit of 8 binds the tree, so its leaf
-clusters are at most 8. The skew limit of the specification is 0.8 ns per
+partition's own insertion delay, which its timing views give; in the
+32-channel top, less 0.2 ns (flow settings of the top). Balanced to the
+insertion delay alone, that top's partition registers stood 0.30 ns ahead
+of its own at the slow corner once its longer clock wires were routed, and
+the paths from the partitions into the top's registers took over 200 hold
+cells. The 48-channel top's stood 0.24 ns ahead and cost some 20, and it
+keeps the tree balanced to the insertion delay alone. Liberty's fanout limit of 8 binds the tree, so its
+leaf clusters are at most 8. The skew limit of the specification is 0.8 ns per
 domain in every mode.
 
 ``aclk`` is made by a clock gate on ``clk`` whose enable is a toggle

@@ -54,7 +54,7 @@ script_scan_stitch = $(wildcard flow/scan_stitch.tcl)
 script_place = flow/place.tcl
 # Layouts repeat exactly only at a fixed thread count, so each level has its
 # own, and runs on as many cores.
-flow_env = BUILD=$(BUILD) SIZES=$(SIZES) LEVEL=$(1) SDC=constraints/$(1)_func.sdc THREADS=$(layout_threads_$(1))
+flow_env = BUILD=$(BUILD) LANES=$(LANES) SIZES=$(SIZES) LEVEL=$(1) SDC=constraints/$(1)_func.sdc THREADS=$(layout_threads_$(1))
 
 .PHONY: FORCE synth place views reports check-floorplan pictures sizes estimate cuts
 FORCE:

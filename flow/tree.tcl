@@ -15,6 +15,9 @@ estimate_parasitics -placement
 # times, until the slow corner's lead lies within the level's
 # sram_lead_window. The first ask is the level's sram_lead_aim, or else the
 # window's middle. The routed wires move the lead on by up to 0.05 ns.
+# The partitions' clock pins are asked for the level's partition_clock_lag
+# of the configuration (LANES) the same way, as a latency that the tree
+# builds as skew.
 # The spare flip-flops are kept from sizing everywhere but here, since the
 # tree builder refuses to connect a flip-flop that is so kept.
 set spare_flops [lmap inst [[ord::get_db_block] getInsts] {
@@ -26,10 +29,24 @@ set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13
 lassign $sram_lead_window lowest highest
 set aim [expr {[info exists sram_lead_aim] ? $sram_lead_aim : ($lowest + $highest) / 2}]
 set ask $aim
+set lag 0
+if {[info exists partition_clock_lag]} {
+    if {![dict exists $partition_clock_lag $::env(LANES)]} {
+        error "partition_clock_lag has no value for LANES = $::env(LANES)"
+    }
+    set lag [dict get $partition_clock_lag $::env(LANES)]
+}
+if {$lag != 0} {
+    set partitions [get_cells -quiet -filter "ref_name == trk_part"]
+    if {![llength $partitions]} { error "partition_clock_lag is set, and the level has no partition" }
+    set partition_clocks [get_pins -of_objects $partitions -filter "name == clk"]
+}
 for {set try 1} {$try <= 4} {incr try} {
     set_clock_latency -$ask $sram_clocks
+    if {$lag != 0} { set_clock_latency $lag $partition_clocks }
     clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.4 {*}$tree_options
     unset_clock_latency $sram_clocks
+    if {$lag != 0} { unset_clock_latency $partition_clocks }
     estimate_parasitics -placement
     lassign [sram_lead func_slow] least most
     puts [format "tree: try %d asked %.3f, SRAM lead %.3f to %.3f" $try $ask $least $most]

@@ -6,7 +6,7 @@
 start = "$build/trk_top/final/trk_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "load_slew119079", "rebuffer117300", "u_regs._1215_",
+    "rebuffer117300", "u_regs._1215_",
     "u_regs._1216_", "u_regs._1232_", "u_regs._1235_", "u_regs._1236_", "u_regs._1255_", "u_regs._1275_",
     "u_regs._1276_", "u_regs._1277_", "u_regs._1300_", "u_regs._1309_", "u_regs._1310_", "u_regs._1311_",
     "u_regs._1313_", "u_regs._1315_", "u_regs._1317_", "u_regs._1380_", "u_regs._1384_", "u_regs._1385_",

@@ -102,15 +102,27 @@ set place_seeds {1 2 3 4}
 
 # clock tree and repair
 # The top's routed clock wires move the SRAMs' lead by 0 to 0.1 ns from the
-# tree's estimate, so its tree aims lower than the partition's, at 0.325 ns.
-# A try is taken from 0.29 ns: each try after the first starts from the tree
-# before it and lands elsewhere, and at the 32-channel top with spares the
-# first, 0.296 to 0.339 ns, was refused for 4 ps; the three after it missed
-# too, and the last, which the stage keeps, cost 2.32% of the cell area in
-# hold cells against 1.25% with the first (limit 2%). The 48-channel top's
-# tries all miss either window and are as before.
+# tree's estimate, so its tree aims lower than the partition's, at 0.325 ns,
+# and takes a try from 0.29 ns.
 set sram_lead_window {0.29 0.35}
 set sram_lead_aim 0.325
+# The 32-channel top's partition clock pins are asked to come 0.2 ns later
+# than their models' clock-tree latency alone would put them. Without it,
+# that top's partition registers stood ahead of its own by 0.30 ns on
+# average at the slow corner and 0.16 ns at the fast corner once routed, as
+# the top's routed clock wires, longer than the tree's estimate, delay the
+# top's registers more than the partitions' pins. Paths from the partitions
+# into the top's registers, most of them into the band's registers of the
+# dump data, then missed hold by up to 0.14 ns at global route and took over
+# 200 hold cells, while every path into a partition kept 0.18 ns of hold
+# slack or more and no path either way came within 1 ns of setup. With
+# 0.2 ns its routed partition registers stand 0.00 ns (slow) and 0.02 ns
+# (fast) behind the top's. The 48-channel top's stood 0.24 ns (slow) and
+# 0.07 ns (fast) ahead and cost some 20 hold cells, and 0.2 ns put them
+# 0.11 and 0.09 ns behind, with more hold cells than before (0.88% of the
+# cell area against 0.66%) and 0.06 ns less setup slack, so it is asked for
+# none and keeps its released tree. Keyed by LANES.
+set partition_clock_lag {2 0.2 3 0}
 # Sign-off's extraction read a 1.3 mm net from the band to the dump output
 # 2% over its driver's load limit, where the router's own read it under.
 set cap_margin 10
@@ -118,15 +130,13 @@ set cap_margin 10
 # unless told not to. At the top's global route that took 410 cells where 70
 # mend every miss, and the top's hold cells came to 2.0% of its cell area.
 set hold_pad_met_ends 0
-# The port budgets count from the mean clock arrival of the registers. Timed
-# flat, the partitions' registers pull that mean earlier than the top's own
-# registers, which sign-off and the flow take: the sample inputs missed hold
-# by 0.046 ns at the fast corner, and with 0.1 ns in hand for every end still
-# by 0.009 ns, and the AXI inputs, on clk in shift, by 0.01 ns. So the flow
-# times those inputs with 0.07 ns more in hand than the other ends, which
-# keep 0.09 ns. Every end at 0.1 ns or more had the 32-channel top padded to
-# 2.7% of its cell area in hold cells, most of them ahead of the band's
-# registers of the partitions' dump data.
+# The port budgets count from the mean clock arrival of the registers.
+# Timed flat, as sign-off and the flow time them, the partitions' registers
+# move that mean away from the top's own: with the partitions' registers
+# ahead of the top's, the sample inputs missed hold by 0.046 ns at the fast
+# corner, and with 0.1 ns in hand for every end still by 0.009 ns, and the
+# AXI inputs, on clk in shift, by 0.01 ns. So the flow times those inputs
+# with 0.07 ns more in hand than the other ends, which keep 0.09 ns.
 set hold_margin 0.09
 set port_hold_margin 0.07
 set sample_ports {smp_valid smp_l1_* smp_l5_*}
