@@ -73,19 +73,19 @@ trk_top-lanes2,bench_mbist_cycles,11615
 trk_top-lanes2,bench_mbist_pdl_all_cycles,5375
 trk_top-lanes2,bench_mbist_pdl_cycles,10812
 trk_top-lanes2,bench_replay_cycles,8192
-trk_top-lanes2,cell_area_um2,381737
+trk_top-lanes2,cell_area_um2,375238
 trk_top-lanes2,core_area_um2,7.93147e+06
 trk_top-lanes2,die_area_um2,8.17696e+06
 trk_top-lanes2,excepted_endpoints,6428
 trk_top-lanes2,exceptions,16
-trk_top-lanes2,hold_slack_ns,0.07159
+trk_top-lanes2,hold_slack_ns,0.100281
 trk_top-lanes2,max_delays_ns,48
 trk_top-lanes2,period_ns,8
-trk_top-lanes2,power_mw,128.687
-trk_top-lanes2,setup_slack_ns,0.641399
+trk_top-lanes2,power_mw,127.684
+trk_top-lanes2,setup_slack_ns,0.508518
 trk_top-lanes2,synth_cells,15449
 trk_top-lanes2,timed_endpoints,44699
-trk_top-lanes2,wire_length_um,2.33214e+06
+trk_top-lanes2,wire_length_um,2.3158e+06
 trk_top-lanes3,bench_cycles,107258
 trk_top-lanes3,bench_mbist_cycles,11615
 trk_top-lanes3,bench_mbist_pdl_all_cycles,5375
@@ -109,19 +109,19 @@ trk_top_revision_b-lanes2,bench_mbist_cycles,11615
 trk_top_revision_b-lanes2,bench_mbist_pdl_all_cycles,5375
 trk_top_revision_b-lanes2,bench_mbist_pdl_cycles,10812
 trk_top_revision_b-lanes2,bench_replay_cycles,8192
-trk_top_revision_b-lanes2,cell_area_um2,381853
+trk_top_revision_b-lanes2,cell_area_um2,375372
 trk_top_revision_b-lanes2,core_area_um2,7.93147e+06
 trk_top_revision_b-lanes2,die_area_um2,8.17696e+06
 trk_top_revision_b-lanes2,excepted_endpoints,6428
 trk_top_revision_b-lanes2,exceptions,16
-trk_top_revision_b-lanes2,hold_slack_ns,0.071288
+trk_top_revision_b-lanes2,hold_slack_ns,0.100164
 trk_top_revision_b-lanes2,max_delays_ns,48
 trk_top_revision_b-lanes2,period_ns,8
-trk_top_revision_b-lanes2,power_mw,128.718
-trk_top_revision_b-lanes2,setup_slack_ns,0.581984
+trk_top_revision_b-lanes2,power_mw,127.7
+trk_top_revision_b-lanes2,setup_slack_ns,0.514982
 trk_top_revision_b-lanes2,synth_cells,15531
 trk_top_revision_b-lanes2,timed_endpoints,44723
-trk_top_revision_b-lanes2,wire_length_um,2.33717e+06
+trk_top_revision_b-lanes2,wire_length_um,2.32008e+06
 trk_top_revision_b-lanes3,bench_cycles,107268
 trk_top_revision_b-lanes3,bench_mbist_cycles,11615
 trk_top_revision_b-lanes3,bench_mbist_pdl_all_cycles,5375
@@ -145,19 +145,19 @@ trk_top_revision_c-lanes2,bench_mbist_cycles,11615
 trk_top_revision_c-lanes2,bench_mbist_pdl_all_cycles,5375
 trk_top_revision_c-lanes2,bench_mbist_pdl_cycles,10812
 trk_top_revision_c-lanes2,bench_replay_cycles,8192
-trk_top_revision_c-lanes2,cell_area_um2,381853
+trk_top_revision_c-lanes2,cell_area_um2,375372
 trk_top_revision_c-lanes2,core_area_um2,7.93147e+06
 trk_top_revision_c-lanes2,die_area_um2,8.17696e+06
 trk_top_revision_c-lanes2,excepted_endpoints,6428
 trk_top_revision_c-lanes2,exceptions,16
-trk_top_revision_c-lanes2,hold_slack_ns,0.071364
+trk_top_revision_c-lanes2,hold_slack_ns,0.100344
 trk_top_revision_c-lanes2,max_delays_ns,48
 trk_top_revision_c-lanes2,period_ns,8
-trk_top_revision_c-lanes2,power_mw,128.727
-trk_top_revision_c-lanes2,setup_slack_ns,0.574091
+trk_top_revision_c-lanes2,power_mw,127.711
+trk_top_revision_c-lanes2,setup_slack_ns,0.514062
 trk_top_revision_c-lanes2,synth_cells,17254
 trk_top_revision_c-lanes2,timed_endpoints,44731
-trk_top_revision_c-lanes2,wire_length_um,2.35018e+06
+trk_top_revision_c-lanes2,wire_length_um,2.33295e+06
 trk_top_revision_c-lanes3,bench_cycles,107268
 trk_top_revision_c-lanes3,bench_mbist_cycles,11615
 trk_top_revision_c-lanes3,bench_mbist_pdl_all_cycles,5375
