@@ -15,7 +15,8 @@ bf32102's byte for byte). The rows of 021c99b are release 3.0's runs, whose
 revision A layouts are ca24b0e's and whose revisions B and C carry the
 buffered far loads of revision B's ECO. The rows of 6a4b26a are release
 3.1's runs, whose partitions are release 3.0's and whose tops were laid out
-again at commit 0c510f5.
+again at commit 0c510f5. The rows of e4867db are release 3.2's runs, whose
+32-channel top was laid out again at commit 68d0944.
 
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================
 run         level     stage         WNS (ns)   TNS (ns)  hold (ns)  overflow    DRC    area (mm2)   record
@@ -110,4 +111,12 @@ ca24b0e     top C     routed        +0.213     0         +0.118     n/a         
 6a4b26a     trk_top   release       +0.641     0         +0.072     n/a         0      6.95 (L)     release.rst (3.1, LANES 2)
 6a4b26a     top B     release       +0.582     0         +0.071     n/a         0      6.95 (L)     release.rst (3.1, LANES 2)
 6a4b26a     top C     release       +0.574     0         +0.071     n/a         0      6.95 (L)     release.rst (3.1, LANES 2)
+e4867db     trk_part  release       +0.229     0         +0.040     n/a         0      1.463 die    release.rst (3.2, LANES 3)
+e4867db     trk_top   release       +0.521     0         +0.125     n/a         0      8.20 (L)     release.rst (3.2, LANES 3)
+e4867db     top B     release       +0.521     0         +0.125     n/a         0      8.20 (L)     release.rst (3.2, LANES 3)
+e4867db     top C     release       +0.520     0         +0.121     n/a         0      8.20 (L)     release.rst (3.2, LANES 3)
+e4867db     trk_part  release       +0.621     0         +0.037     n/a         0      1.164 die    release.rst (3.2, LANES 2)
+e4867db     trk_top   release       +0.509     0         +0.100     n/a         0      6.95 (L)     release.rst (3.2, LANES 2)
+e4867db     top B     release       +0.515     0         +0.100     n/a         0      6.95 (L)     release.rst (3.2, LANES 2)
+e4867db     top C     release       +0.514     0         +0.100     n/a         0      6.95 (L)     release.rst (3.2, LANES 2)
 ==========  ========  ============  =========  ========  =========  ==========  =====  ===========  =========================

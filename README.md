@@ -12,13 +12,13 @@ memory test.
 
 ## Targets and results
 
-Release 3.1 (commit 6a4b26a) carries the TAP's copy of the memory test
-status, the routed-layout steps of the landing check and a new top layout in
-both configurations, with revisions B and C built again as ECOs on it; the
-partitions are release 3.0's. The figures below are the sign-off command's
-from the release runs of that commit ([release record](runs/release.rst)):
-setup at the slow corner (1.08 V, 125 C), hold at the fast corner (1.32 V,
--40 C).
+Release 3.2 (commit e4867db) lays out the 32-channel top again with a clock
+tree that brings the partitions' clock pins 0.2 ns later, and builds its
+revisions B and C again as ECOs on it. The partitions and the 48-channel tops
+are release 3.1's, byte for byte. The figures below are the sign-off
+command's, from the release runs of that commit ([release record](runs/release.rst)).
+Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner
+(1.32 V, -40 C).
 
 | | target | 48 channels | 32 channels |
 |---|---|---|---|
@@ -26,14 +26,14 @@ setup at the slow corner (1.08 V, 125 C), hold at the fast corner (1.32 V,
 | verdict, top revision A / B / C | SIGNOFF PASS | FAIL / FAIL / FAIL, on the outline alone (open) | PASS / PASS / PASS |
 | clock `clk` | 8.0 ns | 8.0 ns | 8.0 ns |
 | partition: worst setup / hold | 0 ns | +0.229 / +0.040 ns | +0.621 / +0.037 ns |
-| top, revision A / B / C: worst setup | 0 ns | +0.521 / +0.521 / +0.520 ns | +0.641 / +0.582 / +0.574 ns |
-| top, revision A / B / C: worst hold | 0 ns | +0.125 / +0.125 / +0.121 ns | +0.072 / +0.071 / +0.071 ns |
-| top: hold cells in cell area | 2.0% | 0.66% | **2.27%** (open) |
+| top, revision A / B / C: worst setup | 0 ns | +0.521 / +0.521 / +0.520 ns | +0.509 / +0.515 / +0.514 ns |
+| top, revision A / B / C: worst hold | 0 ns | +0.125 / +0.125 / +0.121 ns | +0.100 / +0.100 / +0.100 ns |
+| top: hold cells in cell area | 2.0% | 0.66% | 0.84% |
 | spare cells, partition / top | | 252 / 440 | 252 / 440 |
 | partition placed utilization, with / without spares | 62% | 59.5% / 59.2% | 59.3% / 58.8% |
-| revision B: cells added / removed / moved, nets rerouted | at most 155 / none set / 0, at most 310 | 44 / 26 / 0, 166 | 44 / 27 / 0, 181 |
-| revision B: new flops (spares) from their logic | | 40 to 149 um | 31 to 180 um |
-| revision C: cells added / removed / moved / resized, nets rerouted | 0 / 0 / 0 / 0, at most 140 | 0 / 0 / 0 / 0, 122 | 0 / 0 / 0 / 0, 131 |
+| revision B: cells added / removed / moved, nets rerouted | at most 155 / none set / 0, at most 310 | 44 / 26 / 0, 166 | 44 / 26 / 0, 187 |
+| revision B: new flops (spares) from their logic | | 40 to 149 um | 29 to 176 um |
+| revision C: cells added / removed / moved / resized, nets rerouted | 0 / 0 / 0 / 0, at most 140 | 0 / 0 / 0 / 0, 122 | 0 / 0 / 0 / 0, 125 |
 | revision C: spares taken | | 49 | 49 |
 | revision C: mask layers that differ | Metal1 and up only | Metal2 to TopMetal1, Via1 to TopVia1 | Metal2 to TopMetal1, Via1 to TopVia1 |
 | L area | 7.0 mm2 | **8.20 mm2** (open) | 6.95 mm2 |
@@ -41,24 +41,18 @@ setup at the slow corner (1.08 V, 125 C), hold at the fast corner (1.32 V,
 | memory test | 40,000 cycles | 11,615 | 11,615 |
 | replay pass | 8,192 cycles | 8,192 | 8,192 |
 | scan chains | 16, within 2%, at most 3,000 | 3 x 2,311-2,312 per partition, 4 x 788-789 top | 3 x 1,690 per partition, 4 x 788-789 top |
-| static IR, top: scan shift / memory test of the partitions | 1.20% | 0.457% / 0.983% | 0.320% / 0.766% |
+| static IR, top: scan shift / memory test of the partitions | 1.20% | 0.457% / 0.983% | 0.321% / 0.767% |
 | static IR, partition: memory test | 0.40% | 0.207% | 0.207% |
-| power, top with partitions | | 168.2 mW | 128.7 mW |
+| power, top with partitions | | 168.2 mW | 127.7 mW |
 
 The chains hold the spare flops, the same in every revision. Revision B's
-removed cells are logic cells; its 32-channel ECO also removed two antenna
-diodes, which sign-off does not count. Static IR was measured by `make
+removed cells are logic cells. Static IR was measured by `make
 check-ir` on the layout of each revision in the release runs; the table
 gives revision A's, and revisions B and C gave the same drops within 0.001
 points. IR and power are typical-corner estimates. The hold-cell share is
 the project's own check (`make check-hold-buffers-trk_top`).
 
 ## What stays open
-
-The 32-channel top's hold cells take 2.27% of its cell area against 2.0%, in
-revisions A, B and C (signoff/pending). The share is a project check; the
-sign-off command does not judge it. On an earlier build of this netlist, 225
-of them stood ahead of the band's registers of the partitions' dump data.
 
 The 48-channel outline is open (signoff/pending). Its L is 8.20 mm2 against
 7.0 mm2 and its bounding box 9,644,302 um2 against 8,235,300 um2, because four
@@ -70,7 +64,7 @@ in the 32-channel configuration. Revisions B and C keep that outline, so their
 Known weaknesses:
 
 - The band is sized from one placement's widest cut (498 to 762 nets over placements at `LANES=2`).
-- Top power (168.2 mW and 128.7 mW) and IR are typical-corner estimates.
+- Top power (168.2 mW and 127.7 mW) and IR are typical-corner estimates.
 - STIL, ICL and PDL were not checked by a commercial test tool, and fault coverage was not measured.
 - The capture check uses two random patterns per procedure, without timing.
 - Mutants at the default seed (release runs): 2 of 30 and 1 of 20 survive at the partition of both sizes; at the top 3 and 1 in revisions A, B and C at 48 channels, and 3 and 1 (A) or 4 and 1 (B, C) at 32 channels. Each survivor is one of those reasoned through in the verification document (doc/verification.rst, Mutants); none was proved equivalent, and none has a better test.
@@ -79,7 +73,7 @@ Known weaknesses:
 - Two monitor mutants change no output and stay survivors.
 - The tracking check under a misframed stream runs one stream and seed, with no reset, memory test or scan under it.
 - The spares were used by revisions B and C only; the global route of the band moves by tens of tracks between placements with them.
-- Revision C's ECO touches 118 and 125 nets; sign-off counts 122 and 131 rerouted against the goal of 140, since the router also moves neighbouring nets and the ECO holds no other wire in place.
+- Sign-off counts 122 and 125 nets of revision C rerouted against the goal of 140, more than its ECO touches, since the router also moves neighbouring nets and the ECO holds no other wire in place.
 - Revision B's ECO buffers a new gate's loads by distance (over 300 um), not by a computed slew.
 - The routed-layout steps of the landing check read the flow's own extraction, not sign-off's.
 - The top's extra hold margin at its inputs covers only the ports named in the flow's settings.
