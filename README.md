@@ -77,6 +77,7 @@ Known weaknesses:
 - Revision B's ECO buffers a new gate's loads by distance (over 300 um), not by a computed slew.
 - The routed-layout steps of the landing check read the flow's own extraction, not sign-off's.
 - The top's extra hold margin at its inputs covers only the ports named in the flow's settings.
+- The 32-channel top's partition clock lag (0.2 ns, none at 48 channels) was set from these layouts; a later netlist may need it measured again from the routed clock report.
 - The top is placed in four draws and the one with the least global-route overflow is kept; a later netlist could leave all four over the flow's limit. That limit allows up to 100 tracks over after repair, on the evidence of one full route that ended with no router markers.
 
 ## Building and testing
