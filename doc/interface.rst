@@ -191,8 +191,9 @@ Requests that meet
 case                                          outcome
 ============================================  =======================================================
 write to ``CARR_RATE`` or ``CODE_RATE`` of a  the first sample that uses it is one that the pin register
-running channel                               takes at the ``aclk`` edge of the AXI handshake or at one of
-                                              the five ``clk`` edges after it. Which one is free
+running channel                               takes between the ``clk`` edge before the ``aclk`` edge of
+                                              the AXI handshake and the fifth ``clk`` edge after that
+                                              handshake. Which one is free
 write to a phase, ``CHIP`` or ``LFSR`` of an  ignored (answered ``OKAY``); these are loaded while the
 enabled channel                               channel is disabled
 read of a running channel's state             the value before or after the sample in progress; the
